@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed against the document "Andkhoy-MRE requirements" before design
+work, by working concrete cases through it step by step and recomputing its budgets.
+Every finding below has a failing case, and the plan and ``interface.rst`` carry its fix.
+DR-10 and DR-11 were found while the port lists were written down in full, and were
+treated the same way.
+
+Testbench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A group that includes every port of ``u_part0`` is released before its notice
+       arrives, so the heads pass s, the old rule clears done[s] before it is set, and the
+       late notice leaves it set. Sequence s+32 is then skipped a lap early.
+     - high
+     - The retire pointer passes s only when all eight heads have passed s and done[s] is
+       set, and it clears done[s] as it passes.
+     - ``+test=whole_partition``, ``model/murphi/order_messages.m``, RTL assertion that
+       no head skips on a done flop of another lap
+   * - DR-2
+     - With stream 1 of ``u_part0`` held not-ready, port 0 laps port 4 and reaches r+32,
+       whose done flop is still set from r. It skips sequences that have not been issued.
+     - high
+     - Each done flop keeps the notice's wrap bit, and a head skips only on a tag equal to
+       its own wrap bit.
+     - ``+test=backpressure``, ``model/murphi/order_pipeline.m``, RTL assertion that no
+       head is more than 32 past the retire pointer
+   * - DR-3
+     - In the DR-2 case two heads sit exactly 32 apart, and six-bit pointers cannot tell
+       which is older. The dispatcher can reissue a slot that still holds an undelivered
+       copy.
+     - high
+     - Sequence numbers are seven bits at the dispatcher and in head and retire pointers,
+       compared as seven-bit offsets.
+     - ``+test=backpressure``, both Murphi models, RTL assertions of at most 32 in flight
+       and no write into a valid slot
+   * - DR-4
+     - A queue entry is free five cycles after its push at the earliest, and ascending
+       lists send runs of copies to one destination. A depth below 4 cannot sustain six
+       copies per cycle.
+     - high
+     - ``QUEUE_DEPTH`` is set within 2 to 6 where the model and the testbench reach six
+       copies per cycle, 4 at least. The cell estimate is corrected, not the depth.
+     - ``model/mre_model.py`` at depths 2 to 6, ``+test=workload``
+   * - DR-5
+     - Each source has only two or three non-empty queues, so one grant-and-accept round
+       may match fewer than the six destinations a cycle that the workload needs.
+     - medium
+     - The model measures one and two iterations before the allocator's RTL is written,
+       and a second iteration is added if one falls short.
+     - ``model/mre_model.py``, ``+test=workload``
+   * - DR-6
+     - A write in the first fab cycle after ``fab_rst_n`` rises is sampled by registers
+       still in reset, yet answered OKAY. It is lost.
+     - medium
+     - The address-phase registers take no reset, and ``ahb_hreadyout`` is low from the
+       rise of the pin until the synchronized reset has ended.
+     - ``+test=reset_first_access``, ``+test=fab_reset``
+   * - DR-7
+     - A COMMAND write in the first few nanoseconds of a core reset is answered OKAY,
+       taken during the group table clear and then erased by it, with no error.
+     - medium
+     - The core side holds a pending command until every ``cfg_init_done`` is high and
+       then carries it out. A command after core_ready falls gets ERROR.
+     - ``+test=core_reset`` (command swept across the start of the reset)
+   * - DR-8
+     - About 700 wires cross the spine beside the crossbar. A 24 um spine gives 656
+       usable M4 and M6 tracks before the clock trunk and power vias, and the overflow
+       would show only at top routing.
+     - high
+     - The spine is sized from a track count, about 32 um, in a die of about
+       460 x 212 um.
+     - top-level global route run (no overflow, at most 85% use of M4 and M6 along the
+       spine)
+   * - DR-9
+     - The latest sink in ``u_part3`` gets 575 ps of clock insertion at SS, 604 ps with
+       the 5% late derate, over the 595 ps limit. The kit update then adds leaf
+       capacitance that an ECO cannot recover.
+     - high
+     - Shares are derated figures: top at most 265 ps with the port driver, partition at
+       most 230 ps, 520 ps in all with 75 ps left. The trunk uses LVT repeaters on M6 and
+       M7.
+     - flat clock-arrival script on the first routed database and after the kit update
+   * - DR-10
+     - The plan's ``deal_seq[4:0]`` gives the engine only the slot, but its notice must
+       carry ``seq[5:0]``. Without the wrap bit the done tag of DR-2 cannot be set.
+     - high
+     - ``deal_seq`` is widened to six bits at the partition port, and the engine's
+       descriptor FIFO keeps all six.
+     - ``+test=backpressure``, which laps the window
+   * - DR-11
+     - The engines' sticky errors (duplicate port, walk limit) have no partition port in
+       the plan's list, so STATUS[8] and STATUS[9] could never be set.
+     - medium
+     - Each partition drives ``cfg_error[1:0]`` event pulses, and the core side of the
+       configuration bridge ORs them into the sticky flags.
+     - ``+test=corner_cases``
+
+DR-1
+----
+
+The case needs only a packet whose copies all leave before its engine's queues drain. With
+groups of 8 to 32 ports it arises about once per 1,200 cycles, and a group of all 64 ports
+causes it in every partition. ``+test=whole_partition`` sends the group {0 to 7, 56 to 63}
+and then sustained traffic, and checks order at s+32 and s+64.
+
+DR-2 and DR-3
+-------------
+
+``+test=backpressure`` holds one stream of ``u_part0`` not-ready for 200 cycles under the
+sustained workload. This laps the window, so the same run also covers DR-10.
+
+DR-6 and DR-7
+-------------
+
+``+test=reset_first_access`` writes and reads back a register in fab cycles 0, 1 and 2
+after ``fab_rst_n`` rises, with ``core_clk`` running, and issues a command in the first
+core cycle after each reset ends. ``+test=core_reset`` sweeps a COMMAND write from 0 to
+16 ns after ``core_rst_n`` falls in 1 ns steps. Each must return ERROR, or return OKAY and
+read back correctly after the clear.
+
+DR-8 and DR-9
+-------------
+
+Both are layout findings. The derivations are in ``plan.rst`` under Floorplan and Clock
+plan, and the runs are recorded in ``runs/``.

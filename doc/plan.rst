@@ -1,0 +1,676 @@
+Andkhoy-MRE design plan
+=======================
+
+Andkhoy-MRE is the multicast replication engine cluster of one pipeline of a 256-port
+switch. It takes one 40-bit multicast descriptor per cycle, replicates each packet into one
+copy per member port of its group, and releases the copies to the pipeline's 64 egress
+ports in packet order per port. The cluster is built on ASAP7 at 1.0 GHz as eight hardened
+copies of one engine partition and a top that holds the dispatcher, the release crossbar
+and the configuration slave. The requirements are those of the document "Andkhoy-MRE
+requirements". Ports, registers and formats are specified in ``interface.rst``, and the
+findings of the plan's review are kept in ``design_review.rst``.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Item
+     - Name
+     - Notes
+   * - top level
+     - ``mre_cluster``
+     - dispatcher, allocator, crossbar, AHB slave, synchronizers
+   * - partition
+     - ``mre_partition``
+     - one master, instances ``u_part0`` to ``u_part7``
+   * - core clock
+     - ``core_clk``
+     - 1.0 GHz, enters at the south-west corner
+   * - fabric clock
+     - ``fab_clk``
+     - 250 MHz, asynchronous to ``core_clk``, top level only
+   * - functional mode
+     - ``func``
+     - ``scan_en`` and ``scan_mode`` at 0
+   * - scan shift mode
+     - ``shift``
+     - both clocks at 100 MHz, ``scan_en`` and ``scan_mode`` at 1
+
+The partition has only ``core_clk``. Every flop has at most a synchronous reset, because no
+ASAP7 scan flop has an asynchronous one. Each reset pin passes a two-flop synchronizer
+(``mre_reset_sync``) at the top, and the partitions receive a registered synchronous reset
+that they register once more. SRAMs, clock gates and synchronizers are used only behind
+their wrappers (``mre_sram_256x32``, ``mre_sram_256x64``, ``mre_rf_128x64``,
+``mre_clock_gate``, ``mre_sync``).
+
+Formats
+-------
+
+The descriptor (40 bits), copy (48 bits), crossbar flit (53 bits), group entry (32 bits) and
+node (64 bits) are defined in ``interface.rst`` under Formats, together with the widths of
+the sequence number at each place.
+
+Each partition holds five macros, 40 in the cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 16 36
+
+   * - Instance
+     - Master
+     - Size (um)
+     - Use
+   * - ``u_group_table``
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - group entries
+   * - ``u_node_bank0``, ``u_node_bank1``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - nodes 0 to 255 and 256 to 511
+   * - ``u_window_ram0``, ``u_window_ram1``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - reorder slots of local ports 0 to 3 and 4 to 7
+
+All macros have a read latency of one cycle. A single-port macro serves either a read or a
+write in a cycle. The window macros are two-port, and the window never reads a slot in
+the cycle it is written. ``scan_mode`` holds every macro enable low.
+
+Data flow
+---------
+
+Dispatcher
+~~~~~~~~~~
+
+The dispatcher (``mre_dispatch``) takes a descriptor when ``desc_valid`` and ``desc_ready``
+are high, stamps the next seven-bit sequence number, and deals the packet to the engine with
+the fewest packets outstanding, ties broken round robin. A packet is outstanding at its
+engine from the deal until that engine's completion notice reaches the dispatcher. A
+descriptor is taken only while ``seq_next - global_retire`` (seven bits) is below 32. Each
+engine has a four-entry descriptor FIFO, which cannot overflow because the least-loaded
+engine holds at most three packets while 31 are in flight.
+
+Engine
+~~~~~~
+
+The engine (``mre_engine``) reads the packet's group entry and then walks its node list.
+Each node read is a two-cycle loop (macro read, then the registered next pointer), and a
+node carries two copy entries, so the engine emits one copy per cycle. The next packet's
+group entry is read while the current list is walked, so a packet costs no cycles beyond
+its nodes. Invalid entries, the pruned port and repeated ports are dropped, and a walk
+stops after 32 nodes, as ``interface.rst`` specifies under Replication.
+
+Queues and allocator
+~~~~~~~~~~~~~~~~~~~~
+
+Each copy enters the queue (``mre_voq``) of its destination partition (``port[5:3]``) in
+the engine's own partition. There are eight queues of ``QUEUE_DEPTH`` flits. The engine
+stalls when the target queue is full. A push is reported to the allocator on
+``push_valid`` and ``push_dest``.
+
+The allocator (``mre_xbar_alloc``, at the spine centre) keeps an image of all 64 queue
+occupancies, counting one up at a captured push and one down at a grant, and never grants
+an empty image. In each cycle, every destination's eight-way round-robin arbiter grants one
+source with a non-empty image, and every source's eight-way round-robin arbiter accepts one
+of its grants. Both pointers advance only on acceptance. This is one iSLIP iteration. A
+second iteration in the same cycle is added only if the model shows that one falls short
+(see Queue depth and allocator).
+
+Crossbar and notices
+~~~~~~~~~~~~~~~~~~~~
+
+A granted copy is popped into the partition's ``xo_`` register and crosses the spine
+through the crossbar stage (``mre_xbar``) to the ``xi_`` input of its destination. The
+allocator delays its match to steer the crossbar stage.
+
+When an engine finishes a list, the notice tracker (``mre_notice_tracker``) records how
+many entries each of the eight queues holds, the packet's last push included. These counts
+fall with each pop of their queue, and the notice (``note_out_seq``, the packet's
+``deal_seq``) is launched once all eight reach zero, at least one cycle after the last of
+those pops. The notice then travels as many registers as a copy, so it never overtakes the
+packet's copies. The spine stage broadcasts the eight engines' notices to every partition
+and to the dispatcher.
+
+Reorder window
+~~~~~~~~~~~~~~
+
+The window (``mre_window``) holds 32 slots for each of the partition's eight ports in its
+two window macros, addressed by ``{port[1:0], seq[4:0]}`` in the macro selected by
+``port[2]``. Each slot has a valid flop, and each sequence slot has a done flop and a wrap
+tag. Release stream 0 serves ports 0 to 3 and stream 1 ports 4 to 7, each with a four-way
+round-robin arbiter among the heads whose slot is valid, a macro read, and a skid buffer
+that keeps full rate under valid/ready.
+
+Pipeline
+~~~~~~~~
+
+A cycle is counted when the value is at a register output. The copy path runs as follows,
+without spare stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Cycle
+     - Place
+     - Event
+   * - t
+     - source partition
+     - ``push_valid`` register
+   * - t+1
+     - allocator
+     - push captured in the input register
+   * - t+2
+     - allocator
+     - ``grant_valid`` register
+   * - t+3
+     - source partition
+     - grant register, the queue head leaves (cycle 0 of the copy's latency)
+   * - t+4
+     - source partition
+     - ``xo_`` register
+   * - t+5
+     - spine centre
+     - crossbar stage register
+   * - t+6
+     - destination partition
+     - ``xi_`` input register
+   * - t+7
+     - destination partition
+     - copy in its reorder slot (cycle 4)
+
+The other paths are these:
+
+* Notice: the ``note_out`` register, the spine stage in ``mre_xbar``, every partition's
+  ``note_in`` input register, then the done flop. This has the register count of the
+  ``xo_`` register, crossbar stage, ``xi_`` register and slot.
+* Deal and configuration: one register stage at the top, broadcast along the spine, then
+  the partition's input register.
+* Retire: the partition's ``retire_ptr`` register, the dispatcher's input register, then
+  the oldest of eight taken as seven-bit offsets from the current global retire point into
+  the global retire register.
+
+The document "Andkhoy-MRE requirements" allows six cycles from queue head to slot (item 6,
+Known risks), against four here. Two spare stages can therefore be added in the spine if placed timing calls for
+them, on the copy and notice paths alike.
+
+Ordering rules
+--------------
+
+A notice sets the done flop of its slot ``seq[4:0]`` and stores ``seq[5]`` as the wrap tag.
+Each port's seven-bit head pointer releases its slot if it is valid, skips it if it is empty
+and done with a tag equal to the head's own ``seq[5]``, and otherwise waits. A head that
+has lapped a stalled neighbour therefore waits at the next lap's slot instead of reading
+the previous lap's done flop (DR-2).
+
+The partition's retire pointer (``retire_ptr``) passes s only when all eight heads have
+passed s and done[s] is set, and it clears done[s] as it passes. A notice that arrives after
+every port has released its copy, as with a group that covers the whole partition, is
+therefore never left set (DR-1).
+
+The top takes the oldest of the eight retire pointers as the global retire point, which
+returns the dispatcher's credit. Pointers that can be 32 apart are compared as seven-bit
+offsets, so the oldest is never ambiguous (DR-3). A slot is reused only after every
+partition has retired it, so a notice and a retire can never meet on one done flop. A port
+receives at most one copy of a packet, since a slot holds one copy.
+
+The RTL asserts that no more than 32 packets are in flight, that no copy is written into a
+valid slot, that no head is more than 32 past the retire pointer, and that no head skips on
+a done flop whose tag differs from its wrap bit.
+
+Configuration and resets
+------------------------
+
+The AHB-Lite slave (``mre_ahb_slave``, ``fab_clk``) holds the registers listed in
+``interface.rst``. A COMMAND write copies the table select, the data and the code into
+command registers without reset and raises a four-phase request, which ``mre_sync``
+carries to ``core_clk``. The core side (``mre_cfg_bridge``) waits until it is out of reset
+and every ``cfg_init_done`` is high, then issues one ``cfg_valid`` to all partitions, takes
+a read result from ``u_part0`` into a result register without reset, or clears the sticky
+errors, and raises the acknowledge. The fabric side copies the result into RDATA on seeing
+the acknowledge and drops the request. Busy is the request or the synchronized acknowledge.
+The sticky errors are kept on the core side as the OR of the partitions' ``cfg_error``
+pulses (DR-11) and synchronized into STATUS.
+
+A table write takes the macro port for one cycle, and the engine retries its read in the
+next cycle. Software builds a new list in unused nodes and then rewrites the group entry.
+
+After a core reset each partition clears its group table in 256 cycles, and ``desc_ready``
+stays low until all eight have finished. A core reset alone discards all packets in
+flight. A pending command is held until the clear has finished and then carried out, and a
+command issued once the slave sees the core in reset is refused with ERROR (DR-7). A
+fabric reset alone leaves traffic running. The slave's address-phase registers take no
+reset, and ``ahb_hreadyout`` inserts wait states from the rise of ``fab_rst_n`` until the
+synchronized reset has ended (DR-6). ``desc_ready`` and ``rel_valid`` are forced low
+combinationally while the ``core_rst_n`` pin is low. The outcome at the ports of each reset
+and of every access around it is specified in ``interface.rst`` under Resets.
+
+Every crossing between ``core_clk`` and ``fab_clk`` passes ``mre_sync`` or is held stable by
+the handshake, and the crossings and reset inputs are bounded to 1.0 ns of delay.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Level
+     - Cells (estimate)
+     - Macros
+   * - partition
+     - 22,000
+     - 5
+   * - top
+     - 15,000
+     - none
+   * - cluster
+     - 191,000
+     - 40
+
+``QUEUE_DEPTH`` moves the partition's size most (planned 4, range 2 to 6). It is set within
+the part of that range at which the model and the testbench reach six copies per cycle
+(4 at least), as near the partition estimate as the first synthesis allows. If the design
+is still off, the estimate is corrected, and nothing is added or removed to reach it. The
+sign-off limits allow twice each estimate.
+
+Floorplan
+---------
+
+The die is a wide rectangle of about 460 x 212 um. Partitions ``u_part0`` to ``u_part3``
+form the upper row in orientation R0, with the spine edge south and the release pins
+north. Partitions ``u_part4`` to ``u_part7`` form the lower row mirrored (MX), with the
+spine edge north and the release pins south, so that upper partition i and lower partition
+i+4 share an x position. The spine runs between the rows over the full width. The
+dispatcher, the AHB slave and the synchronizers sit at its west end beside their pins on the
+west edge, and the allocator and crossbar at its centre.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+Utilization counts cells, taps and macros over the core, and must be 53%. The cell area is
+the only input that the first synthesis changes. It is taken here as 22,000 cells at an
+estimated 0.124 um\ :sup:`2` each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - cell area A\ :sub:`cell`
+     - 22,000 x 0.124 um\ :sup:`2` (estimate)
+     - 2,728 um\ :sup:`2`
+   * - macro area A\ :sub:`macro`
+     - 351.1 + 2 x 702.2 + 2 x 280.9
+     - 2,317 um\ :sup:`2`
+   * - core area
+     - (A\ :sub:`cell` + A\ :sub:`macro`) / 0.53
+     - 9,519 um\ :sup:`2`
+   * - height
+     - two node banks of 42 um on the west edge with a 4 um blocked gap
+     - 88 um
+   * - width
+     - 9,519 / 88, rounded to the site grid (0.054 um)
+     - 108 um
+   * - utilization at 108 x 88
+     - 5,045 / 9,504
+     - 53.1%
+
+The macro pins all lie on one vertical edge on M4. In the upper orientation both node banks
+stand on the west edge, one at the south and one at the north, with their pins facing east
+and the walk logic between them. The group table stands on the east edge at the south,
+pins facing west. The two window macros stand back to back at the centre of the north edge,
+each facing its own release stream's logic and pins. The queues, the crossbar interfaces
+and the deal interface lie along the spine edge. Every macro is flush with the outline,
+and every gap of under 14 um beside a macro is blocked to cells.
+
+The partition has 389 pins on its spine edge and 100 on its release edge. The spine edge
+between the west node bank and the group table is 108 - 16.72 - 8.36 = 82.9 um long, which
+holds 1,727 M5 tracks at 0.048 um, so the pins take one track in four. Every port is
+registered within 20 um of its pin.
+
+Die and spine
+~~~~~~~~~~~~~
+
+The spine height is set by the wires that run along it, not by the top's cells. Inside the
+spine, horizontal top routing can use only M2, M4 and M6, because the partitions block M1
+to M6 and M8 carries power. M2 is left to pin access, so the count uses M4 (pitch 0.048 um)
+and M6 (pitch 0.064 um), which give 20.8 + 15.6 = 36.5 tracks per um of height. The
+busiest cut lies just west of the crossbar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Wires across the cut west of the crossbar (estimate)
+     - Count
+   * - crossbar out and in of four partitions, 4 x 2 x 54
+     - 432
+   * - push and grant, 4 x 8
+     - 32
+   * - notices of four partitions to the spine stage, 4 x 7
+     - 28
+   * - notice broadcast, 8 + 48
+     - 56
+   * - deal bus, 46 and four valids
+     - 50
+   * - configuration write bus
+     - 76
+   * - init done, error events and retire of four partitions, 4 x 10
+     - 40
+   * - scan chains, scan controls and reset
+     - 11
+   * - total
+     - 725
+
+At a usable share of 65% of the raw tracks, the height must be at least
+725 / (0.65 x 36.5) = 30.6 um, and the spine is made 32 um high. That gives
+32 x 36.5 = 1,166 raw tracks. The global router's layer adjustment of 0.25 in the ASAP7
+platform leaves 875 of them, so the 725 wires use 83% of M4 and M6 against the limit of 85%.
+The margin is small, so the first top-level global route with abstract partitions decides
+the height (DR-8).
+
+The channels between partitions are 8 um, against the limit of 12 um, and the outline
+keeps 2 um at each die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Dimension
+     - Derivation
+     - Value
+   * - die width
+     - 2 + 4 x 108 + 3 x 8 + 2
+     - 460 um
+   * - die height
+     - 2 + 88 + 32 + 88 + 2
+     - 212 um
+   * - aspect ratio
+     - 460 / 212
+     - 2.17
+
+Pins and routing layers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The west edge carries 158 pins: the descriptor port, the AHB port, ``fab_clk``, both
+resets and the scan ports. They are placed over the spine's west end, where 32 um of edge
+hold 666 M4 tracks. ``core_clk`` enters at the south-west corner, where the chip's clock
+spine ends. The 16 release streams leave straight above the upper partitions' release pins
+on the north edge and below the lower partitions' on the south edge.
+
+The partitions route up to M6 and the top up to M7. M8 and M9 carry only power.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the registers, and every path keeps the
+30 ps setup uncertainty. The inside share is what is left of the period for the path from
+the pin to the first register, or from the last register to the pin.
+
+.. list-table:: Top level
+   :header-rows: 1
+   :widths: 30 16 18 36
+
+   * - Ports
+     - Outside
+     - Inside
+     - Note
+   * - ``desc_*``
+     - 0.40 ns
+     - 0.57 ns
+     - dispatcher beside its pins
+   * - ``rel_*``
+     - 0.55 ns
+     - 0.42 ns
+     - of which about 0.03 ns is the top's wire and port buffer (estimate)
+   * - ``ahb_*``
+     - 1.80 ns
+     - 2.17 ns
+     - on the 4.0 ns ``fab_clk``
+   * - every port in ``shift``
+     - 4.00 ns
+     - 5.97 ns
+     - on the 10 ns shift clock
+   * - resets and crossings
+     -
+     - 1.0 ns
+     - maximum delay
+
+``rel_ready`` takes the output budget because it crosses the same distance from the traffic
+manager, and ``desc_ready`` takes the descriptor budget for the same reason.
+
+Every partition port is registered within 20 um of its pin, so the partition needs little
+of the cycle, and each crossing gets the rest in the top. The partition's own constraints
+give each port 0.5 ns outside and 0.5 ns inside. With the 30 ps uncertainty this leaves
+0.47 ns for the top's register and wire, enough for the longest crossing of about 400 um,
+from the dispatcher at the west end to ``u_part3`` and ``u_part7``. The release ports
+instead take the top's 0.55 ns plus the top's wire, 0.58 ns outside, which leaves
+0.39 ns inside the partition.
+
+Clock plan
+----------
+
+``core_clk`` runs from the south-west pin up the west edge to the spine, along the spine to
+its centre, and then through a balanced H-tree to the clock pin at the centre of each
+partition's spine edge. Every branch has the same length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Segment
+     - Length
+   * - west edge, corner to spine centre line
+     - 106 um
+   * - spine, west end to centre
+     - 230 um
+   * - first H-tree level
+     - 116 um
+   * - second H-tree level
+     - 58 um
+   * - into the partition pin
+     - 16 um
+   * - port to every partition pin
+     - 526 um
+
+The trunk uses LVT repeaters with a non-default rule, on M7 where it runs vertically and
+on M6 along the spine. Macro clock pins are sinks of the register tree. The top's own flops
+are balanced to the partitions' mean flop arrival.
+
+Insertion delay is budgeted at SS with the late 5% derate. The limit is 595 ps to any flop
+or macro through the hierarchy (DR-9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Share (derated)
+     - Budget
+   * - top, port driving cell to the mean partition pin
+     - 265 ps
+   * - spread of the eight partition pins
+     - 25 ps
+   * - partition, pin to the latest sink
+     - 230 ps
+   * - total
+     - 520 ps
+   * - left for the kit update and run-to-run spread
+     - 75 ps
+
+Skew through the hierarchy is the partition's 50 ps plus the pins' 25 ps, 75 ps against the
+100 ps limit.
+
+Power
+-----
+
+The partition grid uses M1 and M2 rails and M5 and M6 straps, with a macro grid of M5 over
+the macros' M4 pins. The partition's supply pins are on M6. The top adds M7 straps and an
+M8 and M9 mesh, which carry only power. The supplies enter from the chip's bumps, taken as
+one VDD and one VSS bump every 50 um in each direction, each a 16 um pad, about 39 of each
+over the die.
+
+The static drop is computed at the typical supply of 0.7 V. The 3% limit (21 mV) is shared
+between the levels, since their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 40
+
+   * - Level
+     - Share
+     - Drop
+     - Fed from
+   * - partition
+     - 1%
+     - 7 mV
+     - its M6 supply pins
+   * - top
+     - 2%
+     - 14 mV
+     - the bumps on M9
+
+Each partition's macros take 3 x 2.5 + 2 x 3.5 = 14.5 mW, and the cluster's 40 take
+116 mW. The cells' power comes from the sustained workload run.
+
+Scan
+----
+
+Each partition has four core scan chains. The top's chain k runs from ``scan_in[k]``
+through a top segment and then partition k's four chains to ``scan_out[k]``. The fabric
+domain has its own chain from ``scan_fab_in`` to ``scan_fab_out``. A lockup element is
+placed wherever a chain changes clock tree branch. The chains are stitched in layout by
+location. Every clock gate sits behind ``mre_clock_gate``, whose test enable is driven by
+``scan_en``, and ``scan_mode`` holds the macro enables low.
+
+Queue depth and allocator
+-------------------------
+
+A push in cycle t reaches the allocator at t+1, is granted at t+2, the grant is captured at
+t+3, the entry is popped at t+4 and is free at t+5. A queue therefore carries at most
+``QUEUE_DEPTH`` copies in any five cycles. Ascending lists send runs of copies to one
+destination, so a shallow queue stalls its engine (DR-4). The review's engine-side bound,
+before crossbar contention, is 4.65 copies per cycle at depth 2, 6.51 at depth 3 (6.01 with
+one spare spine stage) and 7.51 at depth 4. With ascending walks each source also has only
+two or three non-empty queues, so one iSLIP iteration may match fewer than the six
+destinations a cycle that the workload needs (DR-5).
+
+The table below is produced by ``python3 model/mre_model.py --table``, on the sustained
+workload with the five-cycle loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``QUEUE_DEPTH``
+     - Copies per cycle, one iteration
+     - Copies per cycle, two iterations
+   * - 2
+     -
+     -
+   * - 3
+     -
+     -
+   * - 4
+     -
+     -
+   * - 5
+     -
+     -
+   * - 6
+     -
+     -
+
+Ordering protocol model
+-----------------------
+
+The ordering protocol is model-checked in two Murphi models, which ``make model`` runs.
+Both use two engines, two partitions and a sequence space of twice the window, let one
+release stream stall indefinitely, and include a group that covers every port of one
+partition.
+
+* ``model/murphi/order_messages.m`` models the copies, notices and retire credits as
+  messages. A message that a state does not expect is an error.
+* ``model/murphi/order_pipeline.m`` follows the queues, the crossbar pipeline and the
+  window cycle by cycle, with all their tables and only the stalls and bypasses stated in
+  this plan.
+
+Both check ownership (a slot is written only when free and read only by its own head),
+data (every released copy is the one written for its port and sequence), order (every
+port releases in sequence order) and deadlock (once every stream is ready, some step
+always moves traffic). Each counterexample becomes a testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - ``order_messages.m``
+     -
+     -
+     -
+   * - ``order_pipeline.m``
+     -
+     -
+     -
+
+Verification
+------------
+
+The Python model (``model/mre_model.py``) gives the functional result of any descriptor
+sequence and a cycle-level throughput estimate. The self-checking top-level testbench
+(``mre_tb``) is written from ``interface.rst`` and checks every released copy with its own
+scoreboard. Its runs are selected by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - the sustained workload, printing ``FIGURE copies_per_cycle`` (at least 6.0), and the
+       activity for power
+   * - ``backpressure``
+     - one stream of ``u_part0`` held not-ready for 200 cycles under the workload, which
+       laps the window (DR-2, DR-3, DR-10), and not-ready on every stream
+   * - ``whole_partition``
+     - the group {0 to 7, 56 to 63} followed by sustained traffic, order at s+32 and s+64
+       (DR-1)
+   * - ``core_reset``
+     - a core reset alone in mid-traffic, and a COMMAND write swept from 0 to 16 ns after
+       ``core_rst_n`` falls (DR-7)
+   * - ``fab_reset``
+     - a fabric reset alone in mid-traffic and during a command
+   * - ``table_write``
+     - table writes and reads during traffic, including a group entry rewritten to a new list
+   * - ``corner_cases``
+     - duplicate ports, pruning, empty groups, looped lists and the sticky errors in STATUS
+       (DR-11), error responses of the slave
+   * - ``reset_first_access``
+     - an access in the first cycles after each reset ends, and a write with read-back in
+       fab cycles 0, 1 and 2 after ``fab_rst_n`` rises (DR-6)
+
+Short scripts of the project cover the rest: a scan shift simulation through every chain, a
+four-state simulation in which no control output is unknown after reset, the flat
+clock-arrival and timing script across the hierarchy (DR-9), the top-level global route
+with abstract partitions (DR-8), and the floorplan and scan targets of the placed design.
+
+Kit update
+----------
+
+The first sign-off uses the stock kit with its full cell list, and cells are restricted
+only for a reason found in a run. The kit update (item 7, Kit update by ECO) is then
+applied to a copy of the kit at build time and closed by an ECO on the routed databases,
+with no macro, partition pin or port moved and at most 10% of standard-cell instances
+changed beyond one-for-one swaps. Placed timing is kept with about 5% of the period in
+hand, because the raised M1 to M4 capacitance slows wire-heavy paths.
