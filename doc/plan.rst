@@ -564,28 +564,57 @@ destinations a cycle that the workload needs (DR-5).
 The table below is produced by ``python3 model/mre_model.py --table``, on the sustained
 workload with the five-cycle loop.
 
-.. list-table::
+.. list-table:: Released copies per cycle (seed 1, 20,000 cycles after a 2,000-cycle warm-up)
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 16 18 16 16 17 17
 
    * - ``QUEUE_DEPTH``
-     - Copies per cycle, one iteration
-     - Copies per cycle, two iterations
+     - Engine-side bound
+     - One iteration
+     - Two iterations
+     - One iteration, one spare stage
+     - Two iterations, one spare stage
    * - 2
-     -
-     -
+     - 4.59
+     - 4.06
+     - 4.18
+     - 3.69
+     - 3.78
    * - 3
-     -
-     -
+     - 6.48
+     - 4.87
+     - 5.65
+     - 4.73
+     - 5.31
    * - 4
-     -
-     -
+     - 7.51
+     - 5.27
+     - 6.42
+     - 5.23
+     - 6.29
    * - 5
-     -
-     -
+     - 7.79
+     - 5.61
+     - 6.69
+     - 5.56
+     - 6.61
    * - 6
-     -
-     -
+     - 7.79
+     - 5.81
+     - 6.73
+     - 5.78
+     - 6.70
+
+One iteration falls short of six copies per cycle at every depth, so the allocator runs two
+iSLIP iterations in the same cycle. Depth 3 reaches only 5.65 even with two iterations, so
+``QUEUE_DEPTH`` is 4 at least. Over seeds 1, 2, 3 and 7 at depth 4, two iterations give 6.26
+to 6.43. A spare spine stage lengthens the request and grant loop as well as the copy path,
+so it costs about 0.13.
+
+The sustained workload cannot give every group its own list, because 256 groups of 8 to 32
+ports need about 2,600 nodes and the node table holds 512. The generator fills the table
+with 49 lists (510 nodes), and group g uses list g mod 49. The figure therefore depends on
+the draw of the tables by about 0.1.
 
 Ordering protocol model
 -----------------------
