@@ -56,8 +56,8 @@ Testbench runs are named by their ``+test=`` argument.
      - Each source has only two or three non-empty queues, so one grant-and-accept round
        may match fewer than the six destinations a cycle that the workload needs.
      - medium
-     - The model measures one and two iterations before the allocator's RTL is written,
-       and a second iteration is added if one falls short.
+     - The model showed one iteration short (5.27 at depth 4). The allocator became a wrapped
+       wavefront with a rotating priority diagonal (DR-12).
      - ``model/mre_model.py``, ``+test=workload``
    * - DR-6
      - A write in the first fab cycle after ``fab_rst_n`` rises is sampled by registers
@@ -105,6 +105,14 @@ Testbench runs are named by their ``+test=`` argument.
      - Each partition drives ``cfg_error[1:0]`` event pulses, and the core side of the
        configuration bridge ORs them into the sticky flags.
      - ``+test=corner_cases``
+   * - DR-12
+     - A second iSLIP iteration in the same cycle puts four eight-way arbiters in series in
+       the allocator's loop, which one iteration already spends 357 ps on at the slow corner.
+     - medium
+     - A wrapped wavefront allocator finds a maximal match in one pass (368 ps register to
+       register, 2,590 cells against 3,238), with 6.36 copies per cycle at depth 4 and 6.87
+       at depth 6 in the model.
+     - ``model/mre_model.py --table``, ``+test=workload``
 
 DR-1
 ----

@@ -114,11 +114,9 @@ stalls when the target queue is full. A push is reported to the allocator on
 
 The allocator (``mre_xbar_alloc``, at the spine centre) keeps an image of all 64 queue
 occupancies, counting one up at a captured push and one down at a grant, and never grants
-an empty image. In each cycle, every destination's eight-way round-robin arbiter grants one
-source with a non-empty image, and every source's eight-way round-robin arbiter accepts one
-of its grants. Both pointers advance only on acceptance. This is one iSLIP iteration. A
-second iteration in the same cycle is added only if the model shows that one falls short
-(see Queue depth and allocator).
+an empty image. Each cycle it finds a maximal match between sources and destinations in one
+pass of a wrapped wavefront allocator, whose priority diagonal moves by one every cycle, so
+every destination grants in a round-robin order of sources (see Queue depth and allocator).
 
 Crossbar and notices
 ~~~~~~~~~~~~~~~~~~~~
@@ -564,52 +562,59 @@ destinations a cycle that the workload needs (DR-5).
 The table below is produced by ``python3 model/mre_model.py --table``, on the sustained
 workload with the five-cycle loop.
 
-.. list-table:: Released copies per cycle (seed 1, 20,000 cycles after a 2,000-cycle warm-up)
+.. list-table:: Released copies per cycle on the sustained workload, seed 1, 20000 cycles measured after 2000 cycles of warm-up
    :header-rows: 1
-   :widths: 16 18 16 16 17 17
 
-   * - ``QUEUE_DEPTH``
+   * - QUEUE_DEPTH
      - Engine-side bound
-     - One iteration
-     - Two iterations
-     - One iteration, one spare stage
-     - Two iterations, one spare stage
+     - iSLIP, one iteration
+     - iSLIP, two iterations
+     - Wavefront
+     - Wavefront, one spare stage
    * - 2
      - 4.59
      - 4.06
      - 4.18
-     - 3.69
-     - 3.78
+     - 4.13
+     - 3.74
    * - 3
      - 6.48
      - 4.87
      - 5.65
-     - 4.73
-     - 5.31
+     - 5.47
+     - 5.19
    * - 4
      - 7.51
      - 5.27
      - 6.42
-     - 5.23
-     - 6.29
+     - 6.36
+     - 6.24
    * - 5
      - 7.79
      - 5.61
      - 6.69
-     - 5.56
-     - 6.61
+     - 6.74
+     - 6.69
    * - 6
      - 7.79
      - 5.81
      - 6.73
-     - 5.78
-     - 6.70
+     - 6.87
+     - 6.81
 
-One iteration falls short of six copies per cycle at every depth, so the allocator runs two
-iSLIP iterations in the same cycle. Depth 3 reaches only 5.65 even with two iterations, so
-``QUEUE_DEPTH`` is 4 at least. Over seeds 1, 2, 3 and 7 at depth 4, two iterations give 6.26
-to 6.43. A spare spine stage lengthens the request and grant loop as well as the copy path,
-so it costs about 0.13.
+One iSLIP iteration falls short of six copies per cycle at every depth. Two iterations reach
+6.42 at depth 4, but put four eight-way arbiters in series in the allocator's loop. The
+allocator is therefore a wrapped wavefront allocator, which finds a maximal match in one
+pass: the 8 x 8 array of source and destination cells is scanned diagonal by diagonal,
+starting from a priority diagonal that moves by one every cycle, so each destination decides
+its grant in one cycle in a round-robin order of sources. The occupancy image is stored
+already rotated by the priority diagonal, which keeps a shifter out of the loop (368 ps
+register to register at the slow corner in a synthesis for speed, against 357 ps for one
+iSLIP iteration). It matches two iSLIP iterations at depth 4 and exceeds them from depth 5.
+
+Depth 3 reaches only 5.47, so ``QUEUE_DEPTH`` is 4 at least. Over seeds 1, 2, 3 and 7 the
+wavefront gives 6.15 to 6.40 at depth 4 and 6.68 to 6.89 at depth 6. A spare spine stage
+lengthens the request and grant loop as well as the copy path, and costs about 0.1.
 
 The sustained workload cannot give every group its own list, because 256 groups of 8 to 32
 ports need about 2,600 nodes and the node table holds 512. The generator fills the table

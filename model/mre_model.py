@@ -198,16 +198,44 @@ def sustained_workload(seed=DEFAULT_SEED):
     return group_table, node_table, sustained_descriptors(generator)
 
 
+# wrapped wavefront allocator
+#
+# Diagonal k holds the cells (s, (s + k) mod 8). Its cells share no row or
+# column, so each diagonal is decided at once, starting from the priority
+# diagonal.
+
+ALLOCATORS = ("none", "islip", "wavefront")
+
+
+def wavefront_match(requests, priority):
+    size = len(requests)
+    row_free = [True] * size
+    column_free = [True] * size
+    matches = []
+    for step in range(size):
+        diagonal = (priority + step) % size
+        for source in range(size):
+            destination = (source + diagonal) % size
+            if requests[source][destination] and row_free[source] and column_free[destination]:
+                row_free[source] = False
+                column_free[destination] = False
+                matches.append((source, destination))
+    return matches
+
+
 # cycle model
 
 class ThroughputModel:
-    def __init__(self, group_table, node_table, descriptors, queue_depth=4, iterations=1,
-                 spare_stages=0, notice_stages=None):
+    def __init__(self, group_table, node_table, descriptors, queue_depth=4, allocator="wavefront",
+                 iterations=1, spare_stages=0, notice_stages=None):
+        if allocator not in ALLOCATORS:
+            raise ValueError("unknown allocator %r" % allocator)
         self.group_table = group_table
         self.node_table = node_table
         self.descriptors = iter(descriptors)
         self.pending_descriptor = None
         self.depth = queue_depth
+        self.allocator = allocator
         self.iterations = iterations
 
         # a spare spine stage lengthens the grant path as well as the copy and notice paths
@@ -402,37 +430,48 @@ class ThroughputModel:
 
     def allocate(self):
         image = self.image
-        matches = []
-        if self.iterations == 0:
+        if self.allocator == "none":
             matches = [queue for queue in range(PARTITIONS * PARTITIONS) if image[queue]]
+        elif self.allocator == "islip":
+            matches = self.islip_match()
         else:
-            source_match = [-1] * PARTITIONS
-            destination_match = [-1] * PARTITIONS
-            for iteration in range(self.iterations):
-                grants = [[] for _ in range(PARTITIONS)]
-                for destination in range(PARTITIONS):
-                    if destination_match[destination] >= 0:
-                        continue
-                    pointer = self.grant_pointer[destination]
-                    for k in range(PARTITIONS):
-                        source = (pointer + k) % PARTITIONS
-                        if source_match[source] < 0 and image[source * PARTITIONS + destination]:
-                            grants[source].append(destination)
-                            break
-                for source in range(PARTITIONS):
-                    if not grants[source]:
-                        continue
-                    pointer = self.accept_pointer[source]
-                    destination = min(grants[source], key=lambda d: (d - pointer) % PARTITIONS)
-                    source_match[source] = destination
-                    destination_match[destination] = source
-                    matches.append(source * PARTITIONS + destination)
-                    if iteration == 0:
-                        self.grant_pointer[destination] = (source + 1) % PARTITIONS
-                        self.accept_pointer[source] = (destination + 1) % PARTITIONS
+            requests = [[image[source * PARTITIONS + destination] > 0 for destination in range(PARTITIONS)]
+                        for source in range(PARTITIONS)]
+            # the priority diagonal starts at 0 after reset and advances every cycle
+            pairs = wavefront_match(requests, self.cycle % PARTITIONS)
+            matches = [source * PARTITIONS + destination for source, destination in pairs]
         for queue in matches:
             image[queue] -= 1
             self.at(self.pop_delay, ("pop", queue))
+
+    def islip_match(self):
+        image = self.image
+        matches = []
+        source_match = [-1] * PARTITIONS
+        destination_match = [-1] * PARTITIONS
+        for iteration in range(self.iterations):
+            grants = [[] for _ in range(PARTITIONS)]
+            for destination in range(PARTITIONS):
+                if destination_match[destination] >= 0:
+                    continue
+                pointer = self.grant_pointer[destination]
+                for k in range(PARTITIONS):
+                    source = (pointer + k) % PARTITIONS
+                    if source_match[source] < 0 and image[source * PARTITIONS + destination]:
+                        grants[source].append(destination)
+                        break
+            for source in range(PARTITIONS):
+                if not grants[source]:
+                    continue
+                pointer = self.accept_pointer[source]
+                destination = min(grants[source], key=lambda d: (d - pointer) % PARTITIONS)
+                source_match[source] = destination
+                destination_match[destination] = source
+                matches.append(source * PARTITIONS + destination)
+                if iteration == 0:
+                    self.grant_pointer[destination] = (source + 1) % PARTITIONS
+                    self.accept_pointer[source] = (destination + 1) % PARTITIONS
+        return matches
 
     # window
 
@@ -484,10 +523,11 @@ class ThroughputModel:
                 self.released[port].append(content)
 
 
-def measure(queue_depth, iterations, spare_stages=0, seed=DEFAULT_SEED,
+def measure(queue_depth, allocator, iterations=1, spare_stages=0, seed=DEFAULT_SEED,
             cycles=DEFAULT_CYCLES, warmup=DEFAULT_WARMUP):
     group_table, node_table, descriptors = sustained_workload(seed)
-    model = ThroughputModel(group_table, node_table, descriptors, queue_depth, iterations, spare_stages)
+    model = ThroughputModel(group_table, node_table, descriptors, queue_depth, allocator, iterations,
+                            spare_stages)
     return model.run(warmup + cycles, warmup, record=False)
 
 
@@ -530,8 +570,15 @@ def print_workload(seed, count):
 
 def print_table(seed, cycles, warmup, workers):
     depths = (2, 3, 4, 5, 6)
-    columns = ((0, 0), (1, 0), (2, 0), (1, 1), (2, 1))
-    cases = [(depth, iterations, spare, seed, cycles, warmup) for depth in depths for iterations, spare in columns]
+    columns = (
+        ("Engine-side bound", "none", 1, 0),
+        ("iSLIP, one iteration", "islip", 1, 0),
+        ("iSLIP, two iterations", "islip", 2, 0),
+        ("Wavefront", "wavefront", 1, 0),
+        ("Wavefront, one spare stage", "wavefront", 1, 1),
+    )
+    cases = [(depth, allocator, iterations, spare, seed, cycles, warmup)
+             for depth in depths for _, allocator, iterations, spare in columns]
     started = time.time()
     with multiprocessing.Pool(workers) as pool:
         results = dict(pool.map(measure_case, cases))
@@ -542,15 +589,12 @@ def print_table(seed, cycles, warmup, workers):
     print("   :header-rows: 1")
     print()
     print("   * - QUEUE_DEPTH")
-    print("     - Allocator unconstrained")
-    print("     - One iteration")
-    print("     - Two iterations")
-    print("     - One iteration, one spare stage")
-    print("     - Two iterations, one spare stage")
+    for title, _, _, _ in columns:
+        print("     - %s" % title)
     for depth in depths:
         print("   * - %d" % depth)
-        for iterations, spare in columns:
-            print("     - %.2f" % results[(depth, iterations, spare, seed, cycles, warmup)])
+        for _, allocator, iterations, spare in columns:
+            print("     - %.2f" % results[(depth, allocator, iterations, spare, seed, cycles, warmup)])
     print()
     print("computed in %.1f s" % elapsed, file=sys.stderr)
 
@@ -568,7 +612,9 @@ def main():
     parser.add_argument("--table", action="store_true", help="print the throughput table")
     parser.add_argument("--throughput", action="store_true", help="print one throughput figure")
     parser.add_argument("--depth", type=int, default=4)
-    parser.add_argument("--iterations", type=int, default=1, help="0 leaves the allocator unconstrained")
+    parser.add_argument("--allocator", choices=ALLOCATORS, default="wavefront",
+                        help="none matches every non-empty queue, which gives the engine-side bound")
+    parser.add_argument("--iterations", type=int, default=1, help="iSLIP iterations in one cycle")
     parser.add_argument("--spare-stages", type=int, default=0)
     parser.add_argument("--seed", type=int, default=DEFAULT_SEED)
     parser.add_argument("--cycles", type=int, default=DEFAULT_CYCLES)
@@ -588,8 +634,8 @@ def main():
     elif options.table:
         print_table(options.seed, options.cycles, options.warmup, options.workers)
     elif options.throughput:
-        figure = measure(options.depth, options.iterations, options.spare_stages, options.seed,
-                         options.cycles, options.warmup)
+        figure = measure(options.depth, options.allocator, options.iterations, options.spare_stages,
+                         options.seed, options.cycles, options.warmup)
         print("copies_per_cycle %.3f" % figure)
     else:
         parser.error("give --run, --workload, --table or --throughput")

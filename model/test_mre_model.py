@@ -1,4 +1,5 @@
 import os
+import random
 import sys
 import unittest
 
@@ -118,20 +119,57 @@ class PipelineTest(unittest.TestCase):
         return pipeline, group_table, node_table
 
     def test_limit_and_order(self):
-        pipeline, group_table, node_table = self.run_model(queue_depth=3, iterations=1)
-        self.assertLessEqual(pipeline.max_in_flight, model.IN_FLIGHT_LIMIT)
-        self.assertLessEqual(pipeline.max_fifo, model.DESCRIPTOR_FIFO)
-        expected, _ = model.reference(group_table, node_table, pipeline.accepted)
-        for port in range(model.PORTS):
-            sequence = [seq for seq, _ in pipeline.released[port]]
-            self.assertEqual(sequence, sorted(sequence))
-            copies = [copy for _, copy in pipeline.released[port]]
-            self.assertGreater(len(copies), 100)
-            self.assertEqual(copies, expected[port][:len(copies)])
+        for allocator in ("islip", "wavefront"):
+            with self.subTest(allocator=allocator):
+                pipeline, group_table, node_table = self.run_model(queue_depth=3, allocator=allocator)
+                self.assertLessEqual(pipeline.max_in_flight, model.IN_FLIGHT_LIMIT)
+                self.assertLessEqual(pipeline.max_fifo, model.DESCRIPTOR_FIFO)
+                expected, _ = model.reference(group_table, node_table, pipeline.accepted)
+                for port in range(model.PORTS):
+                    sequence = [seq for seq, _ in pipeline.released[port]]
+                    self.assertEqual(sequence, sorted(sequence))
+                    copies = [copy for _, copy in pipeline.released[port]]
+                    self.assertGreater(len(copies), 100)
+                    self.assertEqual(copies, expected[port][:len(copies)])
 
     def test_notice_overtaking_detected(self):
         with self.assertRaises(model.PipelineError):
-            self.run_model(queue_depth=4, iterations=1, notice_stages=-2)
+            self.run_model(queue_depth=4, notice_stages=-2)
+
+
+class WavefrontTest(unittest.TestCase):
+
+    def random_requests(self, generator):
+        density = generator.choice((0.1, 0.25, 0.5, 0.75, 1.0))
+        return [[generator.random() < density for _ in range(model.PARTITIONS)] for _ in range(model.PARTITIONS)]
+
+    def test_maximal_and_single(self):
+        generator = random.Random(5)
+        for _ in range(3000):
+            requests = self.random_requests(generator)
+            priority = generator.randrange(model.PARTITIONS)
+            matches = model.wavefront_match(requests, priority)
+            sources = [source for source, _ in matches]
+            destinations = [destination for _, destination in matches]
+            self.assertEqual(len(set(sources)), len(sources))
+            self.assertEqual(len(set(destinations)), len(destinations))
+            for source, destination in matches:
+                self.assertTrue(requests[source][destination])
+            for source in range(model.PARTITIONS):
+                for destination in range(model.PARTITIONS):
+                    left = requests[source][destination] and source not in sources and destination not in destinations
+                    self.assertFalse(left, "request %d to %d left unmatched" % (source, destination))
+
+    def test_priority_diagonal_wins(self):
+        generator = random.Random(6)
+        for _ in range(1000):
+            requests = self.random_requests(generator)
+            priority = generator.randrange(model.PARTITIONS)
+            matches = model.wavefront_match(requests, priority)
+            for source in range(model.PARTITIONS):
+                destination = (source + priority) % model.PARTITIONS
+                if requests[source][destination]:
+                    self.assertIn((source, destination), matches)
 
 
 if __name__ == "__main__":
