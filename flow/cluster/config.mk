@@ -1,0 +1,43 @@
+CLUSTER_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CLUSTER_ROOT := $(abspath $(CLUSTER_FLOW)/../..)
+
+export DESIGN_NAME = mre_cluster
+export DESIGN_NICKNAME = mre_cluster
+export PLATFORM = asap7
+
+# design
+export SYNTH_NETLIST_FILES ?= $(CLUSTER_ROOT)/build/cluster/synth.v
+export SDC_FILE = $(CLUSTER_ROOT)/constraints/mre_cluster.func.sdc
+export PARTITION_LEF ?= $(CLUSTER_ROOT)/build/partition/mre_partition.lef
+export PARTITION_LIB ?= $(wildcard $(dir $(PARTITION_LEF))mre_partition_slow.lib)
+export ADDITIONAL_LEFS = $(PARTITION_LEF)
+export ADDITIONAL_LIBS = $(PARTITION_LIB)
+
+# slow corner, every threshold voltage that synthesis may use
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# floorplan
+export CLUSTER_MARGIN = 2
+export CLUSTER_CHANNEL = 8
+# the spine is sized by the wires along it: at 32 um the route overflowed beside the crossbar
+export CLUSTER_SPINE ?= 34
+CLUSTER_OUTLINE = tclsh $(CLUSTER_FLOW)/outline.tcl $(1) $(PARTITION_LEF) $(CLUSTER_MARGIN) $(CLUSTER_CHANNEL) $(CLUSTER_SPINE)
+export DIE_AREA = $(shell $(call CLUSTER_OUTLINE,die))
+export CORE_AREA = $(shell $(call CLUSTER_OUTLINE,core))
+export MACRO_PLACEMENT_TCL = $(CLUSTER_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(CLUSTER_FLOW)/pdn.tcl
+
+# routing layers
+# M8 and M9 carry only the supply mesh
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+# the release nets run 2 um from a partition pin to the die edge, where there are no rows, so no port gets a buffer
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY ?= 0.55
+# routes along the spine may use at most 85% of M4 and M6, so the placer spreads cells where they would exceed that
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
