@@ -1,0 +1,73 @@
+CLUSTER_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+CLUSTER_ROUTER ?= $(or $(ROUTER_EXE),/usr/local/bin/laypnr)
+CLUSTER_THREADS ?= $(or $(THREADS),4)
+CLUSTER_DONT_USE ?= $(or $(LAYOUT_DONT_USE),*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*)
+CLUSTER_BUILD := $(CURDIR)/build/cluster
+CLUSTER_NETLIST ?= build/cluster/synth.v
+CLUSTER_PARTITION_LEF ?= build/partition/mre_partition.lef
+CLUSTER_SDC ?= constraints/mre_cluster.func.sdc
+CLUSTER_RESULTS := $(CLUSTER_BUILD)/flow/results/asap7/mre_cluster/base
+CLUSTER_REPORTS := $(CLUSTER_BUILD)/flow/reports/asap7/mre_cluster/base
+CLUSTER_LOG := $(CLUSTER_BUILD)/layout.log
+
+# the partition's views are copied at the floorplan, so that every later stage sees the ones it was placed with
+CLUSTER_VIEWS := $(CLUSTER_BUILD)/flow/partition
+CLUSTER_LEF := $(CLUSTER_VIEWS)/mre_partition.lef
+
+# the netlist comes from synthesis, so the flow's own synthesis step is marked as done
+CLUSTER_ORFS = $(MAKE) --no-print-directory -f $(CLUSTER_FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/cluster/config.mk FLOW_HOME=$(CLUSTER_FLOW_HOME) WORK_HOME=$(CLUSTER_BUILD)/flow \
+	OPENROAD_EXE=$(CLUSTER_ROUTER) NUM_CORES=$(CLUSTER_THREADS) SDC_FILE=$(abspath $(CLUSTER_SDC)) \
+	DONT_USE_CELLS='$(CLUSTER_DONT_USE)' SYNTH_NETLIST_FILES=$(abspath $(CLUSTER_NETLIST)) PARTITION_LEF=$(CLUSTER_LEF) \
+	CLUSTER_BUILD=$(CLUSTER_BUILD) \
+	-o $(CLUSTER_RESULTS)/1_2_yosys.v -o $(CLUSTER_RESULTS)/1_2_yosys.sdc
+
+# $(call cluster_flow,targets): stages or scripts of the flow, logged
+define cluster_flow
+	@echo "layout of mre_cluster: $1"
+	@$(CLUSTER_ORFS) $1 >> $(CLUSTER_LOG) 2>&1 || { tail -30 $(CLUSTER_LOG); exit 1; }
+endef
+
+# $(call cluster_script,script,extra settings): a script of OpenROAD commands on the router, with the flow's variables
+cluster_script = $(call cluster_flow,run RUN_SCRIPT=$(CURDIR)/flow/cluster/$1 RUN_LOG_NAME_STEM=$(basename $1) $2)
+
+# $(call cluster_picture,stage): pictures come from OpenROAD, which can't read the router's database, so they start from DEF
+cluster_picture = $(call cluster_script,picture.tcl,OPENROAD_EXE=$(shell command -v openroad) QT_QPA_PLATFORM=offscreen CLUSTER_STAGE=$1)
+
+.PHONY: cluster-floorplan cluster-place cluster-grt cluster-layout
+
+cluster-floorplan: $(CLUSTER_NETLIST) $(CLUSTER_PARTITION_LEF)
+	@mkdir -p $(CLUSTER_RESULTS) $(CLUSTER_VIEWS)
+	@rm -f $(CLUSTER_LOG) $(CLUSTER_VIEWS)/*
+	cp $(CLUSTER_PARTITION_LEF) $(wildcard $(dir $(CLUSTER_PARTITION_LEF))mre_partition_slow.lib) $(CLUSTER_VIEWS)/
+	cp $(CLUSTER_NETLIST) $(CLUSTER_RESULTS)/1_2_yosys.v
+	cp $(CLUSTER_SDC) $(CLUSTER_RESULTS)/1_2_yosys.sdc
+	$(call cluster_flow,do-1_synth do-floorplan)
+	$(call cluster_script,export.tcl,CLUSTER_STAGE=2_floorplan CLUSTER_DEF=floorplan.def)
+	$(call cluster_picture,floorplan)
+
+$(CLUSTER_RESULTS)/2_floorplan.odb:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cluster-floorplan
+
+cluster-place: $(CLUSTER_RESULTS)/2_floorplan.odb
+	$(call cluster_flow,do-place)
+	$(call cluster_script,export.tcl,CLUSTER_STAGE=3_place CLUSTER_DEF=place.def)
+	$(call cluster_script,place_timing.tcl)
+	cp $(CLUSTER_REPORTS)/place_timing.rpt $(CLUSTER_BUILD)/place_timing.rpt
+	@sed -n '1,3p' $(CLUSTER_BUILD)/place_timing.rpt
+	$(call cluster_picture,place)
+
+$(CLUSTER_RESULTS)/3_place.odb:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cluster-place
+
+cluster-grt: $(CLUSTER_RESULTS)/3_place.odb
+	$(call cluster_script,global_route.tcl)
+	cp $(CLUSTER_BUILD)/flow/logs/asap7/mre_cluster/base/global_route.log $(CLUSTER_BUILD)/global_route.log
+	$(call cluster_picture,congestion)
+	tclsh $(CURDIR)/flow/cluster/spine_usage.tcl $(CLUSTER_REPORTS)/global_route.guide $(CLUSTER_BUILD)/place.def \
+	  $(CLUSTER_LEF) $(CLUSTER_REPORTS)/congestion.rpt > $(CLUSTER_BUILD)/spine_usage.rpt; \
+	  status=$$?; sed -n '1,7p;$$p' $(CLUSTER_BUILD)/spine_usage.rpt; exit $$status
+
+cluster-layout: cluster-floorplan
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cluster-place
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cluster-grt
