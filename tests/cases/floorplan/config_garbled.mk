@@ -1,0 +1,3 @@
+export DESIGN_NAME = mre_partition
+export MAX_ROUTING_LAYER = M6
+MAX_ROUTING_LAYER M6
