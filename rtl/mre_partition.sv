@@ -1,5 +1,5 @@
 module mre_partition #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 6
 ) (
   input  logic        core_clk,
   input  logic        rst_n,
