@@ -1,0 +1,56 @@
+{
+  "top": "mre_cluster",
+  "files": [
+    "rtl/mre_sync.sv",
+    "rtl/mre_reset_sync.sv",
+    "rtl/mre_rr_arbiter.sv",
+    "rtl/mre_clock_gate.sv",
+    "rtl/mre_sram_256x32.sv",
+    "rtl/mre_sram_256x64.sv",
+    "rtl/mre_rf_128x64.sv",
+    "rtl/mre_desc_fifo.sv",
+    "rtl/mre_engine.sv",
+    "rtl/mre_voq.sv",
+    "rtl/mre_notice_tracker.sv",
+    "rtl/mre_window.sv",
+    "rtl/mre_partition.sv",
+    "rtl/mre_ahb_slave.sv",
+    "rtl/mre_cfg_bridge.sv",
+    "rtl/mre_dispatch.sv",
+    "rtl/mre_xbar_alloc.sv",
+    "rtl/mre_xbar.sv",
+    "rtl/mre_cluster.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "fab_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "mre_tb",
+    "files": ["tb/mre_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=whole_partition",
+      "+test=core_reset",
+      "+test=fab_reset",
+      "+test=reset_first_access",
+      "+test=table_write",
+      "+test=corner_cases"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/mre_model.py",
+  "macros": ["fakeram7_256x32", "fakeram_256x64", "fakeregfile_128x64", "mre_partition"],
+  "platform": "asap7",
+  "flow": {"config": "flow/cluster/config.mk", "sdc": ["constraints/mre_cluster.func.sdc"]},
+  "goal": {"figure": "bench_copies_per_cycle", "claimed": 6.0},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,1926 @@
+`timescale 1ns/1ps
+
+module mre_tb;
+
+  localparam int STREAMS = 16;
+  localparam int PORTS = 64;
+  localparam int NODES = 512;
+  localparam int MAX_PACKETS = 8192;
+  localparam int CANDIDATES = 3;
+  localparam int WALK_LIMIT = 32;
+  localparam int IN_FLIGHT_LIMIT = 32;
+  localparam int MAX_OPS = 16;
+
+  localparam logic [11:0] REG_TABLE_SEL = 12'h000;
+  localparam logic [11:0] REG_WDATA_LO = 12'h004;
+  localparam logic [11:0] REG_WDATA_HI = 12'h008;
+  localparam logic [11:0] REG_RDATA_LO = 12'h00C;
+  localparam logic [11:0] REG_RDATA_HI = 12'h010;
+  localparam logic [11:0] REG_COMMAND = 12'h014;
+  localparam logic [11:0] REG_STATUS = 12'h018;
+
+  localparam logic [31:0] CMD_WRITE = 32'd1;
+  localparam logic [31:0] CMD_READ = 32'd2;
+  localparam logic [31:0] CMD_CLEAR = 32'd3;
+
+  localparam logic GROUP_TABLE = 1'b0;
+  localparam logic NODE_TABLE = 1'b1;
+
+  typedef int int_queue_t[$];
+
+  // clocks and resets
+  real  period_ns;
+  real  fab_period_ns;
+  logic core_clk = 1'b0;
+  logic fab_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fab_rst_n = 1'b0;
+
+  // descriptor port
+  logic        desc_valid = 1'b0;
+  logic [39:0] desc_data = '0;
+  wire         desc_ready;
+
+  // release streams
+  wire  [15:0]  rel_valid;
+  wire  [767:0] rel_data;
+  logic [15:0]  rel_ready = '0;
+
+  // configuration slave
+  logic        ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = 2'b00;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = 3'd2;
+  logic [2:0]  ahb_hburst = 3'd0;
+  logic [3:0]  ahb_hprot = 4'b0011;
+  logic [31:0] ahb_hwdata = '0;
+  wire  [31:0] ahb_hrdata;
+  wire         ahb_hreadyout;
+  wire         ahb_hresp;
+  wire         ahb_hready;
+
+  wire [7:0] scan_out;
+  wire       scan_fab_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  mre_cluster dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fab_clk       (fab_clk),
+    .fab_rst_n     (fab_rst_n),
+    .desc_valid    (desc_valid),
+    .desc_data     (desc_data),
+    .desc_ready    (desc_ready),
+    .rel_valid     (rel_valid),
+    .rel_data      (rel_data),
+    .rel_ready     (rel_ready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      (scan_out),
+    .scan_fab_in   (1'b0),
+    .scan_fab_out  (scan_fab_out)
+  );
+
+  // run state
+  string  test_name;
+  int     seed;
+  int     error_count = 0;
+  longint cycle = 0;
+  longint fab_cycle = 0;
+  longint watchdog_cycles = 200000;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 40)
+      $display("ERROR %0.3f ns (core cycle %0d): %s", $realtime, cycle, message);
+    if (error_count == 40) begin
+      $display("too many errors, run stopped");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // random sources
+  // Each process draws from its own xorshift state, so the traffic does not depend on how a
+  // simulator orders processes within a time step.
+  localparam int RNG_TEST = 0;
+  localparam int RNG_TRAFFIC = 1;
+  localparam int RNG_READY = 2;
+  logic [31:0] rng [3];
+
+  function automatic logic [31:0] random32(int source);
+    logic [31:0] x;
+    x = rng[source];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    rng[source] = x;
+    return x;
+  endfunction
+
+  function automatic int random_below(int source, int bound);
+    return int'(random32(source) % bound);
+  endfunction
+
+  // table images
+  logic [31:0] group_shadow [256];
+  logic [63:0] node_shadow [NODES];
+  int          free_nodes [$];
+
+  logic        pending_valid = 1'b0;
+  logic        pending_table;
+  logic [8:0]  pending_index;
+  logic [63:0] pending_value;
+
+  function automatic logic [31:0] make_group(logic valid, logic [8:0] first);
+    return {valid, 22'd0, first};
+  endfunction
+
+  function automatic logic [23:0] make_entry(logic valid, logic [5:0] port, logic [16:0] encap);
+    return {valid, port, encap};
+  endfunction
+
+  function automatic logic [63:0] make_node(logic [23:0] entry0, logic [23:0] entry1, logic [8:0] next, logic last);
+    return {6'd0, last, next, entry1, entry0};
+  endfunction
+
+  function automatic logic [39:0] make_descriptor_word(logic [21:0] handle, logic [7:0] group, logic [2:0] tc,
+                                                       logic prune_en, logic [5:0] prune_port);
+    return {handle, group, tc, prune_en, prune_port};
+  endfunction
+
+  // expected copies of one descriptor, walked over the table images into walk_*
+  logic [63:0] walk_ports;
+  logic [16:0] walk_encap [PORTS];
+  logic        walk_duplicate;
+  logic        walk_limit;
+
+  function automatic void expand(logic [39:0] descriptor, logic use_override, logic override_table,
+                                 logic [8:0] override_index, logic [63:0] override_value);
+    logic [31:0] group_entry;
+    logic [8:0]  pointer;
+    logic [63:0] node;
+    logic [23:0] entry;
+    logic [5:0]  port;
+    walk_ports = '0;
+    walk_duplicate = 1'b0;
+    walk_limit = 1'b0;
+    group_entry = group_shadow[descriptor[17:10]];
+    if (use_override && override_table == GROUP_TABLE && override_index[7:0] == descriptor[17:10])
+      group_entry = override_value[31:0];
+    if (!group_entry[31])
+      return;
+    pointer = group_entry[8:0];
+    for (int walked = 1; walked <= WALK_LIMIT; walked++) begin
+      node = node_shadow[pointer];
+      if (use_override && override_table == NODE_TABLE && override_index == pointer)
+        node = override_value;
+      for (int side = 0; side < 2; side++) begin
+        entry = (side == 0) ? node[23:0] : node[47:24];
+        port = entry[22:17];
+        if (!entry[23])
+          continue;
+        if (descriptor[6] && port == descriptor[5:0])
+          continue;
+        if (walk_ports[port]) begin
+          walk_duplicate = 1'b1;
+          continue;
+        end
+        walk_ports[port] = 1'b1;
+        walk_encap[port] = entry[16:0];
+      end
+      if (node[57])
+        return;
+      pointer = node[56:48];
+    end
+    walk_limit = 1'b1;
+  endfunction
+
+  function automatic int count_ports(logic [63:0] ports);
+    int total = 0;
+    for (int p = 0; p < PORTS; p++)
+      total += int'(ports[p]);
+    return total;
+  endfunction
+
+  // packet records, indexed by acceptance order
+  logic [39:0]       packet_desc [MAX_PACKETS];
+  logic [63:0]       candidate_ports [MAX_PACKETS][CANDIDATES];
+  logic [16:0]       candidate_encap [MAX_PACKETS][CANDIDATES][PORTS];
+  logic              candidate_duplicate [MAX_PACKETS][CANDIDATES];
+  logic              candidate_limit [MAX_PACKETS][CANDIDATES];
+  int                packet_candidates [MAX_PACKETS];
+  logic [CANDIDATES-1:0] packet_alive [MAX_PACKETS];
+  logic [63:0]       packet_seen [MAX_PACKETS];
+  logic [16:0]       packet_seen_encap [MAX_PACKETS][PORTS];
+  logic [63:0]       packet_skipped [MAX_PACKETS];
+  logic              packet_discarded [MAX_PACKETS];
+  logic              packet_complete [MAX_PACKETS];
+  longint            packet_cycle [MAX_PACKETS];
+
+  int     packets = 0;
+  int     incomplete = 0;
+  int     discard_from = 0;
+  int     sticky_from = 0;
+  int     last_index [PORTS];
+  longint released_total = 0;
+  longint released_stream [STREAMS];
+
+  function automatic void update_complete(int index);
+    logic done;
+    done = 1'b0;
+    for (int c = 0; c < packet_candidates[index]; c++)
+      if (packet_alive[index][c] && candidate_ports[index][c] == packet_seen[index])
+        done = 1'b1;
+    if (done != packet_complete[index]) begin
+      packet_complete[index] = done;
+      incomplete += done ? -1 : 1;
+    end
+  endfunction
+
+  // adds walk_* as a possible copy list of the packet, unless known or already ruled out
+  function automatic void add_candidate(int index);
+    logic same;
+    int   slot;
+    for (int c = 0; c < packet_candidates[index]; c++) begin
+      same = candidate_ports[index][c] == walk_ports && candidate_duplicate[index][c] == walk_duplicate
+             && candidate_limit[index][c] == walk_limit;
+      for (int p = 0; p < PORTS; p++)
+        if (walk_ports[p] && candidate_encap[index][c][p] != walk_encap[p])
+          same = 1'b0;
+      if (same)
+        return;
+    end
+    if ((walk_ports & packet_skipped[index]) != 0)
+      return;
+    if ((walk_ports & packet_seen[index]) != packet_seen[index])
+      return;
+    for (int p = 0; p < PORTS; p++)
+      if (packet_seen[index][p] && walk_encap[p] != packet_seen_encap[index][p])
+        return;
+    if (packet_candidates[index] == CANDIDATES) begin
+      fail($sformatf("bench limit: packet %0d has more than %0d possible copy lists", index, CANDIDATES));
+      return;
+    end
+    slot = packet_candidates[index];
+    candidate_ports[index][slot] = walk_ports;
+    for (int p = 0; p < PORTS; p++)
+      candidate_encap[index][slot][p] = walk_encap[p];
+    candidate_duplicate[index][slot] = walk_duplicate;
+    candidate_limit[index][slot] = walk_limit;
+    packet_alive[index][slot] = 1'b1;
+    packet_candidates[index]++;
+    update_complete(index);
+  endfunction
+
+  function automatic void accept_packet(logic [39:0] descriptor);
+    int index;
+    index = packets;
+    if (index >= MAX_PACKETS) begin
+      fail("bench limit: too many packets in one run");
+      return;
+    end
+    if (descriptor[30:18] != 13'(index))
+      fail($sformatf("bench fault: descriptor %0d taken out of turn", descriptor[30:18]));
+    if (incomplete >= IN_FLIGHT_LIMIT)
+      fail($sformatf("descriptor taken while %0d earlier packets still miss copies (limit %0d in flight)",
+                     incomplete, IN_FLIGHT_LIMIT));
+    packet_desc[index] = descriptor;
+    packet_candidates[index] = 0;
+    packet_alive[index] = '0;
+    packet_seen[index] = '0;
+    packet_skipped[index] = '0;
+    packet_discarded[index] = 1'b0;
+    packet_complete[index] = 1'b1;
+    packet_cycle[index] = cycle;
+    packets++;
+    expand(descriptor, 1'b0, 1'b0, 9'd0, 64'd0);
+    add_candidate(index);
+    if (pending_valid) begin
+      expand(descriptor, 1'b1, pending_table, pending_index, pending_value);
+      add_candidate(index);
+    end
+  endfunction
+
+  // packet j passed port without a copy there
+  function automatic void skip_port(int index, int port);
+    logic had_alive;
+    had_alive = packet_alive[index] != 0;
+    packet_skipped[index][port] = 1'b1;
+    for (int c = 0; c < packet_candidates[index]; c++)
+      if (candidate_ports[index][c][port])
+        packet_alive[index][c] = 1'b0;
+    if (had_alive && packet_alive[index] == 0)
+      fail($sformatf("port %0d: copy of packet %0d (handle %h) lost, a later packet's copy came first",
+                     port, index, packet_desc[index][39:18]));
+    update_complete(index);
+  endfunction
+
+  function automatic void check_copy(int stream, logic [47:0] copy);
+    int          port;
+    int          index;
+    logic [21:0] handle;
+    logic        matched;
+    port = int'(copy[8:3]);
+    handle = copy[47:26];
+    index = int'(handle[12:0]);
+    released_total++;
+    released_stream[stream]++;
+    if (copy[8:5] != 4'(stream)) begin
+      fail($sformatf("stream %0d released a copy for port %0d", stream, port));
+      return;
+    end
+    if (index >= packets || packet_desc[index][39:18] != handle) begin
+      fail($sformatf("stream %0d released a copy with unknown handle %h (port %0d)", stream, handle, port));
+      return;
+    end
+    if (packet_discarded[index]) begin
+      fail($sformatf("port %0d: copy of packet %0d released after the core reset that discarded it", port, index));
+      return;
+    end
+    if (index <= last_index[port]) begin
+      fail($sformatf("port %0d: copy of packet %0d released after packet %0d (out of order or repeated)",
+                     port, index, last_index[port]));
+      return;
+    end
+    for (int j = last_index[port] + 1; j < index; j++)
+      if (!packet_discarded[j])
+        skip_port(j, port);
+    matched = 1'b0;
+    for (int c = 0; c < packet_candidates[index]; c++) begin
+      if (!packet_alive[index][c])
+        continue;
+      if (candidate_ports[index][c][port] && candidate_encap[index][c][port] == copy[25:9])
+        matched = 1'b1;
+      else
+        packet_alive[index][c] = 1'b0;
+    end
+    if (copy[2:0] != packet_desc[index][9:7])
+      fail($sformatf("port %0d: copy of packet %0d has tc %0d, descriptor gave %0d",
+                     port, index, copy[2:0], packet_desc[index][9:7]));
+    else if (!matched)
+      fail($sformatf("port %0d: unexpected copy of packet %0d (group %0d, encap %h)",
+                     port, index, packet_desc[index][17:10], copy[25:9]));
+    packet_seen[index][port] = 1'b1;
+    packet_seen_encap[index][port] = copy[25:9];
+    last_index[port] = index;
+    update_complete(index);
+  endfunction
+
+  function automatic void discard_in_flight();
+    for (int j = discard_from; j < packets; j++) begin
+      packet_discarded[j] = 1'b1;
+      packet_complete[j] = 1'b1;
+    end
+    incomplete = 0;
+    discard_from = packets;
+    sticky_from = packets;
+    for (int g = 0; g < 256; g++)
+      group_shadow[g] = '0;
+  endfunction
+
+  // racy table writes
+  // A packet taken up to 32 packets before the COMMAND write can still be waiting for its group
+  // read, so those and every packet taken until busy clears may see either table content.
+  function automatic void open_table_write(logic table_id, logic [8:0] index, logic [63:0] value);
+    int first;
+    pending_valid = 1'b1;
+    pending_table = table_id;
+    pending_index = index;
+    pending_value = value;
+    first = packets - (IN_FLIGHT_LIMIT + 1);
+    if (first < discard_from)
+      first = discard_from;
+    for (int j = first; j < packets; j++) begin
+      expand(packet_desc[j], 1'b1, table_id, index, value);
+      add_candidate(j);
+    end
+  endfunction
+
+  function automatic void close_table_write(logic applied);
+    if (pending_valid && applied) begin
+      if (pending_table == GROUP_TABLE)
+        group_shadow[pending_index[7:0]] = pending_value[31:0];
+      else
+        node_shadow[pending_index] = pending_value;
+    end
+    pending_valid = 1'b0;
+  endfunction
+
+  // descriptor source
+  logic [39:0] desc_queue [$];
+  int          next_descriptor = 0;
+  logic        traffic_on = 1'b0;
+  int          traffic_mode = 0;
+  int          pattern_base = 0;
+  int          gap_percent = 0;
+  int          change_percent = 0;
+  int          prune_percent = 0;
+  int          active_groups [$];
+  int          whole_groups [$];
+
+  function automatic logic [39:0] descriptor_for(int index, int group, logic [2:0] tc, logic prune_en, logic [5:0] prune_port);
+    logic [21:0] handle;
+    handle = {random32(RNG_TRAFFIC)[8:0], 13'(index)};
+    return make_descriptor_word(handle, 8'(group), tc, prune_en, prune_port);
+  endfunction
+
+  function automatic logic [39:0] random_descriptor(int index);
+    int   group;
+    int   offset;
+    logic prune_en;
+    offset = index - pattern_base;
+    if (traffic_mode == 1 && offset >= 0 && offset % 32 == 0 && offset / 32 < whole_groups.size())
+      group = whole_groups[offset / 32];
+    else
+      group = active_groups[random_below(RNG_TRAFFIC, active_groups.size())];
+    prune_en = random_below(RNG_TRAFFIC, 100) < prune_percent;
+    return descriptor_for(index, group, random32(RNG_TRAFFIC)[2:0], prune_en, random32(RNG_TRAFFIC)[5:0]);
+  endfunction
+
+  function automatic void send(int group, logic [2:0] tc, logic prune_en, logic [5:0] prune_port);
+    desc_queue.push_back(descriptor_for(next_descriptor, group, tc, prune_en, prune_port));
+    next_descriptor++;
+  endfunction
+
+  // release sinks
+  int          ready_percent [STREAMS];
+  logic [15:0] ready_hold_low = '0;
+
+  // sampled outputs
+  // Outputs are sampled shortly before each rising edge and inputs are driven shortly after it,
+  // so no value is read or written in the time step of an edge in any simulator.
+  localparam real SKEW = 0.05;
+
+  event         core_sample;
+  event         core_settle;
+  event         core_drive;
+  event         fab_sample;
+  event         fab_drive;
+  realtime      core_sample_time = -1.0;
+  realtime      fab_sample_time = -1.0;
+  realtime      fab_drive_time = -1.0;
+  logic         s_desc_ready;
+  logic [15:0]  s_rel_valid;
+  logic [767:0] s_rel_data;
+  logic         s_core_rst_n;
+  logic         s_hready;
+  logic         s_hresp;
+  logic [31:0]  s_hrdata;
+  logic         s_fab_rst_n;
+
+  // Inputs change only between core_settle and core_sample, so an output that moves in that time
+  // depends on an input without a flop between them.
+  logic         settle_desc_ready;
+  logic [15:0]  settle_rel_valid;
+  logic [767:0] settle_rel_data;
+  realtime      settle_time = -1.0;
+
+  always @(core_settle) begin
+    settle_desc_ready = desc_ready;
+    settle_rel_valid = rel_valid;
+    settle_rel_data = rel_data;
+    settle_time = $realtime;
+  end
+
+  always @(core_sample) begin
+    if (settle_time >= 0.0 && core_fall_time < settle_time && core_rise_time < settle_time) begin
+      if (desc_ready !== settle_desc_ready)
+        fail("desc_ready changed between clock edges, so it follows an input combinationally");
+      if (rel_valid !== settle_rel_valid || rel_data !== settle_rel_data)
+        fail("rel_valid or rel_data changed between clock edges, so they follow an input combinationally");
+    end
+    s_desc_ready = desc_ready;
+    s_rel_valid = rel_valid;
+    s_rel_data = rel_data;
+    s_core_rst_n = core_rst_n;
+    core_sample_time = $realtime;
+  end
+
+  logic data_phase = 1'b0;
+  logic s_data_phase = 1'b0;
+
+  always @(fab_sample) begin
+    s_data_phase = data_phase;
+    if (!fab_rst_n)
+      data_phase = 1'b0;
+    else if (ahb_hreadyout)
+      data_phase = ahb_hsel && ahb_htrans[1];
+    s_hready = ahb_hreadyout;
+    s_hresp = ahb_hresp;
+    s_hrdata = ahb_hrdata;
+    s_fab_rst_n = fab_rst_n;
+    fab_sample_time = $realtime;
+  end
+
+  // protocol history
+  logic [15:0]  rel_valid_last = '0;
+  logic [15:0]  rel_ready_last = '0;
+  logic [767:0] rel_data_last = '0;
+  realtime      core_fall_time = -1.0;
+  realtime      core_rise_time = -1.0;
+  realtime      core_edge_time = -1.0;
+  longint       core_rise_cycle = -1;
+  logic         waiting_desc_ready = 1'b0;
+  longint       desc_ready_rise_cycle = -1;
+  longint       first_accept_cycle = -1;
+
+  always @(negedge core_rst_n) begin
+    core_fall_time = $realtime;
+    discard_in_flight();
+    #0.001;
+    if (!core_rst_n && (desc_ready !== 1'b0 || rel_valid !== '0))
+      fail($sformatf("desc_ready %b rel_valid %h just after core_rst_n fell", desc_ready, rel_valid));
+  end
+
+  always @(posedge core_rst_n)
+    core_rise_time = $realtime;
+
+  // core side: releases, then acceptance, then the next drive
+  always @(core_drive) begin
+    realtime edge_time;
+    logic    reset_at_edge;
+    logic    reset_between;
+    logic    taken;
+    cycle = cycle + 1;
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s still going after %0d core cycles", test_name, watchdog_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    edge_time = core_sample_time + SKEW * period_ns;
+    reset_at_edge = !s_core_rst_n || (core_fall_time > core_sample_time && core_fall_time <= edge_time);
+    reset_between = reset_at_edge || core_fall_time > core_edge_time;
+
+    // reset behaviour
+    if (!s_core_rst_n && (s_desc_ready !== 1'b0 || s_rel_valid !== '0))
+      fail($sformatf("desc_ready %b rel_valid %h while core_rst_n is low", s_desc_ready, s_rel_valid));
+    if ($isunknown(s_desc_ready) || $isunknown(s_rel_valid))
+      fail($sformatf("unknown control output: desc_ready %b rel_valid %b", s_desc_ready, s_rel_valid));
+    if (core_rise_time > core_fall_time && core_rise_time > core_edge_time && core_rise_time <= edge_time) begin
+      core_rise_cycle = cycle;
+      waiting_desc_ready = 1'b1;
+    end
+    if (waiting_desc_ready && s_desc_ready === 1'b1 && !reset_at_edge) begin
+      waiting_desc_ready = 1'b0;
+      desc_ready_rise_cycle = cycle;
+      if (cycle - core_rise_cycle < 256 || cycle - core_rise_cycle > 272)
+        fail($sformatf("desc_ready rose %0d core cycles after core_rst_n rose (256 to 272 allowed)",
+                       cycle - core_rise_cycle));
+    end
+
+    // release streams
+    for (int k = 0; k < STREAMS; k++) begin
+      if (!reset_between && rel_valid_last[k] && !rel_ready_last[k]) begin
+        if (!s_rel_valid[k])
+          fail($sformatf("stream %0d dropped rel_valid before its copy was taken", k));
+        else if (s_rel_data[48*k +: 48] != rel_data_last[48*k +: 48])
+          fail($sformatf("stream %0d changed rel_data while waiting for rel_ready", k));
+      end
+      if (s_rel_valid[k] && $isunknown(s_rel_data[48*k +: 48]))
+        fail($sformatf("stream %0d offers unknown rel_data", k));
+      if (s_rel_valid[k] && rel_ready[k] && !reset_at_edge)
+        check_copy(k, s_rel_data[48*k +: 48]);
+    end
+    rel_valid_last = reset_at_edge ? '0 : s_rel_valid;
+    rel_ready_last = rel_ready;
+    rel_data_last = s_rel_data;
+
+    // descriptor port
+    taken = desc_valid && s_desc_ready && !reset_at_edge;
+    if (taken) begin
+      if (first_accept_cycle < 0 || first_accept_cycle < core_rise_cycle)
+        first_accept_cycle = cycle;
+      accept_packet(desc_data);
+      void'(desc_queue.pop_front());
+    end
+    if (traffic_on)
+      while (desc_queue.size() < 4) begin
+        desc_queue.push_back(random_descriptor(next_descriptor));
+        next_descriptor++;
+      end
+    if (desc_valid && !taken) begin
+      // the source may change or withdraw an offer that was not taken
+      if (change_percent > 0 && random_below(RNG_TRAFFIC, 100) < change_percent) begin
+        if (random32(RNG_TRAFFIC)[0]) begin
+          desc_valid = 1'b0;
+        end else begin
+          desc_queue[0] = random_descriptor(int'(desc_queue[0][30:18]));
+          desc_data = desc_queue[0];
+        end
+      end
+    end else if (desc_queue.size() > 0 && (gap_percent == 0 || random_below(RNG_TRAFFIC, 100) >= gap_percent)) begin
+      desc_valid = 1'b1;
+      desc_data = desc_queue[0];
+    end else begin
+      desc_valid = 1'b0;
+    end
+
+    // sink readiness
+    for (int k = 0; k < STREAMS; k++)
+      rel_ready[k] = !ready_hold_low[k] && random_below(RNG_READY, 100) < ready_percent[k];
+
+    core_edge_time = edge_time;
+  end
+
+  // fabric side checks
+  realtime fab_fall_time = -1.0;
+  realtime fab_rise_time = -1.0;
+  realtime fab_edge_time = -1.0;
+  longint  fab_rise_cycle = -1000;
+  int      fab_low_edges = 0;
+  logic    fab_checks_on = 1'b0;
+  logic    hresp_last = 1'b0;
+  logic    hready_last = 1'b1;
+
+  always @(negedge fab_rst_n) begin
+    fab_fall_time = $realtime;
+    #0.001;
+    if (!fab_rst_n && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      fail($sformatf("hreadyout %b hresp %b just after fab_rst_n fell", ahb_hreadyout, ahb_hresp));
+  end
+
+  always @(posedge fab_rst_n)
+    fab_rise_time = $realtime;
+
+  always @(fab_drive) begin
+    realtime edge_time;
+    logic    reset_between;
+    fab_cycle = fab_cycle + 1;
+    edge_time = fab_sample_time + SKEW * period_ns;
+    reset_between = !s_fab_rst_n || fab_fall_time > fab_edge_time;
+    if (fab_rise_time > fab_fall_time && fab_rise_time > fab_edge_time && fab_rise_time <= edge_time)
+      fab_rise_cycle = fab_cycle;
+    if (!s_fab_rst_n) begin
+      fab_low_edges++;
+      if (fab_low_edges >= 4)
+        fab_checks_on = 1'b1;
+    end else begin
+      fab_low_edges = 0;
+    end
+
+    if (fab_checks_on) begin
+      if ($isunknown(s_hready) || $isunknown(s_hresp))
+        fail($sformatf("unknown control output: hreadyout %b hresp %b", s_hready, s_hresp));
+      if (!s_fab_rst_n && (s_hready !== 1'b1 || s_hresp !== 1'b0))
+        fail($sformatf("hreadyout %b hresp %b while fab_rst_n is low", s_hready, s_hresp));
+      if (s_fab_rst_n && fab_cycle - fab_rise_cycle >= 3 && !reset_between) begin
+        if (s_hresp && !s_data_phase)
+          fail("ERROR response without a transfer in its data phase");
+        if (!s_hready && !s_data_phase)
+          fail("wait state without a transfer in its data phase");
+        if (hresp_last && !hready_last && !(s_hresp && s_hready))
+          fail("ERROR response did not end with hresp and hreadyout high in its second cycle");
+        if (s_hresp && s_hready && !(hresp_last && !hready_last))
+          fail("ERROR response without its first cycle");
+      end
+    end
+    hresp_last = s_hresp;
+    hready_last = s_hready;
+
+    fab_edge_time = edge_time;
+  end
+
+  // configuration master
+  logic        op_write [MAX_OPS];
+  logic [11:0] op_address [MAX_OPS];
+  logic [31:0] op_wdata [MAX_OPS];
+  logic [2:0]  op_size [MAX_OPS];
+  logic [31:0] op_rdata [MAX_OPS];
+  logic        op_error [MAX_OPS];
+  int          op_waits [MAX_OPS];
+  int          op_count = 0;
+  logic        ahb_aborted = 1'b0;
+  logic        bus_immediate = 1'b0;
+  longint      command_fab_cycle = -1;
+  realtime     command_time = -1.0;
+
+  function automatic void op_add(logic write, logic [11:0] address, logic [31:0] data, logic [2:0] size = 3'd2);
+    op_write[op_count] = write;
+    op_address[op_count] = address;
+    op_wdata[op_count] = data;
+    op_size[op_count] = size;
+    op_count++;
+  endfunction
+
+  // Transfers are pipelined, so the address phase of one overlaps the data phase of the one before.
+  // The master starts right after a fab_clk edge, or at any time when no transfer is open.
+  task automatic bus_run();
+    int next_address;
+    int in_data;
+    int finished;
+    next_address = 0;
+    in_data = -1;
+    finished = 0;
+    ahb_aborted = 1'b0;
+    for (int i = 0; i < op_count; i++) begin
+      op_waits[i] = 0;
+      op_error[i] = 1'b0;
+      op_rdata[i] = '0;
+    end
+    if (!bus_immediate && $realtime != fab_drive_time)
+      @(fab_drive);
+    bus_immediate = 1'b0;
+    while (finished < op_count) begin
+      if (next_address < op_count) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = (next_address > 0 && random32(RNG_TEST)[0]) ? 2'b11 : 2'b10;
+        ahb_haddr = op_address[next_address];
+        ahb_hwrite = op_write[next_address];
+        ahb_hsize = op_size[next_address];
+        ahb_hburst = 3'd0;
+        ahb_hprot = 4'b0011;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+      if (in_data >= 0)
+        ahb_hwdata = op_write[in_data] ? op_wdata[in_data] : 32'd0;
+      @(fab_drive);
+      if (!s_fab_rst_n) begin
+        ahb_aborted = 1'b1;
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        fail("fabric reset during a transfer of the bench");
+        return;
+      end
+      if (s_hready) begin
+        if (in_data >= 0) begin
+          op_rdata[in_data] = s_hrdata;
+          op_error[in_data] = s_hresp;
+          if (!op_write[in_data] && !s_hresp && $isunknown(s_hrdata))
+            fail($sformatf("read of 0x%03h returned unknown data %h", op_address[in_data], s_hrdata));
+          if (op_address[in_data] == REG_COMMAND && op_write[in_data] && !s_hresp) begin
+            command_fab_cycle = fab_cycle;
+            command_time = $realtime;
+          end
+          finished++;
+        end
+        if (next_address < op_count) begin
+          in_data = next_address;
+          next_address++;
+        end else begin
+          in_data = -1;
+        end
+      end else if (in_data >= 0) begin
+        op_waits[in_data]++;
+      end
+    end
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+
+    // response timing outside the first cycles after a fabric reset
+    for (int i = 0; i < op_count; i++) begin
+      if (fab_cycle - fab_rise_cycle > op_count + 6) begin
+        if (!op_error[i] && op_waits[i] != 0)
+          fail($sformatf("OKAY transfer to 0x%03h took %0d wait states", op_address[i], op_waits[i]));
+        if (op_error[i] && op_waits[i] != 1)
+          fail($sformatf("ERROR response to 0x%03h took %0d cycles", op_address[i], op_waits[i] + 1));
+      end
+    end
+  endtask
+
+  task automatic bus_single(input logic write, input logic [11:0] address, input logic [31:0] data);
+    op_count = 0;
+    op_add(write, address, data);
+    bus_run();
+  endtask
+
+  // polls STATUS until no command runs and the core is ready
+  task automatic bus_wait_ready(input int limit);
+    for (int poll = 0; poll < limit; poll++) begin
+      bus_single(1'b0, REG_STATUS, 32'd0);
+      if (op_error[0])
+        fail("STATUS read got ERROR");
+      if (!op_rdata[0][0] && op_rdata[0][1]) begin
+        close_table_write(1'b1);
+        return;
+      end
+      if (op_rdata[0][0] && op_rdata[0][1] && command_fab_cycle >= 0 && fab_cycle - command_fab_cycle > 34
+          && core_fall_time < command_time - 40.0 * fab_period_ns && fab_fall_time < command_time) begin
+        fail($sformatf("busy still set %0d fab cycles after the COMMAND write", fab_cycle - command_fab_cycle));
+        command_fab_cycle = -1;
+      end
+    end
+    fail($sformatf("STATUS did not show idle and core_ready within %0d polls", limit));
+  endtask
+
+  // One table write: the data registers are rewritten while the previous command may still
+  // run, then the command starts once busy is clear.
+  task automatic bus_table_write(input logic table_id, input logic [8:0] index, input logic [63:0] value);
+    op_count = 0;
+    op_add(1'b1, REG_TABLE_SEL, {15'd0, table_id, 7'd0, index});
+    op_add(1'b1, REG_WDATA_LO, value[31:0]);
+    if (table_id == NODE_TABLE)
+      op_add(1'b1, REG_WDATA_HI, value[63:32]);
+    bus_run();
+    for (int i = 0; i < 3; i++)
+      if (op_error[i])
+        fail("table register write got ERROR");
+    bus_wait_ready(400);
+    open_table_write(table_id, index, value);
+    bus_single(1'b1, REG_COMMAND, CMD_WRITE);
+    if (op_error[0]) begin
+      fail($sformatf("table write command (table %0d index %0d) got ERROR", table_id, index));
+      close_table_write(1'b0);
+    end
+  endtask
+
+  task automatic bus_table_read(input logic table_id, input logic [8:0] index, output logic [63:0] value);
+    bus_wait_ready(400);
+    op_count = 0;
+    op_add(1'b1, REG_TABLE_SEL, {15'd0, table_id, 7'd0, index});
+    op_add(1'b1, REG_COMMAND, CMD_READ);
+    bus_run();
+    if (op_error[0] || op_error[1])
+      fail($sformatf("table read command (table %0d index %0d) got ERROR", table_id, index));
+    bus_wait_ready(400);
+    op_count = 0;
+    op_add(1'b0, REG_RDATA_LO, 32'd0);
+    op_add(1'b0, REG_RDATA_HI, 32'd0);
+    bus_run();
+    value = {op_rdata[1], op_rdata[0]};
+    if (op_error[0] || op_error[1])
+      fail("RDATA read got ERROR");
+  endtask
+
+  // bus requests
+  // Every bus sequence runs in the one driver process below. Tests hand it a request and wait,
+  // because a simulator may otherwise copy the whole sequence into every place it is called.
+  localparam int CALL_NONE = 0;
+  localparam int CALL_RUN = 1;
+  localparam int CALL_WAIT_READY = 2;
+  localparam int CALL_TABLE_WRITE = 3;
+  localparam int CALL_TABLE_READ = 4;
+  localparam int CALL_WRITE_LIST = 5;
+  localparam int CALL_DRAIN = 6;
+  localparam int CALL_STICKY = 7;
+
+  int          call_kind = CALL_NONE;
+  logic        call_table;
+  logic [8:0]  call_index;
+  logic [63:0] call_value;
+  int          call_limit;
+  int_queue_t  call_ports;
+  string       call_what;
+
+  initial begin
+    forever begin
+      wait (call_kind != CALL_NONE);
+      case (call_kind)
+        CALL_RUN:
+          bus_run();
+        CALL_WAIT_READY:
+          bus_wait_ready(call_limit);
+        CALL_TABLE_WRITE:
+          bus_table_write(call_table, call_index, call_value);
+        CALL_TABLE_READ:
+          bus_table_read(call_table, call_index, call_value);
+        CALL_WRITE_LIST:
+          service_write_list(call_ports, call_index);
+        CALL_DRAIN:
+          service_drain(call_what, call_limit);
+        CALL_STICKY:
+          service_check_sticky(call_what);
+        default:
+          fail("bench fault: unknown bus request");
+      endcase
+      call_kind = CALL_NONE;
+    end
+  end
+
+  task automatic bus_call(input int kind);
+    call_kind = kind;
+    wait (call_kind == CALL_NONE);
+    op_count = 0;
+  endtask
+
+  task automatic ahb_run();
+    bus_call(CALL_RUN);
+  endtask
+
+  task automatic drain(input string what, input int limit = 6000);
+    call_what = what;
+    call_limit = limit;
+    bus_call(CALL_DRAIN);
+  endtask
+
+  task automatic check_sticky(input string what);
+    call_what = what;
+    bus_call(CALL_STICKY);
+  endtask
+
+  task automatic wait_ready(input int limit = 400);
+    call_limit = limit;
+    bus_call(CALL_WAIT_READY);
+  endtask
+
+  task automatic table_write(input logic table_id, input logic [8:0] index, input logic [63:0] value);
+    call_table = table_id;
+    call_index = index;
+    call_value = value;
+    bus_call(CALL_TABLE_WRITE);
+  endtask
+
+  task automatic table_read(input logic table_id, input logic [8:0] index, output logic [63:0] value);
+    call_table = table_id;
+    call_index = index;
+    bus_call(CALL_TABLE_READ);
+    value = call_value;
+  endtask
+
+  task automatic ahb_access(input logic write, input logic [11:0] address, input logic [31:0] data, input logic [2:0] size,
+                            output logic [31:0] rdata, output logic error);
+    op_count = 0;
+    op_add(write, address, data, size);
+    ahb_run();
+    rdata = op_rdata[0];
+    error = op_error[0];
+  endtask
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    logic        error;
+    ahb_access(1'b1, address, data, 3'd2, rdata, error);
+    if (error)
+      fail($sformatf("write of %h to 0x%03h got ERROR", data, address));
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    ahb_access(1'b0, address, 32'd0, 3'd2, data, error);
+    if (error)
+      fail($sformatf("read of 0x%03h got ERROR", address));
+  endtask
+
+  task automatic register_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    register_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: 0x%03h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  task automatic command(input logic [31:0] code, output logic error);
+    logic [31:0] rdata;
+    ahb_access(1'b1, REG_COMMAND, code, 3'd2, rdata, error);
+  endtask
+
+  task automatic table_expect(input logic table_id, input logic [8:0] index, input logic [63:0] expected, input string what);
+    logic [63:0] value;
+    table_read(table_id, index, value);
+    if (value !== expected)
+      fail($sformatf("%s: %s entry %0d reads %h, expected %h", what, table_id ? "node" : "group", index, value, expected));
+  endtask
+
+  task automatic clear_sticky();
+    logic error;
+    wait_ready();
+    command(CMD_CLEAR, error);
+    if (error)
+      fail("clear command got ERROR");
+    wait_ready();
+    sticky_from = packets;
+  endtask
+
+  // the sticky flags that the packets since the last clear must and may have raised
+  task automatic service_check_sticky(input string what);
+    logic [31:0] status;
+    logic        must_duplicate;
+    logic        may_duplicate;
+    logic        must_limit;
+    logic        may_limit;
+    logic        all_duplicate;
+    logic        all_limit;
+    logic        done [MAX_PACKETS];
+    for (int j = sticky_from; j < packets; j++)
+      done[j] = packet_complete[j];
+    repeat (10) @(fab_drive);
+    must_duplicate = 1'b0;
+    may_duplicate = 1'b0;
+    must_limit = 1'b0;
+    may_limit = 1'b0;
+    for (int j = sticky_from; j < packets; j++) begin
+      if (packet_discarded[j])
+        continue;
+      all_duplicate = 1'b1;
+      all_limit = 1'b1;
+      for (int c = 0; c < packet_candidates[j]; c++) begin
+        if (!packet_alive[j][c])
+          continue;
+        may_duplicate |= candidate_duplicate[j][c];
+        may_limit |= candidate_limit[j][c];
+        all_duplicate &= candidate_duplicate[j][c];
+        all_limit &= candidate_limit[j][c];
+      end
+      if (packet_alive[j] != 0 && done[j]) begin
+        must_duplicate |= all_duplicate;
+        must_limit |= all_limit;
+      end
+    end
+    bus_single(1'b0, REG_STATUS, 32'd0);
+    status = op_rdata[0];
+    if (op_error[0])
+      fail("STATUS read got ERROR");
+    if ((must_duplicate && !status[8]) || (!may_duplicate && status[8]))
+      fail($sformatf("%s: STATUS[8] (duplicate port) is %b, expected %b", what, status[8], must_duplicate));
+    if ((must_limit && !status[9]) || (!may_limit && status[9]))
+      fail($sformatf("%s: STATUS[9] (walk limit) is %b, expected %b", what, status[9], must_limit));
+    if ((status & ~32'h0000_0303) != 0)
+      fail($sformatf("%s: STATUS reserved bits read %h", what, status));
+  endtask
+
+  // list building
+  function automatic void init_node_pool();
+    int order [NODES];
+    int other;
+    int swap;
+    for (int n = 0; n < NODES; n++)
+      order[n] = n;
+    for (int n = NODES - 1; n > 0; n--) begin
+      other = random_below(RNG_TEST, n + 1);
+      swap = order[n];
+      order[n] = order[other];
+      order[other] = swap;
+    end
+    free_nodes.delete();
+    for (int n = 0; n < NODES; n++)
+      free_nodes.push_back(order[n]);
+  endfunction
+
+  function automatic logic [8:0] take_node();
+    if (free_nodes.size() == 0) begin
+      fail("bench limit: node pool exhausted");
+      return 9'd0;
+    end
+    return 9'(free_nodes.pop_front());
+  endfunction
+
+  function automatic int_queue_t random_ports(int size);
+    int_queue_t  ports;
+    logic [63:0] chosen;
+    int          total;
+    chosen = '0;
+    total = 0;
+    while (total < size) begin
+      int port;
+      port = random_below(RNG_TEST, PORTS);
+      if (!chosen[port]) begin
+        chosen[port] = 1'b1;
+        total++;
+      end
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (chosen[p])
+        ports.push_back(p);
+    return ports;
+  endfunction
+
+  function automatic int_queue_t port_range(int first, int last);
+    int_queue_t ports;
+    for (int p = first; p <= last; p++)
+      ports.push_back(p);
+    return ports;
+  endfunction
+
+  // writes a list of the ports, two per node, in fresh nodes and returns its first node
+  task automatic service_write_list(input int_queue_t ports, output logic [8:0] first);
+    int          count;
+    int          nodes;
+    logic [8:0]  pointers [$];
+    logic [23:0] entry0;
+    logic [23:0] entry1;
+    count = ports.size();
+    nodes = (count + 1) / 2;
+    for (int n = 0; n < nodes; n++)
+      pointers.push_back(take_node());
+    for (int n = 0; n < nodes; n++) begin
+      entry0 = make_entry(1'b1, 6'(ports[2*n]), random32(RNG_TEST)[16:0]);
+      entry1 = (2*n + 1 < count) ? make_entry(1'b1, 6'(ports[2*n+1]), random32(RNG_TEST)[16:0]) : 24'd0;
+      bus_table_write(NODE_TABLE, pointers[n], make_node(entry0, entry1, (n + 1 < nodes) ? pointers[n+1] : 9'd0, n + 1 == nodes));
+    end
+    first = pointers[0];
+  endtask
+
+  task automatic write_list(input int_queue_t ports, output logic [8:0] first);
+    call_ports = ports;
+    bus_call(CALL_WRITE_LIST);
+    first = call_index;
+  endtask
+
+  task automatic write_group(input int group, input int_queue_t ports);
+    logic [8:0] first;
+    write_list(ports, first);
+    table_write(GROUP_TABLE, 9'(group), {32'd0, make_group(1'b1, first)});
+  endtask
+
+  // random ascending groups 8 to 32 ports, numbered from first
+  task automatic write_random_groups(input int first, input int count);
+    for (int g = first; g < first + count; g++) begin
+      write_group(g, random_ports(8 + random_below(RNG_TEST, 25)));
+      active_groups.push_back(g);
+    end
+  endtask
+
+  // traffic control
+  task automatic set_ready(input int percent);
+    for (int k = 0; k < STREAMS; k++)
+      ready_percent[k] = percent;
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(core_drive);
+  endtask
+
+  task automatic fab_cycles(input int count);
+    repeat (count) @(fab_drive);
+  endtask
+
+  task automatic wait_accepts(input int count, input int limit = 20000);
+    int target;
+    target = packets + count;
+    for (int waited = 0; packets < target; waited++) begin
+      if (waited > limit) begin
+        fail($sformatf("only %0d of %0d descriptors taken within %0d cycles", count - (target - packets), count, limit));
+        return;
+      end
+      @(core_drive);
+    end
+  endtask
+
+  task automatic report_missing();
+    int shown;
+    shown = 0;
+    for (int j = discard_from; j < packets && shown < 6; j++) begin
+      if (packet_discarded[j] || packet_complete[j])
+        continue;
+      for (int c = 0; c < packet_candidates[j]; c++)
+        if (packet_alive[j][c])
+          fail($sformatf("packet %0d (group %0d, taken in cycle %0d) never released %0d copies, ports %h",
+                         j, packet_desc[j][17:10], packet_cycle[j],
+                         count_ports(candidate_ports[j][c] & ~packet_seen[j]),
+                         candidate_ports[j][c] & ~packet_seen[j]));
+      if (packet_alive[j] == 0)
+        fail($sformatf("packet %0d (group %0d) matches none of its possible copy lists", j, packet_desc[j][17:10]));
+      shown++;
+    end
+  endtask
+
+  // stops the source and waits until every expected copy is out
+  task automatic service_drain(input string what, input int limit);
+    int waited;
+    traffic_on = 1'b0;
+    waited = 0;
+    while ((desc_queue.size() > 0 || incomplete > 0) && waited < limit) begin
+      @(core_drive);
+      waited++;
+    end
+    if (desc_queue.size() > 0)
+      fail($sformatf("%s: %0d descriptors never taken", what, desc_queue.size()));
+    if (incomplete > 0) begin
+      fail($sformatf("%s: %0d packets still miss copies %0d cycles after the source stopped", what, incomplete, limit));
+      report_missing();
+    end
+    core_cycles(80);
+    for (int j = discard_from; j < packets; j++)
+      if (!packet_discarded[j] && !packet_complete[j]) begin
+        report_missing();
+        break;
+      end
+  endtask
+
+  // core reset pulse at an odd point of the cycle
+  logic core_pulse_done = 1'b1;
+
+  task automatic pulse_core_reset(input int low_cycles);
+    core_pulse_done = 1'b0;
+    @(core_drive);
+    #(period_ns * 0.25);
+    core_rst_n = 1'b0;
+    core_cycles(low_cycles);
+    #(period_ns * 0.4);
+    core_rst_n = 1'b1;
+    core_pulse_done = 1'b1;
+  endtask
+
+  task automatic wait_core_pulse();
+    while (!core_pulse_done)
+      @(core_drive);
+  endtask
+
+  task automatic pulse_fab_reset(input int low_cycles, input real rise_offset);
+    @(fab_drive);
+    #(fab_period_ns * 0.15);
+    fab_rst_n = 1'b0;
+    fab_cycles(low_cycles);
+    #(fab_period_ns * rise_offset);
+    fab_rst_n = 1'b1;
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    longint start_count;
+    longint start_cycle;
+    real    figure;
+    set_ready(100);
+
+    // one group of every size from 8 to 32, so a uniform choice of group is a uniform size
+    for (int size = 8; size <= 32; size++) begin
+      write_group(size - 8, random_ports(size));
+      active_groups.push_back(size - 8);
+    end
+    wait_ready();
+    traffic_on = 1'b1;
+    wait_accepts(1);
+    core_cycles(600);
+    start_count = released_total;
+    start_cycle = cycle;
+    core_cycles(2400);
+    figure = real'(released_total - start_count) / real'(cycle - start_cycle);
+    $display("workload: %0d packets taken, %0d copies released in %0d measured cycles",
+             packets, released_total - start_count, cycle - start_cycle);
+    $display("FIGURE copies_per_cycle %0.2f", figure);
+    if (figure < 6.0)
+      fail($sformatf("sustained workload reached %0.2f copies per cycle, at least 6.0 required", figure));
+    drain("workload");
+    check_sticky("workload");
+  endtask
+
+  task automatic run_backpressure();
+    for (int k = 0; k < STREAMS; k++)
+      ready_percent[k] = 30 + random_below(RNG_TEST, 61);
+    change_percent = 20;
+    prune_percent = 10;
+    write_random_groups(0, 14);
+    wait_ready();
+    traffic_on = 1'b1;
+    core_cycles(800);
+
+    // stream 1 of u_part0 (ports 4 to 7) stalls while the others run
+    ready_hold_low[1] = 1'b1;
+    core_cycles(200);
+    ready_hold_low[1] = 1'b0;
+    core_cycles(600);
+
+    // four more streams stall in turn, each long enough to fill the window
+    for (int k = 0; k < STREAMS; k += 5) begin
+      ready_hold_low[k] = 1'b1;
+      core_cycles(120);
+      ready_hold_low[k] = 1'b0;
+    end
+    core_cycles(300);
+    drain("backpressure", 10000);
+    check_sticky("backpressure");
+    $display("backpressure: %0d packets, %0d copies", packets, released_total);
+  endtask
+
+  task automatic run_whole_partition();
+    set_ready(100);
+    write_group(200, {port_range(0, 7), port_range(56, 63)});
+    write_group(201, port_range(0, 63));
+    write_random_groups(0, 10);
+    wait_ready();
+    whole_groups = {200, 200, 200, 201, 201, 201};
+    traffic_mode = 1;
+    pattern_base = next_descriptor + 40;
+    traffic_on = 1'b1;
+    wait_accepts(40 + 32 * 6 + 100);
+    drain("whole_partition");
+    check_sticky("whole_partition");
+    for (int j = pattern_base; j < pattern_base + 32 * 6; j += 32)
+      if (!packet_complete[j] || count_ports(packet_seen[j]) != (packet_desc[j][17:10] == 8'd200 ? 16 : 64))
+        fail($sformatf("whole-partition packet %0d released %0d copies", j, count_ports(packet_seen[j])));
+    $display("whole_partition: whole-partition groups at packets %0d to %0d in steps of 32, %0d packets in all",
+             pattern_base, pattern_base + 32 * 5, packets);
+  endtask
+
+  // a COMMAND write d ns after core_rst_n falls, for d from 0 to 16
+  task automatic command_sweep();
+    logic [31:0] value;
+    logic [8:0]  index;
+    logic        error;
+    logic [31:0] rdata;
+    realtime     command_edge;
+    int          lead;
+    int          refused;
+    int          taken;
+    refused = 0;
+    taken = 0;
+    for (int offset = 0; offset <= 16; offset++) begin
+      index = 9'(160 + offset);
+      value = make_group(1'b1, 9'(random32(RNG_TEST)));
+      wait_ready();
+      op_count = 0;
+      op_add(1'b1, REG_TABLE_SEL, {23'd0, index});
+      op_add(1'b1, REG_WDATA_LO, value);
+      ahb_run();
+
+      // the address phase is sampled at the lead-th fab_clk edge from here
+      lead = 2 + int'($floor(17.0 / fab_period_ns));
+      command_edge = $realtime - SKEW * period_ns + real'(lead) * fab_period_ns;
+      core_pulse_done = 1'b0;
+      fork
+        begin
+          #(command_edge - real'(offset) - $realtime);
+          core_rst_n = 1'b0;
+          core_cycles(16);
+          #(period_ns * 0.4);
+          core_rst_n = 1'b1;
+          core_pulse_done = 1'b1;
+        end
+      join_none
+      fab_cycles(lead - 1);
+      ahb_access(1'b1, REG_COMMAND, CMD_WRITE, 3'd2, rdata, error);
+      wait_core_pulse();
+      wait_ready(600);
+      if (error)
+        refused++;
+      else
+        taken++;
+      group_shadow[index[7:0]] = error ? 32'd0 : value;
+      table_expect(GROUP_TABLE, index, {32'd0, group_shadow[index[7:0]]},
+                   $sformatf("COMMAND %0d ns after core_rst_n fell (%s)", offset, error ? "ERROR" : "OKAY"));
+      if (offset > 0)
+        table_expect(GROUP_TABLE, index - 9'd1, 64'd0, "group entry after the next core reset");
+    end
+    $display("core_reset: of the swept commands %0d were refused and %0d carried out", refused, taken);
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] status;
+    logic [31:0] saved [7];
+    longint      fall_cycle;
+    for (int k = 0; k < STREAMS; k++)
+      ready_percent[k] = 60 + random_below(RNG_TEST, 41);
+    write_random_groups(0, 6);
+    write_group(6, {port_range(10, 13), port_range(12, 14)});
+    active_groups.push_back(6);
+    wait_ready();
+    for (int g = 0; g < 7; g++)
+      saved[g] = group_shadow[g];
+    traffic_on = 1'b1;
+    core_cycles(500);
+
+    // visible registers must survive the core reset
+    op_count = 0;
+    op_add(1'b1, REG_TABLE_SEL, 32'h0001_0155);
+    op_add(1'b1, REG_WDATA_LO, 32'h5A5A_1234);
+    op_add(1'b1, REG_WDATA_HI, 32'hC3C3_8765);
+    ahb_run();
+    check_sticky("before the core reset");
+
+    // reset in mid-traffic, the descriptors still queued are taken after the clear
+    fall_cycle = cycle;
+    fork
+      pulse_core_reset(24);
+    join_none
+    fab_cycles(5);
+    register_read(REG_STATUS, status);
+    if (status[1])
+      fail("STATUS[1] (core_ready) still 1 while core_rst_n has been low for 20 ns");
+    wait_core_pulse();
+    traffic_on = 1'b0;
+    wait_ready(400);
+    if (desc_ready_rise_cycle <= fall_cycle)
+      fail("desc_ready did not rise after the core reset");
+    check_sticky("after the core reset");
+    register_expect(REG_TABLE_SEL, 32'h0001_0155, "TABLE_SEL across a core reset");
+    register_expect(REG_WDATA_LO, 32'h5A5A_1234, "WDATA_LO across a core reset");
+    register_expect(REG_WDATA_HI, 32'hC3C3_8765, "WDATA_HI across a core reset");
+    for (int g = 0; g < 7; g++)
+      table_expect(GROUP_TABLE, 9'(g), 64'd0, "group table after the core reset");
+
+    // cleared groups give empty packets, then the group entries return over the kept nodes
+    for (int i = 0; i < 24; i++)
+      send(i % 7, 3'(i), 1'b0, 6'd0);
+    drain("empty groups after the core reset");
+    for (int g = 0; g < 7; g++)
+      table_write(GROUP_TABLE, 9'(g), {32'd0, saved[g]});
+    wait_ready();
+    table_expect(GROUP_TABLE, 9'd3, {32'd0, saved[3]}, "group rewritten after the core reset");
+    traffic_on = 1'b1;
+    core_cycles(600);
+    drain("traffic after the core reset");
+    check_sticky("traffic after the core reset");
+
+    command_sweep();
+  endtask
+
+  task automatic run_fab_reset();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic        error;
+    for (int k = 0; k < STREAMS; k++)
+      ready_percent[k] = 70 + random_below(RNG_TEST, 31);
+    write_random_groups(0, 7);
+    write_group(7, {port_range(40, 43), port_range(41, 41)});
+    active_groups.push_back(7);
+    wait_ready();
+    traffic_on = 1'b1;
+    core_cycles(400);
+
+    // a group write that the core side has taken when the fabric reset falls
+    value = group_shadow[0];
+    table_write(GROUP_TABLE, 9'd9, {32'd0, value});
+    core_cycles(12);
+    pulse_fab_reset(5, 0.55);
+    wait_ready();
+    table_expect(GROUP_TABLE, 9'd9, {32'd0, value}, "group write taken before the fabric reset");
+    register_read(REG_STATUS, status);
+    if (!status[8])
+      fail("STATUS[8] (duplicate port) was lost in the fabric reset");
+    active_groups.push_back(9);
+
+    // second fabric reset with the bus idle, traffic still running
+    core_cycles(200);
+    pulse_fab_reset(4, 0.8);
+    core_cycles(400);
+    drain("fab_reset", 8000);
+    check_sticky("fab_reset");
+    $display("fab_reset: %0d packets, %0d copies", packets, released_total);
+  endtask
+
+  task automatic run_reset_first_access();
+    logic [31:0] value;
+    logic        error;
+    logic [31:0] rdata;
+    logic [31:0] table_value;
+    set_ready(100);
+    write_random_groups(0, 2);
+    wait_ready();
+
+    // register access in the first fab cycles after the fabric reset
+    for (int start = 0; start < 4; start++) begin
+      value = random32(RNG_TEST);
+      table_value = make_group(1'b1, 9'(random32(RNG_TEST)));
+      pulse_fab_reset(4, 0.35 + 0.1 * start);
+      if (start > 0)
+        fab_cycles(start);
+      else
+        bus_immediate = 1'b1;
+      op_count = 0;
+      op_add(1'b1, REG_WDATA_LO, value);
+      op_add(1'b0, REG_WDATA_LO, 32'd0);
+      op_add(1'b1, REG_TABLE_SEL, 32'd20 + 32'(start));
+      op_add(1'b0, REG_TABLE_SEL, 32'd0);
+      op_add(1'b1, REG_WDATA_LO, table_value);
+      op_add(1'b1, REG_COMMAND, CMD_WRITE);
+      op_add(1'b0, REG_STATUS, 32'd0);
+      ahb_run();
+      for (int i = 0; i < 7; i++)
+        if (op_error[i])
+          fail($sformatf("transfer %0d after the fabric reset (start cycle %0d) got ERROR", i, start));
+      if (op_rdata[1] !== value)
+        fail($sformatf("WDATA_LO written in fab cycle %0d after reset reads %h, expected %h", start, op_rdata[1], value));
+      if (op_rdata[3] !== 32'd20 + 32'(start))
+        fail($sformatf("TABLE_SEL written after the fabric reset reads %h", op_rdata[3]));
+      if (!op_rdata[6][0])
+        fail("STATUS read directly after a COMMAND write shows busy 0");
+      group_shadow[20 + start] = table_value;
+      wait_ready();
+      table_expect(GROUP_TABLE, 9'(20 + start), {32'd0, table_value},
+                   $sformatf("group write issued in fab cycle %0d after the fabric reset", start));
+    end
+
+    // a descriptor waits through the core reset, and a command follows the rise at once
+    fork
+      pulse_core_reset(24);
+    join_none
+    core_cycles(3);
+    send(0, 3'd5, 1'b0, 6'd0);
+    op_count = 0;
+    op_add(1'b1, REG_TABLE_SEL, 32'd30);
+    op_add(1'b1, REG_WDATA_LO, make_group(1'b1, 9'd77));
+    ahb_run();
+    wait_core_pulse();
+    command(CMD_WRITE, error);
+    if (!error)
+      fail("COMMAND write right after core_rst_n rose got OKAY while the group tables clear");
+    wait_ready(600);
+    table_expect(GROUP_TABLE, 9'd30, 64'd0, "group after a refused COMMAND");
+    if (first_accept_cycle != desc_ready_rise_cycle)
+      fail($sformatf("waiting descriptor taken in cycle %0d, desc_ready rose in cycle %0d",
+                     first_accept_cycle, desc_ready_rise_cycle));
+
+    // a command as soon as core_ready reads 1
+    register_write(REG_WDATA_LO, make_group(1'b1, 9'd78));
+    command(CMD_WRITE, error);
+    if (error)
+      fail("COMMAND write once core_ready is 1 got ERROR");
+    group_shadow[30] = make_group(1'b1, 9'd78);
+    table_expect(GROUP_TABLE, 9'd30, {32'd0, group_shadow[30]}, "first command after the clear");
+
+    // the groups come back and traffic resumes
+    for (int g = 0; g < 2; g++)
+      write_group(g, random_ports(8 + random_below(RNG_TEST, 25)));
+    wait_ready();
+    for (int i = 0; i < 60; i++)
+      send(i % 2, 3'(i), 1'b0, 6'd0);
+    drain("reset_first_access");
+    check_sticky("reset_first_access");
+  endtask
+
+  task automatic run_table_write();
+    logic [8:0]  first;
+    logic [63:0] node;
+    int          group;
+    set_ready(90);
+    prune_percent = 10;
+    write_random_groups(0, 8);
+    wait_ready();
+    traffic_on = 1'b1;
+    core_cycles(300);
+
+    // new list in unused nodes, then the group entry moves to it
+    for (int round = 0; round < 4; round++) begin
+      group = round * 2;
+      write_list(random_ports(8 + random_below(RNG_TEST, 25)), first);
+      table_write(GROUP_TABLE, 9'(group), {32'd0, make_group(1'b1, first)});
+      wait_ready();
+      core_cycles(250);
+    end
+
+    // a node of a live list rewritten in place with new encapsulation
+    first = group_shadow[1][8:0];
+    node = node_shadow[first];
+    node[16:0] = ~node[16:0];
+    node[40:24] = node[40:24] ^ 17'h1_5555;
+    table_write(NODE_TABLE, first, node);
+    wait_ready();
+    core_cycles(250);
+
+    // a group emptied and filled again under traffic
+    table_write(GROUP_TABLE, 9'd3, {32'd0, make_group(1'b0, group_shadow[3][8:0])});
+    wait_ready();
+    core_cycles(150);
+    table_write(GROUP_TABLE, 9'd3, {32'd0, make_group(1'b1, group_shadow[3][8:0])});
+    wait_ready();
+    core_cycles(200);
+    drain("table_write");
+    check_sticky("table_write");
+    $display("table_write: %0d packets, %0d copies", packets, released_total);
+  endtask
+
+  // the bench model itself, against hand counts
+  typedef struct packed {
+    logic [7:0] group;
+    logic       prune_en;
+    logic [5:0] prune_port;
+    logic [6:0] copies;
+    logic       duplicate;
+    logic       limit;
+  } model_case_t;
+
+  task automatic check_model(input model_case_t cases [$]);
+    foreach (cases[i]) begin
+      expand(make_descriptor_word(22'd0, cases[i].group, 3'd0, cases[i].prune_en, cases[i].prune_port),
+             1'b0, 1'b0, 9'd0, 64'd0);
+      if (count_ports(walk_ports) != int'(cases[i].copies) || walk_duplicate != cases[i].duplicate || walk_limit != cases[i].limit)
+        fail($sformatf("bench model: group %0d gives %0d copies dup %b limit %b, expected %0d %b %b",
+                       cases[i].group, count_ports(walk_ports), walk_duplicate, walk_limit,
+                       cases[i].copies, cases[i].duplicate, cases[i].limit));
+    end
+  endtask
+
+  task automatic sticky_case(input int group, input logic prune_en, input logic [5:0] prune_port, input string what);
+    clear_sticky();
+    check_sticky({what, " after clear"});
+    send(group, 3'd1, prune_en, prune_port);
+    send(group, 3'd6, prune_en, prune_port);
+    drain(what);
+    check_sticky(what);
+  endtask
+
+  task automatic run_corner_cases();
+    logic [11:0] unmapped [4] = '{12'h01C, 12'h020, 12'h100, 12'hFFC};
+    logic [31:0] codes [5] = '{32'd0, 32'd4, 32'd7, 32'hFFFF_FFFF, 32'h0000_0101};
+    logic [31:0] rdata;
+    logic        error;
+    logic [8:0]  nodes [$];
+    logic [8:0]  first;
+    logic [63:0] value;
+    set_ready(100);
+
+    // register map
+    register_write(REG_TABLE_SEL, 32'hFFFF_FFFF);
+    register_expect(REG_TABLE_SEL, 32'h0001_01FF, "TABLE_SEL reserved bits");
+    register_write(REG_WDATA_LO, 32'hA5A5_0F0F);
+    register_write(REG_WDATA_HI, 32'h0F0F_A5A5);
+    register_expect(REG_WDATA_LO, 32'hA5A5_0F0F, "WDATA_LO");
+    register_expect(REG_WDATA_HI, 32'h0F0F_A5A5, "WDATA_HI");
+    register_expect(REG_COMMAND, 32'd0, "COMMAND");
+    foreach (unmapped[i]) begin
+      register_write(unmapped[i], 32'hDEAD_BEEF);
+      register_expect(unmapped[i], 32'd0, "unmapped address");
+    end
+
+    // wrong size
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      ahb_access(1'b1, REG_WDATA_LO, 32'h1111_2222, 3'(size), rdata, error);
+      if (!error)
+        fail($sformatf("write with hsize %0d got OKAY", size));
+      ahb_access(1'b0, REG_WDATA_LO, 32'd0, 3'(size), rdata, error);
+      if (!error)
+        fail($sformatf("read with hsize %0d got OKAY", size));
+    end
+    register_expect(REG_WDATA_LO, 32'hA5A5_0F0F, "WDATA_LO after writes of the wrong size");
+    ahb_access(1'b1, REG_COMMAND, CMD_WRITE, 3'd1, rdata, error);
+    if (!error)
+      fail("COMMAND write with hsize 1 got OKAY");
+    register_read(REG_STATUS, rdata);
+    if (rdata[0])
+      fail("a COMMAND write of the wrong size set busy");
+
+    // lists for the replication rules
+    init_node_pool();
+    write_group(40, '{3, 9, 3, 20});
+    write_group(41, '{5, 5, 17});
+    write_group(42, '{1, 2, 40, 63});
+    write_group(43, '{60, 50, 2, 33, 7});
+    write_group(44, port_range(0, 39));
+
+    // one port per node, so 40 nodes walk past the limit
+    nodes.delete();
+    for (int n = 0; n < 40; n++)
+      nodes.push_back(take_node());
+    for (int n = 0; n < 40; n++)
+      table_write(NODE_TABLE, nodes[n], make_node(make_entry(n % 2 == 0, 6'(n % 2 == 0 ? n : 63 - n), 17'(n)),
+                                                  make_entry(n % 2 == 1, 6'(n % 2 == 1 ? n : 63 - n), 17'(1000 + n)),
+                                                  (n + 1 < 40) ? nodes[n+1] : 9'd0, n == 39));
+    table_write(GROUP_TABLE, 9'd45, {32'd0, make_group(1'b1, nodes[0])});
+    table_write(GROUP_TABLE, 9'd46, {32'd0, make_group(1'b1, nodes[8])});
+    table_write(GROUP_TABLE, 9'd47, {32'd0, make_group(1'b1, nodes[7])});
+
+    // looped lists, a self loop, invalid entries and an empty list
+    nodes.delete();
+    for (int n = 0; n < 6; n++)
+      nodes.push_back(take_node());
+    table_write(NODE_TABLE, nodes[0], make_node(make_entry(1'b1, 6'd1, 17'h0_0101), make_entry(1'b1, 6'd2, 17'h0_0102), nodes[1], 1'b0));
+    table_write(NODE_TABLE, nodes[1], make_node(make_entry(1'b1, 6'd3, 17'h0_0103), make_entry(1'b1, 6'd4, 17'h0_0104), nodes[0], 1'b0));
+    table_write(NODE_TABLE, nodes[2], make_node(make_entry(1'b1, 6'd5, 17'h1_0005), make_entry(1'b0, 6'd6, 17'h1_0006), nodes[2], 1'b0));
+    table_write(NODE_TABLE, nodes[3], make_node(make_entry(1'b0, 6'd8, 17'h0_0008), make_entry(1'b1, 6'd9, 17'h0_0009), nodes[4], 1'b0));
+    table_write(NODE_TABLE, nodes[4], make_node(make_entry(1'b0, 6'd10, 17'h0_0010), make_entry(1'b0, 6'd11, 17'h0_0011), nodes[5], 1'b0));
+    table_write(NODE_TABLE, nodes[5], make_node(make_entry(1'b1, 6'd12, 17'h0_0012), make_entry(1'b1, 6'd9, 17'h0_0013), 9'h1FF, 1'b1));
+    table_write(GROUP_TABLE, 9'd48, {32'd0, make_group(1'b1, nodes[0])});
+    table_write(GROUP_TABLE, 9'd49, {32'd0, make_group(1'b1, nodes[2])});
+    table_write(GROUP_TABLE, 9'd50, {32'd0, make_group(1'b1, nodes[3])});
+    table_write(GROUP_TABLE, 9'd51, {32'd0, make_group(1'b1, nodes[4])});
+    table_write(GROUP_TABLE, 9'd52, {32'd0, make_group(1'b0, nodes[0])});
+    // index bit 8 is not used for the group table
+    table_write(GROUP_TABLE, 9'h100 | 9'd53, {32'd0, make_group(1'b1, group_shadow[42][8:0])});
+    wait_ready();
+
+    check_model('{
+      '{8'd40, 1'b0, 6'd0, 7'd3, 1'b1, 1'b0},
+      '{8'd41, 1'b0, 6'd0, 7'd2, 1'b1, 1'b0},
+      '{8'd41, 1'b1, 6'd5, 7'd1, 1'b0, 1'b0},
+      '{8'd42, 1'b1, 6'd40, 7'd3, 1'b0, 1'b0},
+      '{8'd42, 1'b1, 6'd7, 7'd4, 1'b0, 1'b0},
+      '{8'd42, 1'b0, 6'd40, 7'd4, 1'b0, 1'b0},
+      '{8'd44, 1'b0, 6'd0, 7'd40, 1'b0, 1'b0},
+      '{8'd45, 1'b0, 6'd0, 7'd32, 1'b0, 1'b1},
+      '{8'd46, 1'b0, 6'd0, 7'd32, 1'b0, 1'b0},
+      '{8'd47, 1'b0, 6'd0, 7'd32, 1'b0, 1'b1},
+      '{8'd48, 1'b0, 6'd0, 7'd4, 1'b1, 1'b1},
+      '{8'd49, 1'b0, 6'd0, 7'd1, 1'b1, 1'b1},
+      '{8'd50, 1'b0, 6'd0, 7'd2, 1'b1, 1'b0},
+      '{8'd51, 1'b0, 6'd0, 7'd2, 1'b0, 1'b0},
+      '{8'd52, 1'b0, 6'd0, 7'd0, 1'b0, 1'b0},
+      '{8'd53, 1'b0, 6'd0, 7'd4, 1'b0, 1'b0},
+      '{8'd99, 1'b0, 6'd0, 7'd0, 1'b0, 1'b0}});
+
+    // read-back of both tables
+    table_expect(GROUP_TABLE, 9'd53, {32'd0, group_shadow[53]}, "group written with index bit 8");
+    table_expect(GROUP_TABLE, 9'd52, {32'd0, group_shadow[52]}, "group with valid 0");
+    for (int n = 0; n < 4; n++)
+      table_expect(NODE_TABLE, nodes[n], node_shadow[nodes[n]], "node");
+    value = make_node(make_entry(1'b1, 6'd63, 17'h1_FFFF), make_entry(1'b1, 6'd0, 17'h0_0001), 9'h155, 1'b1);
+    table_write(NODE_TABLE, 9'h1FE, value);
+    table_write(NODE_TABLE, 9'h0FE, ~value & 64'h03FF_FFFF_FFFF_FFFF);
+    table_expect(NODE_TABLE, 9'h1FE, value, "node in bank 1");
+    table_expect(NODE_TABLE, 9'h0FE, ~value & 64'h03FF_FFFF_FFFF_FFFF, "node in bank 0");
+
+    // pruning, empty groups and invalid entries raise no flag
+    clear_sticky();
+    send(42, 3'd2, 1'b1, 6'd40);
+    send(42, 3'd3, 1'b1, 6'd7);
+    send(42, 3'd4, 1'b0, 6'd40);
+    send(42, 3'd5, 1'b1, 6'd1);
+    send(52, 3'd0, 1'b0, 6'd0);
+    send(99, 3'd0, 1'b0, 6'd0);
+    send(51, 3'd7, 1'b0, 6'd0);
+    send(53, 3'd1, 1'b0, 6'd0);
+    send(44, 3'd1, 1'b1, 6'd39);
+    send(46, 3'd2, 1'b0, 6'd0);
+    drain("pruning and empty groups");
+    check_sticky("pruning and empty groups");
+
+    // each flag alone, then both, cleared in between
+    sticky_case(40, 1'b0, 6'd0, "duplicate across nodes");
+    sticky_case(41, 1'b0, 6'd0, "duplicate in one node");
+    sticky_case(41, 1'b1, 6'd5, "duplicate of a pruned port");
+    sticky_case(50, 1'b0, 6'd0, "invalid entries and a duplicate");
+    sticky_case(45, 1'b0, 6'd0, "40-node list");
+    sticky_case(47, 1'b0, 6'd0, "33-node list");
+    sticky_case(48, 1'b0, 6'd0, "two-node loop");
+    sticky_case(49, 1'b0, 6'd0, "self loop");
+
+    // commands while busy
+    wait_ready();
+    value = {32'd0, make_group(1'b1, 9'd300)};
+    op_count = 0;
+    op_add(1'b1, REG_TABLE_SEL, 32'd60);
+    op_add(1'b1, REG_WDATA_LO, value[31:0]);
+    op_add(1'b1, REG_COMMAND, CMD_WRITE);
+    op_add(1'b1, REG_COMMAND, CMD_CLEAR);
+    op_add(1'b0, REG_STATUS, 32'd0);
+    ahb_run();
+    if (op_error[2])
+      fail("table write command got ERROR");
+    if (!op_error[3])
+      fail("COMMAND write directly after an accepted one got OKAY");
+    if (!op_rdata[4][8] || !op_rdata[4][9])
+      fail($sformatf("sticky flags gone after a refused clear command, STATUS %h", op_rdata[4]));
+    group_shadow[60] = value[31:0];
+    wait_ready();
+    op_count = 0;
+    op_add(1'b1, REG_TABLE_SEL, 32'd60);
+    op_add(1'b1, REG_WDATA_LO, 32'd0);
+    op_add(1'b1, REG_COMMAND, CMD_READ);
+    op_add(1'b1, REG_COMMAND, CMD_WRITE);
+    ahb_run();
+    if (op_error[2] || !op_error[3])
+      fail("read command followed by a write command: expected OKAY then ERROR");
+    wait_ready();
+    register_expect(REG_RDATA_LO, value[31:0], "group read before a refused write");
+    register_expect(REG_RDATA_HI, 32'd0, "RDATA_HI of a group read");
+    table_expect(GROUP_TABLE, 9'd60, value, "group after a refused write command");
+    check_sticky("after refused clear commands");
+
+    // other codes do nothing
+    op_count = 0;
+    op_add(1'b1, REG_TABLE_SEL, 32'd60);
+    op_add(1'b1, REG_WDATA_LO, 32'd0);
+    ahb_run();
+    foreach (codes[i]) begin
+      op_count = 0;
+      op_add(1'b1, REG_COMMAND, codes[i]);
+      op_add(1'b0, REG_STATUS, 32'd0);
+      ahb_run();
+      if (op_error[0])
+        fail($sformatf("COMMAND code %h got ERROR", codes[i]));
+      if (op_rdata[1][0])
+        fail($sformatf("COMMAND code %h set busy", codes[i]));
+    end
+    table_expect(GROUP_TABLE, 9'd60, value, "group after unknown command codes");
+
+    // read-only registers
+    register_read(REG_RDATA_LO, rdata);
+    register_write(REG_RDATA_LO, ~rdata);
+    register_expect(REG_RDATA_LO, rdata, "RDATA_LO after a write");
+    register_write(REG_STATUS, 32'hFFFF_FFFF);
+    register_read(REG_STATUS, rdata);
+    if (rdata[0])
+      fail("a write to STATUS set busy");
+    clear_sticky();
+    check_sticky("final clear");
+  endtask
+
+  // start-up
+  task automatic start_up();
+    for (int k = 0; k < STREAMS; k++) begin
+      ready_percent[k] = 100;
+      released_stream[k] = 0;
+    end
+    for (int p = 0; p < PORTS; p++)
+      last_index[p] = -1;
+    for (int g = 0; g < 256; g++)
+      group_shadow[g] = '0;
+    for (int n = 0; n < NODES; n++)
+      node_shadow[n] = '0;
+    init_node_pool();
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    fab_cycles(5);
+    #(fab_period_ns * 0.4);
+    fab_rst_n = 1'b1;
+    core_cycles(3);
+    #(period_ns * 0.4);
+    core_rst_n = 1'b1;
+    wait_ready(600);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    fab_period_ns = 4.0 * period_ns;
+    rng[RNG_TEST] = (32'h9E37_79B9 ^ 32'(seed)) | 32'd1;
+    rng[RNG_TRAFFIC] = (32'h85EB_CA6B ^ (32'(seed) << 8)) | 32'd1;
+    rng[RNG_READY] = (32'hC2B2_AE35 ^ (32'(seed) << 16)) | 32'd1;
+
+    // fab_clk at a quarter of the core rate, started at an odd phase
+    fork
+      begin
+        #(period_ns * (0.5 - SKEW));
+        forever begin
+          -> core_sample;
+          #(period_ns * SKEW);
+          core_clk = 1'b1;
+          #(period_ns * SKEW / 2.0);
+          -> core_settle;
+          #(period_ns * SKEW / 2.0);
+          -> core_drive;
+          #(period_ns * (0.5 - SKEW));
+          core_clk = 1'b0;
+          #(period_ns * (0.5 - SKEW));
+        end
+      end
+      begin
+        #(period_ns * (1.37 - SKEW));
+        forever begin
+          -> fab_sample;
+          #(period_ns * SKEW);
+          fab_clk = 1'b1;
+          #(period_ns * SKEW);
+          fab_drive_time = $realtime;
+          -> fab_drive;
+          #(fab_period_ns / 2.0 - period_ns * SKEW);
+          fab_clk = 1'b0;
+          #(fab_period_ns / 2.0 - period_ns * SKEW);
+        end
+      end
+    join_none
+
+    $display("run %s, seed %0d, core_clk %0.3f ns, fab_clk %0.3f ns", test_name, seed, period_ns, fab_period_ns);
+    start_up();
+    case (test_name)
+      "workload": begin
+        watchdog_cycles = 40000;
+        run_workload();
+      end
+      "backpressure": begin
+        watchdog_cycles = 40000;
+        run_backpressure();
+      end
+      "whole_partition": begin
+        watchdog_cycles = 40000;
+        run_whole_partition();
+      end
+      "core_reset": begin
+        watchdog_cycles = 60000;
+        run_core_reset();
+      end
+      "fab_reset": begin
+        watchdog_cycles = 40000;
+        run_fab_reset();
+      end
+      "reset_first_access": begin
+        watchdog_cycles = 30000;
+        run_reset_first_access();
+      end
+      "table_write": begin
+        watchdog_cycles = 40000;
+        run_table_write();
+      end
+      "corner_cases": begin
+        watchdog_cycles = 60000;
+        run_corner_cases();
+      end
+      default:
+        fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    // copies that came after a drain are checked once more
+    drain("end of run", 2000);
+
+    $display("run %s: %0d packets, %0d copies, %0d core cycles, %0d errors",
+             test_name, packets, released_total, cycle, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
