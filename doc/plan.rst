@@ -140,8 +140,16 @@ The window (``mre_window``) holds 32 slots for each of the partition's eight por
 two window macros, addressed by ``{port[1:0], seq[4:0]}`` in the macro selected by
 ``port[2]``. Each slot has a valid flop, and each sequence slot has a done flop and a wrap
 tag. Release stream 0 serves ports 0 to 3 and stream 1 ports 4 to 7, each with a four-way
-round-robin arbiter among the heads whose slot is valid, a macro read, and a skid buffer
-that keeps full rate under valid/ready.
+round-robin arbiter among the heads whose slot is valid, a macro read, and a three-entry
+output queue that keeps full rate under valid/ready. A read is issued only while the queue
+and the read in flight leave an entry free, and the late ``rel_ready`` input only selects
+between two prepared next states of the queue.
+
+A copy read from its slot still counts against its head until the port takes it. Each port
+keeps a count of its buffered copies (at most four), and its head skips an empty slot only
+when that count is zero, so the buffered copies are always the last positions that the head
+has passed. The retire pointer takes the head less this count, so a packet stays in flight
+until every copy has been taken at its port, which is what the 32-packet limit counts.
 
 Pipeline
 ~~~~~~~~

@@ -86,7 +86,15 @@ module mre_voq #(
       assign flit[slot] = stored;
     end
 
-    assign queue_head[queue] = flit[read_index];
+    // a read index past the last entry never occurs; the loop keeps the mux free of unknowns
+    always_comb begin
+      queue_head[queue] = flit[0];
+      for (int slot = 1; slot < QUEUE_DEPTH; slot++) begin
+        if (read_index == INDEX_WIDTH'(slot)) begin
+          queue_head[queue] = flit[slot];
+        end
+      end
+    end
     assign queue_empty[queue] = empty;
     assign queue_full[queue] = full;
     assign queue_count[3*queue +: 3] = count;

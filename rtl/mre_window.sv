@@ -222,6 +222,7 @@ module mre_window (
   logic [1:0]  queue_count [2];
   logic [1:0]  stream_ready;
   logic [1:0]  stream_pop;
+  logic [1:0]  stream_valid;
   logic [47:0] stream_data [2];
 
   assign stream_ready = {rel1_ready, rel0_ready};
@@ -235,7 +236,6 @@ module mre_window (
   end
 
   logic [1:0] count_next [2];
-  logic [1:0] stream_valid;
 
   always @(*) begin
     for (int stream = 0; stream < 2; stream++) begin
