@@ -1,0 +1,2 @@
+read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+write_def $::env(RESULTS_DIR)/3_3_place_gp.def
