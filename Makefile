@@ -24,7 +24,7 @@ RESULTS := $(PARTITION)/flow/results/asap7/mre_partition/base
 REPORTS := $(PARTITION)/flow/reports/asap7/mre_partition/base
 
 .PHONY: all synth partition-synth cluster-synth partition-place partition-abstract partition-equivalence \
-  model bench clean FORCE
+  model bench clean docs ci-bench-cluster ci-bench-partition ci-early-partition ci-early-cluster ci-floorplan FORCE
 all: synth partition-place partition-abstract
 
 # a stamp holds the hash of its prerequisites' content and of the settings given, and is rewritten only
@@ -103,7 +103,13 @@ $(eval $(call layout_view,picture,placed_def,flow/scripts/picture.tcl))
 $(eval $(call layout_view,abstract,3_3_place_gp,flow/scripts/abstract.tcl))
 $(eval $(call layout_view,timing_view,3_3_place_gp,flow/scripts/timing_view.tcl $(PARTITION_SDC)))
 
-partition-place: $(PARTITION)/placed.def $(PARTITION)/placed_timing.rpt $(PARTITION)/placed.png
+partition-place: $(PARTITION)/placed.def $(PARTITION)/placed_timing.rpt $(PARTITION)/placed.png $(PARTITION)/placed_checks.log
+
+# the placed database fails on a constraint that matches nothing, an unconstrained endpoint, an illegal
+# macro or an unconnected supply pin
+$(PARTITION)/placed_checks.log: $(RESULTS)/3_3_place_gp.odb $(PARTITION_SDC) flow/scripts/placed_checks.tcl
+	$(call layout_script,partition,flow/scripts/placed_checks.tcl,$(PARTITION_SDC))
+	grep -h "placed design checks" $(BUILD)/partition/flow/logs/asap7/mre_partition/base/placed_checks.log > $@
 
 $(PARTITION)/placed.def: $(STAMPS)/placed_def.hash | $(RESULTS)/3_3_place_gp.odb
 	$(call layout_script,partition,flow/scripts/write_def.tcl,$(PARTITION_SDC))
@@ -137,6 +143,32 @@ model:
 bench: synth
 	signoff run signoff/mre_partition.toml --only lock,design,bench --out $(BUILD)/signoff-bench-partition
 	signoff run signoff/mre_cluster.toml --only lock,design,bench --out $(BUILD)/signoff-bench-cluster
+
+# continuous integration
+CI := $(BUILD)/ci
+
+docs:
+	@for file in doc/*.rst runs/*.rst tools/README.rst; do \
+	  python3 -m docutils --halt=warning $$file /dev/null || exit 1; done
+	@echo "documents parse"
+
+ci-bench-cluster:
+	signoff run signoff/mre_cluster.toml --only lock,design,bench,mutants -j 8 --out $(CI)/signoff-cluster
+
+ci-bench-partition:
+	signoff run signoff/mre_partition.toml --only lock,design,bench --out $(CI)/signoff-partition
+
+ci-early-partition: $(PARTITION)/placed.def
+	signoff run signoff/mre_partition.toml --early $(PARTITION)/placed.def --out $(CI)/early-partition
+
+ci-early-cluster: $(CLUSTER)/synth.v
+	signoff run signoff/mre_cluster.toml --early $(CLUSTER)/synth.v --out $(CI)/early-cluster
+
+ci-floorplan: $(PARTITION)/placed.def
+	python3 checks/check_floorplan.py --self-test
+	python3 checks/check_floorplan.py $(PARTITION)/placed.def --config flow/partition/config.mk
+	python3 checks/slvt_share.py --self-test
+	python3 checks/slvt_share.py $(PARTITION)/placed.def
 
 clean:
 	rm -rf $(PARTITION) $(CLUSTER) $(BUILD)/signoff-bench-partition $(BUILD)/signoff-bench-cluster
