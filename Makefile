@@ -125,7 +125,8 @@ $(PARTITION)/placed.png: $(STAMPS)/picture.hash | $(PARTITION)/placed.def
 	  openroad -no_init -exit flow/scripts/picture.tcl > $(PARTITION)/picture.log 2>&1
 
 # views for the top: the placed partition with its pins, and its timing at each corner in a session of its own
-partition-abstract: $(PARTITION)/mre_partition.lef $(PARTITION)/mre_partition_slow.lib $(PARTITION)/mre_partition_fast.lib
+partition-abstract: $(PARTITION)/mre_partition.lef $(PARTITION)/mre_partition_slow.lib $(PARTITION)/mre_partition_fast.lib \
+  $(PARTITION)/mre_partition_typical.lib
 
 $(PARTITION)/mre_partition.lef: $(STAMPS)/abstract.hash | $(RESULTS)/3_3_place_gp.odb
 	$(call layout_script,partition,flow/scripts/abstract.tcl,$(PARTITION_SDC))
@@ -161,7 +162,7 @@ ci-bench-partition:
 ci-early-partition: $(PARTITION)/placed.def
 	signoff run signoff/mre_partition.toml --early $(PARTITION)/placed.def --out $(CI)/early-partition
 
-ci-early-cluster: $(CLUSTER)/synth.v
+ci-early-cluster: $(CLUSTER)/synth.v partition-abstract
 	signoff run signoff/mre_cluster.toml --early $(CLUSTER)/synth.v --out $(CI)/early-cluster
 
 ci-floorplan: $(PARTITION)/placed.def

@@ -11,7 +11,7 @@ gds = "build/cluster/final.gds"
 name = "mre_partition"
 lef = "build/partition/mre_partition.lef"
 gds = "build/partition/final.gds"
-lib = { slow = "build/partition/mre_partition_slow.lib", fast = "build/partition/mre_partition_fast.lib" }
+lib = { slow = "build/partition/mre_partition_slow.lib", typical = "build/partition/mre_partition_typical.lib", fast = "build/partition/mre_partition_fast.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"

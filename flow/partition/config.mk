@@ -15,6 +15,7 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # floorplan
 export OUTLINE_UTILIZATION = 53
@@ -28,3 +29,22 @@ export POST_PDN_TCL = $(HOOKS)/pins.tcl
 
 # routing
 export MAX_ROUTING_LAYER = M6
+
+# the stages after the scan stitch run as their own variant of the flow
+ifeq ($(FLOW_VARIANT),scan)
+export CONSTRAINTS_FILE = $(SDC_FILE)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# clock tree
+export PRE_CTS_TCL = $(HOOKS)/cts_macros.tcl
+export POST_CTS_TCL = $(HOOKS)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L -no_inverters -max_skew 40 -max_sink_slew 60
+export HOLD_SLACK_MARGIN = 10
+
+# routing and finishing
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export GDS_ALLOW_EMPTY = fake.*
+endif
