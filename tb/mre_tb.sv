@@ -239,7 +239,6 @@ module mre_tb;
   int     sticky_from = 0;
   int     last_index [PORTS];
   longint released_total = 0;
-  longint released_stream [STREAMS];
 
   function automatic void update_complete(int index);
     logic done;
@@ -340,7 +339,6 @@ module mre_tb;
     handle = copy[47:26];
     index = int'(handle[12:0]);
     released_total++;
-    released_stream[stream]++;
     if (copy[8:5] != 4'(stream)) begin
       fail($sformatf("stream %0d released a copy for port %0d", stream, port));
       return;
@@ -582,6 +580,8 @@ module mre_tb;
       if (cycle - core_rise_cycle < 256 || cycle - core_rise_cycle > 272)
         fail($sformatf("desc_ready rose %0d core cycles after core_rst_n rose (256 to 272 allowed)",
                        cycle - core_rise_cycle));
+      else
+        $display("desc_ready rose %0d core cycles after core_rst_n rose", cycle - core_rise_cycle);
     end
 
     // release streams
@@ -705,7 +705,6 @@ module mre_tb;
   logic        op_error [MAX_OPS];
   int          op_waits [MAX_OPS];
   int          op_count = 0;
-  logic        ahb_aborted = 1'b0;
   logic        bus_immediate = 1'b0;
   longint      command_fab_cycle = -1;
   realtime     command_time = -1.0;
@@ -727,7 +726,6 @@ module mre_tb;
     next_address = 0;
     in_data = -1;
     finished = 0;
-    ahb_aborted = 1'b0;
     for (int i = 0; i < op_count; i++) begin
       op_waits[i] = 0;
       op_error[i] = 1'b0;
@@ -753,7 +751,6 @@ module mre_tb;
         ahb_hwdata = op_write[in_data] ? op_wdata[in_data] : 32'd0;
       @(fab_drive);
       if (!s_fab_rst_n) begin
-        ahb_aborted = 1'b1;
         ahb_hsel = 1'b0;
         ahb_htrans = 2'b00;
         fail("fabric reset during a transfer of the bench");
@@ -982,9 +979,11 @@ module mre_tb;
 
   task automatic table_expect(input logic table_id, input logic [8:0] index, input logic [63:0] expected, input string what);
     logic [63:0] value;
+    string       name;
+    name = table_id ? "node" : "group";
     table_read(table_id, index, value);
     if (value !== expected)
-      fail($sformatf("%s: %s entry %0d reads %h, expected %h", what, table_id ? "node" : "group", index, value, expected));
+      fail($sformatf("%s: %s entry %0d reads %h, expected %h", what, name, index, value, expected));
   endtask
 
   task automatic clear_sticky();
@@ -1316,11 +1315,14 @@ module mre_tb;
     logic        error;
     logic [31:0] rdata;
     realtime     command_edge;
-    int          lead;
+    string       outcomes;
+    string       response;
+    int          edges_ahead;
     int          refused;
     int          taken;
     refused = 0;
     taken = 0;
+    outcomes = "";
     for (int offset = 0; offset <= 16; offset++) begin
       index = 9'(160 + offset);
       value = make_group(1'b1, 9'(random32(RNG_TEST)));
@@ -1330,9 +1332,9 @@ module mre_tb;
       op_add(1'b1, REG_WDATA_LO, value);
       ahb_run();
 
-      // the address phase is sampled at the lead-th fab_clk edge from here
-      lead = 2 + int'($floor(17.0 / fab_period_ns));
-      command_edge = $realtime - SKEW * period_ns + real'(lead) * fab_period_ns;
+      // the address phase is sampled edges_ahead fab_clk edges from here
+      edges_ahead = 2 + int'($floor(17.0 / fab_period_ns));
+      command_edge = $realtime - SKEW * period_ns + real'(edges_ahead) * fab_period_ns;
       core_pulse_done = 1'b0;
       fork
         begin
@@ -1344,7 +1346,7 @@ module mre_tb;
           core_pulse_done = 1'b1;
         end
       join_none
-      fab_cycles(lead - 1);
+      fab_cycles(edges_ahead - 1);
       ahb_access(1'b1, REG_COMMAND, CMD_WRITE, 3'd2, rdata, error);
       wait_core_pulse();
       wait_ready(600);
@@ -1352,13 +1354,16 @@ module mre_tb;
         refused++;
       else
         taken++;
+      outcomes = {outcomes, error ? "E" : "O"};
+      response = error ? "ERROR" : "OKAY";
       group_shadow[index[7:0]] = error ? 32'd0 : value;
       table_expect(GROUP_TABLE, index, {32'd0, group_shadow[index[7:0]]},
-                   $sformatf("COMMAND %0d ns after core_rst_n fell (%s)", offset, error ? "ERROR" : "OKAY"));
+                   $sformatf("COMMAND %0d ns after core_rst_n fell (%s)", offset, response));
       if (offset > 0)
         table_expect(GROUP_TABLE, index - 9'd1, 64'd0, "group entry after the next core reset");
     end
-    $display("core_reset: of the swept commands %0d were refused and %0d carried out", refused, taken);
+    $display("core_reset: of the swept commands %0d were refused and %0d carried out, by offset 0 to 16 ns: %s",
+             refused, taken, outcomes);
   endtask
 
   task automatic run_core_reset();
@@ -1367,6 +1372,7 @@ module mre_tb;
     longint      fall_cycle;
     for (int k = 0; k < STREAMS; k++)
       ready_percent[k] = 60 + random_below(RNG_TEST, 41);
+    gap_percent = 10;
     write_random_groups(0, 6);
     write_group(6, {port_range(10, 13), port_range(12, 14)});
     active_groups.push_back(6);
@@ -1422,6 +1428,7 @@ module mre_tb;
   endtask
 
   task automatic run_fab_reset();
+    int          landed;
     logic [31:0] status;
     logic [31:0] value;
     logic        error;
@@ -1445,6 +1452,37 @@ module mre_tb;
     if (!status[8])
       fail("STATUS[8] (duplicate port) was lost in the fabric reset");
     active_groups.push_back(9);
+
+    // fabric reset 0 to 9 core cycles after a COMMAND write, then the write is issued again
+    landed = 0;
+    for (int delay = 0; delay < 10; delay++) begin
+      logic [63:0] entry;
+      value = make_group(1'b1, 9'(random32(RNG_TEST)));
+      wait_ready();
+      op_count = 0;
+      op_add(1'b1, REG_TABLE_SEL, 32'd10 + 32'(delay));
+      op_add(1'b1, REG_WDATA_LO, value);
+      op_add(1'b1, REG_COMMAND, CMD_WRITE);
+      ahb_run();
+      if (op_error[2])
+        fail("group write before an early fabric reset got ERROR");
+      #(period_ns * (real'(delay) + 0.3));
+      fab_rst_n = 1'b0;
+      fab_cycles(4);
+      #(fab_period_ns * 0.6);
+      fab_rst_n = 1'b1;
+      wait_ready();
+      table_read(GROUP_TABLE, 9'(10 + delay), entry);
+      if (entry !== 64'd0 && entry !== {32'd0, value})
+        fail($sformatf("group write cut by a fabric reset after %0d core cycles left %h", delay, entry));
+      if (entry === {32'd0, value})
+        landed++;
+      table_write(GROUP_TABLE, 9'(10 + delay), {32'd0, value});
+      wait_ready();
+      table_expect(GROUP_TABLE, 9'(10 + delay), {32'd0, value}, "group write issued again after a fabric reset");
+    end
+
+    $display("fab_reset: %0d of 10 commands cut by a fabric reset had taken effect", landed);
 
     // second fabric reset with the bus idle, traffic still running
     core_cycles(200);
@@ -1541,6 +1579,7 @@ module mre_tb;
     int          group;
     set_ready(90);
     prune_percent = 10;
+    gap_percent = 15;
     write_random_groups(0, 8);
     wait_ready();
     traffic_on = 1'b1;
@@ -1807,7 +1846,6 @@ module mre_tb;
   task automatic start_up();
     for (int k = 0; k < STREAMS; k++) begin
       ready_percent[k] = 100;
-      released_stream[k] = 0;
     end
     for (int p = 0; p < PORTS; p++)
       last_index[p] = -1;

@@ -1,0 +1,78 @@
+# Andkhoy-MRE
+
+Andkhoy-MRE is the multicast replication engine cluster of one switch pipeline, on ASAP7 at
+1.0 GHz. It takes one 40-bit multicast descriptor per cycle, replicates each packet into one
+48-bit copy for every member port of its group, and releases the copies to the pipeline's 64
+egress ports in packet order per port, on 16 valid/ready release streams. The cluster is eight
+hardened copies of one engine partition (`mre_partition`, 11,500 cells and five SRAM macros
+each) around a top (`mre_cluster`, 7,800 cells) that holds the dispatcher, the allocator and
+crossbar of the release path, and an AHB-Lite configuration slave on its own clock.
+
+![Partition after global placement](doc/images/partition_placed.png)
+
+The partition after global placement (made by `make pictures` from the placed DEF): the node
+banks on the west edge, the group table at the south-east, the two window macros back to back
+at the north edge, the spine edge with its pins at the bottom.
+
+## Targets and results
+
+Figures are from commit FIGURES_COMMIT unless a row says otherwise. Slack is at SS
+(0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, with ideal clocks after global
+placement, and rests on the typical-only SRAM models, so it is an estimate.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Sustained copies per cycle (groups of 8 to 32 ports) | at least 6.0 | 6.67 | testbench run `workload` |
+| Throughput model at the chosen queue depth (6) | at least 6.0 | 6.87 | `python3 model/mre_model.py --table` |
+| Partition cells at first synthesis | planned 22,000, at most 44,000 | 11,516 | `make synth` |
+| Top cells at first synthesis | planned 15,000, at most 30,000 | 7,779 | `make synth` |
+| Partition utilization | 53% | 52.9% computed, 53.9% after global placement | `checks/check_floorplan.py` |
+| Partition setup slack after global placement | WNS no worse than -50 ps | +73 ps | `make partition-place` |
+| SLVT share of cells | at most 32% | 1.8% (partition synthesis) | `checks/slvt_share.py` |
+| Channels between partitions | at most 12 um | 8.2 um | `checks/channels.py` |
+| Spine use of M4 and M6 at global route | at most 85%, no overflow | TOP_SPINE | `make cluster-grt` |
+| Top setup slack after global placement | WNS no worse than -50 ps | TOP_WNS | `make cluster-place` |
+| Partition netlist against its RTL | equivalent | equivalent | `make partition-equivalence` |
+| Clock insertion and skew through the hierarchy | at most 595 ps and 100 ps | not measured yet (no clock tree) | `checks/flat_timing.sh --clock-tree` |
+| Static IR drop | 1% partition, 2% top | not measured yet | `checks/ir_split.py` |
+
+## Status
+
+The RTL, the testbench and the placed partition are in place; the design is not signed off.
+
+Closed:
+- the specification (`doc/plan.rst`, `doc/interface.rst`) and the review table (`doc/design_review.rst`);
+- the Python reference and throughput model, and the two ordering-protocol models in `model/murphi/`;
+- RTL of every unit at full size, all 40 macros;
+- the testbench: eight runs pass on the RTL of both levels (`signoff run ... --only lock,design,bench`),
+  and the mutant check passes;
+- the partition floorplan and global placement, its placed checks, equivalence of its netlist with
+  the RTL, and the early constraint checks of both levels.
+
+Open:
+- four surviving mutants (round-robin pointer of a release stream, the notice tracker's full
+  flag, a queue's empty flag), which need better tests;
+- coverage is not yet measured in CI;
+- scan stitching, clock trees, routing, GDS and the whole sign-off run of both levels;
+- the top's power grid with bump sources and the IR drop of both levels.
+
+The list of misses that `signoff` reports stands in `signoff/pending`.
+
+## Building and testing
+
+The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts
+with the asap7 platform in `$FLOW_HOME`, OpenROAD, Verilator, Python 3 and the synthesis, layout,
+simulation and equivalence tools that `tools/README.rst` names with their versions.
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test command: model tests, document check, bench and mutants of both levels, partition placement with its checks, equivalence, early sign-off of both levels, floorplan and scan targets |
+| `make synth` | synthesis of the partition and the top |
+| `make partition-place` | partition floorplan through global placement, placed DEF, timing and picture |
+| `make partition-abstract` | the partition's LEF and its timing views |
+| `make cluster-layout` | top floorplan, placement and global route with abstract partitions |
+| `make bench` | the bench check of both levels |
+| `make model` | the Murphi models of the ordering protocol (outside CI) |
+
+Build results go to `build/`, which is never committed. Runs that decided something are
+recorded in `runs/`.
