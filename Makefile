@@ -24,7 +24,7 @@ RESULTS := $(PARTITION)/flow/results/asap7/mre_partition/base
 REPORTS := $(PARTITION)/flow/reports/asap7/mre_partition/base
 
 .PHONY: all synth partition-synth cluster-synth partition-place partition-abstract partition-equivalence \
-  model bench clean docs ci-bench-cluster ci-bench-partition ci-early-partition ci-early-cluster ci-floorplan FORCE
+  model bench clean pictures docs ci-bench-cluster ci-bench-partition ci-early-partition ci-early-cluster ci-floorplan FORCE
 all: synth partition-place partition-abstract
 
 # a stamp holds the hash of its prerequisites' content and of the settings given, and is rewritten only
@@ -144,6 +144,12 @@ model:
 bench: synth
 	signoff run signoff/mre_partition.toml --only lock,design,bench --out $(BUILD)/signoff-bench-partition
 	signoff run signoff/mre_cluster.toml --only lock,design,bench --out $(BUILD)/signoff-bench-cluster
+
+# small copies of the layout pictures for the documents
+pictures: $(PARTITION)/placed.png
+	@mkdir -p doc/images
+	convert $(PARTITION)/placed.png -resize 560x -colors 64 doc/images/partition_placed.png
+	if [ -f $(CLUSTER)/place.png ]; then convert $(CLUSTER)/place.png -resize 700x -colors 64 doc/images/cluster_placed.png; fi
 
 # continuous integration
 CI := $(BUILD)/ci

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the document "Andkhoy-MRE requirements" before design
 work, by working concrete cases through it step by step and recomputing its budgets.
-Every finding below has a failing case, and the plan and ``interface.rst`` carry its fix.
+Every finding below has a failing case, and the design plan and the interface specification carry its fix.
 DR-10 and DR-11 were found while the port lists were written down in full, and were
 treated the same way.
 
@@ -140,5 +140,5 @@ read back correctly after the clear.
 DR-8 and DR-9
 -------------
 
-Both are layout findings. The derivations are in ``plan.rst`` under Floorplan and Clock
+Both are layout findings. The derivations are in the design plan under Floorplan and Clock
 plan, and the runs are recorded in ``runs/``.

@@ -12,7 +12,7 @@ slave on the fabric clock.
 
 This document specifies what is seen at the ports and registers of both levels. The
 requirements are those of the document "Andkhoy-MRE requirements", and the floorplan,
-clocking and budgets are derived in ``plan.rst``.
+clocking and budgets are derived in the Andkhoy-MRE design plan.
 
 Clocks and modes
 ----------------
@@ -855,7 +855,7 @@ notice, and only the deal can give it the wrap bit.
 Partition timing
 ~~~~~~~~~~~~~~~~
 
-The cycle-by-cycle pipeline is given in ``plan.rst`` under Pipeline. At the partition ports
+The cycle-by-cycle pipeline is given in the design plan under Pipeline. At the partition ports
 it gives these fixed relations, without spare spine stages:
 
 * ``grant_valid`` for a queue comes two cycles after the ``push_valid`` that filled it at

@@ -7,8 +7,8 @@ copy per member port of its group, and releases the copies to the pipeline's 64 
 ports in packet order per port. The cluster is built on ASAP7 at 1.0 GHz as eight hardened
 copies of one engine partition and a top that holds the dispatcher, the release crossbar
 and the configuration slave. The requirements are those of the document "Andkhoy-MRE
-requirements". Ports, registers and formats are specified in ``interface.rst``, and the
-findings of the plan's review are kept in ``design_review.rst``.
+requirements". Ports, registers and formats are specified in the Andkhoy-MRE interface, and the
+findings of the plan's review are kept in the Design review.
 
 Levels, clocks and modes
 ------------------------
@@ -50,7 +50,7 @@ Formats
 -------
 
 The descriptor (40 bits), copy (48 bits), crossbar flit (53 bits), group entry (32 bits) and
-node (64 bits) are defined in ``interface.rst`` under Formats, together with the widths of
+node (64 bits) are defined in the interface specification under Formats, together with the widths of
 the sequence number at each place.
 
 Each partition holds five macros, 40 in the cluster.
@@ -102,7 +102,7 @@ Each node read is a two-cycle loop (macro read, then the registered next pointer
 node carries two copy entries, so the engine emits one copy per cycle. The next packet's
 group entry is read while the current list is walked, so a packet costs no cycles beyond
 its nodes. Invalid entries, the pruned port and repeated ports are dropped, and a walk
-stops after 32 nodes, as ``interface.rst`` specifies under Replication.
+stops after 32 nodes, as the interface specification gives under Replication.
 
 Queues and allocator
 ~~~~~~~~~~~~~~~~~~~~
@@ -232,7 +232,7 @@ Configuration and resets
 ------------------------
 
 The AHB-Lite slave (``mre_ahb_slave``, ``fab_clk``) holds the registers listed in
-``interface.rst``. A COMMAND write copies the table select, the data and the code into
+the interface specification. A COMMAND write copies the table select, the data and the code into
 command registers without reset and raises a four-phase request, which ``mre_sync``
 carries to ``core_clk``. The core side (``mre_cfg_bridge``) waits until it is out of reset
 and every ``cfg_init_done`` is high, then issues one ``cfg_valid`` to all partitions, takes
@@ -253,7 +253,7 @@ fabric reset alone leaves traffic running. The slave's address-phase registers t
 reset, and ``ahb_hreadyout`` inserts wait states from the rise of ``fab_rst_n`` until the
 synchronized reset has ended (DR-6). ``desc_ready`` and ``rel_valid`` are forced low
 combinationally while the ``core_rst_n`` pin is low. The outcome at the ports of each reset
-and of every access around it is specified in ``interface.rst`` under Resets.
+and of every access around it is specified in the interface specification under Resets.
 
 Every crossing between ``core_clk`` and ``fab_clk`` passes ``mre_sync`` or is held stable by
 the handshake, and the crossings and reset inputs are bounded to 1.0 ns of delay.
@@ -670,7 +670,7 @@ Verification
 
 The Python model (``model/mre_model.py``) gives the functional result of any descriptor
 sequence and a cycle-level throughput estimate. The self-checking top-level testbench
-(``mre_tb``) is written from ``interface.rst`` and checks every released copy with its own
+(``mre_tb``) is written from the interface specification and checks every released copy with its own
 scoreboard. Its runs are selected by ``+test=NAME``.
 
 .. list-table::
