@@ -10,8 +10,10 @@ export SYNTH_NETLIST_FILES ?= $(CLUSTER_ROOT)/build/cluster/synth.v
 export SDC_FILE = $(CLUSTER_ROOT)/constraints/mre_cluster.func.sdc
 export PARTITION_LEF ?= $(CLUSTER_ROOT)/build/partition/mre_partition.lef
 export PARTITION_LIB ?= $(wildcard $(dir $(PARTITION_LEF))mre_partition_slow.lib)
+export PARTITION_GDS ?= $(wildcard $(dir $(PARTITION_LEF))mre_partition.gds)
 export ADDITIONAL_LEFS = $(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(PARTITION_LIB)
+export ADDITIONAL_GDS = $(PARTITION_GDS)
 
 # slow corner, every threshold voltage that synthesis may use
 export CORNER = WC
@@ -22,13 +24,20 @@ export CLUSTER_MARGIN = 2
 export CLUSTER_CHANNEL = 8
 # the spine is sized by the wires along it: at 32 um the route overflowed beside the crossbar
 export CLUSTER_SPINE ?= 34
-CLUSTER_OUTLINE = tclsh $(CLUSTER_FLOW)/outline.tcl $(1) $(PARTITION_LEF) $(CLUSTER_MARGIN) $(CLUSTER_CHANNEL) $(CLUSTER_SPINE)
+# the release gates sit in rows between the die edge and the release pins, so that rel_valid leaves straight
+# from its partition pin instead of detouring through the spine
+export CLUSTER_STRIP_GAP = 0.54
+export CLUSTER_SPINE_KEEPOUT = 2
+CLUSTER_OUTLINE = tclsh $(CLUSTER_FLOW)/outline.tcl $(1) $(PARTITION_LEF) $(CLUSTER_MARGIN) $(CLUSTER_CHANNEL) \
+	$(CLUSTER_SPINE) $(CLUSTER_STRIP_GAP)
 export DIE_AREA = $(shell $(call CLUSTER_OUTLINE,die))
 export CORE_AREA = $(shell $(call CLUSTER_OUTLINE,core))
 export MACRO_PLACEMENT_TCL = $(CLUSTER_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
+export MACRO_ROWS_HALO_Y = $(CLUSTER_STRIP_GAP)
 export PDN_TCL = $(CLUSTER_FLOW)/pdn.tcl
+export CLUSTER_BUMP_PITCH = 50
+export CLUSTER_BUMP_PAD = 16
 
 # routing layers
 # M8 and M9 carry only the supply mesh
@@ -41,3 +50,15 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY ?= 0.55
 # routes along the spine may use at most 85% of M4 and M6, so the placer spreads cells where they would exceed that
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
+
+# clock tree
+# the trunk and H-tree to the partitions are built by script, and the tree builder makes only the top's own trees
+export PRE_CTS_TCL = $(CLUSTER_FLOW)/clock_trunk.tcl
+export POST_CTS_TCL = $(CLUSTER_FLOW)/clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLUSTER_CONSTRAINTS = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# routing and finishing
+export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/final_rc.tcl
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] outline.tcl]
 
 set block [ord::get_db_block]
-set outline [cluster_outline $::env(PARTITION_LEF) $::env(CLUSTER_MARGIN) $::env(CLUSTER_CHANNEL) $::env(CLUSTER_SPINE)]
+set outline [cluster_outline $::env(PARTITION_LEF) $::env(CLUSTER_MARGIN) $::env(CLUSTER_CHANNEL) $::env(CLUSTER_SPINE) \
+    $::env(CLUSTER_STRIP_GAP)]
 lassign [dict get $outline die] die_left die_bottom - die_top
 
 # partitions
@@ -42,6 +43,8 @@ set core_left [[$block getCoreArea] xMin]
 set core_bottom [[$block getCoreArea] yMin]
 set spine_low 0
 set spine_high [[$block getDieArea] yMax]
+set release_low [[$block getDieArea] yMax]
+set release_high 0
 foreach name $partitions {
     set inst [$block findInst $name]
     set box [$inst getBBox]
@@ -57,20 +60,25 @@ foreach name $partitions {
     }
     if {[$inst getOrient] eq "MX"} {
         set spine_low [expr {max($spine_low, [$box yMax])}]
+        set release_low [expr {min($release_low, [$box yMin])}]
     } else {
         set spine_high [expr {min($spine_high, [$box yMin])}]
+        set release_high [expr {max($release_high, [$box yMax])}]
     }
     puts [format "%s %s at %.3f %.3f" $name [$inst getOrient] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
 set spine_bottom [ord::dbu_to_microns $spine_low]
 set spine_top [ord::dbu_to_microns $spine_high]
 
-# top cells only in the spine
+# top cells in the spine and in the release strips
 # rows beside and between the partitions would be narrower than the tap distance, so they are removed
-set halo [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
+set keepout [ord::microns_to_dbu $::env(CLUSTER_SPINE_KEEPOUT)]
+set gap [ord::microns_to_dbu $::env(CLUSTER_STRIP_GAP)]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < $spine_low + $halo || [$box yMax] > $spine_high - $halo} {
+    set in_spine [expr {[$box yMin] >= $spine_low + $keepout && [$box yMax] <= $spine_high - $keepout}]
+    set in_strip [expr {[$box yMax] <= $release_low - $gap || [$box yMin] >= $release_high + $gap}]
+    if {!$in_spine && !$in_strip} {
         odb::dbRow_destroy $row
     }
 }

@@ -17,7 +17,7 @@ proc cluster_partition_size {lef} {
     return [list $width $height]
 }
 
-proc cluster_outline {lef margin channel spine} {
+proc cluster_outline {lef margin channel spine strip_gap} {
     global cluster_x_grid cluster_row
     lassign [cluster_partition_size $lef] width height
 
@@ -36,7 +36,10 @@ proc cluster_outline {lef margin channel spine} {
     dict set outline channel [expr {$pitch_x - $width}]
     dict set outline spine [list [expr {$lower_y + $height}] $upper_y]
     dict set outline die [list 0 0 $die_width $die_height]
-    dict set outline core [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+
+    # the core reaches into the north and south margins, which hold rows for the release gates
+    set core_y [cluster_snap_up $strip_gap $cluster_row]
+    dict set outline core [list $margin_x $core_y [expr {$die_width - $margin_x}] [expr {$die_height - $core_y}]]
     return $outline
 }
 
@@ -44,8 +47,8 @@ proc cluster_format {values} {
     return [join [lmap value $values {format %.3f $value}]]
 }
 
-# from make: tclsh outline.tcl die|core LEF MARGIN CHANNEL SPINE
+# from make: tclsh outline.tcl die|core LEF MARGIN CHANNEL SPINE STRIP_GAP
 if {[info exists argv0] && [file tail $argv0] eq [file tail [info script]]} {
-    lassign $argv item lef margin channel spine
-    puts [cluster_format [dict get [cluster_outline $lef $margin $channel $spine] $item]]
+    lassign $argv item lef margin channel spine strip_gap
+    puts [cluster_format [dict get [cluster_outline $lef $margin $channel $spine $strip_gap] $item]]
 }
