@@ -5,6 +5,7 @@ CLUSTER_DONT_USE ?= $(or $(LAYOUT_DONT_USE),*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* I
 CLUSTER_BUILD := $(CURDIR)/build/cluster
 CLUSTER_NETLIST ?= build/cluster/synth.v
 CLUSTER_PARTITION_LEF ?= build/partition/mre_partition.lef
+CLUSTER_PARTITION_GDS ?= build/partition/final.gds
 CLUSTER_SDC ?= constraints/mre_cluster.func.sdc
 CLUSTER_RESULTS := $(CLUSTER_BUILD)/flow/results/asap7/mre_cluster/base
 CLUSTER_REPORTS := $(CLUSTER_BUILD)/flow/reports/asap7/mre_cluster/base
@@ -40,20 +41,25 @@ cluster-floorplan: $(CLUSTER_NETLIST) $(CLUSTER_PARTITION_LEF)
 	@mkdir -p $(CLUSTER_RESULTS) $(CLUSTER_VIEWS)
 	@rm -f $(CLUSTER_LOG) $(CLUSTER_VIEWS)/*
 	cp $(CLUSTER_PARTITION_LEF) $(wildcard $(dir $(CLUSTER_PARTITION_LEF))mre_partition_slow.lib) $(CLUSTER_VIEWS)/
+	$(if $(wildcard $(CLUSTER_PARTITION_GDS)),cp $(CLUSTER_PARTITION_GDS) $(CLUSTER_VIEWS)/mre_partition.gds)
 	cp $(CLUSTER_NETLIST) $(CLUSTER_RESULTS)/1_2_yosys.v
 	cp $(CLUSTER_SDC) $(CLUSTER_RESULTS)/1_2_yosys.sdc
 	$(call cluster_flow,do-1_synth do-floorplan)
 	$(call cluster_script,export.tcl,CLUSTER_STAGE=2_floorplan CLUSTER_DEF=floorplan.def)
+	$(call cluster_script,bumps.tcl)
+	@grep -h "^bumps:" $(CLUSTER_BUILD)/flow/logs/asap7/mre_cluster/base/bumps.log
 	$(call cluster_picture,floorplan)
 
 $(CLUSTER_RESULTS)/2_floorplan.odb:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cluster-floorplan
 
+# setup repair after detailed placement, whose database the later stages take as the placement
 cluster-place: $(CLUSTER_RESULTS)/2_floorplan.odb
-	$(call cluster_flow,do-place)
+	$(call cluster_flow,do-place do-3_6_place_repair_timing)
+	cp $(CLUSTER_RESULTS)/3_6_place_repair_timing.odb $(CLUSTER_RESULTS)/3_place.odb
 	$(call cluster_script,export.tcl,CLUSTER_STAGE=3_place CLUSTER_DEF=place.def)
-	$(call cluster_script,place_timing.tcl)
-	cp $(CLUSTER_REPORTS)/place_timing.rpt $(CLUSTER_BUILD)/place_timing.rpt
+	$(call cluster_script,timing.tcl,CLUSTER_STAGE=3_place)
+	cp $(CLUSTER_REPORTS)/3_place.timing.rpt $(CLUSTER_BUILD)/place_timing.rpt
 	@sed -n '1,3p' $(CLUSTER_BUILD)/place_timing.rpt
 	$(call cluster_picture,place)
 
@@ -71,3 +77,30 @@ cluster-grt: $(CLUSTER_RESULTS)/3_place.odb
 cluster-layout: cluster-floorplan
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cluster-place
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cluster-grt
+
+.PHONY: cluster-cts
+cluster-cts: $(CLUSTER_RESULTS)/3_place.odb
+	$(call cluster_flow,do-cts)
+	cp $(CLUSTER_REPORTS)/clock.rpt $(CLUSTER_BUILD)/clock.rpt
+	@sed -n '1,23p' $(CLUSTER_BUILD)/clock.rpt
+	$(call cluster_script,timing.tcl,CLUSTER_STAGE=4_cts)
+	cp $(CLUSTER_REPORTS)/4_cts.timing.rpt $(CLUSTER_BUILD)/cts_timing.rpt
+	@sed -n '1,11p' $(CLUSTER_BUILD)/cts_timing.rpt
+
+$(CLUSTER_RESULTS)/4_cts.odb:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cluster-cts
+
+.PHONY: cluster-route cluster-gds
+cluster-route: $(CLUSTER_RESULTS)/4_cts.odb
+	$(call cluster_flow,do-route)
+	$(call cluster_script,timing.tcl,CLUSTER_STAGE=5_route)
+	cp $(CLUSTER_REPORTS)/5_route.timing.rpt $(CLUSTER_BUILD)/route_timing.rpt
+	@sed -n '1,11p' $(CLUSTER_BUILD)/route_timing.rpt
+
+$(CLUSTER_RESULTS)/5_route.odb:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cluster-route
+
+cluster-gds: $(CLUSTER_RESULTS)/5_route.odb
+	$(call cluster_flow,do-finish do-gds)
+	cp $(CLUSTER_RESULTS)/6_final.def $(CLUSTER_BUILD)/final.def
+	cp $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_BUILD)/final.gds
