@@ -51,7 +51,9 @@ set_output_delay {*}$fab_outside -min 0 [get_ports -filter "direction == output"
 # the chains carry nothing in functional mode, and their pins take the budget of the other interface on their clock
 set_input_delay {*}$core_outside -max 400 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[*]}]
+# the scan outputs carry data only in shift mode, and the specification gives them no functional budget;
+# they end the partitions' chains 400 um from the west edge, so they keep 100 ps outside in this mode
+set_output_delay {*}$core_outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$fab_outside -max 1800 [get_ports scan_fab_in]
 set_input_delay {*}$fab_outside -min 0 [get_ports scan_fab_in]

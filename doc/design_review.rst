@@ -78,10 +78,11 @@ Testbench runs are named by their ``+test=`` argument.
        usable M4 and M6 tracks before the clock trunk and power vias, and the overflow
        would show only at top routing.
      - high
-     - The spine is sized from a track count, about 32 um, in a die of about
-       460 x 212 um.
-     - top-level global route run (no overflow, at most 85% use of M4 and M6 along the
-       spine)
+     - The spine is sized from a track count and the first top-level global route. At 30
+       and 32 um the route left gcell edges over capacity at the crossbar, so the spine is
+       34.02 um, with no overflow and 72.4% of M4 and 68.3% of M6 used.
+     - top-level global route, runs T1 and T2, and ``make cluster-grt`` with its spine usage
+       check
    * - DR-9
      - The latest sink in ``u_part3`` gets 575 ps of clock insertion at SS, 604 ps with
        the 5% late derate, over the 595 ps limit. The kit update then adds leaf
@@ -113,6 +114,15 @@ Testbench runs are named by their ``+test=`` argument.
        register, 2,590 cells against 3,238), with 6.36 copies per cycle at depth 4 and 6.87
        at depth 6 in the model.
      - ``model/mre_model.py --table``, ``+test=workload``
+
+   * - DR-13
+     - The outline near 2.2:1 rests on partitions of 22,000 cells. The first synthesis gives
+       11,500, so at 53% a partition is 101.5 x 88.6 um and the die 435 x 215 um (2.02:1).
+       Even 12 um channels give only 2.07:1.
+     - low
+     - None. Nothing is added to reach a size, and the utilization and the macro arrangement
+       of the plan are kept. The derivation is in the design plan under Floorplan.
+     - run P1, ``checks/channels.py`` on the placed top
 
 DR-1
 ----

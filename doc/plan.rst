@@ -287,7 +287,7 @@ sign-off limits allow twice each estimate.
 Floorplan
 ---------
 
-The die is a wide rectangle of about 460 x 212 um. Partitions ``u_part0`` to ``u_part3``
+The die is a wide rectangle of 435.02 x 215.46 um. Partitions ``u_part0`` to ``u_part3``
 form the upper row in orientation R0, with the spine edge south and the release pins
 north. Partitions ``u_part4`` to ``u_part7`` form the lower row mirrored (MX), with the
 spine edge north and the release pins south, so that upper partition i and lower partition
@@ -298,9 +298,10 @@ west edge, and the allocator and crossbar at its centre.
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-Utilization counts cells, taps and macros over the core, and must be 53%. The cell area is
-the only input that the first synthesis changes. It is taken here as 22,000 cells at an
-estimated 0.124 um\ :sup:`2` each.
+Utilization counts cells, taps and macros over the core, and must be 53%. The cell area comes
+from the first synthesis at queue depth 6 (11,516 cells), with every flop counted as its scan
+twin, since the flops are swapped after the floorplan. The flow computes the outline from it
+(``flow/scripts/outline.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -310,23 +311,29 @@ estimated 0.124 um\ :sup:`2` each.
      - Derivation
      - Value
    * - cell area A\ :sub:`cell`
-     - 22,000 x 0.124 um\ :sup:`2` (estimate)
-     - 2,728 um\ :sup:`2`
+     - synthesized cells, flops as scan flops
+     - 2,372 um\ :sup:`2`
    * - macro area A\ :sub:`macro`
      - 351.1 + 2 x 702.2 + 2 x 280.9
      - 2,317 um\ :sup:`2`
-   * - core area
-     - (A\ :sub:`cell` + A\ :sub:`macro`) / 0.53
-     - 9,519 um\ :sup:`2`
+   * - tap area
+     - one tap cell every 25 um of row
+     - 57 um\ :sup:`2`
    * - height
-     - two node banks of 42 um on the west edge with a 4 um blocked gap
-     - 88 um
+     - two node banks of 42 um on the west edge with a blocked gap, rounded up to eight rows
+     - 88.56 um
    * - width
-     - 9,519 / 88, rounded to the site grid (0.054 um)
-     - 108 um
-   * - utilization at 108 x 88
-     - 5,045 / 9,504
-     - 53.1%
+     - (A\ :sub:`cell` + A\ :sub:`macro` + taps) / 0.53 / 88.56, rounded up to the placement grid
+     - 101.52 um
+   * - utilization at 101.52 x 88.56
+     - 4,746 / 8,991
+     - 52.8%
+
+The plan's estimate of 22,000 cells a partition assumed far more flops in the queues and the
+window than the RTL holds. The first synthesis gave 10,301 cells at queue depth 4 and 11,677 at
+depth 6, so the depth is 6, the nearest to the estimate, and the corrected estimate is about
+11,500 cells before scan, clock tree and repair. The outline shrinks from the planned 108 um
+to 101.52 um accordingly.
 
 The macro pins all lie on one vertical edge on M4. In the upper orientation both node banks
 stand on the west edge, one at the south and one at the north, with their pins facing east
@@ -336,10 +343,8 @@ each facing its own release stream's logic and pins. The queues, the crossbar in
 and the deal interface lie along the spine edge. Every macro is flush with the outline,
 and every gap of under 14 um beside a macro is blocked to cells.
 
-The partition has 389 pins on its spine edge and 100 on its release edge. The spine edge
-between the west node bank and the group table is 108 - 16.72 - 8.36 = 82.9 um long, which
-holds 1,727 M5 tracks at 0.048 um, so the pins take one track in four. Every port is
-registered within 20 um of its pin.
+The partition has 389 pins on its spine edge and 100 on its release edge, on M5. Every port
+is registered within 20 um of its pin.
 
 Die and spine
 ~~~~~~~~~~~~~
@@ -376,14 +381,19 @@ busiest cut lies just west of the crossbar.
      - 725
 
 At a usable share of 65% of the raw tracks, the height must be at least
-725 / (0.65 x 36.5) = 30.6 um, and the spine is made 32 um high. That gives
-32 x 36.5 = 1,166 raw tracks. The global router's layer adjustment of 0.25 in the ASAP7
-platform leaves 875 of them, so the 725 wires use 83% of M4 and M6 against the limit of 85%.
-The margin is small, so the first top-level global route with abstract partitions decides
-the height (DR-8).
+725 / (0.65 x 36.5) = 30.6 um. The global router's layer adjustment of 0.25 in the ASAP7
+platform leaves three quarters of the raw tracks, so the busiest cut needs more: the first
+top-level global routes with abstract partitions and placed pins carried up to 435 wires on M4
+and 265 to 309 on M6 just west of the crossbar, and at 30 and 32 um left one to three gcell
+edges over capacity at the crossbar's pin access. The worst M4 demand needs
+435 / (0.85 x 0.75 x 20.8) = 32.8 um, and the spine is made 34.02 um (126 rows), which also
+holds the clock trunk. At that height the route has no overflow, with 72.4% use of M4 and
+68.3% of M6 at the busiest cut against the limit of 85% (DR-8, runs T1 and T2).
 
-The channels between partitions are 8 um, against the limit of 12 um, and the outline
-keeps 2 um at each die edge.
+The channels between partitions are 8.21 um, against the limit of 12 um, and the outline keeps
+2.16 um at each die edge. Both are rounded to the 0.432 um grid that keeps every partition on a
+placement site and its M5 pins on track. The north and south margins hold four rows each, under
+the release pins, for the gates that hold ``rel_valid`` low in reset.
 
 .. list-table::
    :header-rows: 1
@@ -393,21 +403,25 @@ keeps 2 um at each die edge.
      - Derivation
      - Value
    * - die width
-     - 2 + 4 x 108 + 3 x 8 + 2
-     - 460 um
+     - 2.16 + 4 x 101.52 + 3 x 8.208 + 2.16
+     - 435.02 um
    * - die height
-     - 2 + 88 + 32 + 88 + 2
-     - 212 um
+     - 2.16 + 88.56 + 34.02 + 88.56 + 2.16
+     - 215.46 um
    * - aspect ratio
-     - 460 / 212
-     - 2.17
+     - 435.02 / 215.46
+     - 2.02
+
+The requirements ask for an outline near 2.2:1. With partitions at half the estimated size the
+die is 2.02:1, and even 12 um channels would give only 2.07:1. Nothing is added to the
+partitions to widen them.
 
 Pins and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The west edge carries 158 pins: the descriptor port, the AHB port, ``fab_clk``, both
-resets and the scan ports. They are placed over the spine's west end, where 32 um of edge
-hold 666 M4 tracks. ``core_clk`` enters at the south-west corner, where the chip's clock
+resets and the scan ports. They are placed over the spine's west end, where 34 um of edge
+hold 708 M4 tracks. ``core_clk`` enters at the south-west corner, where the chip's clock
 spine ends. The 16 release streams leave straight above the upper partitions' release pins
 on the north edge and below the lower partitions' on the south edge.
 

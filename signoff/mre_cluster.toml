@@ -37,8 +37,8 @@ load_ff = 4.0
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
