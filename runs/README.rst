@@ -69,3 +69,23 @@ A record of each run follows the table in its own file.
      - not routed
      - not applicable
      - ``b1_window_in_flight.rst``
+   * - T3
+     - top, partition 101.5 x 88.6 um
+     - global route, spine 34.0 um
+     - 0 (worst +27)
+     - 0
+     - +5
+     - 0
+     - not routed
+     - not recorded
+     - ``t3_top_placed.rst``
+   * - T4
+     - top, routed partition views
+     - clock tree, trial route
+     - -45 (scan outputs)
+     - -80
+     - +2
+     - 0
+     - 0 router violations
+     - not recorded
+     - ``t3_top_placed.rst``

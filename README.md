@@ -12,7 +12,8 @@ crossbar of the release path, and an AHB-Lite configuration slave on its own clo
 
 The partition after global placement (made by `make pictures` from the placed DEF): the node
 banks on the west edge, the group table at the south-east, the two window macros back to back
-at the north edge, the spine edge with its pins at the bottom.
+at the north edge, the spine edge with its pins at the bottom. The placed top, with the eight
+partitions around the spine, is in `doc/images/cluster_placed.png`.
 
 ## Targets and results
 
@@ -30,8 +31,10 @@ placement, and rests on the typical-only SRAM models, so it is an estimate.
 | Partition setup slack after global placement | WNS no worse than -50 ps | +73 ps | `make partition-place` |
 | SLVT share of cells | at most 32% | 1.8% (partition synthesis) | `checks/slvt_share.py` |
 | Channels between partitions | at most 12 um | 8.2 um | `checks/channels.py` |
-| Spine use of M4 and M6 at global route | at most 85%, no overflow | TOP_SPINE | `make cluster-grt` |
-| Top setup slack after global placement | WNS no worse than -50 ps | TOP_WNS | `make cluster-place` |
+| Spine use of M4 and M6 at global route | at most 85%, no overflow | 72.4% and 68.3%, no overflow | `make cluster-grt` |
+| Top setup slack after global placement | WNS no worse than -50 ps | +27 ps (partitions as placed views) | `make cluster-place` |
+| Die outline | near 2.2:1 | 435.0 x 215.5 um, 2.02:1 (see the review's DR-13) | `make cluster-floorplan` |
+| Partition pins' clock arrival from `core_clk` | top's share at most 265 ps, pins within 25 ps | 242.6 ps, 0.4 ps apart (before extraction) | `make cluster-cts` |
 | Partition netlist against its RTL | equivalent | equivalent | `make partition-equivalence` |
 | Clock insertion and skew through the hierarchy | at most 595 ps and 100 ps | not measured yet (no clock tree) | `checks/flat_timing.sh --clock-tree` |
 | Static IR drop | 1% partition, 2% top | not measured yet | `checks/ir_split.py` |
