@@ -24,6 +24,7 @@ RESULTS := $(PARTITION)/flow/results/asap7/mre_partition/base
 REPORTS := $(PARTITION)/flow/reports/asap7/mre_partition/base
 
 .PHONY: all synth partition-synth cluster-synth partition-place partition-abstract partition-equivalence \
+  partition-scan partition-cts partition-grt partition-route partition-final partition-views partition-signoff \
   model bench clean pictures docs ci-bench-cluster ci-bench-partition ci-early-partition ci-early-cluster ci-floorplan FORCE
 all: synth partition-place partition-abstract
 
@@ -135,6 +136,86 @@ $(PARTITION)/mre_partition.lef: $(STAMPS)/abstract.hash | $(RESULTS)/3_3_place_g
 $(PARTITION)/mre_partition_%.lib: $(STAMPS)/timing_view.hash | $(RESULTS)/3_3_place_gp.odb
 	$(call layout_script,partition,flow/scripts/timing_view.tcl,$(PARTITION_SDC),CORNERS=$*)
 	cp $(RESULTS)/mre_partition_$*.lib $@
+
+# partition layout after global placement. The scan chains are stitched into a copy of the placed database,
+# and the later stages run as the flow variant scan, whose global placement is that copy.
+SCAN := $(PARTITION)/flow/results/asap7/mre_partition/scan
+SCAN_REPORTS := $(PARTITION)/flow/reports/asap7/mre_partition/scan
+SCAN_LOGS := $(PARTITION)/flow/logs/asap7/mre_partition/scan
+
+partition-scan: $(SCAN)/3_3_place_gp.odb
+partition-cts: $(SCAN)/4_cts.odb
+partition-grt: $(SCAN)/5_1_grt.odb
+partition-route: $(SCAN)/5_route.odb
+partition-final: $(PARTITION)/final.def $(PARTITION)/final.gds $(PARTITION)/routed.png
+partition-views: $(PARTITION)/final.lef $(PARTITION)/final_slow.lib $(PARTITION)/final_fast.lib \
+  $(PARTITION)/final_typical.lib $(PARTITION)/final.v $(PARTITION)/final.spef
+
+$(STAMPS)/scan_3_3_place_gp.hash: $(STAMPS)/3_3_place_gp.hash flow/scripts/scan_stitch.tcl FORCE
+	$(call content_stamp)
+
+$(SCAN)/3_3_place_gp.odb: $(STAMPS)/scan_3_3_place_gp.hash | $(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc
+	@mkdir -p $(SCAN)
+	cp $(RESULTS)/2_floorplan.sdc $(SCAN)/2_floorplan.sdc
+	$(call layout_script,partition,flow/scripts/scan_stitch.tcl,$(PARTITION_SDC),FLOW_VARIANT=scan \
+	  PLACED_DB=$(abspath $(RESULTS)/3_3_place_gp.odb))
+	cp $(SCAN_REPORTS)/scan_chains.rpt $(PARTITION)/scan_chains.rpt
+	@grep -h "^scan stitch" $(SCAN_LOGS)/scan_stitch.log
+
+# $(call scan_stage,stage,previous stage,own scripts,steps of the flow)
+define scan_stage
+$(STAMPS)/scan_$1.hash: $(STAMPS)/scan_$2.hash $3 FORCE
+	$$(call content_stamp)
+
+$(SCAN)/$1.odb: $(STAMPS)/scan_$1.hash | $(SCAN)/$2.odb
+	$$(call layout,partition,$4 FLOW_VARIANT=scan,$(PARTITION_SDC))
+endef
+
+$(eval $(call scan_stage,3_place,3_3_place_gp,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call scan_stage,4_cts,3_place,flow/scripts/cts_memories.tcl flow/scripts/cts_repair.tcl \
+  flow/scripts/stage_timing.tcl tools/tools.mk,do-4_1_cts do-4_cts))
+$(eval $(call scan_stage,5_1_grt,4_cts,flow/scripts/stage_timing.tcl,do-5_1_grt))
+$(eval $(call scan_stage,5_2_route,5_1_grt,,do-5_2_route))
+$(eval $(call scan_stage,5_route,5_2_route,,do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call scan_stage,6_final,5_route,flow/scripts/stage_timing.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
+  do-6_report))
+
+$(SCAN)/6_final.gds: $(STAMPS)/scan_6_final.hash | $(SCAN)/6_final.odb
+	$(call layout,partition,do-gds FLOW_VARIANT=scan,$(PARTITION_SDC))
+
+# the routed partition and its views for the top, each Liberty file written in a session with one corner
+$(PARTITION)/final.def: $(SCAN)/6_final.odb
+	cp $(SCAN)/6_final.def $@
+	@sed -n '/^tns\|^wns\|^worst slack/p' $(SCAN_REPORTS)/6_finish.rpt
+
+$(PARTITION)/final.gds: $(SCAN)/6_final.gds
+	cp $< $@
+
+$(PARTITION)/final.v: $(SCAN)/6_final.odb
+	cp $(SCAN)/6_final.v $@
+
+$(PARTITION)/final.spef: $(SCAN)/6_final.odb
+	cp $(SCAN)/6_final.spef $@
+
+$(eval $(call layout_view,final_abstract,scan_6_final,flow/scripts/final_abstract.tcl))
+$(eval $(call layout_view,final_timing_view,scan_6_final,flow/scripts/final_timing_view.tcl $(PARTITION_SDC)))
+
+$(PARTITION)/final.lef: $(STAMPS)/final_abstract.hash | $(SCAN)/6_final.odb
+	$(call layout_script,partition,flow/scripts/final_abstract.tcl,$(PARTITION_SDC),FLOW_VARIANT=scan)
+	cp $(SCAN)/mre_partition.lef $@
+
+$(PARTITION)/final_%.lib: $(STAMPS)/final_timing_view.hash | $(SCAN)/6_final.odb
+	$(call layout_script,partition,flow/scripts/final_timing_view.tcl,$(PARTITION_SDC),FLOW_VARIANT=scan CORNERS=$* \
+	  RUN_LOG_NAME_STEM=final_timing_view_$*)
+	cp $(SCAN)/mre_partition_$*.lib $@
+
+$(PARTITION)/routed.png: $(PARTITION)/final.def flow/scripts/routed_picture.tcl
+	DEF_FILE=$(PARTITION)/final.def IMAGE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/scripts/routed_picture.tcl > $(PARTITION)/routed_picture.log 2>&1
+
+# the whole sign-off of the routed partition, in both modes
+partition-signoff: $(PARTITION)/synth.v $(PARTITION)/final.def $(PARTITION)/final.gds
+	signoff run signoff/mre_partition.toml --out $(BUILD)/signoff/mre_partition
 
 # protocol models and the bench check of both levels
 model:

@@ -64,4 +64,9 @@ sdc = ["constraints/mre_partition.shift.sdc"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chains are stitched by location after global placement"
+reason = "every flop is replaced by its scan twin after the floorplan, with SE on scan_en; after global placement four chains from scan_in to scan_out are stitched by location, with a lockup latch wherever a chain passes from one clock gate's branch to another and a buffer at each scan port"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, placed where a chain passes from one clock gate's branch to another"

@@ -33,17 +33,19 @@ export MAX_ROUTING_LAYER = M6
 # the stages after the scan stitch run as their own variant of the flow
 ifeq ($(FLOW_VARIANT),scan)
 export CONSTRAINTS_FILE = $(SDC_FILE)
-export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # clock tree
-export PRE_CTS_TCL = $(HOOKS)/cts_macros.tcl
+export PRE_CTS_TCL = $(HOOKS)/cts_memories.tcl
 export POST_CTS_TCL = $(HOOKS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# the router's own bounds on skew and sink slew come from its make include
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -no_inverters -max_skew 40 -max_sink_slew 60
+  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets $(ROUTER_CTS_ARGS)
 export HOLD_SLACK_MARGIN = 10
 
 # routing and finishing
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/stage_timing.tcl
+export POST_FINAL_REPORT_TCL = $(HOOKS)/stage_timing.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export GDS_ALLOW_EMPTY = fake.*
