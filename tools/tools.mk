@@ -15,13 +15,17 @@ endef
 # the layout flow on the router; the stage targets skip the flow's own synthesis
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*
 
+# the router's tree builder spends skew on timing unless it is bounded; its sink slew aim keeps the
+# typical corner under the 60 ps clock slew limit
+ROUTER_CTS_ARGS := -max_skew 40 -max_sink_slew 60
+
 define layout
 	@mkdir -p $(BUILD)/$1
 	@echo "layout of mre_$1: $(firstword $2)"
 	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(abspath flow/$1/config.mk) WORK_HOME=$(abspath $(BUILD)/$1/flow) \
 	  OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) SDC_FILE=$(abspath $3) \
-	  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+	  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ROUTER_CTS_ARGS='$(ROUTER_CTS_ARGS)' \
 	  -o $(abspath $(BUILD)/$1/flow/results/asap7/mre_$1/base/1_2_yosys.v) \
 	  -o $(abspath $(BUILD)/$1/flow/results/asap7/mre_$1/base/1_2_yosys.sdc) \
 	  $2 >> $(BUILD)/$1/layout.log 2>&1 || { tail -30 $(BUILD)/$1/layout.log; exit 1; }
