@@ -25,7 +25,7 @@ REPORTS := $(PARTITION)/flow/reports/asap7/mre_partition/base
 
 .PHONY: all synth partition-synth cluster-synth partition-place partition-abstract partition-equivalence \
   partition-scan partition-cts partition-grt partition-route partition-final partition-views partition-signoff \
-  model bench clean pictures docs ci-bench-cluster ci-bench-partition ci-early-partition ci-early-cluster ci-floorplan FORCE
+  model bench clean pictures x-check scan-sim scan-sim-partition scan-sim-cluster sim-checks-self-test docs ci-bench-cluster ci-bench-partition ci-early-partition ci-early-cluster ci-floorplan FORCE
 all: synth partition-place partition-abstract
 
 # a stamp holds the hash of its prerequisites' content and of the settings given, and is rewritten only
@@ -225,6 +225,21 @@ model:
 bench: synth
 	signoff run signoff/mre_partition.toml --only lock,design,bench --out $(BUILD)/signoff-bench-partition
 	signoff run signoff/mre_cluster.toml --only lock,design,bench --out $(BUILD)/signoff-bench-cluster
+
+# own simulations: no unknown control output after reset, and a shift through every scan chain
+x-check: $(PARTITION)/synth.v $(CLUSTER)/synth.v $(PARTITION)/final.v
+	tools/sim_checks.sh xcheck rtl partition-synth cluster-synth partition-final
+
+scan-sim: scan-sim-partition scan-sim-cluster
+
+scan-sim-partition: $(PARTITION)/final.v
+	tools/sim_checks.sh scan partition
+
+scan-sim-cluster: $(PARTITION)/final.v
+	tools/sim_checks.sh scan cluster
+
+sim-checks-self-test:
+	tools/sim_checks.sh self-test
 
 # small copies of the layout pictures for the documents
 pictures: $(PARTITION)/placed.png

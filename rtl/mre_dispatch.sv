@@ -130,8 +130,17 @@ module mre_dispatch (
     end
   end
 
+  // the checks start at the first reset, because every register starts at any value
+  bit checks_armed = 1'b0;
+
   always @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (rst_n && checks_armed) begin
       assert (in_flight <= 7'd32);
     end
   end

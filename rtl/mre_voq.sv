@@ -100,8 +100,17 @@ module mre_voq #(
     assign queue_count[3*queue +: 3] = count;
 
     // the engine checks full before every push, and the allocator never grants an empty queue
+    // the checks start at the first reset, because every register starts at any value
+    bit checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        checks_armed <= 1'b1;
+      end
+    end
+
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_armed) begin
         assert (!(push_here && queue_full[queue]));
         assert (!(grant_valid && grant_dest == queue && queue_empty[queue]));
       end

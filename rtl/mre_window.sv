@@ -329,8 +329,17 @@ module mre_window (
   assign rel1_data = stream_data[1];
 
   // ordering invariants
+  // the checks start at the first reset, because every register starts at any value
+  bit checks_armed = 1'b0;
+
   always @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(copy_valid && slot_valid[copy_port][copy_slot]))
         else $error("copy written into a valid slot: port %0d slot %0d", copy_port, copy_slot);
       for (int port = 0; port < 8; port++) begin

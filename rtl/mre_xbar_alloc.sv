@@ -112,8 +112,17 @@ module mre_xbar_alloc (
     end
   end
 
+  // the checks start at the first reset, because every register starts at any value
+  bit checks_armed = 1'b0;
+
   always @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (rst_n && checks_armed) begin
       for (int s = 0; s < 8; s++) begin
         for (int j = 0; j < 8; j++) begin
           assert (nonempty[s][j] == (count[s][j] != 0));
