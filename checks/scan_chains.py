@@ -336,6 +336,23 @@ class Design:
         return "a loop"
 
     # walk from an output port back to the input port that feeds it, as a list of elements in shift order
+    def is_scan_enable(self, net):
+        # a gate that holds the chain's end low outside shift passes the chain while scan_en is high
+        for _ in range(64):
+            driver = self.drivers.get(net)
+            if driver is None or net[0] == "constant":
+                return False
+            if driver[0] == "port":
+                return bit_name(driver[1]) == "scan_en"
+            if driver[0] == "assign":
+                net = driver[1]
+                continue
+            _, master, name, pin_bit = driver
+            if not cell_kind(master).startswith(("BUF", "HB")) or pin_bit[0] != "Y":
+                return False
+            net = self.source(name, "A")
+        return False
+
     def trace(self, output_bit, partition_chains):
         elements = []
         self.partial = elements
@@ -380,6 +397,8 @@ class Design:
                 elements.append(("partition", name, chain, flops, lockups))
                 inversions += partition_inversions
                 net = self.source(name, "scan_in", chain)
+            elif kind.startswith("AND2") and pin == "Y" and self.is_scan_enable(self.source(name, "B")):
+                net = self.source(name, "A")
             elif kind.startswith("TIE"):
                 raise Broken(f"tied off by {name} after {flops_in(elements)} flops")
             else:

@@ -132,6 +132,9 @@ foreach name {scan_en scan_mode} {
   port_buffer "${name}_buffer" [$block findBTerm $name]
 }
 
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [[[$block findInst scan_en_buffer] findITerm Y] getNet]
+
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report "chain\tposition\tinstance\tclock_net\tinverted"
@@ -177,7 +180,18 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     }
   }
   set output_buffer [port_buffer "scan_out_buffer_$chain" [$block findBTerm "scan_out\[$chain\]"]]
-  [$output_buffer findITerm A] connect $previous
+
+  # the chain's last flop holds data without reset, so scan_out is held low outside shift to keep
+  # an unknown off the port after reset
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set box [$output_buffer getBBox]
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  set gated [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+  [$gate findITerm Y] connect $gated
+  [$output_buffer findITerm A] connect $gated
   incr lockup_total $lockups
   lappend summary [format "chain %d: %d flops, %d lockup latches, %s" $chain [llength $flops] $lockups \
     [expr { $inverted ? "inverting" : "not inverting" }]]
