@@ -256,7 +256,7 @@ docs:
 	@echo "documents parse"
 
 ci-bench-cluster:
-	signoff run signoff/mre_cluster.toml --only lock,design,bench,mutants -j 8 --out $(CI)/signoff-cluster
+	signoff run signoff/mre_cluster.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/signoff-cluster
 
 ci-bench-partition:
 	signoff run signoff/mre_partition.toml --only lock,design,bench --out $(CI)/signoff-partition
