@@ -132,8 +132,16 @@ foreach name {scan_en scan_mode} {
   port_buffer "${name}_buffer" [$block findBTerm $name]
 }
 
+# the output gates take scan_en through a buffer of their own, so the flops' enable tree keeps its loads
 set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
-set scan_enable [[[$block findInst scan_en_buffer] findITerm Y] getNet]
+set enable_port [$block findBTerm scan_en]
+set enable_buffer [odb::dbInst_create $block $buffer_master scan_out_enable_buffer]
+lassign [pin_centre $enable_port] x y
+$enable_buffer setLocation $x [expr { min($y, [[$block getDieArea] yMax] - [$buffer_master getHeight]) }]
+$enable_buffer setPlacementStatus PLACED
+[$enable_buffer findITerm A] connect [$enable_port getNet]
+set scan_enable [odb::dbNet_create $block scan_out_enable]
+[$enable_buffer findITerm Y] connect $scan_enable
 
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
