@@ -25,7 +25,7 @@ REPORTS := $(PARTITION)/flow/reports/asap7/mre_partition/base
 
 .PHONY: all synth partition-synth cluster-synth partition-place partition-abstract partition-equivalence \
   partition-scan partition-cts partition-grt partition-route partition-final partition-views partition-signoff \
-  model bench clean pictures x-check scan-sim scan-sim-partition scan-sim-cluster sim-checks-self-test docs ci-bench-cluster ci-bench-partition ci-early-partition ci-early-cluster ci-floorplan FORCE
+  model bench clean signoff cluster-signoff hierarchy-checks pictures x-check scan-sim scan-sim-partition scan-sim-cluster sim-checks-self-test docs ci-bench-cluster ci-bench-partition ci-early-partition ci-early-cluster ci-floorplan FORCE
 all: synth partition-place partition-abstract
 
 # a stamp holds the hash of its prerequisites' content and of the settings given, and is rewritten only
@@ -240,6 +240,26 @@ scan-sim-cluster: $(PARTITION)/final.v
 
 sim-checks-self-test:
 	tools/sim_checks.sh self-test
+
+# the project's own checks across the hierarchy, on sign-off's final netlists and parasitics
+hierarchy-checks:
+	checks/flat_timing.sh
+	checks/flat_timing.sh --clock-tree
+	python3 checks/ir_split.py
+	python3 checks/channels.py $(CLUSTER)/final.def
+
+# every level from the netlist to GDS, the sign-off command on each, then the own checks; the
+# run goes on past a failing step so that it reports every miss, and fails if any step failed
+signoff:
+	@failed=""; \
+	for step in partition-signoff cluster-gds cluster-signoff x-check scan-sim hierarchy-checks; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+cluster-signoff:
+	signoff run signoff/mre_cluster.toml --out $(BUILD)/signoff/mre_cluster
 
 # small copies of the layout pictures for the documents
 pictures: $(PARTITION)/placed.png

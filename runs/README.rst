@@ -89,3 +89,14 @@ A record of each run follows the table in its own file.
      - 0 router violations
      - not recorded
      - ``t3_top_placed.rst``
+   * - P3
+     - partition
+     - GDS and whole sign-off
+     - +66.6 (sign-off, all modes and corners)
+     - 0
+     - +8.4
+     - 0
+     - 0 (pass)
+     - 4,953 (cells 2,636, macros 2,317)
+     - ``p3_partition_signoff.rst``
+
