@@ -17,49 +17,56 @@ partitions around the spine, is in `doc/images/cluster_placed.png`.
 
 ## Targets and results
 
-Figures are from commit FIGURES_COMMIT unless a row says otherwise. Slack is at SS
-(0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, with ideal clocks after global
-placement, and rests on the typical-only SRAM models, so it is an estimate.
+Figures are from the tree of commit 41f968c (RTL unchanged since) and the runs recorded in `runs/`. Slack is at SS
+(0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty. Paths into and out of the SRAMs
+rest on their typical-only timing views, so those figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained copies per cycle (groups of 8 to 32 ports) | at least 6.0 | 6.67 | testbench run `workload` |
 | Throughput model at the chosen queue depth (6) | at least 6.0 | 6.87 | `python3 model/mre_model.py --table` |
-| Partition cells at first synthesis | planned 22,000, at most 44,000 | 11,516 | `make synth` |
+| Partition cells at first synthesis | planned 22,000, at most 44,000 | 11,516 (12,130 with the sign-off count) | `make synth` |
 | Top cells at first synthesis | planned 15,000, at most 30,000 | 7,779 | `make synth` |
-| Partition utilization | 53% | 52.9% computed, 53.9% after global placement | `checks/check_floorplan.py` |
-| Partition setup slack after global placement | WNS no worse than -50 ps | +73 ps | `make partition-place` |
-| SLVT share of cells | at most 32% | 1.8% (partition synthesis) | `checks/slvt_share.py` |
+| Partition sign-off, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS (27 checks) | `make partition-signoff` (run P3) |
+| Partition setup and hold slack, routed and extracted | not negative | +66.6 ps, +8.4 ps | sign-off, run P3 |
+| Partition clock insertion and skew | share of 230 ps and 50 ps | 185 ps latency, 22 ps skew (sign-off); 197 ps to the latest sink with the late derate | run P3 |
+| Partition static IR drop | at most 1% | 0.49% | sign-off, run P3 |
+| Partition utilization | 53% | 52.8% over the outline (sign-off counts 68.1% over its own core, which leaves out the node-bank column) | `checks/check_floorplan.py` |
+| SLVT share of cells | at most 32% | 0.2% (routed partition) | `checks/slvt_share.py`, sign-off |
 | Channels between partitions | at most 12 um | 8.2 um | `checks/channels.py` |
-| Spine use of M4 and M6 at global route | at most 85%, no overflow | 72.4% and 68.3%, no overflow | `make cluster-grt` |
-| Top setup slack after global placement | WNS no worse than -50 ps | +27 ps (partitions as placed views) | `make cluster-place` |
-| Die outline | near 2.2:1 | 435.0 x 215.5 um, 2.02:1 (see the review's DR-13) | `make cluster-floorplan` |
-| Partition pins' clock arrival from `core_clk` | top's share at most 265 ps, pins within 25 ps | 242.6 ps, 0.4 ps apart (before extraction) | `make cluster-cts` |
-| Partition netlist against its RTL | equivalent | equivalent | `make partition-equivalence` |
-| Clock insertion and skew through the hierarchy | at most 595 ps and 100 ps | not measured yet (no clock tree) | `checks/flat_timing.sh --clock-tree` |
-| Static IR drop | 1% partition, 2% top | not measured yet | `checks/ir_split.py` |
+| Spine use of M4 and M6 at global route | at most 85%, no overflow | 72.4% and 68.3%, no overflow | `make cluster-grt` (run T3) |
+| Top setup slack after global placement | WNS no worse than -50 ps | +27 ps (partitions as placed views) | `make cluster-place` (run T3) |
+| Partition pins' clock arrival from `core_clk` | top's share at most 265 ps, pins within 25 ps | 242.6 ps, 0.4 ps apart (before extraction) | `make cluster-cts` (run T4) |
+| Die outline | near 2.2:1 | 435.0 x 215.5 um, 2.02:1 (review finding DR-13) | `make cluster-floorplan` |
+| Clock insertion and skew through the hierarchy | at most 595 ps and 100 ps | not measured on the routed top yet | `checks/flat_timing.sh --clock-tree` |
+| Top static IR drop | at most 2% | not measured yet | `checks/ir_split.py` |
 
 ## Status
 
-The RTL, the testbench and the placed partition are in place; the design is not signed off.
+The partition is signed off (SIGNOFF PASS). The top is floorplanned, placed, globally routed
+and has its clock trunk and power grid; it is not routed clean or signed off, so the design as
+a whole is not signed off.
 
 Closed:
 - the specification (`doc/plan.rst`, `doc/interface.rst`) and the review table (`doc/design_review.rst`);
-- the Python reference and throughput model, and the two ordering-protocol models in `model/murphi/`;
+- the Python reference and throughput model;
 - RTL of every unit at full size, all 40 macros;
-- the testbench: eight runs pass on the RTL of both levels (`signoff run ... --only lock,design,bench`),
-  and the mutant check passes;
-- the partition floorplan and global placement, its placed checks, equivalence of its netlist with
-  the RTL, and the early constraint checks of both levels.
+- the testbench: eight runs pass on the RTL of both levels, with 99.7% of lines and 99.6% of
+  branches covered, and the mutant check passes;
+- the partition from RTL to GDS: floorplan, scan (four chains), clock tree, routing, hand-off views
+  (`make partition-views`: LEF, Liberty at three corners, netlist, SPEF) and SIGNOFF PASS;
+- the project's own checks at the partition: scan shift through every chain, no unknown control
+  output after reset, equivalence of the synthesized netlist with the RTL.
 
 Open:
+- the ordering-protocol models in `model/murphi/` are written, but their results and
+  counterexamples are not yet recorded, and `make model` has no runner yet;
 - four surviving mutants (round-robin pointer of a release stream, the notice tracker's full
   flag, a queue's empty flag), which need better tests;
-- coverage is not yet measured in CI;
-- scan stitching, clock trees, routing, GDS and the whole sign-off run of both levels;
-- the top's power grid with bump sources and the IR drop of both levels.
-
-The list of misses that `signoff` reports stands in `signoff/pending`.
+- the top: scan swap and stitching of its own flops, detailed routing with the routed partition
+  abstract, GDS and its whole sign-off run; then flat timing, clock arrival and IR split
+  through the hierarchy, which need the top's routed views;
+- RTL freeze is not declared.
 
 ## Building and testing
 
