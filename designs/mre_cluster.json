@@ -23,14 +23,34 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "fab_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mre_tb",
-    "files": ["tb/mre_tb.sv"],
+    "files": [
+      "tb/mre_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -43,14 +63,31 @@
       "+test=fab_reset",
       "+test=reset_first_access",
       "+test=table_write",
-      "+test=corner_cases"
+      "+test=corner_cases",
+      "+test=release_order"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mre_model.py",
-  "macros": ["fakeram7_256x32", "fakeram_256x64", "fakeregfile_128x64", "mre_partition"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "mre_partition"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/cluster/config.mk", "sdc": ["constraints/mre_cluster.func.sdc"]},
-  "goal": {"figure": "bench_copies_per_cycle", "claimed": 6.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cluster/config.mk",
+    "sdc": [
+      "constraints/mre_cluster.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_copies_per_cycle",
+    "claimed": 6.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

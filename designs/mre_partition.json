@@ -15,9 +15,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "mre_tb",
     "files": [
@@ -44,14 +52,30 @@
       "+test=fab_reset",
       "+test=reset_first_access",
       "+test=table_write",
-      "+test=corner_cases"
+      "+test=corner_cases",
+      "+test=release_order"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mre_model.py",
-  "macros": ["fakeram7_256x32", "fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/partition/config.mk", "sdc": ["constraints/mre_partition.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/partition/config.mk",
+    "sdc": [
+      "constraints/mre_partition.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

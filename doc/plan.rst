@@ -715,6 +715,10 @@ scoreboard. Its runs are selected by ``+test=NAME``.
    * - ``reset_first_access``
      - an access in the first cycles after each reset ends, and a write with read-back in
        fab cycles 0, 1 and 2 after ``fab_rst_n`` rises (DR-6)
+   * - ``release_order``
+     - round-robin order among the waiting ports of every stream, a hot spot with empty
+       packets that fills every engine's notice queue, and rounds in which an early notice
+       would make a head skip a copy still on its way
 
 Short scripts of the project cover the rest: a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, the flat

@@ -392,6 +392,65 @@ module mre_tb;
       group_shadow[g] = '0;
   endfunction
 
+  // round robin within a stream
+  // Armed only while every expected copy of the stream already sits in its slot. The first three
+  // releases are skipped, because the output queue may have read them while copies were still
+  // arriving.
+  logic order_armed [STREAMS];
+  int   order_count [STREAMS];
+  int   order_last [STREAMS];
+  int   order_left [STREAMS][4];
+
+  function automatic void arm_stream_order();
+    for (int k = 0; k < STREAMS; k++) begin
+      order_armed[k] = 1'b0;
+      order_count[k] = 0;
+      order_last[k] = 0;
+      for (int i = 0; i < 4; i++)
+        order_left[k][i] = 0;
+    end
+    for (int j = discard_from; j < packets; j++) begin
+      if (packet_discarded[j] || packet_complete[j])
+        continue;
+      if (packet_candidates[j] != 1) begin
+        fail($sformatf("bench fault: packet %0d has more than one copy list while stream order is checked", j));
+        continue;
+      end
+      for (int p = 0; p < PORTS; p++)
+        if (candidate_ports[j][0][p] && !packet_seen[j][p]) begin
+          order_left[p / 4][p % 4]++;
+          order_armed[p / 4] = 1'b1;
+        end
+    end
+  endfunction
+
+  function automatic void check_stream_order(int stream, logic [47:0] copy);
+    int port;
+    int expected;
+    int left;
+    if (!order_armed[stream])
+      return;
+    port = int'(copy[4:3]);
+    if (order_count[stream] >= 3) begin
+      expected = -1;
+      for (int step = 1; step <= 4 && expected < 0; step++)
+        if (order_left[stream][(order_last[stream] + step) % 4] > 0)
+          expected = (order_last[stream] + step) % 4;
+      if (port != expected)
+        fail($sformatf("stream %0d released port %0d after port %0d, round robin among the waiting ports gives port %0d",
+                       stream, 4 * stream + port, 4 * stream + order_last[stream], 4 * stream + expected));
+    end
+    if (order_left[stream][port] > 0)
+      order_left[stream][port]--;
+    order_last[stream] = port;
+    order_count[stream]++;
+    left = 0;
+    for (int i = 0; i < 4; i++)
+      left += order_left[stream][i];
+    if (left == 0)
+      order_armed[stream] = 1'b0;
+  endfunction
+
   // racy table writes
   // A packet taken up to 32 packets before the COMMAND write can still be waiting for its group
   // read, so those and every packet taken until busy clears may see either table content.
@@ -594,8 +653,10 @@ module mre_tb;
       end
       if (s_rel_valid[k] && $isunknown(s_rel_data[48*k +: 48]))
         fail($sformatf("stream %0d offers unknown rel_data", k));
-      if (s_rel_valid[k] && rel_ready[k] && !reset_at_edge)
+      if (s_rel_valid[k] && rel_ready[k] && !reset_at_edge) begin
         check_copy(k, s_rel_data[48*k +: 48]);
+        check_stream_order(k, s_rel_data[48*k +: 48]);
+      end
     end
     rel_valid_last = reset_at_edge ? '0 : s_rel_valid;
     rel_ready_last = rel_ready;
@@ -1615,6 +1676,90 @@ module mre_tb;
     $display("table_write: %0d packets, %0d copies", packets, released_total);
   endtask
 
+  // The ports do not show when the last copy of a burst reaches its slot, so every stream is held
+  // not-ready for 400 cycles after the last descriptor, several times what the engines and the
+  // crossbar need for a burst.
+  task automatic order_burst(input int group, input int count, input string what);
+    ready_hold_low = '1;
+    for (int i = 0; i < count; i++)
+      send(group, 3'(i), 1'b0, 6'd0);
+    wait_accepts(count);
+    core_cycles(400);
+    arm_stream_order();
+    ready_hold_low = '0;
+    drain(what);
+  endtask
+
+  task automatic wait_complete(input string what, input int limit = 2000);
+    for (int waited = 0; desc_queue.size() > 0 || incomplete > 0; waited++) begin
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d packets still miss copies after %0d cycles", what, incomplete, limit));
+        report_missing();
+        return;
+      end
+      @(core_drive);
+    end
+  endtask
+
+  task automatic run_release_order();
+    int_queue_t ports;
+    set_ready(100);
+
+    // every port, then two or three ports of each stream in turn
+    write_group(0, port_range(0, 63));
+    ports.delete();
+    for (int k = 0; k < STREAMS; k++)
+      case (k % 4)
+        0: ports = {ports, 4 * k, 4 * k + 1, 4 * k + 3};
+        1: ports = {ports, 4 * k + 1, 4 * k + 2};
+        2: ports = {ports, 4 * k, 4 * k + 2, 4 * k + 3};
+        default: ports = {ports, 4 * k, 4 * k + 3};
+      endcase
+    write_group(1, ports);
+
+    // ports 0 to 3 and ports 4 to 7 of each partition
+    for (int part = 0; part < 8; part++) begin
+      write_group(2 + part, port_range(8 * part, 8 * part + 3));
+      write_group(10 + part, port_range(8 * part + 4, 8 * part + 7));
+    end
+    wait_ready();
+
+    order_burst(0, 12, "all ports of every stream");
+    for (int k = 0; k < STREAMS; k++)
+      ready_percent[k] = 40 + random_below(RNG_TEST, 61);
+    order_burst(1, 12, "two or three ports of every stream");
+    order_burst(0, 8, "all ports under random readiness");
+
+    // Every engine's queue for the hot partition drains at one copy per eight cycles, so the
+    // empty packets that follow finish early and fill the engines' notice queues. Group 200 is
+    // never written and stays empty.
+    set_ready(100);
+    for (int part = 0; part < 8; part++) begin
+      for (int n = 0; n < 16; n++)
+        send(2 + part, 3'(n), 1'b0, 6'd0);
+      for (int n = 0; n < 16; n++)
+        send(200, 3'(n), 1'b0, 6'd0);
+      drain("notices held behind a hot partition");
+    end
+
+    // A packet for idle ports goes first, and three packets for the other ports of its partition
+    // then slow its queue down. A notice that left before the last copy of the first packet would
+    // let an idle head skip. Four packets a round step the first packet through the engines and
+    // their notice entries, and an empty packet every eighth round shifts that order, so the
+    // first packet meets every engine, notice entry and partition once in 256 rounds.
+    for (int round = 0; round < 256; round++) begin
+      send(10 + round % 8, 3'd0, 1'b0, 6'd0);
+      for (int n = 0; n < 3; n++)
+        send(2 + round % 8, 3'(n), 1'b0, 6'd0);
+      if (round % 8 == 7)
+        send(200, 3'd0, 1'b0, 6'd0);
+      wait_complete("packets for idle ports");
+      core_cycles(8);
+    end
+    drain("release_order");
+    check_sticky("release_order");
+  endtask
+
   // the bench model itself, against hand counts
   typedef struct packed {
     logic [7:0] group;
@@ -1849,6 +1994,8 @@ module mre_tb;
     end
     for (int p = 0; p < PORTS; p++)
       last_index[p] = -1;
+    for (int k = 0; k < STREAMS; k++)
+      order_armed[k] = 1'b0;
     for (int g = 0; g < 256; g++)
       group_shadow[g] = '0;
     for (int n = 0; n < NODES; n++)
@@ -1940,6 +2087,10 @@ module mre_tb;
       "table_write": begin
         watchdog_cycles = 40000;
         run_table_write();
+      end
+      "release_order": begin
+        watchdog_cycles = 40000;
+        run_release_order();
       end
       "corner_cases": begin
         watchdog_cycles = 60000;
