@@ -425,7 +425,10 @@ Release order
 
 For every egress port, the copies are released in the order in which their descriptors were
 taken. The order between ports, whether on one stream or on different streams, is free. A
-stream arbitrates round robin among those of its four ports that have a copy ready.
+stream arbitrates round robin among those of its four ports whose next copy is in its
+reorder slot: after port a is served, the next port served is the first after a, in
+cyclic order, with a copy waiting. Up to three copies already read for a stream wait in
+its output queue and leave in the order in which they were chosen.
 
 At most 32 packets are in flight, counted from the descriptor being taken until every
 partition has passed its sequence number. ``desc_ready`` is low while 32 are in flight.
