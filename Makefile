@@ -285,7 +285,7 @@ ci-early-partition: $(PARTITION)/placed.def
 	signoff run signoff/mre_partition.toml --early $(PARTITION)/placed.def --out $(CI)/early-partition
 
 ci-early-cluster: $(CLUSTER)/synth.v partition-abstract
-	signoff run signoff/mre_cluster.toml --early $(CLUSTER)/synth.v --out $(CI)/early-cluster
+	signoff run signoff/mre_cluster.toml --early $(CLUSTER)/synth.v -D partition_views=$(PARTITION) --out $(CI)/early-cluster
 
 ci-floorplan: $(PARTITION)/placed.def
 	python3 checks/check_floorplan.py --self-test

@@ -78,7 +78,7 @@ while {$gap > 0 && $delays < 40} {
     set buffer [odb::dbInst_create $block $delay_master clock_top_delay_$delays]
     $buffer setLocation {*}[$tap getLocation]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_top_delay_$delays]
+    set net [odb::dbNet_create $block clock_top_delay_net_$delays]
     $net setSigType CLOCK
     [$tap findITerm A] disconnect
     [$buffer findITerm A] connect $input

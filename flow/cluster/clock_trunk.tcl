@@ -138,9 +138,13 @@ foreach iterm $top_sinks {
 
 # trunk wires on M6 and M7 at twice the width and spacing
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+set trunk_nets {}
 foreach net [concat [list $port_net] $clock_nets] {
     assign_ndr -ndr clock_trunk -net [$net getName]
-    set_net_routing -layers M6-M7 [get_nets [$net getName]]
+    lappend trunk_nets [$net getName]
+}
+if {[info exists ::env(TRUNK_LAYERS_TCL)]} {
+    source $::env(TRUNK_LAYERS_TCL)
 }
 foreach inst [$block getInsts] {
     if {[string match clock_t* [$inst getName]]} {

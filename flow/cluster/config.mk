@@ -33,6 +33,8 @@ CLUSTER_OUTLINE = tclsh $(CLUSTER_FLOW)/outline.tcl $(1) $(PARTITION_LEF) $(CLUS
 export DIE_AREA = $(shell $(call CLUSTER_OUTLINE,die))
 export CORE_AREA = $(shell $(call CLUSTER_OUTLINE,core))
 export MACRO_PLACEMENT_TCL = $(CLUSTER_FLOW)/floorplan.tcl
+# the top's flops become scan flops as in the partition, and the chains are stitched by location once placed
+export POST_FLOORPLAN_TCL = $(CLUSTER_ROOT)/flow/scripts/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = $(CLUSTER_STRIP_GAP)
 export PDN_TCL = $(CLUSTER_FLOW)/pdn.tcl
@@ -50,6 +52,7 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY ?= 0.55
 # routes along the spine may use at most 85% of M4 and M6, so the placer spreads cells where they would exceed that
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
+export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/scan_stitch.tcl
 
 # clock tree
 # the trunk and H-tree to the partitions are built by script, and the tree builder makes only the top's own trees
