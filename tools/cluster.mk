@@ -4,14 +4,19 @@ CLUSTER_THREADS ?= $(or $(THREADS),4)
 CLUSTER_DONT_USE ?= $(or $(LAYOUT_DONT_USE),*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*)
 CLUSTER_BUILD := $(CURDIR)/build/cluster
 CLUSTER_NETLIST ?= build/cluster/synth.v
-CLUSTER_PARTITION_LEF ?= build/partition/mre_partition.lef
+CLUSTER_PARTITION_LEF ?= build/partition/final.lef
+CLUSTER_PARTITION_SLOW ?= build/partition/final_slow.lib
+CLUSTER_PARTITION_FAST ?= build/partition/final_fast.lib
+CLUSTER_PARTITION_TYPICAL ?= build/partition/final_typical.lib
 CLUSTER_PARTITION_GDS ?= build/partition/final.gds
 CLUSTER_SDC ?= constraints/mre_cluster.func.sdc
 CLUSTER_RESULTS := $(CLUSTER_BUILD)/flow/results/asap7/mre_cluster/base
 CLUSTER_REPORTS := $(CLUSTER_BUILD)/flow/reports/asap7/mre_cluster/base
 CLUSTER_LOG := $(CLUSTER_BUILD)/layout.log
 
-# the partition's views are copied at the floorplan, so that every later stage sees the ones it was placed with
+# the partition's views are copied at the floorplan, so that every later stage sees the ones it was placed with.
+# The abstract's obstruction covers its own pins, which leaves the router no access point (DRT-0073), so the copy
+# gets a slot through it to each pin.
 CLUSTER_VIEWS := $(CLUSTER_BUILD)/flow/partition
 CLUSTER_LEF := $(CLUSTER_VIEWS)/mre_partition.lef
 
@@ -20,7 +25,7 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -f $(CLUSTER_FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/cluster/config.mk FLOW_HOME=$(CLUSTER_FLOW_HOME) WORK_HOME=$(CLUSTER_BUILD)/flow \
 	OPENROAD_EXE=$(CLUSTER_ROUTER) NUM_CORES=$(CLUSTER_THREADS) SDC_FILE=$(abspath $(CLUSTER_SDC)) \
 	DONT_USE_CELLS='$(CLUSTER_DONT_USE)' SYNTH_NETLIST_FILES=$(abspath $(CLUSTER_NETLIST)) PARTITION_LEF=$(CLUSTER_LEF) \
-	CLUSTER_BUILD=$(CLUSTER_BUILD) \
+	CLUSTER_BUILD=$(CLUSTER_BUILD) TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl \
 	-o $(CLUSTER_RESULTS)/1_2_yosys.v -o $(CLUSTER_RESULTS)/1_2_yosys.sdc
 
 # $(call cluster_flow,targets): stages or scripts of the flow, logged
@@ -40,7 +45,10 @@ cluster_picture = $(call cluster_script,picture.tcl,OPENROAD_EXE=$(shell command
 cluster-floorplan: $(CLUSTER_NETLIST) $(CLUSTER_PARTITION_LEF)
 	@mkdir -p $(CLUSTER_RESULTS) $(CLUSTER_VIEWS)
 	@rm -f $(CLUSTER_LOG) $(CLUSTER_VIEWS)/*
-	cp $(CLUSTER_PARTITION_LEF) $(wildcard $(dir $(CLUSTER_PARTITION_LEF))mre_partition_slow.lib) $(CLUSTER_VIEWS)/
+	tclsh flow/cluster/abstract_access.tcl $(CLUSTER_PARTITION_LEF) $(CLUSTER_LEF) 0.3 0.072 M4 M6
+	cp $(CLUSTER_PARTITION_SLOW) $(CLUSTER_VIEWS)/mre_partition_slow.lib
+	cp $(CLUSTER_PARTITION_FAST) $(CLUSTER_VIEWS)/mre_partition_fast.lib
+	cp $(CLUSTER_PARTITION_TYPICAL) $(CLUSTER_VIEWS)/mre_partition_typical.lib
 	$(if $(wildcard $(CLUSTER_PARTITION_GDS)),cp $(CLUSTER_PARTITION_GDS) $(CLUSTER_VIEWS)/mre_partition.gds)
 	cp $(CLUSTER_NETLIST) $(CLUSTER_RESULTS)/1_2_yosys.v
 	cp $(CLUSTER_SDC) $(CLUSTER_RESULTS)/1_2_yosys.sdc
@@ -56,6 +64,9 @@ $(CLUSTER_RESULTS)/2_floorplan.odb:
 # setup repair after detailed placement, whose database the later stages take as the placement
 cluster-place: $(CLUSTER_RESULTS)/2_floorplan.odb
 	$(call cluster_flow,do-place do-3_6_place_repair_timing)
+	cp $(CLUSTER_REPORTS)/scan_chains.rpt $(CLUSTER_BUILD)/scan_chains.rpt
+	@grep -h "^scan stitch\|^scan swap" $(CLUSTER_BUILD)/flow/logs/asap7/mre_cluster/base/2_1_floorplan.log \
+	  $(CLUSTER_BUILD)/flow/logs/asap7/mre_cluster/base/3_3_place_gp.log
 	cp $(CLUSTER_RESULTS)/3_6_place_repair_timing.odb $(CLUSTER_RESULTS)/3_place.odb
 	$(call cluster_script,export.tcl,CLUSTER_STAGE=3_place CLUSTER_DEF=place.def)
 	$(call cluster_script,timing.tcl,CLUSTER_STAGE=3_place)
@@ -104,3 +115,4 @@ cluster-gds: $(CLUSTER_RESULTS)/5_route.odb
 	$(call cluster_flow,do-finish do-gds)
 	cp $(CLUSTER_RESULTS)/6_final.def $(CLUSTER_BUILD)/final.def
 	cp $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_BUILD)/final.gds
+	$(call cluster_script,export.tcl,CLUSTER_STAGE=6_final CLUSTER_NETLIST_OUT=final.v)
