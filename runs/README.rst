@@ -99,4 +99,14 @@ A record of each run follows the table in its own file.
      - 0 (pass)
      - 4,953 (cells 2,636, macros 2,317)
      - ``p3_partition_signoff.rst``
+   * - T5
+     - top
+     - GDS and whole sign-off (drc unfinished)
+     - +91 (func SS)
+     - 0
+     - -25.7 (shift SS)
+     - 0
+     - router 0, deck unfinished
+     - not recorded
+     - ``t5_top_signoff.rst``
 
