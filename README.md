@@ -38,14 +38,15 @@ rest on their typical-only timing views, so those figures are estimates.
 | Top setup slack after global placement | WNS no worse than -50 ps | +27 ps (partitions as placed views) | `make cluster-place` (run T3) |
 | Partition pins' clock arrival from `core_clk` | top's share at most 265 ps, pins within 25 ps | 242.6 ps, 0.4 ps apart (before extraction) | `make cluster-cts` (run T4) |
 | Die outline | near 2.2:1 | 435.0 x 215.5 um, 2.02:1 (review finding DR-13) | `make cluster-floorplan` |
-| Clock insertion and skew through the hierarchy | at most 595 ps and 100 ps | not measured on the routed top yet | `checks/flat_timing.sh --clock-tree` |
+| Top setup and hold, routed and extracted | not negative | setup +91 ps, hold -25.7 ps (shift, SS) and -18.1 ps (FF) | sign-off, run T5 |
+| Clock insertion and skew through the hierarchy | at most 595 ps and 100 ps | not measured on the routed top yet (about 241 + 185 ps by the two runs) | `checks/flat_timing.sh --clock-tree` |
 | Top static IR drop | at most 2% | not measured yet | `checks/ir_split.py` |
 
 ## Status
 
-The partition is signed off (SIGNOFF PASS). The top is floorplanned, placed, globally routed
-and has its clock trunk and power grid; it is not routed clean or signed off, so the design as
-a whole is not signed off.
+The partition is signed off (SIGNOFF PASS). The top is scanned, routed with no router
+violations and streamed to GDS, but its first whole sign-off run fails (run T5), so the design
+as a whole is not signed off. Every miss stands in `signoff/pending` with its figure and cause.
 
 Closed:
 - the specification (`doc/plan.rst`, `doc/interface.rst`) and the review table (`doc/design_review.rst`);
@@ -63,9 +64,14 @@ Open:
   counterexamples are not yet recorded, and `make model` has no runner yet;
 - four surviving mutants (round-robin pointer of a release stream, the notice tracker's full
   flag, a queue's empty flag), which need better tests;
-- the top: scan swap and stitching of its own flops, detailed routing with the routed partition
-  abstract, GDS and its whole sign-off run; then flat timing, clock arrival and IR split
-  through the hierarchy, which need the top's routed views;
+- the top's sign-off misses: hold at FF and in shift, slew on its scan-enable tree, port
+  buffers, crossing entries, the inserted scan segments in the equivalence checks, n-well taps
+  and one short in LVS, gate-level simulation from random starts, and DRC, which had not
+  finished;
+- the partition's routed abstract covers its own pins, and the top cuts slots into a copy of it
+  to route; the abstract itself must leave its pins open;
+- flat timing, clock arrival and the IR split through the hierarchy, and the scan shift of the
+  routed top, which need the top's finished sign-off run;
 - RTL freeze is not declared.
 
 ## Building and testing
