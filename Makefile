@@ -271,7 +271,7 @@ pictures: $(PARTITION)/placed.png
 CI := $(BUILD)/ci
 
 docs:
-	@for file in doc/*.rst runs/*.rst tools/README.rst; do \
+	@for file in doc/*.rst runs/*.rst tools/README.rst model/murphi/README.rst; do \
 	  python3 -m docutils --halt=warning $$file /dev/null || exit 1; done
 	@echo "documents parse"
 

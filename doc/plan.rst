@@ -671,13 +671,28 @@ always moves traffic). Each counterexample becomes a testbench run.
      - Time
      - Result
    * - ``order_messages.m``
-     -
-     -
-     -
+     - 3,094,304
+     - 150 s
+     - no error
    * - ``order_pipeline.m``
-     -
-     -
-     -
+     - 960,960
+     - 148 s
+     - no error
+   * - ``order_messages.m``, retire without the done flop (DR-1)
+     - 41,377
+     - 1 s
+     - counterexample: a notice for a sequence already retired
+   * - ``order_messages.m``, done flops without wrap tags (DR-2)
+     - 2,251
+     - under 1 s
+     - counterexample: a head skips a sequence not yet issued
+
+The figures are from ``model/murphi/run.sh`` (``make model``). The models are cut to a window
+of two slots, two ports a partition and queues of one entry, so that each run ends within five
+minutes. They leave out the table walk (a packet is a set of ports), the configuration path,
+resets, and any queue or window deeper than needed for two requests to collide. The two
+counterexamples are the cases of the review's DR-1 and DR-2; the testbench runs
+``whole_partition`` and ``backpressure`` reproduce them at full size.
 
 Verification
 ------------

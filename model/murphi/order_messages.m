@@ -3,8 +3,8 @@ const
   ENGINES: 2;
   PARTITIONS: 2;
   LOCAL_PORTS: 2;
-  QUEUE_DEPTH: 2;
-  WIRE_DEPTH: 2;
+  QUEUE_DEPTH: 1;
+  WIRE_DEPTH: 1;
   POINTER_SPACE: 8;
   NOTICE_SPACE: 4;
   GHOST_SPACE: 8;
@@ -13,9 +13,9 @@ const
   PAIRWISE_OLDEST: false;
 
 type
-  engine_t: 0..ENGINES-1;
-  part_t: 0..PARTITIONS-1;
-  lport_t: 0..LOCAL_PORTS-1;
+  engine_t: scalarset(ENGINES);
+  part_t: scalarset(PARTITIONS);
+  lport_t: scalarset(LOCAL_PORTS);
   slot_t: 0..WINDOW-1;
   pointer_t: 0..POINTER_SPACE-1;
   notice_t: 0..NOTICE_SPACE-1;
@@ -119,17 +119,21 @@ end;
 -- the global retire point, as the dispatcher takes it
 function oldest_retire(): pointer_t;
 var best: pointer_t;
+    first: boolean;
 begin
   if PAIRWISE_OLDEST then
-    best := partition[0].retire;
+    first := true;
     for p: part_t do
-      if pointer_offset(best, partition[p].retire) > 0 & pointer_offset(best, partition[p].retire) < POINTER_SPACE / 2 then
+      if first then
+        best := partition[p].retire;
+        first := false;
+      elsif pointer_offset(best, partition[p].retire) > 0 & pointer_offset(best, partition[p].retire) < POINTER_SPACE / 2 then
         best := partition[p].retire;
       endif;
     endfor;
     return best;
   else
-    best := pointer_offset(partition[0].retire, global_retire);
+    best := POINTER_SPACE - 1;
     for p: part_t do
       if pointer_offset(partition[p].retire, global_retire) < best then
         best := pointer_offset(partition[p].retire, global_retire);
@@ -137,19 +141,6 @@ begin
     endfor;
     return (global_retire + best) % POINTER_SPACE;
   endif;
-end;
-
--- the walk stalls while the queue of its next copy is full
-function walk_can_step(e: engine_t): boolean;
-begin
-  for p: part_t do
-    for l: lport_t do
-      if engine[e].fifo[0].group[p][l] then
-        return engine[e].queue_count[p] < QUEUE_DEPTH;
-      endif;
-    endfor;
-  endfor;
-  return true;
 end;
 
 procedure send(var e: engine_state_t; p: part_t; message: message_t);
@@ -203,9 +194,8 @@ ruleset e: engine_t; code: group_code_t do
   end;
 end;
 
-rule "credit"
-  oldest_retire() != global_retire
-==>
+-- the dispatcher's credit follows every retire step
+procedure take_credit();
 var target: pointer_t;
 begin
   target := oldest_retire();
@@ -216,54 +206,57 @@ begin
   endwhile;
 end;
 
--- engine walk, one copy per step in ascending port order
-ruleset e: engine_t do
+-- list end: record queue positions for the notice
+procedure end_list(e: engine_t);
+begin
+  assert engine[e].pending_count < WINDOW "notice tracker overflow";
+  alias entry: engine[e].pending[engine[e].pending_count] do
+    entry.seq := engine[e].fifo[0].seq;
+    entry.ghost := engine[e].fifo[0].ghost;
+    for p: part_t do
+      entry.count[p] := engine[e].queue_count[p];
+    endfor;
+  end;
+  engine[e].pending_count := engine[e].pending_count + 1;
+
+  for i: 0..WINDOW - 1 do
+    if i + 1 < WINDOW then
+      engine[e].fifo[i] := engine[e].fifo[i + 1];
+    endif;
+  endfor;
+  undefine engine[e].fifo[WINDOW - 1];
+  engine[e].fifo_count := engine[e].fifo_count - 1;
+end;
+
+-- engine walk, one copy per step in list order
+ruleset e: engine_t; p: part_t; l: lport_t do
   rule "walk"
-    engine[e].fifo_count > 0 & walk_can_step(e)
+    engine[e].fifo_count > 0 & engine[e].fifo[0].group[p][l] & engine[e].queue_count[p] < QUEUE_DEPTH
   ==>
-  var found: boolean;
-      target: part_t;
-      port: lport_t;
   begin
     alias packet: engine[e].fifo[0] do
-      found := false;
-      for p: part_t do
-        for l: lport_t do
-          if !found & packet.group[p][l] then
-            found := true;
-            target := p;
-            port := l;
-          endif;
-        endfor;
-      endfor;
+      alias entry: engine[e].queue[p][engine[e].queue_count[p]] do
+        entry.port := l;
+        entry.slot := packet.ghost % WINDOW;
+        entry.ghost := packet.ghost;
+      end;
+      engine[e].queue_count[p] := engine[e].queue_count[p] + 1;
+      packet.group[p][l] := false;
 
-      if found then
-        alias entry: engine[e].queue[target][engine[e].queue_count[target]] do
-          entry.port := port;
-          entry.slot := packet.ghost % WINDOW;
-          entry.ghost := packet.ghost;
-        end;
-        engine[e].queue_count[target] := engine[e].queue_count[target] + 1;
-        packet.group[target][port] := false;
-      else
-        -- list ended: record queue positions for the notice
-        assert engine[e].pending_count < WINDOW "notice tracker overflow";
-        alias entry: engine[e].pending[engine[e].pending_count] do
-          entry.seq := packet.seq;
-          entry.ghost := packet.ghost;
-          for p: part_t do
-            entry.count[p] := engine[e].queue_count[p];
-          endfor;
-        end;
-        engine[e].pending_count := engine[e].pending_count + 1;
-
-        for i := 0 to WINDOW - 2 do
-          engine[e].fifo[i] := engine[e].fifo[i + 1];
-        endfor;
-        undefine engine[e].fifo[WINDOW - 1];
-        engine[e].fifo_count := engine[e].fifo_count - 1;
+      -- the last copy also ends the list
+      if group_size(packet.group) = 0 then
+        end_list(e);
       endif;
     end;
+  end;
+end;
+
+ruleset e: engine_t do
+  rule "empty list"
+    engine[e].fifo_count > 0 & group_size(engine[e].fifo[0].group) = 0
+  ==>
+  begin
+    end_list(e);
   end;
 end;
 
@@ -281,8 +274,10 @@ ruleset e: engine_t; p: part_t do
     undefine message.seq;
     send(engine[e], p, message);
 
-    for i := 0 to QUEUE_DEPTH - 2 do
-      engine[e].queue[p][i] := engine[e].queue[p][i + 1];
+    for i: 0..QUEUE_DEPTH - 1 do
+      if i + 1 < QUEUE_DEPTH then
+        engine[e].queue[p][i] := engine[e].queue[p][i + 1];
+      endif;
     endfor;
     undefine engine[e].queue[p][QUEUE_DEPTH - 1];
     engine[e].queue_count[p] := engine[e].queue_count[p] - 1;
@@ -315,8 +310,10 @@ ruleset e: engine_t do
       send(engine[e], p, message);
     endfor;
 
-    for i := 0 to WINDOW - 2 do
-      engine[e].pending[i] := engine[e].pending[i + 1];
+    for i: 0..WINDOW - 1 do
+      if i + 1 < WINDOW then
+        engine[e].pending[i] := engine[e].pending[i + 1];
+      endif;
     endfor;
     undefine engine[e].pending[WINDOW - 1];
     engine[e].pending_count := engine[e].pending_count - 1;
@@ -332,8 +329,10 @@ ruleset e: engine_t; p: part_t do
       slot: slot_t;
   begin
     message := engine[e].wire[p][0];
-    for i := 0 to WIRE_DEPTH - 2 do
-      engine[e].wire[p][i] := engine[e].wire[p][i + 1];
+    for i: 0..WIRE_DEPTH - 1 do
+      if i + 1 < WIRE_DEPTH then
+        engine[e].wire[p][i] := engine[e].wire[p][i + 1];
+      endif;
     endfor;
     undefine engine[e].wire[p][WIRE_DEPTH - 1];
     engine[e].wire_count[p] := engine[e].wire_count[p] - 1;
@@ -374,6 +373,7 @@ ruleset p: part_t; l: lport_t do
       assert ledger[slot].group[p][l] "released copy not in the group";
       window.valid[l][slot] := false;
       undefine window.data[l][slot];
+      undefine ledger[slot].group[p][l];
       window.head[l] := (window.head[l] + 1) % POINTER_SPACE;
       ledger[slot].outstanding := ledger[slot].outstanding - 1;
     end;
@@ -391,6 +391,7 @@ ruleset p: part_t; l: lport_t do
       assert ledger[slot].live "skip of a retired sequence";
       assert ledger[slot].ghost % POINTER_SPACE = window.head[l] "skip of a sequence not yet issued";
       assert !ledger[slot].group[p][l] "skip of a sequence with a copy for the port";
+      undefine ledger[slot].group[p][l];
       window.head[l] := (window.head[l] + 1) % POINTER_SPACE;
     end;
   end;
@@ -413,6 +414,7 @@ ruleset p: part_t do
       undefine window.tag[slot];
       window.retire := (window.retire + 1) % POINTER_SPACE;
     end;
+    take_credit();
   end;
 end;
 
