@@ -50,9 +50,11 @@ as a whole is not signed off. Every miss stands in `signoff/pending` with its fi
 
 Closed:
 - the specification (`doc/plan.rst`, `doc/interface.rst`) and the review table (`doc/design_review.rst`);
-- the Python reference and throughput model;
+- the Python reference and throughput model, and the two ordering-protocol models in
+  `model/murphi/` (no error; the old retire rule and done flops without wrap tags give the
+  counterexamples of DR-1 and DR-2), run by `make model` outside CI;
 - RTL of every unit at full size, all 40 macros;
-- the testbench: eight runs pass on the RTL of both levels, with 99.7% of lines and 99.6% of
+- the testbench: nine runs pass on the RTL of both levels, with 99.7% of lines and 99.6% of
   branches covered, and the mutant check passes;
 - the partition from RTL to GDS: floorplan, scan (four chains), clock tree, routing, hand-off views
   (`make partition-views`: LEF, Liberty at three corners, netlist, SPEF) and SIGNOFF PASS;
@@ -60,10 +62,9 @@ Closed:
   output after reset, equivalence of the synthesized netlist with the RTL.
 
 Open:
-- the ordering-protocol models in `model/murphi/` are written, but their results and
-  counterexamples are not yet recorded, and `make model` has no runner yet;
-- four surviving mutants (round-robin pointer of a release stream, the notice tracker's full
-  flag, a queue's empty flag), which need better tests;
+- three surviving mutants (the notice tracker's full flag and its stall term, a queue's empty
+  flag), which the testbench shows cannot act under the specification's input rules; the
+  fourth (a stream's round-robin pointer) is caught by the run `release_order`;
 - the top's sign-off misses: hold at FF and in shift, slew on its scan-enable tree, port
   buffers, crossing entries, the inserted scan segments in the equivalence checks, n-well taps
   and one short in LVS, gate-level simulation from random starts, and DRC, which had not
