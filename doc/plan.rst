@@ -672,20 +672,24 @@ always moves traffic). Each counterexample becomes a testbench run.
      - Result
    * - ``order_messages.m``
      - 3,094,304
-     - 150 s
-     - no error
+     - 196 s
+     - no error, liveness included
    * - ``order_pipeline.m``
-     - 960,960
-     - 148 s
-     - no error
-   * - ``order_messages.m``, retire without the done flop (DR-1)
-     - 41,377
+     - 345,464
+     - 45 s
+     - no error, liveness included
+   * - both, retire without the done flop (DR-1)
+     - under 140,000
      - 1 s
      - counterexample: a notice for a sequence already retired
-   * - ``order_messages.m``, done flops without wrap tags (DR-2)
-     - 2,251
-     - under 1 s
+   * - both, done flops without wrap tags (DR-2)
+     - under 50,000
+     - 1 s
      - counterexample: a head skips a sequence not yet issued
+   * - both, six-bit pointers compared in pairs (DR-3)
+     - under 15,000
+     - under 1 s
+     - counterexample: a slot reissued while its sequence is outstanding
 
 The figures are from ``model/murphi/run.sh`` (``make model``). The models are cut to a window
 of two slots, two ports a partition and queues of one entry, so that each run ends within five

@@ -92,11 +92,6 @@ begin
   return (later + POINTER_SPACE - earlier) % POINTER_SPACE;
 end;
 
-function ghost_offset(later: ghost_t; earlier: ghost_t): ghost_t;
-begin
-  return (later + GHOST_SPACE - earlier) % GHOST_SPACE;
-end;
-
 function wrap_bit(seq: pointer_t): 0..1;
 begin
   return (seq / WINDOW) % 2;

@@ -10,8 +10,7 @@ const
   POINTER_SPACE: 8;
   NOTICE_SPACE: 4;
   GHOST_SPACE: 8;
-  OFFERS: 3;
-  STALL_EPISODES: 1;
+  OFFERS: 8;
   OLD_RETIRE: false;
   WRAP_TAG: true;
   PAIRWISE_OLDEST: false;
@@ -72,7 +71,6 @@ type
   release_t: record
     valid: boolean;
     port: lport_t;
-    ghost: ghost_t;
     ordinal: ordinal_t;
   end;
 
@@ -82,6 +80,8 @@ type
     fifo_count: 0..ENGINE_FIFO;
     queue: array [part_t] of array [0..QUEUE_DEPTH-1] of flit_t;
     queue_count: array [part_t] of 0..QUEUE_DEPTH;
+    push_out: grant_t;
+    grant_in: grant_t;
     xo: xflit_t;
     pending: array [0..PENDING_DEPTH-1] of pending_t;
     pending_count: 0..PENDING_DEPTH;
@@ -94,6 +94,7 @@ type
     done: array [slot_t] of boolean;
     tag: array [slot_t] of 0..1;
     head: array [lport_t] of pointer_t;
+    buffered: array [lport_t] of 0..SKID_DEPTH + 2;
     retire: pointer_t;
     priority: lport_t;
     read: release_t;
@@ -113,8 +114,9 @@ type
     next_ghost: ghost_t;
     global_retire: pointer_t;
     outstanding: array [part_t] of 0..WINDOW;
-    stalled: boolean;
-    stalls_left: 0..STALL_EPISODES;
+    alloc_in: array [part_t] of grant_t;
+    image: array [part_t] of array [part_t] of 0..QUEUE_DEPTH;
+    grant_top: array [part_t] of grant_t;
     crossbar: array [part_t] of xflit_t;
     note_spine: array [part_t] of notice_reg_t;
     partition: array [part_t] of partition_t;
@@ -145,9 +147,12 @@ begin
   switch offer
     case 0: return 0;
     case 1: return 12;
-    case 2: return 3;
+    case 2: return 7;
     case 3: return 6;
-    else return 9;
+    case 4: return 9;
+    case 5: return 3;
+    case 6: return 8;
+    else return 15;
   endswitch;
 end;
 
@@ -174,6 +179,16 @@ begin
   return (chip.global_retire + best) % POINTER_SPACE;
 end;
 
+-- queue image as the grant logic sees it, the captured push included
+function image_count(source: part_t; dest: part_t): 0..QUEUE_DEPTH;
+begin
+  if chip.alloc_in[source].valid & chip.alloc_in[source].dest = dest then
+    assert chip.image[source][dest] < QUEUE_DEPTH "allocator image overflow";
+    return chip.image[source][dest] + 1;
+  endif;
+  return chip.image[source][dest];
+end;
+
 -- a maximal matching of sources to destinations, greedy in one of two orders
 function allocate(order: order_t; source: part_t): grant_t;
 var source_taken: array [part_t] of boolean;
@@ -191,7 +206,7 @@ begin
   for i: 0..3 do
     s := i % 2;
     d := (i + i / 2 + order) % 2;
-    if !source_taken[s] & !dest_taken[d] & chip.partition[s].queue_count[d] > 0 then
+    if !source_taken[s] & !dest_taken[d] & image_count(s, d) > 0 then
       source_taken[s] := true;
       dest_taken[d] := true;
       result[s].valid := true;
@@ -199,6 +214,25 @@ begin
     endif;
   endfor;
   return result[source];
+end;
+
+function orders_differ(): boolean;
+var first: grant_t;
+    second: grant_t;
+begin
+  for s: part_t do
+    first := allocate(0, s);
+    second := allocate(1, s);
+    if first.valid != second.valid then
+      return true;
+    endif;
+    if first.valid then
+      if first.dest != second.dest then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
 end;
 
 function stream_occupancy(p: part_t): 0..SKID_DEPTH + 2;
@@ -218,7 +252,6 @@ procedure idle_release(var entry: release_t);
 begin
   entry.valid := false;
   undefine entry.port;
-  undefine entry.ghost;
   undefine entry.ordinal;
 end;
 
@@ -300,6 +333,21 @@ begin
   endfor;
 end;
 
+-- allocator: input registers, image and registered grants
+procedure allocator(var n: chip_t; order: order_t);
+begin
+  for s: part_t do
+    n.grant_top[s] := allocate(order, s);
+    for d: part_t do
+      n.image[s][d] := image_count(s, d);
+    endfor;
+    if n.grant_top[s].valid then
+      n.image[s][n.grant_top[s].dest] := n.image[s][n.grant_top[s].dest] - 1;
+    endif;
+    n.alloc_in[s] := chip.partition[s].push_out;
+  endfor;
+end;
+
 -- crossbar stage and notice spine stage
 procedure spine(var n: chip_t);
 begin
@@ -322,19 +370,19 @@ begin
 end;
 
 -- engine: descriptor FIFO, walk, queues, notice tracker
-procedure engine_cycle(var n: chip_t; p: part_t; order: order_t);
-var grant: grant_t;
-    found: boolean;
+procedure engine_cycle(var n: chip_t; p: part_t);
+var found: boolean;
     target: part_t;
     port: lport_t;
 begin
   alias now: chip.partition[p]; next: n.partition[p] do
 
-    -- pop into the partition output register
+    -- pop on the registered grant
     idle_xflit(next.xo);
-    grant := allocate(order, p);
-    if grant.valid then
-      target := grant.dest;
+    next.grant_in := chip.grant_top[p];
+    if now.grant_in.valid then
+      target := now.grant_in.dest;
+      assert now.queue_count[target] > 0 "grant of an empty queue";
       next.xo.valid := true;
       next.xo.dest := target;
       next.xo.flit := now.queue[target][0];
@@ -372,6 +420,8 @@ begin
     endif;
 
     -- walk, stalled by a full queue
+    next.push_out.valid := false;
+    undefine next.push_out.dest;
     if now.fifo_count > 0 then
       found := false;
       for d: part_t do
@@ -391,6 +441,8 @@ begin
           entry.ghost := now.fifo[0].ghost;
         end;
         next.queue_count[target] := next.queue_count[target] + 1;
+        next.push_out.valid := true;
+        next.push_out.dest := target;
         next.fifo[0].group[target][port] := false;
       endif;
 
@@ -452,7 +504,7 @@ begin
     endif;
 
     -- retire pointer
-    if (forall l: lport_t do now.head[l] != now.retire endforall)
+    if (forall l: lport_t do pointer_offset(now.head[l], now.retire) > now.buffered[l] endforall)
        & (OLD_RETIRE | now.done[now.retire % WINDOW]) then
       slot := now.retire % WINDOW;
       if now.done[slot] then
@@ -502,19 +554,19 @@ begin
       undefine next.data[grant_port][slot];
       next.head[grant_port] := (now.head[grant_port] + 1) % POINTER_SPACE;
       next.priority := (grant_port + 1) % LOCAL_PORTS;
+      next.buffered[grant_port] := next.buffered[grant_port] + 1;
       next.read.valid := true;
       next.read.port := grant_port;
-      next.read.ghost := now.data[grant_port][slot];
       next.read.ordinal := stream_occupancy(p);
       if now.output.valid & ready then
         next.read.ordinal := next.read.ordinal - 1;
       endif;
     endif;
 
-    -- skips read the registered flops only
+    -- skips read the registered flops only, and wait while a copy of the port is buffered
     for l: lport_t do
       slot := now.head[l] % WINDOW;
-      if !request[l] & now.done[slot] & (!WRAP_TAG | now.tag[slot] = wrap_bit(now.head[l])) then
+      if !request[l] & now.buffered[l] = 0 & now.done[slot] & (!WRAP_TAG | now.tag[slot] = wrap_bit(now.head[l])) then
         assert chip.ledger[slot].live "skip of a retired sequence";
         assert chip.ledger[slot].ghost % POINTER_SPACE = now.head[l] "skip of a sequence not yet issued";
         assert !chip.ledger[slot].group[p][l] "skip of a sequence with a copy for the port";
@@ -539,6 +591,7 @@ begin
     -- ordinals count the older copies in the stream
     if consumed then
       assert now.output.ordinal = 0 "release stream reordered, dropped or duplicated a copy";
+      next.buffered[now.output.port] := next.buffered[now.output.port] - 1;
       if landing.valid then
         landing.ordinal := landing.ordinal - 1;
       endif;
@@ -576,28 +629,25 @@ begin
   end;
 end;
 
--- one rule per clock cycle; stream 0 is always ready, stream 1 stalls in episodes of any length
+-- one rule per clock cycle; stream 0 is always ready, stream 1 may stall in any cycle
 ruleset offer: offer_t; engine: part_t; stall: boolean; order: order_t do
   rule "clock"
     (offer < OFFERS | engine = 0)
     & (offer = OFFERS | pointer_offset(chip.next_seq, chip.global_retire) < WINDOW)
     & (offer = OFFERS | forall e: part_t do chip.outstanding[engine] <= chip.outstanding[e] endforall)
-    & (!stall | chip.stalled | chip.stalls_left > 0)
+    & (!stall | chip.partition[1].output.valid)
+    & (order = 0 | orders_differ())
   ==>
   var n: chip_t;
   begin
     n := chip;
 
-    if stall & !chip.stalled then
-      n.stalls_left := chip.stalls_left - 1;
-    endif;
-    n.stalled := stall;
-
     dispatch(n, offer, engine);
+    allocator(n, order);
     spine(n);
 
-    engine_cycle(n, 0, order);
-    engine_cycle(n, 1, order);
+    engine_cycle(n, 0);
+    engine_cycle(n, 1);
     window_cycle(n, 0, true);
     window_cycle(n, 1, !stall);
     stream_cycle(n, 0, true);
@@ -612,8 +662,6 @@ begin
   chip.next_seq := 0;
   chip.next_ghost := 0;
   chip.global_retire := 0;
-  chip.stalled := false;
-  chip.stalls_left := STALL_EPISODES;
 
   for s: slot_t do
     chip.ledger[s].live := false;
@@ -625,6 +673,13 @@ begin
     chip.outstanding[p] := 0;
     idle_xflit(chip.crossbar[p]);
     idle_notice(chip.note_spine[p]);
+    chip.alloc_in[p].valid := false;
+    undefine chip.alloc_in[p].dest;
+    chip.grant_top[p].valid := false;
+    undefine chip.grant_top[p].dest;
+    for d: part_t do
+      chip.image[p][d] := 0;
+    endfor;
 
     alias window: chip.partition[p] do
       idle_deal(window.deal_in);
@@ -634,6 +689,10 @@ begin
       for d: part_t do
         window.queue_count[d] := 0;
       endfor;
+      window.push_out.valid := false;
+      undefine window.push_out.dest;
+      window.grant_in.valid := false;
+      undefine window.grant_in.dest;
       idle_xflit(window.xo);
       undefine window.pending;
       window.pending_count := 0;
@@ -648,6 +707,7 @@ begin
           window.valid[l][s] := false;
         endfor;
         window.head[l] := 0;
+        window.buffered[l] := 0;
       endfor;
       undefine window.data;
       for s: slot_t do
