@@ -527,8 +527,9 @@ follows.
    * - 0
      - busy
      - a command is being carried out. Set from the data phase of an accepted COMMAND
-       write, cleared when the handshake with the core side has finished. Stays 1 after a
-       fabric reset until a handshake that was in progress has finished.
+       write, cleared when the handshake with the core side has finished and the core side
+       is idle. Stays 1 after a fabric reset until a command that the core side had taken
+       is done.
    * - 1
      - core_ready
      - the core side is out of reset and every partition has cleared its group table
@@ -588,13 +589,18 @@ until busy is 0.
 
 * A table write is broadcast to all eight partitions and lands in every copy of the table
   before busy clears.
+* A group table write also holds busy until every partition has retired every packet that
+  was dealt before the write reached the tables. Once busy is 0, no engine holds or will
+  read a pointer from the old entry, so the nodes of the old list are free.
 * A table read is taken from ``u_part0``. RDATA_LO and RDATA_HI hold the result once busy
   has cleared. A read of RDATA while busy is 1 returns the previous or the new result.
 * Command 3 clears both sticky errors. An error raised in the same cycle as the clear may
   be left set or cleared.
 
 With ``core_clk`` running and core_ready at 1, busy clears within 32 ``fab_clk`` cycles
-of the COMMAND write. A sticky error is visible in STATUS within 8 ``fab_clk`` cycles of
+of the COMMAND write for a read, a node write or a clear. A group write takes longer by
+the time the packets already dealt need to be released, so it clears only while the
+release streams that those packets use are accepting copies. A sticky error is visible in STATUS within 8 ``fab_clk`` cycles of
 the walk that raised it, so a testbench can check it once every copy of the packet has
 been released and 8 ``fab_clk`` cycles more have passed.
 
@@ -609,8 +615,8 @@ A descriptor taken after busy has cleared for a group write uses the new entry. 
 descriptor taken while the write is in progress uses the old or the new entry. An engine
 that walks a list while one of its nodes is rewritten can see old nodes before that point
 and new ones after it. To change a live group, software therefore builds the new list in
-unused nodes and then rewrites the group entry, and it reuses the old nodes only after
-every packet that could have used them has been released.
+unused nodes and then rewrites the group entry, and it reuses the old nodes once busy has
+cleared for that write.
 
 Resets
 ------
@@ -653,7 +659,8 @@ Descriptors are taken and copies released as before, and the tables keep their c
 * The request to the core side is withdrawn. A command that the core side has already
   taken completes with the data it was given, because the command registers have no
   reset. A command whose busy was still 1 when the reset began may or may not have been
-  carried out, so software issues it again. Busy reads 1 until that handshake has finished.
+  carried out, so software issues it again. Busy reads 1 until the core side has finished
+  that command, so a COMMAND write before then gets ERROR.
 * TABLE_SEL, WDATA and RDATA are undefined until written or until the next read command
   completes. The sticky errors are not cleared.
 
@@ -697,6 +704,10 @@ Requests that meet
      - wait states, then normal completion
    * - RDATA read while a read command runs
      - old or new result, free
+   * - TABLE_SEL or WDATA write while a command is busy, or held through a core reset
+     - the command keeps the values copied at its COMMAND write
+   * - group write while packets dealt before it still walk the old list
+     - busy stays 1 until every partition has retired them
    * - sticky error and command 3 in one cycle
      - flag left set or cleared, free
 

@@ -23,7 +23,8 @@ module mre_ahb_slave (
   input  logic        cmd_ack,
   input  logic [63:0] cmd_result,
   input  logic        core_ready,
-  input  logic [1:0]  core_errors
+  input  logic [1:0]  core_errors,
+  input  logic        core_active
 );
 
   localparam SEL_TABLE = 0;
@@ -43,13 +44,14 @@ module mre_ahb_slave (
   logic       ack_sync;
   logic       core_ready_sync;
   logic [1:0] errors_sync;
+  logic       active_sync;
 
   mre_sync #(
-    .WIDTH (4)
+    .WIDTH (5)
   ) u_status_sync (
     .clk (fab_clk),
-    .d   ({core_errors, core_ready, cmd_ack}),
-    .q   ({errors_sync, core_ready_sync, ack_sync})
+    .d   ({core_active, core_errors, core_ready, cmd_ack}),
+    .q   ({active_sync, errors_sync, core_ready_sync, ack_sync})
   );
 
   // address decode
@@ -88,7 +90,8 @@ module mre_ahb_slave (
 
   assign code_valid = (ahb_hwdata[31:2] == 30'd0) & (ahb_hwdata[1:0] != 2'd0);
   assign command_start = write_strobe & data_select[SEL_COMMAND] & code_valid;
-  assign busy = cmd_req | ack_sync;
+  // the core side stays active after a fabric reset until a command it had taken is done
+  assign busy = cmd_req | ack_sync | active_sync;
   assign busy_next = busy | command_start;
 
   // error check

@@ -12,11 +12,14 @@ module mre_cfg_bridge (
   output logic [63:0] cmd_result,
   output logic        core_ready,
   output logic [1:0]  core_errors,
+  output logic        core_active,
 
   input  logic [7:0]  cfg_init_done,
   input  logic [15:0] cfg_error,
   input  logic        cfg_rvalid,
   input  logic [63:0] cfg_rdata,
+  output logic        drain_mark,
+  input  logic        drain_done,
 
   output logic        cfg_valid,
   output logic        cfg_write,
@@ -34,6 +37,7 @@ module mre_cfg_bridge (
   localparam STATE_ACCESS = 3'd2;
   localparam STATE_FINISH = 3'd3;
   localparam STATE_ACK = 3'd4;
+  localparam STATE_DRAIN = 3'd5;
 
   // request from the fabric side
   logic req_sync;
@@ -71,6 +75,10 @@ module mre_cfg_bridge (
   assign clear = (state == STATE_PENDING) & core_ready & (code == CODE_CLEAR);
   assign access_done = (code == CODE_READ) ? cfg_rvalid : (wait_count == 2'd0);
 
+  // a group entry write finishes only once every packet dealt before it has been retired everywhere, so
+  // software may reuse the old list's nodes as soon as busy clears
+  assign drain_mark = (state == STATE_ACCESS) & access_done & (code == CODE_WRITE) & ~copy_table;
+
   // a request that falls before the finish belongs to a fabric side that was reset, so it gets no ack
   always @(posedge core_clk) begin
     if (!rst_n) begin
@@ -78,11 +86,13 @@ module mre_cfg_bridge (
       dropped <= 1'b0;
       wait_count <= 2'd0;
       cmd_ack <= 1'b0;
+      core_active <= 1'b0;
     end else begin
       case (state)
         STATE_IDLE: begin
           dropped <= 1'b0;
           if (req_sync) begin
+            core_active <= 1'b1;
             state <= STATE_PENDING;
           end
         end
@@ -99,12 +109,21 @@ module mre_cfg_bridge (
         STATE_ACCESS: begin
           dropped <= dropped | ~req_sync;
           wait_count <= wait_count - 2'd1;
-          if (access_done) begin
+          if (drain_mark) begin
+            state <= STATE_DRAIN;
+          end else if (access_done) begin
+            state <= STATE_FINISH;
+          end
+        end
+        STATE_DRAIN: begin
+          dropped <= dropped | ~req_sync;
+          if (drain_done) begin
             state <= STATE_FINISH;
           end
         end
         STATE_FINISH: begin
           if (dropped || !req_sync) begin
+            core_active <= 1'b0;
             state <= STATE_IDLE;
           end else begin
             cmd_ack <= 1'b1;
@@ -114,6 +133,7 @@ module mre_cfg_bridge (
         default: begin
           if (!req_sync) begin
             cmd_ack <= 1'b0;
+            core_active <= 1'b0;
             state <= STATE_IDLE;
           end
         end

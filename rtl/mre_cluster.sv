@@ -112,6 +112,9 @@ module mre_cluster (
   logic [63:0]  cmd_result;
   logic         core_ready;
   logic [1:0]   core_errors;
+  logic         core_active;
+  logic         drain_mark;
+  logic         drain_done;
 
   // configuration slave
   mre_ahb_slave u_ahb_slave (
@@ -137,7 +140,8 @@ module mre_cluster (
     .cmd_ack       (cmd_ack),
     .cmd_result    (cmd_result),
     .core_ready    (core_ready),
-    .core_errors   (core_errors)
+    .core_errors   (core_errors),
+    .core_active   (core_active)
   );
 
   mre_cfg_bridge u_cfg_bridge (
@@ -153,10 +157,13 @@ module mre_cluster (
     .cmd_result    (cmd_result),
     .core_ready    (core_ready),
     .core_errors   (core_errors),
+    .core_active   (core_active),
     .cfg_init_done (cfg_init_done),
     .cfg_error     (cfg_error),
     .cfg_rvalid    (cfg_rvalid),
     .cfg_rdata     (cfg_rdata),
+    .drain_mark    (drain_mark),
+    .drain_done    (drain_done),
     .cfg_valid     (cfg_valid),
     .cfg_write     (cfg_write),
     .cfg_table     (cfg_table),
@@ -176,6 +183,8 @@ module mre_cluster (
     .cfg_init_done (cfg_init_done),
     .note_valid    (note_valid),
     .retire_ptr    (retire_ptr),
+    .drain_mark    (drain_mark),
+    .drain_done    (drain_done),
     .deal_valid    (deal_valid),
     .deal_desc     (deal_desc),
     .deal_seq      (deal_seq)

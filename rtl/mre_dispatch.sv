@@ -11,6 +11,8 @@ module mre_dispatch (
   input  logic [7:0]  cfg_init_done,
   input  logic [7:0]  note_valid,
   input  logic [55:0] retire_ptr,
+  input  logic        drain_mark,
+  output logic        drain_done,
 
   output logic [7:0]  deal_valid,
   output logic [39:0] deal_desc,
@@ -114,6 +116,19 @@ module mre_dispatch (
       retire_global <= retire_oldest;
     end
   end
+
+  // drain of the packets dealt before a mark
+  logic [6:0] mark_seq;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      mark_seq <= 7'd0;
+    end else if (drain_mark) begin
+      mark_seq <= seq_next;
+    end
+  end
+
+  assign drain_done = ~behind(retire_global, mark_seq);
 
   // credit
   logic [6:0] in_flight;
