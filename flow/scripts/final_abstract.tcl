@@ -1,2 +1,4 @@
 read_db $::env(RESULTS_DIR)/6_final.odb
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+
+# the obstructions follow the routed shapes, so that the top's router reaches every pin from outside the outline
+write_abstract_lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

@@ -7,6 +7,9 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+# the view keeps the scan arcs, so that the top can time its chains through the partition in shift mode; the top
+# holds scan_en and scan_mode by case analysis in each of its modes
+unset_case_analysis [get_ports {scan_en scan_mode}]
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]

@@ -106,8 +106,9 @@ proc free_tracks { layer edge_y low high } {
 # a pin only snaps to the edge, and the position is checked after, so the note for each pin is left out
 suppress_message PPL 70
 
+# pins reach 0.3 um into the outline, so that the top's router finds via access on every one of them
 proc place_on_track { name layer x edge_y } {
-  place_pin -pin_name $name -layer [$layer getName] -force_to_die_boundary \
+  place_pin -pin_name $name -layer [$layer getName] -pin_size {0.024 0.3} -force_to_die_boundary \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $edge_y]]
   set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
   if { ([$box xMin] + [$box xMax]) / 2 != $x } {
