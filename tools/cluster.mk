@@ -14,9 +14,7 @@ CLUSTER_RESULTS := $(CLUSTER_BUILD)/flow/results/asap7/mre_cluster/base
 CLUSTER_REPORTS := $(CLUSTER_BUILD)/flow/reports/asap7/mre_cluster/base
 CLUSTER_LOG := $(CLUSTER_BUILD)/layout.log
 
-# the partition's views are copied at the floorplan, so that every later stage sees the ones it was placed with.
-# The abstract's obstruction covers its own pins, which leaves the router no access point (DRT-0073), so the copy
-# gets a slot through it to each pin.
+# the partition's views are copied at the floorplan, so that every later stage sees the ones it was placed with
 CLUSTER_VIEWS := $(CLUSTER_BUILD)/flow/partition
 CLUSTER_LEF := $(CLUSTER_VIEWS)/mre_partition.lef
 
@@ -45,7 +43,7 @@ cluster_picture = $(call cluster_script,picture.tcl,OPENROAD_EXE=$(shell command
 cluster-floorplan: $(CLUSTER_NETLIST) $(CLUSTER_PARTITION_LEF)
 	@mkdir -p $(CLUSTER_RESULTS) $(CLUSTER_VIEWS)
 	@rm -f $(CLUSTER_LOG) $(CLUSTER_VIEWS)/*
-	tclsh flow/cluster/abstract_access.tcl $(CLUSTER_PARTITION_LEF) $(CLUSTER_LEF) 0.3 0.072 M4 M6
+	cp $(CLUSTER_PARTITION_LEF) $(CLUSTER_LEF)
 	cp $(CLUSTER_PARTITION_SLOW) $(CLUSTER_VIEWS)/mre_partition_slow.lib
 	cp $(CLUSTER_PARTITION_FAST) $(CLUSTER_VIEWS)/mre_partition_fast.lib
 	cp $(CLUSTER_PARTITION_TYPICAL) $(CLUSTER_VIEWS)/mre_partition_typical.lib
