@@ -48,3 +48,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+
+# resets
+# both reset pins are asynchronous in this mode too. The only registers that sample them are the first stages of
+# their two-flop synchronizers, so those paths are bounded like a crossing and have no hold check. Their paths to
+# the gates that force the ports low keep the scan budgets.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}] -to [all_registers -data_pins]
+set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}] -to [all_registers -data_pins]

@@ -12,18 +12,23 @@ export PARTITION_LEF ?= $(CLUSTER_ROOT)/build/partition/mre_partition.lef
 export PARTITION_LIB ?= $(wildcard $(dir $(PARTITION_LEF))mre_partition_slow.lib)
 export PARTITION_GDS ?= $(wildcard $(dir $(PARTITION_LEF))mre_partition.gds)
 export ADDITIONAL_LEFS = $(PARTITION_LEF)
+export PARTITION_FAST_LIB ?= $(wildcard $(dir $(PARTITION_LEF))mre_partition_fast.lib)
 export ADDITIONAL_LIBS = $(PARTITION_LIB)
 export ADDITIONAL_GDS = $(PARTITION_GDS)
 
 # slow corner, every threshold voltage that synthesis may use
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIB)
 export ASAP7_USE_VT = RVT LVT SLVT
 
 # floorplan
 export CLUSTER_MARGIN = 2
 export CLUSTER_CHANNEL = 8
-# the spine is sized by the wires along it: at 32 um the route overflowed beside the crossbar
-export CLUSTER_SPINE ?= 34
+# the spine is sized by the wires along it: at 32 um the route overflowed beside the crossbar, and at 34 um it
+# still did by 2 tracks once every port had its buffer
+export CLUSTER_SPINE ?= 36
 # the release gates sit in rows between the die edge and the release pins, so that rel_valid leaves straight
 # from its partition pin instead of detouring through the spine
 export CLUSTER_STRIP_GAP = 0.54
@@ -47,8 +52,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-# the release nets run 2 um from a partition pin to the die edge, where there are no rows, so no port gets a buffer
-export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY ?= 0.55
 # routes along the spine may use at most 85% of M4 and M6, so the placer spreads cells where they would exceed that
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
