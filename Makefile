@@ -259,6 +259,8 @@ signoff:
 	echo "make signoff: every step passed"
 
 cluster-signoff:
+	@grep '^sources' signoff/mre_cluster.toml | diff -q - $(CLUSTER)/power_sources.toml > /dev/null || \
+	  { echo "signoff/mre_cluster.toml: power sources differ from $(CLUSTER)/power_sources.toml"; exit 1; }
 	signoff run signoff/mre_cluster.toml --out $(BUILD)/signoff/mre_cluster
 
 # small copies of the layout pictures for the documents

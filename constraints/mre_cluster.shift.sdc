@@ -12,6 +12,9 @@ set_timing_derate -late 1.05 -net_delay
 # shift mode holds scan enable and scan mode high, which selects the chains and keeps the memories idle
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
+# both resets are static while the chains shift, and the scan shift testbench holds them low. Every flop then takes
+# its scan input, so the resets reach no chain, and shift mode holds them low too
+set_case_analysis 0 [get_ports {core_rst_n fab_rst_n}]
 
 # drivers and loads
 # timing views are written with ::timing_view set to 1, because a view would otherwise count the clock
@@ -26,16 +29,14 @@ set core_outside [at_mean_arrival core_clk]
 set fab_outside [at_mean_arrival fab_clk]
 
 # core_clk pins
-# both resets take the scan budget of every other pin here, so they get no maximum delay, which would have to
-# include their 4 ns input delay
-set core_ports {core_rst_n desc_* rel_* scan_in[*] scan_out[*]}
+set core_ports {desc_* rel_* scan_in[*] scan_out[*]}
 set_input_delay {*}$core_outside -max 4000 [get_ports -filter "direction == input" $core_ports]
 set_input_delay {*}$core_outside -min 0 [get_ports -filter "direction == input" $core_ports]
 set_output_delay {*}$core_outside -max 4000 [get_ports -filter "direction == output" $core_ports]
 set_output_delay {*}$core_outside -min 0 [get_ports -filter "direction == output" $core_ports]
 
 # fab_clk pins
-set fab_ports {fab_rst_n ahb_* scan_fab_*}
+set fab_ports {ahb_* scan_fab_*}
 set_input_delay {*}$fab_outside -max 4000 [get_ports -filter "direction == input" $fab_ports]
 set_input_delay {*}$fab_outside -min 0 [get_ports -filter "direction == input" $fab_ports]
 set_output_delay {*}$fab_outside -max 4000 [get_ports -filter "direction == output" $fab_ports]
@@ -49,9 +50,3 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
-# resets
-# both reset pins are asynchronous in this mode too. The only registers that sample them are the first stages of
-# their two-flop synchronizers, so those paths are bounded like a crossing and have no hold check. Their paths to
-# the gates that force the ports low keep the scan budgets.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}] -to [all_registers -data_pins]
-set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}] -to [all_registers -data_pins]

@@ -184,8 +184,27 @@ retire point, so the oldest of several is never ambiguous.
 Top-level ports
 ---------------
 
-Budgets are external input and output delays against the clock at the port, at the SS
-corner. Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output drives 4 fF.
+Budgets are external input and output delays at the SS corner. They count from the mean
+arrival of the port's clock at the top's registers, at each corner, and not from the
+clock pin. A neighbouring block must therefore launch and capture its data against these
+latencies behind the clock pins, which the routed top gives (sign-off run T6, with the
+late derate):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Clock
+     - SS
+     - FF
+   * - ``core_clk``
+     - 396 ps
+     - 254 ps
+   * - ``fab_clk``
+     - 160 ps
+     - 88 ps
+
+Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output drives 4 fF.
 
 .. list-table::
    :header-rows: 1

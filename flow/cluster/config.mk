@@ -55,6 +55,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY ?= 0.55
 # routes along the spine may use at most 85% of M4 and M6, so the placer spreads cells where they would exceed that
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
+export PRE_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/place_padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/scan_stitch.tcl
 
 # clock tree
@@ -63,7 +64,8 @@ export PRE_CTS_TCL = $(CLUSTER_FLOW)/clock_trunk.tcl
 export POST_CTS_TCL = $(CLUSTER_FLOW)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLUSTER_CONSTRAINTS = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# sign-off found hold at FF up to 15 ps worse than the flow's estimate after routing, on the release ready inputs
+export HOLD_SLACK_MARGIN = 25
 
 # routing and finishing
 export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/final_rc.tcl

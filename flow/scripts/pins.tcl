@@ -154,3 +154,26 @@ foreach bterm [$block getBTerms] {
 if { [llength $unplaced] > 0 } {
   error "pins: [llength $unplaced] ports have no place, such as [lrange $unplaced 0 4]"
 }
+
+# the partition's own wires keep off M4 and M6 in front of each pin, so that the top reaches every pin by a via from
+# either layer without meeting them
+set depth [ord::microns_to_dbu 1.0]
+set margin [ord::microns_to_dbu 0.15]
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x0 [expr { [$box xMin] - $margin }]
+  set x1 [expr { [$box xMax] + $margin }]
+  if { [$box yMin] == 0 } {
+    set y0 0
+    set y1 $depth
+  } else {
+    set y0 [expr { $height - $depth }]
+    set y1 $height
+  }
+  foreach layer_name {M4 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] $x0 $y0 $x1 $y1
+  }
+}
