@@ -113,4 +113,8 @@ cluster-gds: $(CLUSTER_RESULTS)/5_route.odb
 	$(call cluster_flow,do-finish do-gds)
 	cp $(CLUSTER_RESULTS)/6_final.def $(CLUSTER_BUILD)/final.def
 	cp $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_BUILD)/final.gds
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cluster-netlist
+
+.PHONY: cluster-netlist
+cluster-netlist:
 	$(call cluster_script,export.tcl,CLUSTER_STAGE=6_final CLUSTER_NETLIST_OUT=final.v)
