@@ -64,7 +64,10 @@
       "+test=reset_first_access",
       "+test=table_write",
       "+test=corner_cases",
-      "+test=release_order"
+      "+test=release_order",
+      "+test=wrap_jump,first_of_32",
+      "+test=group_rewrite,held_command",
+      "+test=error_each_engine"
     ]
   },
   "spec": "doc/interface.rst",

@@ -299,6 +299,9 @@ module mre_tb;
     if (incomplete >= IN_FLIGHT_LIMIT)
       fail($sformatf("descriptor taken while %0d earlier packets still miss copies (limit %0d in flight)",
                      incomplete, IN_FLIGHT_LIMIT));
+    else if (index - IN_FLIGHT_LIMIT >= discard_from && !packet_complete[index - IN_FLIGHT_LIMIT])
+      fail($sformatf("descriptor taken while packet %0d, %0d before it, still misses copies (limit %0d in flight)",
+                     index - IN_FLIGHT_LIMIT, IN_FLIGHT_LIMIT, IN_FLIGHT_LIMIT));
     packet_desc[index] = descriptor;
     packet_candidates[index] = 0;
     packet_alive[index] = '0;
@@ -711,6 +714,7 @@ module mre_tb;
 
   always @(negedge fab_rst_n) begin
     fab_fall_time = $realtime;
+    table_select_known = 1'b0;
     #0.001;
     if (!fab_rst_n && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
       fail($sformatf("hreadyout %b hresp %b just after fab_rst_n fell", ahb_hreadyout, ahb_hresp));
@@ -769,6 +773,52 @@ module mre_tb;
   logic        bus_immediate = 1'b0;
   longint      command_fab_cycle = -1;
   realtime     command_time = -1.0;
+  logic [31:0] table_select_written = '0;
+  logic        table_select_known = 1'b0;
+
+  // group write drain
+  // a group write holds busy until the packets dealt before it reached the tables are retired. It
+  // reaches them within the 32 fab cycles of a node write, so only packets taken by then count. Once
+  // their last copy is released, only the retire pointers and the handshake remain, which a node
+  // write's 32 fab cycles cover. Busy must therefore clear within 34 fab cycles (32 and the polling
+  // slack) of that release, counted from 32 fab cycles after the COMMAND write at the earliest, and
+  // never while a packet taken before the COMMAND write misses a copy.
+  logic        command_group = 1'b0;
+  logic        command_group_known = 1'b0;
+  logic        command_seen_idle = 1'b0;
+  int          command_packets = 0;
+  int          drain_horizon = -1;
+  int          drain_cursor = 0;
+  longint      drain_release_cycle = -1;
+  longint      older_release_cycle = -1;
+  longint      group_busy_longest = 0;
+  longint      group_busy_after_release = 0;
+
+  // a packet with two possible copy lists still open is never counted as released
+  function automatic logic packet_settled(int index);
+    int alive;
+    if (packet_discarded[index])
+      return 1'b1;
+    alive = 0;
+    for (int c = 0; c < packet_candidates[index]; c++)
+      alive += int'(packet_alive[index][c]);
+    return packet_complete[index] && alive == 1;
+  endfunction
+
+  always @(fab_drive) begin
+    if (command_group && command_fab_cycle >= 0 && !command_seen_idle) begin
+      if (drain_horizon < 0 && fab_cycle - command_fab_cycle >= 32)
+        drain_horizon = packets;
+      if (drain_cursor < discard_from)
+        drain_cursor = discard_from;
+      while (drain_cursor < packets && packet_settled(drain_cursor))
+        drain_cursor++;
+      if (drain_cursor >= command_packets && older_release_cycle < 0)
+        older_release_cycle = fab_cycle;
+      if (drain_horizon >= 0 && drain_cursor >= drain_horizon && drain_release_cycle < 0)
+        drain_release_cycle = fab_cycle;
+    end
+  end
 
   function automatic void op_add(logic write, logic [11:0] address, logic [31:0] data, logic [2:0] size = 3'd2);
     op_write[op_count] = write;
@@ -823,9 +873,21 @@ module mre_tb;
           op_error[in_data] = s_hresp;
           if (!op_write[in_data] && !s_hresp && $isunknown(s_hrdata))
             fail($sformatf("read of 0x%03h returned unknown data %h", op_address[in_data], s_hrdata));
+          if (op_address[in_data] == REG_TABLE_SEL && op_write[in_data] && !s_hresp) begin
+            table_select_written = op_wdata[in_data];
+            table_select_known = 1'b1;
+          end
           if (op_address[in_data] == REG_COMMAND && op_write[in_data] && !s_hresp) begin
             command_fab_cycle = fab_cycle;
             command_time = $realtime;
+            command_group = op_wdata[in_data] == CMD_WRITE && !(table_select_known && table_select_written[16]);
+            command_group_known = command_group && table_select_known;
+            command_seen_idle = 1'b0;
+            command_packets = packets;
+            drain_horizon = -1;
+            drain_release_cycle = -1;
+            older_release_cycle = -1;
+            drain_cursor = discard_from;
           end
           finished++;
         end
@@ -859,19 +921,47 @@ module mre_tb;
     bus_run();
   endtask
 
+  // first idle STATUS after a group write
+  function automatic void check_group_idle();
+    if (command_fab_cycle < 0 || !command_group || command_seen_idle)
+      return;
+    command_seen_idle = 1'b1;
+    if (core_fall_time > command_time - 40.0 * fab_period_ns || fab_fall_time > command_time)
+      return;
+    if (command_group_known)
+      for (int j = discard_from; j < command_packets; j++)
+        if (!packet_discarded[j] && !packet_complete[j]) begin
+          fail($sformatf("busy cleared for a group write while packet %0d, taken before its COMMAND write, still misses copies", j));
+          break;
+        end
+    if (fab_cycle - command_fab_cycle > group_busy_longest)
+      group_busy_longest = fab_cycle - command_fab_cycle;
+    if (older_release_cycle >= 0 && fab_cycle - older_release_cycle > group_busy_after_release)
+      group_busy_after_release = fab_cycle - older_release_cycle;
+  endfunction
+
   // polls STATUS until no command runs and the core is ready
   task automatic bus_wait_ready(input int limit);
     for (int poll = 0; poll < limit; poll++) begin
       bus_single(1'b0, REG_STATUS, 32'd0);
       if (op_error[0])
         fail("STATUS read got ERROR");
+      if (!op_rdata[0][0])
+        check_group_idle();
       if (!op_rdata[0][0] && op_rdata[0][1]) begin
         close_table_write(1'b1);
         return;
       end
-      if (op_rdata[0][0] && op_rdata[0][1] && command_fab_cycle >= 0 && fab_cycle - command_fab_cycle > 34
+      if (op_rdata[0][0] && op_rdata[0][1] && command_fab_cycle >= 0 && !command_group && fab_cycle - command_fab_cycle > 34
           && core_fall_time < command_time - 40.0 * fab_period_ns && fab_fall_time < command_time) begin
         fail($sformatf("busy still set %0d fab cycles after the COMMAND write", fab_cycle - command_fab_cycle));
+        command_fab_cycle = -1;
+      end
+      if (op_rdata[0][0] && op_rdata[0][1] && command_fab_cycle >= 0 && command_group && drain_release_cycle >= 0
+          && fab_cycle - drain_release_cycle > 34
+          && core_fall_time < command_time - 40.0 * fab_period_ns && fab_fall_time < command_time) begin
+        fail($sformatf("busy still set %0d fab cycles after the COMMAND write of a group entry, %0d after the packets taken before it were released",
+                       fab_cycle - command_fab_cycle, fab_cycle - drain_release_cycle));
         command_fab_cycle = -1;
       end
     end
@@ -1664,6 +1754,11 @@ module mre_tb;
     wait_ready();
     core_cycles(250);
 
+    // a read and a clear under traffic
+    table_expect(GROUP_TABLE, 9'd5, {32'd0, group_shadow[5]}, "group read under traffic");
+    clear_sticky();
+    core_cycles(100);
+
     // a group emptied and filled again under traffic
     table_write(GROUP_TABLE, 9'd3, {32'd0, make_group(1'b0, group_shadow[3][8:0])});
     wait_ready();
@@ -1674,6 +1769,8 @@ module mre_tb;
     drain("table_write");
     check_sticky("table_write");
     $display("table_write: %0d packets, %0d copies", packets, released_total);
+    $display("table_write: group writes held busy for up to %0d fab cycles, up to %0d after the release of the packets taken before them",
+             group_busy_longest, group_busy_after_release);
   endtask
 
   // The ports do not show when the last copy of a burst reaches its slot, so every stream is held
@@ -1758,6 +1855,405 @@ module mre_tb;
     end
     drain("release_order");
     check_sticky("release_order");
+  endtask
+
+  // run helpers
+  function automatic logic [63:0] port_mask(int_queue_t ports);
+    logic [63:0] mask;
+    mask = '0;
+    foreach (ports[i])
+      mask[ports[i]] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic int_queue_t list_nodes(logic [8:0] first);
+    int_queue_t nodes;
+    logic [8:0] pointer;
+    pointer = first;
+    for (int n = 0; n < WALK_LIMIT; n++) begin
+      nodes.push_back(int'(pointer));
+      if (node_shadow[pointer][57])
+        break;
+      pointer = node_shadow[pointer][56:48];
+    end
+    return nodes;
+  endfunction
+
+  // every packet of the group in [first, last) released exactly one of the port sets
+  function automatic void expect_copies(int first, int last, int group, logic [63:0] ports, logic [63:0] other_ports,
+                                        string what);
+    for (int j = first; j < last; j++) begin
+      if (packet_discarded[j] || packet_desc[j][17:10] != 8'(group))
+        continue;
+      if (packet_seen[j] != ports && !(other_ports != 0 && packet_seen[j] == other_ports))
+        fail($sformatf("%s: packet %0d of group %0d released copies at ports %h, expected %h", what, j, group,
+                       packet_seen[j], ports));
+    end
+  endfunction
+
+  task automatic wait_released(input int first, input int last, input logic [63:0] ports, input string what,
+                               input int limit = 2000);
+    logic all;
+    for (int waited = 0; ; waited++) begin
+      all = 1'b1;
+      for (int j = first; j < last; j++)
+        if ((packet_seen[j] & ports) != ports)
+          all = 1'b0;
+      if (all)
+        return;
+      if (waited > limit) begin
+        fail($sformatf("%s: copies not released within %0d cycles", what, limit));
+        return;
+      end
+      @(core_drive);
+    end
+  endtask
+
+  // a 64-port packet keeps its engine busy for over 64 cycles while empty packets fill the window
+  // behind it. An empty packet's notice returns 12 cycles after its deal, so the empty packets are
+  // spaced to find an idle engine each time (two cycles apart among seven engines, seven cycles per
+  // three among six) and none waits behind a long one. With one long packet in 32, the tie order
+  // then gives its engine the packet 36 later. With two, each of the two gets the packet exactly 32
+  // later, in the same slot with the other wrap bit.
+  task automatic run_wrap_jump();
+    int longs;
+    int first_packet;
+    set_ready(100);
+    write_group(0, port_range(0, 63));
+    wait_ready();
+    first_packet = packets;
+    for (int round = 0; round < 9; round++) begin
+      longs = 1 + round % 2;
+      for (int n = 0; n < longs; n++)
+        send(0, 3'(n), 1'b0, 6'd0);
+      wait_accepts(longs, 2000);
+      for (int n = longs; n < 32; n++) begin
+        send(255, 3'(n), 1'b0, 6'd0);
+        wait_accepts(1, 2000);
+        if (longs == 2 && n % 3 == 0)
+          core_cycles(1);
+      end
+    end
+    drain("wrap_jump", 2000);
+    expect_copies(first_packet, packets, 0, '1, '0, "wrap_jump");
+  endtask
+
+  // a 32-port packet that starts at port 0 of u_part0, then 31 empty packets that fill the window
+  task automatic run_first_of_32();
+    int_queue_t  ports;
+    logic [63:0] masks [3];
+    int          first_packet;
+    ports = {0};
+    for (int p = 2; p < PORTS; p += 2)
+      ports.push_back(p);
+    write_group(0, ports);
+    masks[0] = port_mask(ports);
+    ports = port_range(0, 31);
+    write_group(1, ports);
+    masks[1] = port_mask(ports);
+    ports = {0};
+    for (int p = 33; p < PORTS; p++)
+      ports.push_back(p);
+    write_group(2, ports);
+    masks[2] = port_mask(ports);
+    set_ready(100);
+    wait_ready();
+    first_packet = packets;
+
+    // rounds back to back, each long packet in slot 0 waits for the one before to retire
+    for (int round = 0; round < 6; round++) begin
+      send(round % 3, 3'(round), 1'b0, 6'd0);
+      for (int n = 1; n < 32; n++)
+        send(255, 3'(n), 1'b0, 6'd0);
+    end
+    wait_accepts(192, 3000);
+    wait_complete("first_of_32 back to back", 1000);
+
+    // one round at a time, and under random readiness
+    for (int round = 0; round < 3; round++) begin
+      if (round == 2)
+        set_ready(50);
+      send(round, 3'(round), 1'b0, 6'd0);
+      for (int n = 1; n < 32; n++)
+        send(255, 3'(n), 1'b0, 6'd0);
+      wait_accepts(32, 1000);
+      wait_complete($sformatf("first_of_32 round %0d", round), 1500);
+    end
+    drain("first_of_32", 1000);
+    for (int g = 0; g < 3; g++)
+      expect_copies(first_packet, packets, g, masks[g], '0, "first_of_32");
+  endtask
+
+  // group 10 moves from list A (even ports) to list B (ports 4k+1) while packets of list A hold
+  // copies on stream 0, held not-ready. Its old nodes then carry group 11 (ports 4k+3). Under
+  // traffic of both, group 10 moves again to list D (even ports, new nodes), and the nodes of list B
+  // carry group 12 (ports 4k+3) as soon as busy has cleared.
+  task automatic run_group_rewrite();
+    int_queue_t  old_ports;
+    int_queue_t  new_ports;
+    int_queue_t  other_ports;
+    int_queue_t  nodes;
+    logic [63:0] old_mask;
+    logic [63:0] new_mask;
+    logic [63:0] other_mask;
+    logic [63:0] hold_mask;
+    logic [8:0]  first;
+    logic [31:0] status;
+    logic        error;
+    int          before_first;
+    int          before_last;
+    int          after_first;
+    int          moved_first;
+    int          moved_after;
+    set_ready(100);
+    for (int p = 0; p < PORTS; p++)
+      case (p % 4)
+        1: new_ports.push_back(p);
+        3: other_ports.push_back(p);
+        default: old_ports.push_back(p);
+      endcase
+    old_mask = port_mask(old_ports);
+    new_mask = port_mask(new_ports);
+    other_mask = port_mask(other_ports);
+    hold_mask = 64'hF;
+    write_group(10, old_ports);
+    wait_ready();
+
+    // packets of list A walked, their copies for ports 0 and 2 held
+    ready_hold_low[0] = 1'b1;
+    before_first = packets;
+    for (int n = 0; n < 4; n++)
+      send(10, 3'(n), 1'b0, 6'd0);
+    wait_accepts(4);
+    before_last = packets;
+    wait_released(before_first, before_last, old_mask & ~hold_mask, "list A on free streams");
+
+    // list B in unused nodes, then the group entry
+    nodes = list_nodes(group_shadow[10][8:0]);
+    write_list(new_ports, first);
+    table_write(GROUP_TABLE, 9'd10, {32'd0, make_group(1'b1, first)});
+    for (int poll = 0; poll < 30; poll++) begin
+      register_read(REG_STATUS, status);
+      if (!status[0]) begin
+        fail($sformatf("busy cleared for a group write while %0d packets taken before it hold copies on a stream held not-ready",
+                       before_last - before_first));
+        break;
+      end
+    end
+    command(CMD_READ, error);
+    if (!error)
+      fail("COMMAND write while a group write waits for older packets got OKAY");
+    ready_hold_low[0] = 1'b0;
+    wait_ready();
+    for (int j = before_first; j < before_last; j++)
+      if (packet_seen[j] != old_mask)
+        fail($sformatf("busy cleared with packet %0d of the old list at ports %h, expected %h", j, packet_seen[j], old_mask));
+
+    // the old nodes carry group 11 at once
+    for (int n = 0; n < nodes.size(); n++)
+      table_write(NODE_TABLE, 9'(nodes[n]),
+                  make_node(n < other_ports.size() ? make_entry(1'b1, 6'(other_ports[n]), random32(RNG_TEST)[16:0]) : 24'd0,
+                            24'd0, (n + 1 < nodes.size()) ? 9'(nodes[n+1]) : 9'd0, n + 1 == nodes.size()));
+    table_write(GROUP_TABLE, 9'd11, {32'd0, make_group(1'b1, 9'(nodes[0]))});
+    wait_ready();
+    after_first = packets;
+    for (int n = 0; n < 24; n++)
+      send(10 + n % 2, 3'(n), 1'b0, 6'd0);
+    drain("group 10 and group 11 after the reuse");
+    expect_copies(before_first, before_last, 10, old_mask, '0, "group 10 taken before the write");
+    expect_copies(after_first, packets, 10, new_mask, '0, "group 10 taken after busy cleared");
+    expect_copies(after_first, packets, 11, other_mask, '0, "group 11 on the reused nodes");
+
+    // the same under traffic, with slow streams. A packet taken up to 32 packets before the
+    // COMMAND write can still wait at its engine for the group read, so it may take either list.
+    nodes = list_nodes(group_shadow[10][8:0]);
+    write_list(old_ports, first);
+    for (int k = 0; k < STREAMS; k++)
+      ready_percent[k] = 50 + random_below(RNG_TEST, 51);
+    active_groups = {10, 11};
+    traffic_on = 1'b1;
+    core_cycles(300);
+    table_write(GROUP_TABLE, 9'd10, {32'd0, make_group(1'b1, first)});
+    moved_first = command_packets - (IN_FLIGHT_LIMIT + 1);
+    if (moved_first < after_first)
+      moved_first = after_first;
+    wait_ready();
+    moved_after = packets;
+    for (int n = 0; n < nodes.size(); n++)
+      table_write(NODE_TABLE, 9'(nodes[n]),
+                  make_node(make_entry(1'b1, 6'(other_ports[2*n]), random32(RNG_TEST)[16:0]),
+                            make_entry(1'b1, 6'(other_ports[2*n+1]), random32(RNG_TEST)[16:0]),
+                            (n + 1 < nodes.size()) ? 9'(nodes[n+1]) : 9'd0, n + 1 == nodes.size()));
+    table_write(GROUP_TABLE, 9'd12, {32'd0, make_group(1'b1, 9'(nodes[0]))});
+    wait_ready();
+    active_groups.push_back(12);
+    core_cycles(400);
+    drain("group_rewrite under traffic", 4000);
+    expect_copies(after_first, moved_first, 10, new_mask, '0, "group 10 before the second write");
+    expect_copies(moved_first, moved_after, 10, new_mask, old_mask, "group 10 during the second write");
+    expect_copies(moved_after, packets, 10, old_mask, '0, "group 10 after the second write");
+    expect_copies(after_first, packets, 11, other_mask, '0, "group 11");
+    expect_copies(moved_after, packets, 12, other_mask, '0, "group 12 on the reused nodes");
+    check_sticky("group_rewrite");
+  endtask
+
+  // a group write whose COMMAND write ends lead ns after core_rst_n falls, negative for a reset after
+  // it. The bus starts at a fab_clk edge, so the data phase ends two fab_clk periods later.
+  task automatic held_write(input logic [8:0] index, input logic [31:0] value, input real lead);
+    logic error;
+    op_count = 0;
+    op_add(1'b1, REG_TABLE_SEL, {23'd0, index});
+    op_add(1'b1, REG_WDATA_LO, value);
+    ahb_run();
+    fab_cycles(1);
+    core_pulse_done = 1'b0;
+    fork
+      begin
+        #(2.0 * fab_period_ns - SKEW * period_ns - lead);
+        core_rst_n = 1'b0;
+        core_cycles(24);
+        #(period_ns * 0.4);
+        core_rst_n = 1'b1;
+        core_pulse_done = 1'b1;
+      end
+    join_none
+    command(CMD_WRITE, error);
+    if (error)
+      fail($sformatf("group write %0.1f ns after core_rst_n fell got ERROR", lead));
+  endtask
+
+  task automatic run_held_command();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [8:0]  node;
+    logic [8:0]  index;
+    logic [63:0] node_value;
+    logic [31:0] other_select;
+    logic [31:0] other_low;
+    logic [31:0] other_high;
+    logic        error;
+    real         lead;
+    int          first_packet;
+    node = take_node();
+    if (node == 9'd70)
+      node = take_node();
+
+    // the reset falls just after the COMMAND write, or the write ends 3 ns into the reset, before
+    // core_ready falls. TABLE_SEL and WDATA then take other values, a group index in round 0 and the
+    // node table at the same index in round 1.
+    for (int round = 0; round < 2; round++) begin
+      lead = round == 0 ? -0.9 : 3.0;
+      value = make_group(1'b1, node);
+      node_value = make_node(make_entry(1'b1, 6'(17 + round), random32(RNG_TEST)[16:0]), 24'd0, 9'd0, 1'b1);
+      table_write(NODE_TABLE, node, node_value);
+      table_write(NODE_TABLE, 9'd70, ~node_value & 64'h03FF_FFFF_FFFF_FFFF);
+      wait_ready();
+      held_write(9'd70, value, lead);
+      other_select = round == 0 ? 32'd71 : 32'h0001_0046;
+      other_low = random32(RNG_TEST);
+      other_high = random32(RNG_TEST);
+      op_count = 0;
+      op_add(1'b1, REG_TABLE_SEL, other_select);
+      op_add(1'b1, REG_WDATA_LO, other_low);
+      op_add(1'b1, REG_WDATA_HI, other_high);
+      ahb_run();
+      fab_cycles(4);
+      register_read(REG_STATUS, status);
+      if (!status[0] || status[1])
+        fail($sformatf("STATUS %h while a group write is held through the clear, expected busy 1 and core_ready 0", status));
+      command(CMD_WRITE, error);
+      if (!error)
+        fail("COMMAND write during the group table clear got OKAY");
+      wait_core_pulse();
+      wait_ready(600);
+      register_expect(REG_TABLE_SEL, other_select, "TABLE_SEL written while a command was held");
+      register_expect(REG_WDATA_LO, other_low, "WDATA_LO written while a command was held");
+      register_expect(REG_WDATA_HI, other_high, "WDATA_HI written while a command was held");
+      group_shadow[70] = value;
+      table_expect(GROUP_TABLE, 9'd70, {32'd0, value}, $sformatf("group write %0.1f ns after the reset fell", lead));
+      if (round == 0)
+        table_expect(GROUP_TABLE, 9'd71, 64'd0, "other group index while a command was held");
+      else
+        table_expect(NODE_TABLE, 9'd70, ~node_value & 64'h03FF_FFFF_FFFF_FFFF, "node at the same index while a command was held");
+      table_expect(NODE_TABLE, node, node_value, "node kept through the core reset");
+
+      // the written group works
+      first_packet = packets;
+      for (int n = 0; n < 4; n++)
+        send(70, 3'(n), 1'b0, 6'd0);
+      drain("packets of the held group write");
+      expect_copies(first_packet, packets, 70, 64'd1 << (17 + round), '0, "packets of the held group write");
+    end
+
+    // a fabric reset during the clear, once the core side holds the command
+    for (int round = 0; round < 2; round++) begin
+      lead = round == 0 ? 3.0 : -0.9;
+      index = 9'(72 + 2 * round);
+      value = make_group(1'b1, node);
+      held_write(index, value, lead);
+      wait_core_pulse();
+      core_cycles(20);
+      pulse_fab_reset(5, 0.45);
+      register_read(REG_STATUS, status);
+      if (!status[0] || status[1])
+        fail($sformatf("STATUS %h after a fabric reset while a group write is held, expected busy 1 and core_ready 0", status));
+      op_count = 0;
+      op_add(1'b1, REG_TABLE_SEL, 32'(index + 9'd1));
+      op_add(1'b1, REG_WDATA_LO, make_group(1'b1, 9'd5));
+      op_add(1'b1, REG_COMMAND, CMD_WRITE);
+      ahb_run();
+      if (!op_error[2])
+        fail("COMMAND write after a fabric reset, with a group write held, got OKAY");
+      for (int poll = 0; poll < 200; poll++) begin
+        register_read(REG_STATUS, status);
+        if (!status[0])
+          break;
+      end
+      if (status[0] || !status[1])
+        fail($sformatf("STATUS %h after the clear, expected busy 0 and core_ready 1", status));
+      group_shadow[index[7:0]] = value;
+      table_expect(GROUP_TABLE, index, {32'd0, value},
+                   $sformatf("group write %0.1f ns after the core reset fell, then a fabric reset", lead));
+      table_expect(GROUP_TABLE, index + 9'd1, 64'd0, "group of a refused COMMAND write");
+      for (int n = 0; n < 4; n++)
+        send(index, 3'(n), 1'b0, 6'd0);
+      drain("packets of the group write held through a fabric reset");
+    end
+    check_sticky("held_command");
+  endtask
+
+  // the dispatcher deals to the engine with the fewest packets outstanding, ties in round-robin
+  // order, so eight packets sent back to back with every engine idle go to eight different engines
+  // in a fixed order and leave the tie order where it was. The faulty packet takes each of the eight
+  // positions in turn.
+  task automatic run_error_each_engine();
+    logic [8:0] chain [$];
+    for (int n = 0; n < 18; n++)
+      chain.push_back(take_node());
+    for (int n = 0; n < 16; n++)
+      table_write(NODE_TABLE, chain[n], make_node(make_entry(1'b1, 6'(2 * n), random32(RNG_TEST)[16:0]),
+                                                  make_entry(1'b1, 6'(2 * n + 33), random32(RNG_TEST)[16:0]),
+                                                  chain[n+1], 1'b0));
+    // a tail of two nodes without valid entries that point at each other
+    table_write(NODE_TABLE, chain[16], make_node(24'd0, make_entry(1'b0, 6'd5, 17'd5), chain[17], 1'b0));
+    table_write(NODE_TABLE, chain[17], make_node(make_entry(1'b0, 6'd6, 17'd6), 24'd0, chain[16], 1'b0));
+    table_write(GROUP_TABLE, 9'd20, {32'd0, make_group(1'b1, chain[0])});
+    write_group(21, '{9, 30, 47, 30, 61});
+    set_ready(100);
+    wait_ready();
+    check_model('{
+      '{8'd20, 1'b0, 6'd0, 7'd32, 1'b0, 1'b1},
+      '{8'd21, 1'b0, 6'd0, 7'd4, 1'b1, 1'b0}});
+    clear_sticky();
+    for (int position = 0; position < 8; position++)
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int n = 0; n < 8; n++)
+          send(n == position ? 20 + kind : 255, 3'(n), 1'b0, 6'd0);
+        drain($sformatf("%s at deal position %0d", kind ? "duplicate port" : "looped list", position), 1000);
+        check_sticky($sformatf("%s at deal position %0d", kind ? "duplicate port" : "looped list", position));
+        clear_sticky();
+      end
+    check_sticky("after the last clear");
   endtask
 
   // the bench model itself, against hand counts
@@ -2012,6 +2508,101 @@ module mre_tb;
     wait_ready(600);
   endtask
 
+  // runs by name, several separated by commas, each after a core reset of its own
+  typedef string string_queue_t[$];
+
+  string_queue_t run_names;
+
+  function automatic string_queue_t split_names(string text);
+    string_queue_t names;
+    int            start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    return names;
+  endfunction
+
+  task automatic restart_core();
+    drain("end of the run before", 4000);
+    traffic_mode = 0;
+    gap_percent = 0;
+    change_percent = 0;
+    prune_percent = 0;
+    ready_hold_low = '0;
+    set_ready(100);
+    active_groups.delete();
+    whole_groups.delete();
+    pulse_core_reset(8);
+    wait_ready(600);
+    init_node_pool();
+  endtask
+
+  task automatic run_one(input string name);
+    case (name)
+      "workload": begin
+        watchdog_cycles = cycle + 40000;
+        run_workload();
+      end
+      "backpressure": begin
+        watchdog_cycles = cycle + 40000;
+        run_backpressure();
+      end
+      "whole_partition": begin
+        watchdog_cycles = cycle + 40000;
+        run_whole_partition();
+      end
+      "core_reset": begin
+        watchdog_cycles = cycle + 60000;
+        run_core_reset();
+      end
+      "fab_reset": begin
+        watchdog_cycles = cycle + 40000;
+        run_fab_reset();
+      end
+      "reset_first_access": begin
+        watchdog_cycles = cycle + 30000;
+        run_reset_first_access();
+      end
+      "table_write": begin
+        watchdog_cycles = cycle + 40000;
+        run_table_write();
+      end
+      "release_order": begin
+        watchdog_cycles = cycle + 40000;
+        run_release_order();
+      end
+      "corner_cases": begin
+        watchdog_cycles = cycle + 60000;
+        run_corner_cases();
+      end
+      "wrap_jump": begin
+        watchdog_cycles = cycle + 8000;
+        run_wrap_jump();
+      end
+      "first_of_32": begin
+        watchdog_cycles = cycle + 8000;
+        run_first_of_32();
+      end
+      "group_rewrite": begin
+        watchdog_cycles = cycle + 20000;
+        run_group_rewrite();
+      end
+      "held_command": begin
+        watchdog_cycles = cycle + 12000;
+        run_held_command();
+      end
+      "error_each_engine": begin
+        watchdog_cycles = cycle + 12000;
+        run_error_each_engine();
+      end
+      default:
+        fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
@@ -2059,46 +2650,12 @@ module mre_tb;
 
     $display("run %s, seed %0d, core_clk %0.3f ns, fab_clk %0.3f ns", test_name, seed, period_ns, fab_period_ns);
     start_up();
-    case (test_name)
-      "workload": begin
-        watchdog_cycles = 40000;
-        run_workload();
-      end
-      "backpressure": begin
-        watchdog_cycles = 40000;
-        run_backpressure();
-      end
-      "whole_partition": begin
-        watchdog_cycles = 40000;
-        run_whole_partition();
-      end
-      "core_reset": begin
-        watchdog_cycles = 60000;
-        run_core_reset();
-      end
-      "fab_reset": begin
-        watchdog_cycles = 40000;
-        run_fab_reset();
-      end
-      "reset_first_access": begin
-        watchdog_cycles = 30000;
-        run_reset_first_access();
-      end
-      "table_write": begin
-        watchdog_cycles = 40000;
-        run_table_write();
-      end
-      "release_order": begin
-        watchdog_cycles = 40000;
-        run_release_order();
-      end
-      "corner_cases": begin
-        watchdog_cycles = 60000;
-        run_corner_cases();
-      end
-      default:
-        fail($sformatf("unknown run %s", test_name));
-    endcase
+    run_names = split_names(test_name);
+    foreach (run_names[i]) begin
+      if (i > 0)
+        restart_core();
+      run_one(run_names[i]);
+    end
 
     // copies that came after a drain are checked once more
     drain("end of run", 2000);
