@@ -7,7 +7,7 @@ Every finding below has a failing case, and the design plan and the interface sp
 DR-10 and DR-11 were found while the port lists were written down in full, and were
 treated the same way.
 
-Testbench runs are named by their ``+test=`` argument.
+Testbench runs are named by their ``+test=`` argument. A run entry of the bench may join two of them.
 
 .. list-table::
    :header-rows: 1
@@ -79,10 +79,11 @@ Testbench runs are named by their ``+test=`` argument.
        would show only at top routing.
      - high
      - The spine is sized from a track count and the first top-level global route. At 30
-       and 32 um the route left gcell edges over capacity at the crossbar, so the spine is
-       34.02 um, with no overflow and 72.4% of M4 and 68.3% of M6 used.
-     - top-level global route, runs T1 and T2, and ``make cluster-grt`` with its spine usage
-       check
+       and 32 um the route left gcell edges over capacity at the crossbar, so the spine was
+       made 34.02 um. With a buffer at every port it overflowed there by two tracks, and the
+       spine is 36.18 um, with no overflow and 71.4% of M4 and 68.2% of M6 used.
+     - top-level global route, runs T1, T2 and T6, and ``make cluster-grt`` with its spine
+       usage check
    * - DR-9
      - The latest sink in ``u_part3`` gets 575 ps of clock insertion at SS, 604 ps with
        the 5% late derate, over the 595 ps limit. The kit update then adds leaf
@@ -91,7 +92,8 @@ Testbench runs are named by their ``+test=`` argument.
      - Shares are derated figures: top at most 265 ps with the port driver, partition at
        most 230 ps, 520 ps in all with 75 ps left. The trunk uses LVT repeaters on M6 and
        M7.
-     - flat clock-arrival script on the first routed database and after the kit update
+     - ``checks/flat_timing.sh --clock-tree`` on the routed top of run T6, and again after
+       the kit update
    * - DR-10
      - The plan's ``deal_seq[4:0]`` gives the engine only the slot, but its notice must
        carry ``seq[5:0]``. Without the wrap bit the done tag of DR-2 cannot be set.
@@ -117,12 +119,66 @@ Testbench runs are named by their ``+test=`` argument.
 
    * - DR-13
      - The outline near 2.2:1 rests on partitions of 22,000 cells. The first synthesis gives
-       11,500, so at 53% a partition is 101.5 x 88.6 um and the die 435 x 215 um (2.02:1).
-       Even 12 um channels give only 2.07:1.
+       11,500, so at 53% a partition is 101.5 x 88.6 um and the die 435 x 218 um (2.00:1).
+       Even 12 um channels give only 2.05:1.
      - low
      - None. Nothing is added to reach a size, and the utilization and the macro arrangement
        of the plan are kept. The derivation is in the design plan under Floorplan.
      - run P1, ``checks/channels.py`` on the placed top
+
+Second review
+-------------
+
+A second reading of the plan and the requirements found five more cases. Each was then run
+on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - An engine that holds a 64-port packet while 6 to 36 go to idle engines next receives
+       sequence 40, slot 8 with wrap bit 1. From slots alone it cannot tell the wrap bit,
+       so its notice would carry the wrong tag and the retire point would stop.
+     - high
+     - Already handled by DR-10: the engine takes and returns all six bits.
+     - ``+test=wrap_jump``
+   * - DR-15
+     - After a group entry is rewritten, an engine can still hold the old entry's pointer
+       for a packet dealt earlier. Nothing told software when the old nodes were free, so
+       reusing them could send that packet to another group's ports.
+     - high
+     - A group write holds busy until every partition has retired every packet dealt
+       before the write, and software reuses the old nodes once busy clears.
+     - ``+test=group_rewrite``
+   * - DR-16
+     - A command held through the 256-cycle clear of a core reset could take the index and
+       data that software writes meanwhile, and a fabric reset in that time cleared busy.
+     - medium
+     - The index, table and data were already copied into command registers at the
+       COMMAND write. Busy now also follows the core side, so it stays 1 after a fabric
+       reset until the held command is done.
+     - ``+test=held_command``
+   * - DR-17
+     - The top port budgets did not say which clock arrival they count from. Read against
+       the pin, the release budget leaves nothing of the cycle, and the difference between
+       SS and FF makes one fixed figure wrong at one corner.
+     - medium
+     - The budgets count from the mean arrival at the top's registers at each corner, as
+       the constraints already did, and the interface specification gives those latencies.
+     - sign-off run T6 (sdc and slack)
+   * - DR-18
+     - The engines' sticky errors had no path to STATUS but ``u_part0``'s read data, so a
+       looped list dealt to any of the other seven engines would go unreported.
+     - medium
+     - Already handled by DR-11: every partition drives ``cfg_error``, and the bridge ORs
+       all eight.
+     - ``+test=error_each_engine``
 
 DR-1
 ----

@@ -631,7 +631,10 @@ cycle is retried in the next cycle, so traffic continues with a one-cycle stall.
 entry or node is written whole, so an engine sees either its old or its new content.
 
 A descriptor taken after busy has cleared for a group write uses the new entry. A
-descriptor taken while the write is in progress uses the old or the new entry. An engine
+descriptor taken while the write is in progress uses the old or the new entry, and so does
+one taken before the COMMAND write whose engine had not yet read its group entry when the
+write reached the tables. Each packet walks the entry that its engine reads, whole, and
+both lists stay intact until busy clears. An engine
 that walks a list while one of its nodes is rewritten can see old nodes before that point
 and new ones after it. To change a live group, software therefore builds the new list in
 unused nodes and then rewrites the group entry, and it reuses the old nodes once busy has

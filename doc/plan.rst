@@ -287,7 +287,7 @@ sign-off limits allow twice each estimate.
 Floorplan
 ---------
 
-The die is a wide rectangle of 435.02 x 215.46 um. Partitions ``u_part0`` to ``u_part3``
+The die is a wide rectangle of 435.02 x 217.62 um. Partitions ``u_part0`` to ``u_part3``
 form the upper row in orientation R0, with the spine edge south and the release pins
 north. Partitions ``u_part4`` to ``u_part7`` form the lower row mirrored (MX), with the
 spine edge north and the release pins south, so that upper partition i and lower partition
@@ -386,9 +386,13 @@ platform leaves three quarters of the raw tracks, so the busiest cut needs more:
 top-level global routes with abstract partitions and placed pins carried up to 435 wires on M4
 and 265 to 309 on M6 just west of the crossbar, and at 30 and 32 um left one to three gcell
 edges over capacity at the crossbar's pin access. The worst M4 demand needs
-435 / (0.85 x 0.75 x 20.8) = 32.8 um, and the spine is made 34.02 um (126 rows), which also
-holds the clock trunk. At that height the route has no overflow, with 72.4% use of M4 and
-68.3% of M6 at the busiest cut against the limit of 85% (DR-8, runs T1 and T2).
+435 / (0.85 x 0.75 x 20.8) = 32.8 um, and the spine was first made 34.02 um (126 rows),
+which also holds the clock trunk. At that height the route had no overflow, with 72.4% use of
+M4 and 68.3% of M6 at the busiest cut against the limit of 85% (DR-8, runs T1 and T2). Once
+every top port had its buffer and hold was repaired at both corners, the route at 34.02 um
+left two gcell edges two tracks over at the crossbar, so the spine is 36.18 um (134 rows).
+With the allocator's cells padded by a site, the route has no overflow, with 71.4% use of M4
+and 68.2% of M6 at the busiest cut (run T6).
 
 The channels between partitions are 8.21 um, against the limit of 12 um, and the outline keeps
 2.16 um at each die edge. Both are rounded to the 0.432 um grid that keeps every partition on a
@@ -406,22 +410,25 @@ the release pins, for the gates that hold ``rel_valid`` low in reset.
      - 2.16 + 4 x 101.52 + 3 x 8.208 + 2.16
      - 435.02 um
    * - die height
-     - 2.16 + 88.56 + 34.02 + 88.56 + 2.16
-     - 215.46 um
+     - 2.16 + 88.56 + 36.18 + 88.56 + 2.16
+     - 217.62 um
    * - aspect ratio
-     - 435.02 / 215.46
-     - 2.02
+     - 435.02 / 217.62
+     - 2.00
+   * - die area (``die_area_um2``)
+     - 435.02 x 217.62
+     - 94,669 um2
 
 The requirements ask for an outline near 2.2:1. With partitions at half the estimated size the
-die is 2.02:1, and even 12 um channels would give only 2.07:1. Nothing is added to the
+die is 2.00:1, and even 12 um channels would give only 2.05:1. Nothing is added to the
 partitions to widen them.
 
 Pins and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The west edge carries 158 pins: the descriptor port, the AHB port, ``fab_clk``, both
-resets and the scan ports. They are placed over the spine's west end, where 34 um of edge
-hold 708 M4 tracks. ``core_clk`` enters at the south-west corner, where the chip's clock
+resets and the scan ports. They are placed over the spine's west end, where 36 um of edge
+hold 753 M4 tracks. ``core_clk`` enters at the south-west corner, where the chip's clock
 spine ends. The 16 release streams leave straight above the upper partitions' release pins
 on the north edge and below the lower partitions' on the south edge.
 
@@ -694,9 +701,11 @@ always moves traffic). Each counterexample becomes a testbench run.
 The figures are from ``model/murphi/run.sh`` (``make model``). The models are cut to a window
 of two slots, two ports a partition and queues of one entry, so that each run ends within five
 minutes. They leave out the table walk (a packet is a set of ports), the configuration path,
-resets, and any queue or window deeper than needed for two requests to collide. The two
-counterexamples are the cases of the review's DR-1 and DR-2; the testbench runs
-``whole_partition`` and ``backpressure`` reproduce them at full size.
+resets, and any queue or window deeper than needed for two requests to collide. The three
+counterexamples are the cases of the review's DR-1, DR-2 and DR-3. The testbench runs
+``whole_partition`` and ``backpressure`` reproduce them at full size, and ``first_of_32``
+runs the model's DR-2 case (port 0 of ``u_part0`` first in a group of 32, then 31 empty
+groups).
 
 Verification
 ------------
@@ -738,6 +747,25 @@ scoreboard. Its runs are selected by ``+test=NAME``.
      - round-robin order among the waiting ports of every stream, a hot spot with empty
        packets that fills every engine's notice queue, and rounds in which an early notice
        would make a head skip a copy still on its way
+   * - ``wrap_jump``
+     - an engine that holds a 64-port packet receives its next packet 32 or more sequence
+       numbers later, with the other wrap bit (DR-14)
+   * - ``first_of_32``
+     - the model's DR-2 case: port 0 of ``u_part0`` first in a group of 32, then 31 empty
+       groups, back to back, one at a time and with slow streams
+   * - ``group_rewrite``
+     - a group entry rewritten while its old packets hold copies on a stalled stream, busy
+       held until they are released, then the old nodes reused for another group (DR-15)
+   * - ``held_command``
+     - a group write held through a core reset's clear while TABLE_SEL and WDATA are
+       rewritten, with and without a fabric reset in the clear (DR-16)
+   * - ``error_each_engine``
+     - a looped list and a duplicate port dealt to each of the eight engines in turn, with
+       STATUS[8] and STATUS[9] checked each time (DR-18)
+
+Sign-off takes at most twelve run entries, so ``wrap_jump`` with ``first_of_32`` and
+``group_rewrite`` with ``held_command`` share an entry (``+test=A,B``), each after its own
+core reset. Each can still be run alone by its name.
 
 Short scripts of the project cover the rest: a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, the flat

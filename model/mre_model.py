@@ -116,6 +116,13 @@ def reference(group_table, node_table, descriptors):
     return released, flags
 
 
+def rewrite_outcomes(group_table, node_table, descriptor, group, new_entry):
+    # a packet dealt before a group write's busy clears walks the old or the new entry, whole
+    rewritten = list(group_table)
+    rewritten[group] = new_entry
+    return [walk(group_table, node_table, descriptor), walk(rewritten, node_table, descriptor)]
+
+
 # sustained workload
 #
 # Every draw comes from one xorshift32 generator (x ^= x << 13, x ^= x >> 17,

@@ -96,6 +96,13 @@ class FunctionTest(unittest.TestCase):
         self.assertEqual([model.unpack_copy(copy)[0] for copy in released[1]], [2])
         self.assertEqual(flags, {"duplicate_port": False, "walk_limit": False})
 
+    def test_rewrite_gives_one_list_whole(self):
+        group_table, node_table = build({5: [1, 2, 3], 9: [40, 41]})
+        new_entry = group_table[9]
+        outcomes = model.rewrite_outcomes(group_table, node_table, model.pack_descriptor(7, 5), 5, new_entry)
+        ports = [[slot[0] for slot in slots if slot is not None] for slots, _, _ in outcomes]
+        self.assertEqual(ports, [[1, 2, 3], [40, 41]])
+
     def test_end_flag(self):
         group_table, node_table = build({0: [1, 2, 3, 4], 1: [50, 51]})
         node_table[1] = node_table[1] | 2 << 48
