@@ -246,7 +246,7 @@ hierarchy-checks:
 	checks/flat_timing.sh
 	checks/flat_timing.sh --clock-tree
 	python3 checks/ir_split.py
-	python3 checks/channels.py $(CLUSTER)/final.def
+	python3 checks/channels.py $(CLUSTER)/final.def --lef $(CLUSTER)/flow/partition/mre_partition.lef
 
 # every level from the netlist to GDS, the sign-off command on each, then the own checks; the
 # run goes on past a failing step so that it reports every miss, and fails if any step failed
@@ -281,7 +281,7 @@ ci-bench-cluster:
 	signoff run signoff/mre_cluster.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/signoff-cluster
 
 ci-bench-partition:
-	signoff run signoff/mre_partition.toml --only lock,design,bench --out $(CI)/signoff-partition
+	signoff run signoff/mre_partition.toml --only lock,design,bench,coverage --out $(CI)/signoff-partition
 
 ci-early-partition: $(PARTITION)/placed.def
 	signoff run signoff/mre_partition.toml --early $(PARTITION)/placed.def --out $(CI)/early-partition

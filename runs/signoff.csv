@@ -1,14 +1,14 @@
 name,figure,value
 mre_partition,bench_copies_per_cycle,6.67
-mre_partition,cell_area_um2,2635.45
+mre_partition,cell_area_um2,2638.24
 mre_partition,core_area_um2,7331.17
 mre_partition,die_area_um2,8990.61
 mre_partition,excepted_endpoints,0
 mre_partition,exceptions,4
-mre_partition,hold_slack_ns,0.008418
+mre_partition,hold_slack_ns,0.007993
 mre_partition,period_ns,1
-mre_partition,power_mw,36.5195
-mre_partition,setup_slack_ns,0.066564
+mre_partition,power_mw,36.4734
+mre_partition,setup_slack_ns,0.094087
 mre_partition,synth_cells,12130
 mre_partition,timed_endpoints,18650
-mre_partition,wire_length_um,106572
+mre_partition,wire_length_um,105141
