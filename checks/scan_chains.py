@@ -507,8 +507,8 @@ def check_cluster(design, partition_chains):
                                        if element[0] == "partition")
                 if not top_flops:
                     raise Broken("has no top segment")
-                if any(element[0] == "flop" for element in elements[first_partition:]):
-                    raise Broken("has top flops after the partition")
+                if any(element[0] == "flop" for element in elements[:first_partition]):
+                    raise Broken("has top flops ahead of the partition")
                 wrong = [name for name in top_flops if design.clock_root(name) != "core_clk"]
             else:
                 if segments:

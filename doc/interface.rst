@@ -737,8 +737,8 @@ Scan
 ----
 
 Each partition has four core chains, from ``scan_in[i]`` to ``scan_out[i]``. Top chain k
-runs from ``scan_in[k]`` through a top segment and then partition k's chains 0 to 3 in
-turn to ``scan_out[k]``. The fabric domain has its own chain from ``scan_fab_in`` to
+runs from ``scan_in[k]`` through partition k's chains 0 to 3 in turn and then a top
+segment to ``scan_out[k]``, so every partition input is wired as in the RTL. The fabric domain has its own chain from ``scan_fab_in`` to
 ``scan_fab_out``. The chains are stitched in layout, so in the RTL every ``scan_out`` of
 a partition and ``scan_fab_out`` are tied to 0. Scan shift is checked on the netlists.
 

@@ -570,7 +570,9 @@ Scan
 ----
 
 Each partition has four core scan chains. The top's chain k runs from ``scan_in[k]``
-through a top segment and then partition k's four chains to ``scan_out[k]``. The fabric
+through partition k's four chains and then a top segment to ``scan_out[k]``. The segment
+comes last so that every partition input keeps the wiring of the RTL, which the
+equivalence checks compare. The fabric
 domain has its own chain from ``scan_fab_in`` to ``scan_fab_out``. A lockup element is
 placed wherever a chain changes clock tree branch. The chains are stitched in layout by
 location. Every clock gate sits behind ``mre_clock_gate``, whose test enable is driven by

@@ -101,16 +101,16 @@ reason = "asynchronous reset pins, each synchronized by two flops in its own dom
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "scan_fab_in", "scan_fab_out", "u_part*/scan_in[0]"]
+ports = ["scan_in*", "scan_out*", "scan_fab_in", "scan_fab_out"]
 stage = "layout"
-reason = "every top flop is replaced by its scan twin after the floorplan, with SE on a buffer tree from scan_en; after global placement chain k is stitched by location from scan_in[k] through a top segment into partition k's four chains, and the fab_clk flops from scan_fab_in to scan_fab_out, with a lockup latch wherever a chain changes clock branch and a buffer at each scan port"
+reason = "every top flop is replaced by its scan twin after the floorplan, with SE on a buffer tree from scan_en; after global placement chain k is stitched by location from partition k's four chains through a top segment to scan_out[k], and the fab_clk flops from scan_fab_in to scan_fab_out, with a lockup latch wherever a chain changes clock branch and a buffer at each scan port"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches of the scan chains, placed where a chain passes from one clock branch to another and ahead of every partition's first chain"
+reason = "lockup latches of the scan chains, placed where a chain passes from one clock branch to another and behind every partition's last chain"
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot"]
-reason = "the slave serves aligned single word transfers, so the byte address, the burst type and the protection attributes carry nothing it needs"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave serves aligned single word transfers, so the byte address, the burst type and the protection attributes carry nothing it needs, and it serves NONSEQ and SEQ alike, which htrans[1] alone tells from IDLE and BUSY"

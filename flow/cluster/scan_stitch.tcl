@@ -265,37 +265,44 @@ set ::scan_lockup_master $lockup_master
 set ::scan_report {}
 set ::scan_lockups 0
 
-# timing-driven placement may have buffered the wire from a scan input to its partition, which the top segment
-# now replaces
-proc remove_repeaters {sink port_net} {
-    set net [$sink getNet]
-    $sink disconnect
-    while {$net ne $port_net} {
-        set iterms [$net getITerms]
-        set driver [[lindex $iterms 0] getInst]
-        if {[llength $iterms] != 1 || ![string match BUF* [[$driver getMaster] getName]]} {
-            error "scan stitch: [[$sink getInst] getName]/[[$sink getMTerm] getName] is not wired from [$port_net getName]"
+# the port buffer and any repeaters between a partition's last chain and its scan output make way for the top segment
+proc detach_output {port partition_pin} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    $bterm disconnect
+    while {$net ne [$partition_pin getNet]} {
+        set drivers [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : ""}}] ""]
+        set driver [[lindex $drivers 0] getInst]
+        if {[llength $drivers] != 1 || [llength [$net getITerms]] != 1 || ![string match BUF* [[$driver getMaster] getName]]} {
+            error "scan stitch: $port is not wired from [[$partition_pin getInst] getName]/[[$partition_pin getMTerm] getName]"
         }
         set input [[$driver findITerm A] getNet]
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
         set net $input
     }
+    return $net
 }
 
-# scan_in[k] -> top segment k -> partition k's four chains -> scan_out[k]
+# scan_in[k] -> partition k's four chains -> top segment k -> scan_out[k]
+# the partition's scan input keeps its wiring from the netlist, so every partition input stays as the RTL has it
 set summary {}
 for {set chain 0} {$chain < 8} {incr chain} {
-    set port "scan_in\[$chain\]"
+    set port "scan_out\[$chain\]"
     set partition [$block findInst u_part$chain]
-    set partition_input [$partition findITerm "scan_in\[0\]"]
-    remove_repeaters $partition_input [[$block findBTerm $port] getNet]
-    set buffer [port_buffer scan_in_buffer_$chain $port]
-    set order [segment_order [dict get $segments $chain] [port_centre $port]]
-    lassign [stitch $chain $order [[$buffer findITerm Y] getNet] 1] output length lockups inverted
-    $partition_input connect $output
-    lappend summary [format "chain %d: top segment of %d flops and %d lockup latches into u_part%d" \
-        $chain $length $lockups $chain]
+    set partition_output [$partition findITerm "scan_out\[3\]"]
+    set partition_net [detach_output $port $partition_output]
+    set clock [[$partition findITerm core_clk] getNet]
+    set head [lockup $chain head $partition_net $clock [$partition_output getBBox]]
+    lappend ::scan_report [list $chain 0 scan_lockup_${chain}_head [$clock getName] 0]
+    incr ::scan_lockups
+    set order [segment_order [dict get $segments $chain] [centre [$partition_output getBBox]]]
+    lassign [stitch $chain $order $head 0] output length lockups inverted
+    set buffer [port_buffer scan_out_buffer_$chain $port]
+    [$buffer findITerm A] connect $output
+    lappend summary [format "chain %d: u_part%d, then a top segment of %d flops and %d lockup latches" \
+        $chain $chain $length [expr {$lockups + 1}]]
 }
 
 # scan_fab_in -> fab_clk flops -> scan_fab_out
