@@ -219,6 +219,7 @@ self_test() {
       cluster_no_segment.patch) expected="FAIL chain scan_out\[5\]: has no top segment" ;;
       cluster_fabric_missing.patch) expected="FAIL chain scan_fab_out: tied to 0" ;;
       cluster_crossed.patch) expected="FAIL chain scan_out\[2\]: runs through" ;;
+      cluster_segment_ahead.patch) expected="FAIL chain scan_out\[2\]: has top flops ahead of the partition" ;;
       *) expected="FAIL" ;;
     esac
     target=$(patched "$cases/cluster.v" "$patch_file") || { echo "self-test: $target"; failed=1; continue; }
