@@ -247,7 +247,7 @@ hierarchy-checks:
 	checks/flat_timing.sh --clock-tree
 	python3 checks/ir_split.py
 	python3 checks/channels.py $(CLUSTER)/final.def --lef $(CLUSTER)/flow/partition/mre_partition.lef
-	$${PYTHON_EXE:?the klayout Python is needed} checks/well_taps.py $(CLUSTER)/final.gds
+	python3 checks/well_taps.py $(CLUSTER)/final.gds
 
 # every level from the netlist to GDS, the sign-off command on each, then the own checks; the
 # run goes on past a failing step so that it reports every miss, and fails if any step failed
@@ -295,7 +295,7 @@ ci-floorplan: $(PARTITION)/placed.def
 	python3 checks/check_floorplan.py $(PARTITION)/placed.def --config flow/partition/config.mk
 	python3 checks/slvt_share.py --self-test
 	python3 checks/slvt_share.py $(PARTITION)/placed.def
-	$${PYTHON_EXE:?the klayout Python is needed} checks/well_taps.py --self-test
+	python3 checks/well_taps.py --self-test
 
 clean:
 	rm -rf $(PARTITION) $(CLUSTER) $(BUILD)/signoff-bench-partition $(BUILD)/signoff-bench-cluster
