@@ -81,7 +81,8 @@ Testbench runs are named by their ``+test=`` argument. A run entry of the bench 
      - The spine is sized from a track count and the first top-level global route. At 30
        and 32 um the route left gcell edges over capacity at the crossbar, so the spine was
        made 34.02 um. With a buffer at every port it overflowed there by two tracks, and the
-       spine is 36.18 um, with no overflow and 71.4% of M4 and 68.2% of M6 used.
+       spine is 36.18 um, with 68.3% of M4 and 63.9% of M6 used and one gcell edge one
+       track over the adjusted capacity, which detailed routing clears.
      - top-level global route, runs T1, T2 and T6, and ``make cluster-grt`` with its spine
        usage check
    * - DR-9

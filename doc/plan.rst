@@ -390,9 +390,10 @@ edges over capacity at the crossbar's pin access. The worst M4 demand needs
 which also holds the clock trunk. At that height the route had no overflow, with 72.4% use of
 M4 and 68.3% of M6 at the busiest cut against the limit of 85% (DR-8, runs T1 and T2). Once
 every top port had its buffer and hold was repaired at both corners, the route at 34.02 um
-left two gcell edges two tracks over at the crossbar, so the spine is 36.18 um (134 rows).
-With the allocator's cells padded by a site, the route has no overflow, with 71.4% use of M4
-and 68.2% of M6 at the busiest cut (run T6).
+left two gcell edges two tracks over at the crossbar, so the spine is 36.18 um (134 rows),
+and the allocator's cells are padded by a site. The route then uses 68.3% of M4 and 63.9% of
+M6 at the busiest cut, and leaves one gcell edge at the crossbar one track over the adjusted
+capacity, with free tracks (run T6). Detailed routing ends with no violation.
 
 The channels between partitions are 8.21 um, against the limit of 12 um, and the outline keeps
 2.16 um at each die edge. Both are rounded to the 0.432 um grid that keeps every partition on a
@@ -538,10 +539,13 @@ Power
 -----
 
 The partition grid uses M1 and M2 rails and M5 and M6 straps, with a macro grid of M5 over
-the macros' M4 pins. The partition's supply pins are on M6. The top adds M7 straps and an
-M8 and M9 mesh, which carry only power. The supplies enter from the chip's bumps, taken as
-one VDD and one VSS bump every 50 um in each direction, each a 16 um pad, about 39 of each
-over the die.
+the macros' M4 pins. The partition's supply pins are on M6. The top adds M7 straps
+(0.544 um at a pitch of 10.8 um) and an M8 and M9 mesh of 2.0 um straps at a pitch of 8.0 um
+for each rail, which carry only power. The supplies enter from the chip's bumps, one VDD
+and one VSS bump every 50 um in each direction, each a 16 um pad. The two arrays form a
+checkerboard of 25 um centred on the die, which gives 45 VDD and 32 VSS bumps. With straps
+of 1.6 um at 12.5 um, VSS reached 2.04% at the top, over its share, and the mesh was widened
+to bring both rails under 1% (run T6).
 
 The static drop is computed at the typical supply of 0.7 V. The 3% limit (21 mV) is shared
 between the levels, since their drops add.

@@ -21,8 +21,8 @@ lib = { slow = "$partition_views/mre_partition_slow.lib", typical = "$partition_
 # one VDD and one VSS bump every 50 um in each direction, 16 um pads, four feed points on every M9 strap under a pad;
 # the two lists below are written by flow/cluster/bumps.tcl, and make cluster-signoff stops if they differ from its output
 [power]
-sources.VDD = [["M9", 20.860, 2.810], ["M9", 20.860, 6.810], ["M9", 20.860, 10.810], ["M9", 20.860, 14.810], ["M9", 20.860, 52.810], ["M9", 20.860, 56.810], ["M9", 20.860, 60.810], ["M9", 20.860, 64.810], ["M9", 20.860, 102.810], ["M9", 20.860, 106.810], ["M9", 20.860, 110.810], ["M9", 20.860, 114.810], ["M9", 20.860, 152.810], ["M9", 20.860, 156.810], ["M9", 20.860, 160.810], ["M9", 20.860, 164.810], ["M9", 20.860, 202.810], ["M9", 20.860, 206.810], ["M9", 20.860, 210.810], ["M9", 20.860, 214.810], ["M9", 70.860, 2.810], ["M9", 70.860, 6.810], ["M9", 70.860, 10.810], ["M9", 70.860, 14.810], ["M9", 70.860, 52.810], ["M9", 70.860, 56.810], ["M9", 70.860, 60.810], ["M9", 70.860, 64.810], ["M9", 70.860, 102.810], ["M9", 70.860, 106.810], ["M9", 70.860, 110.810], ["M9", 70.860, 114.810], ["M9", 70.860, 152.810], ["M9", 70.860, 156.810], ["M9", 70.860, 160.810], ["M9", 70.860, 164.810], ["M9", 70.860, 202.810], ["M9", 70.860, 206.810], ["M9", 70.860, 210.810], ["M9", 70.860, 214.810], ["M9", 120.860, 2.810], ["M9", 120.860, 6.810], ["M9", 120.860, 10.810], ["M9", 120.860, 14.810], ["M9", 120.860, 52.810], ["M9", 120.860, 56.810], ["M9", 120.860, 60.810], ["M9", 120.860, 64.810], ["M9", 120.860, 102.810], ["M9", 120.860, 106.810], ["M9", 120.860, 110.810], ["M9", 120.860, 114.810], ["M9", 120.860, 152.810], ["M9", 120.860, 156.810], ["M9", 120.860, 160.810], ["M9", 120.860, 164.810], ["M9", 120.860, 202.810], ["M9", 120.860, 206.810], ["M9", 120.860, 210.810], ["M9", 120.860, 214.810], ["M9", 170.860, 2.810], ["M9", 170.860, 6.810], ["M9", 170.860, 10.810], ["M9", 170.860, 14.810], ["M9", 170.860, 52.810], ["M9", 170.860, 56.810], ["M9", 170.860, 60.810], ["M9", 170.860, 64.810], ["M9", 170.860, 102.810], ["M9", 170.860, 106.810], ["M9", 170.860, 110.810], ["M9", 170.860, 114.810], ["M9", 170.860, 152.810], ["M9", 170.860, 156.810], ["M9", 170.860, 160.810], ["M9", 170.860, 164.810], ["M9", 170.860, 202.810], ["M9", 170.860, 206.810], ["M9", 170.860, 210.810], ["M9", 170.860, 214.810], ["M9", 220.860, 2.810], ["M9", 220.860, 6.810], ["M9", 220.860, 10.810], ["M9", 220.860, 14.810], ["M9", 220.860, 52.810], ["M9", 220.860, 56.810], ["M9", 220.860, 60.810], ["M9", 220.860, 64.810], ["M9", 220.860, 102.810], ["M9", 220.860, 106.810], ["M9", 220.860, 110.810], ["M9", 220.860, 114.810], ["M9", 220.860, 152.810], ["M9", 220.860, 156.810], ["M9", 220.860, 160.810], ["M9", 220.860, 164.810], ["M9", 220.860, 202.810], ["M9", 220.860, 206.810], ["M9", 220.860, 210.810], ["M9", 220.860, 214.810], ["M9", 270.860, 2.810], ["M9", 270.860, 6.810], ["M9", 270.860, 10.810], ["M9", 270.860, 14.810], ["M9", 270.860, 52.810], ["M9", 270.860, 56.810], ["M9", 270.860, 60.810], ["M9", 270.860, 64.810], ["M9", 270.860, 102.810], ["M9", 270.860, 106.810], ["M9", 270.860, 110.810], ["M9", 270.860, 114.810], ["M9", 270.860, 152.810], ["M9", 270.860, 156.810], ["M9", 270.860, 160.810], ["M9", 270.860, 164.810], ["M9", 270.860, 202.810], ["M9", 270.860, 206.810], ["M9", 270.860, 210.810], ["M9", 270.860, 214.810], ["M9", 320.860, 2.810], ["M9", 320.860, 6.810], ["M9", 320.860, 10.810], ["M9", 320.860, 14.810], ["M9", 320.860, 52.810], ["M9", 320.860, 56.810], ["M9", 320.860, 60.810], ["M9", 320.860, 64.810], ["M9", 320.860, 102.810], ["M9", 320.860, 106.810], ["M9", 320.860, 110.810], ["M9", 320.860, 114.810], ["M9", 320.860, 152.810], ["M9", 320.860, 156.810], ["M9", 320.860, 160.810], ["M9", 320.860, 164.810], ["M9", 320.860, 202.810], ["M9", 320.860, 206.810], ["M9", 320.860, 210.810], ["M9", 320.860, 214.810], ["M9", 370.860, 2.810], ["M9", 370.860, 6.810], ["M9", 370.860, 10.810], ["M9", 370.860, 14.810], ["M9", 370.860, 52.810], ["M9", 370.860, 56.810], ["M9", 370.860, 60.810], ["M9", 370.860, 64.810], ["M9", 370.860, 102.810], ["M9", 370.860, 106.810], ["M9", 370.860, 110.810], ["M9", 370.860, 114.810], ["M9", 370.860, 152.810], ["M9", 370.860, 156.810], ["M9", 370.860, 160.810], ["M9", 370.860, 164.810], ["M9", 370.860, 202.810], ["M9", 370.860, 206.810], ["M9", 370.860, 210.810], ["M9", 370.860, 214.810], ["M9", 420.860, 2.810], ["M9", 420.860, 6.810], ["M9", 420.860, 10.810], ["M9", 420.860, 14.810], ["M9", 420.860, 52.810], ["M9", 420.860, 56.810], ["M9", 420.860, 60.810], ["M9", 420.860, 64.810], ["M9", 420.860, 102.810], ["M9", 420.860, 106.810], ["M9", 420.860, 110.810], ["M9", 420.860, 114.810], ["M9", 420.860, 152.810], ["M9", 420.860, 156.810], ["M9", 420.860, 160.810], ["M9", 420.860, 164.810], ["M9", 420.860, 202.810], ["M9", 420.860, 206.810], ["M9", 420.860, 210.810], ["M9", 420.860, 214.810]]
-sources.VSS = [["M9", 42.660, 27.810], ["M9", 42.660, 31.810], ["M9", 42.660, 35.810], ["M9", 42.660, 39.810], ["M9", 42.660, 77.810], ["M9", 42.660, 81.810], ["M9", 42.660, 85.810], ["M9", 42.660, 89.810], ["M9", 42.660, 127.810], ["M9", 42.660, 131.810], ["M9", 42.660, 135.810], ["M9", 42.660, 139.810], ["M9", 42.660, 177.810], ["M9", 42.660, 181.810], ["M9", 42.660, 185.810], ["M9", 42.660, 189.810], ["M9", 92.660, 27.810], ["M9", 92.660, 31.810], ["M9", 92.660, 35.810], ["M9", 92.660, 39.810], ["M9", 92.660, 77.810], ["M9", 92.660, 81.810], ["M9", 92.660, 85.810], ["M9", 92.660, 89.810], ["M9", 92.660, 127.810], ["M9", 92.660, 131.810], ["M9", 92.660, 135.810], ["M9", 92.660, 139.810], ["M9", 92.660, 177.810], ["M9", 92.660, 181.810], ["M9", 92.660, 185.810], ["M9", 92.660, 189.810], ["M9", 142.660, 27.810], ["M9", 142.660, 31.810], ["M9", 142.660, 35.810], ["M9", 142.660, 39.810], ["M9", 142.660, 77.810], ["M9", 142.660, 81.810], ["M9", 142.660, 85.810], ["M9", 142.660, 89.810], ["M9", 142.660, 127.810], ["M9", 142.660, 131.810], ["M9", 142.660, 135.810], ["M9", 142.660, 139.810], ["M9", 142.660, 177.810], ["M9", 142.660, 181.810], ["M9", 142.660, 185.810], ["M9", 142.660, 189.810], ["M9", 192.660, 27.810], ["M9", 192.660, 31.810], ["M9", 192.660, 35.810], ["M9", 192.660, 39.810], ["M9", 192.660, 77.810], ["M9", 192.660, 81.810], ["M9", 192.660, 85.810], ["M9", 192.660, 89.810], ["M9", 192.660, 127.810], ["M9", 192.660, 131.810], ["M9", 192.660, 135.810], ["M9", 192.660, 139.810], ["M9", 192.660, 177.810], ["M9", 192.660, 181.810], ["M9", 192.660, 185.810], ["M9", 192.660, 189.810], ["M9", 242.660, 27.810], ["M9", 242.660, 31.810], ["M9", 242.660, 35.810], ["M9", 242.660, 39.810], ["M9", 242.660, 77.810], ["M9", 242.660, 81.810], ["M9", 242.660, 85.810], ["M9", 242.660, 89.810], ["M9", 242.660, 127.810], ["M9", 242.660, 131.810], ["M9", 242.660, 135.810], ["M9", 242.660, 139.810], ["M9", 242.660, 177.810], ["M9", 242.660, 181.810], ["M9", 242.660, 185.810], ["M9", 242.660, 189.810], ["M9", 292.660, 27.810], ["M9", 292.660, 31.810], ["M9", 292.660, 35.810], ["M9", 292.660, 39.810], ["M9", 292.660, 77.810], ["M9", 292.660, 81.810], ["M9", 292.660, 85.810], ["M9", 292.660, 89.810], ["M9", 292.660, 127.810], ["M9", 292.660, 131.810], ["M9", 292.660, 135.810], ["M9", 292.660, 139.810], ["M9", 292.660, 177.810], ["M9", 292.660, 181.810], ["M9", 292.660, 185.810], ["M9", 292.660, 189.810], ["M9", 342.660, 27.810], ["M9", 342.660, 31.810], ["M9", 342.660, 35.810], ["M9", 342.660, 39.810], ["M9", 342.660, 77.810], ["M9", 342.660, 81.810], ["M9", 342.660, 85.810], ["M9", 342.660, 89.810], ["M9", 342.660, 127.810], ["M9", 342.660, 131.810], ["M9", 342.660, 135.810], ["M9", 342.660, 139.810], ["M9", 342.660, 177.810], ["M9", 342.660, 181.810], ["M9", 342.660, 185.810], ["M9", 342.660, 189.810], ["M9", 392.660, 27.810], ["M9", 392.660, 31.810], ["M9", 392.660, 35.810], ["M9", 392.660, 39.810], ["M9", 392.660, 77.810], ["M9", 392.660, 81.810], ["M9", 392.660, 85.810], ["M9", 392.660, 89.810], ["M9", 392.660, 127.810], ["M9", 392.660, 131.810], ["M9", 392.660, 135.810], ["M9", 392.660, 139.810], ["M9", 392.660, 177.810], ["M9", 392.660, 181.810], ["M9", 392.660, 185.810], ["M9", 392.660, 189.810]]
+sources.VDD = [["M9", 24.760, 2.810], ["M9", 24.760, 6.810], ["M9", 24.760, 10.810], ["M9", 24.760, 14.810], ["M9", 16.760, 2.810], ["M9", 16.760, 6.810], ["M9", 16.760, 10.810], ["M9", 16.760, 14.810], ["M9", 24.760, 52.810], ["M9", 24.760, 56.810], ["M9", 24.760, 60.810], ["M9", 24.760, 64.810], ["M9", 16.760, 52.810], ["M9", 16.760, 56.810], ["M9", 16.760, 60.810], ["M9", 16.760, 64.810], ["M9", 24.760, 102.810], ["M9", 24.760, 106.810], ["M9", 24.760, 110.810], ["M9", 24.760, 114.810], ["M9", 16.760, 102.810], ["M9", 16.760, 106.810], ["M9", 16.760, 110.810], ["M9", 16.760, 114.810], ["M9", 24.760, 152.810], ["M9", 24.760, 156.810], ["M9", 24.760, 160.810], ["M9", 24.760, 164.810], ["M9", 16.760, 152.810], ["M9", 16.760, 156.810], ["M9", 16.760, 160.810], ["M9", 16.760, 164.810], ["M9", 24.760, 202.810], ["M9", 24.760, 206.810], ["M9", 24.760, 210.810], ["M9", 24.760, 214.810], ["M9", 16.760, 202.810], ["M9", 16.760, 206.810], ["M9", 16.760, 210.810], ["M9", 16.760, 214.810], ["M9", 72.760, 2.810], ["M9", 72.760, 6.810], ["M9", 72.760, 10.810], ["M9", 72.760, 14.810], ["M9", 64.760, 2.810], ["M9", 64.760, 6.810], ["M9", 64.760, 10.810], ["M9", 64.760, 14.810], ["M9", 72.760, 52.810], ["M9", 72.760, 56.810], ["M9", 72.760, 60.810], ["M9", 72.760, 64.810], ["M9", 64.760, 52.810], ["M9", 64.760, 56.810], ["M9", 64.760, 60.810], ["M9", 64.760, 64.810], ["M9", 72.760, 102.810], ["M9", 72.760, 106.810], ["M9", 72.760, 110.810], ["M9", 72.760, 114.810], ["M9", 64.760, 102.810], ["M9", 64.760, 106.810], ["M9", 64.760, 110.810], ["M9", 64.760, 114.810], ["M9", 72.760, 152.810], ["M9", 72.760, 156.810], ["M9", 72.760, 160.810], ["M9", 72.760, 164.810], ["M9", 64.760, 152.810], ["M9", 64.760, 156.810], ["M9", 64.760, 160.810], ["M9", 64.760, 164.810], ["M9", 72.760, 202.810], ["M9", 72.760, 206.810], ["M9", 72.760, 210.810], ["M9", 72.760, 214.810], ["M9", 64.760, 202.810], ["M9", 64.760, 206.810], ["M9", 64.760, 210.810], ["M9", 64.760, 214.810], ["M9", 120.760, 2.810], ["M9", 120.760, 6.810], ["M9", 120.760, 10.810], ["M9", 120.760, 14.810], ["M9", 112.760, 2.810], ["M9", 112.760, 6.810], ["M9", 112.760, 10.810], ["M9", 112.760, 14.810], ["M9", 120.760, 52.810], ["M9", 120.760, 56.810], ["M9", 120.760, 60.810], ["M9", 120.760, 64.810], ["M9", 112.760, 52.810], ["M9", 112.760, 56.810], ["M9", 112.760, 60.810], ["M9", 112.760, 64.810], ["M9", 120.760, 102.810], ["M9", 120.760, 106.810], ["M9", 120.760, 110.810], ["M9", 120.760, 114.810], ["M9", 112.760, 102.810], ["M9", 112.760, 106.810], ["M9", 112.760, 110.810], ["M9", 112.760, 114.810], ["M9", 120.760, 152.810], ["M9", 120.760, 156.810], ["M9", 120.760, 160.810], ["M9", 120.760, 164.810], ["M9", 112.760, 152.810], ["M9", 112.760, 156.810], ["M9", 112.760, 160.810], ["M9", 112.760, 164.810], ["M9", 120.760, 202.810], ["M9", 120.760, 206.810], ["M9", 120.760, 210.810], ["M9", 120.760, 214.810], ["M9", 112.760, 202.810], ["M9", 112.760, 206.810], ["M9", 112.760, 210.810], ["M9", 112.760, 214.810], ["M9", 168.760, 2.810], ["M9", 168.760, 6.810], ["M9", 168.760, 10.810], ["M9", 168.760, 14.810], ["M9", 160.760, 2.810], ["M9", 160.760, 6.810], ["M9", 160.760, 10.810], ["M9", 160.760, 14.810], ["M9", 168.760, 52.810], ["M9", 168.760, 56.810], ["M9", 168.760, 60.810], ["M9", 168.760, 64.810], ["M9", 160.760, 52.810], ["M9", 160.760, 56.810], ["M9", 160.760, 60.810], ["M9", 160.760, 64.810], ["M9", 168.760, 102.810], ["M9", 168.760, 106.810], ["M9", 168.760, 110.810], ["M9", 168.760, 114.810], ["M9", 160.760, 102.810], ["M9", 160.760, 106.810], ["M9", 160.760, 110.810], ["M9", 160.760, 114.810], ["M9", 168.760, 152.810], ["M9", 168.760, 156.810], ["M9", 168.760, 160.810], ["M9", 168.760, 164.810], ["M9", 160.760, 152.810], ["M9", 160.760, 156.810], ["M9", 160.760, 160.810], ["M9", 160.760, 164.810], ["M9", 168.760, 202.810], ["M9", 168.760, 206.810], ["M9", 168.760, 210.810], ["M9", 168.760, 214.810], ["M9", 160.760, 202.810], ["M9", 160.760, 206.810], ["M9", 160.760, 210.810], ["M9", 160.760, 214.810], ["M9", 224.760, 2.810], ["M9", 224.760, 6.810], ["M9", 224.760, 10.810], ["M9", 224.760, 14.810], ["M9", 216.760, 2.810], ["M9", 216.760, 6.810], ["M9", 216.760, 10.810], ["M9", 216.760, 14.810], ["M9", 224.760, 52.810], ["M9", 224.760, 56.810], ["M9", 224.760, 60.810], ["M9", 224.760, 64.810], ["M9", 216.760, 52.810], ["M9", 216.760, 56.810], ["M9", 216.760, 60.810], ["M9", 216.760, 64.810], ["M9", 224.760, 102.810], ["M9", 224.760, 106.810], ["M9", 224.760, 110.810], ["M9", 224.760, 114.810], ["M9", 216.760, 102.810], ["M9", 216.760, 106.810], ["M9", 216.760, 110.810], ["M9", 216.760, 114.810], ["M9", 224.760, 152.810], ["M9", 224.760, 156.810], ["M9", 224.760, 160.810], ["M9", 224.760, 164.810], ["M9", 216.760, 152.810], ["M9", 216.760, 156.810], ["M9", 216.760, 160.810], ["M9", 216.760, 164.810], ["M9", 224.760, 202.810], ["M9", 224.760, 206.810], ["M9", 224.760, 210.810], ["M9", 224.760, 214.810], ["M9", 216.760, 202.810], ["M9", 216.760, 206.810], ["M9", 216.760, 210.810], ["M9", 216.760, 214.810], ["M9", 272.760, 2.810], ["M9", 272.760, 6.810], ["M9", 272.760, 10.810], ["M9", 272.760, 14.810], ["M9", 264.760, 2.810], ["M9", 264.760, 6.810], ["M9", 264.760, 10.810], ["M9", 264.760, 14.810], ["M9", 272.760, 52.810], ["M9", 272.760, 56.810], ["M9", 272.760, 60.810], ["M9", 272.760, 64.810], ["M9", 264.760, 52.810], ["M9", 264.760, 56.810], ["M9", 264.760, 60.810], ["M9", 264.760, 64.810], ["M9", 272.760, 102.810], ["M9", 272.760, 106.810], ["M9", 272.760, 110.810], ["M9", 272.760, 114.810], ["M9", 264.760, 102.810], ["M9", 264.760, 106.810], ["M9", 264.760, 110.810], ["M9", 264.760, 114.810], ["M9", 272.760, 152.810], ["M9", 272.760, 156.810], ["M9", 272.760, 160.810], ["M9", 272.760, 164.810], ["M9", 264.760, 152.810], ["M9", 264.760, 156.810], ["M9", 264.760, 160.810], ["M9", 264.760, 164.810], ["M9", 272.760, 202.810], ["M9", 272.760, 206.810], ["M9", 272.760, 210.810], ["M9", 272.760, 214.810], ["M9", 264.760, 202.810], ["M9", 264.760, 206.810], ["M9", 264.760, 210.810], ["M9", 264.760, 214.810], ["M9", 320.760, 2.810], ["M9", 320.760, 6.810], ["M9", 320.760, 10.810], ["M9", 320.760, 14.810], ["M9", 312.760, 2.810], ["M9", 312.760, 6.810], ["M9", 312.760, 10.810], ["M9", 312.760, 14.810], ["M9", 320.760, 52.810], ["M9", 320.760, 56.810], ["M9", 320.760, 60.810], ["M9", 320.760, 64.810], ["M9", 312.760, 52.810], ["M9", 312.760, 56.810], ["M9", 312.760, 60.810], ["M9", 312.760, 64.810], ["M9", 320.760, 102.810], ["M9", 320.760, 106.810], ["M9", 320.760, 110.810], ["M9", 320.760, 114.810], ["M9", 312.760, 102.810], ["M9", 312.760, 106.810], ["M9", 312.760, 110.810], ["M9", 312.760, 114.810], ["M9", 320.760, 152.810], ["M9", 320.760, 156.810], ["M9", 320.760, 160.810], ["M9", 320.760, 164.810], ["M9", 312.760, 152.810], ["M9", 312.760, 156.810], ["M9", 312.760, 160.810], ["M9", 312.760, 164.810], ["M9", 320.760, 202.810], ["M9", 320.760, 206.810], ["M9", 320.760, 210.810], ["M9", 320.760, 214.810], ["M9", 312.760, 202.810], ["M9", 312.760, 206.810], ["M9", 312.760, 210.810], ["M9", 312.760, 214.810], ["M9", 368.760, 2.810], ["M9", 368.760, 6.810], ["M9", 368.760, 10.810], ["M9", 368.760, 14.810], ["M9", 360.760, 2.810], ["M9", 360.760, 6.810], ["M9", 360.760, 10.810], ["M9", 360.760, 14.810], ["M9", 368.760, 52.810], ["M9", 368.760, 56.810], ["M9", 368.760, 60.810], ["M9", 368.760, 64.810], ["M9", 360.760, 52.810], ["M9", 360.760, 56.810], ["M9", 360.760, 60.810], ["M9", 360.760, 64.810], ["M9", 368.760, 102.810], ["M9", 368.760, 106.810], ["M9", 368.760, 110.810], ["M9", 368.760, 114.810], ["M9", 360.760, 102.810], ["M9", 360.760, 106.810], ["M9", 360.760, 110.810], ["M9", 360.760, 114.810], ["M9", 368.760, 152.810], ["M9", 368.760, 156.810], ["M9", 368.760, 160.810], ["M9", 368.760, 164.810], ["M9", 360.760, 152.810], ["M9", 360.760, 156.810], ["M9", 360.760, 160.810], ["M9", 360.760, 164.810], ["M9", 368.760, 202.810], ["M9", 368.760, 206.810], ["M9", 368.760, 210.810], ["M9", 368.760, 214.810], ["M9", 360.760, 202.810], ["M9", 360.760, 206.810], ["M9", 360.760, 210.810], ["M9", 360.760, 214.810], ["M9", 424.760, 2.810], ["M9", 424.760, 6.810], ["M9", 424.760, 10.810], ["M9", 424.760, 14.810], ["M9", 416.760, 2.810], ["M9", 416.760, 6.810], ["M9", 416.760, 10.810], ["M9", 416.760, 14.810], ["M9", 424.760, 52.810], ["M9", 424.760, 56.810], ["M9", 424.760, 60.810], ["M9", 424.760, 64.810], ["M9", 416.760, 52.810], ["M9", 416.760, 56.810], ["M9", 416.760, 60.810], ["M9", 416.760, 64.810], ["M9", 424.760, 102.810], ["M9", 424.760, 106.810], ["M9", 424.760, 110.810], ["M9", 424.760, 114.810], ["M9", 416.760, 102.810], ["M9", 416.760, 106.810], ["M9", 416.760, 110.810], ["M9", 416.760, 114.810], ["M9", 424.760, 152.810], ["M9", 424.760, 156.810], ["M9", 424.760, 160.810], ["M9", 424.760, 164.810], ["M9", 416.760, 152.810], ["M9", 416.760, 156.810], ["M9", 416.760, 160.810], ["M9", 416.760, 164.810], ["M9", 424.760, 202.810], ["M9", 424.760, 206.810], ["M9", 424.760, 210.810], ["M9", 424.760, 214.810], ["M9", 416.760, 202.810], ["M9", 416.760, 206.810], ["M9", 416.760, 210.810], ["M9", 416.760, 214.810]]
+sources.VSS = [["M9", 45.160, 27.810], ["M9", 45.160, 31.810], ["M9", 45.160, 35.810], ["M9", 45.160, 39.810], ["M9", 37.160, 27.810], ["M9", 37.160, 31.810], ["M9", 37.160, 35.810], ["M9", 37.160, 39.810], ["M9", 45.160, 77.810], ["M9", 45.160, 81.810], ["M9", 45.160, 85.810], ["M9", 45.160, 89.810], ["M9", 37.160, 77.810], ["M9", 37.160, 81.810], ["M9", 37.160, 85.810], ["M9", 37.160, 89.810], ["M9", 45.160, 127.810], ["M9", 45.160, 131.810], ["M9", 45.160, 135.810], ["M9", 45.160, 139.810], ["M9", 37.160, 127.810], ["M9", 37.160, 131.810], ["M9", 37.160, 135.810], ["M9", 37.160, 139.810], ["M9", 45.160, 177.810], ["M9", 45.160, 181.810], ["M9", 45.160, 185.810], ["M9", 45.160, 189.810], ["M9", 37.160, 177.810], ["M9", 37.160, 181.810], ["M9", 37.160, 185.810], ["M9", 37.160, 189.810], ["M9", 93.160, 27.810], ["M9", 93.160, 31.810], ["M9", 93.160, 35.810], ["M9", 93.160, 39.810], ["M9", 85.160, 27.810], ["M9", 85.160, 31.810], ["M9", 85.160, 35.810], ["M9", 85.160, 39.810], ["M9", 93.160, 77.810], ["M9", 93.160, 81.810], ["M9", 93.160, 85.810], ["M9", 93.160, 89.810], ["M9", 85.160, 77.810], ["M9", 85.160, 81.810], ["M9", 85.160, 85.810], ["M9", 85.160, 89.810], ["M9", 93.160, 127.810], ["M9", 93.160, 131.810], ["M9", 93.160, 135.810], ["M9", 93.160, 139.810], ["M9", 85.160, 127.810], ["M9", 85.160, 131.810], ["M9", 85.160, 135.810], ["M9", 85.160, 139.810], ["M9", 93.160, 177.810], ["M9", 93.160, 181.810], ["M9", 93.160, 185.810], ["M9", 93.160, 189.810], ["M9", 85.160, 177.810], ["M9", 85.160, 181.810], ["M9", 85.160, 185.810], ["M9", 85.160, 189.810], ["M9", 149.160, 27.810], ["M9", 149.160, 31.810], ["M9", 149.160, 35.810], ["M9", 149.160, 39.810], ["M9", 141.160, 27.810], ["M9", 141.160, 31.810], ["M9", 141.160, 35.810], ["M9", 141.160, 39.810], ["M9", 149.160, 77.810], ["M9", 149.160, 81.810], ["M9", 149.160, 85.810], ["M9", 149.160, 89.810], ["M9", 141.160, 77.810], ["M9", 141.160, 81.810], ["M9", 141.160, 85.810], ["M9", 141.160, 89.810], ["M9", 149.160, 127.810], ["M9", 149.160, 131.810], ["M9", 149.160, 135.810], ["M9", 149.160, 139.810], ["M9", 141.160, 127.810], ["M9", 141.160, 131.810], ["M9", 141.160, 135.810], ["M9", 141.160, 139.810], ["M9", 149.160, 177.810], ["M9", 149.160, 181.810], ["M9", 149.160, 185.810], ["M9", 149.160, 189.810], ["M9", 141.160, 177.810], ["M9", 141.160, 181.810], ["M9", 141.160, 185.810], ["M9", 141.160, 189.810], ["M9", 197.160, 27.810], ["M9", 197.160, 31.810], ["M9", 197.160, 35.810], ["M9", 197.160, 39.810], ["M9", 189.160, 27.810], ["M9", 189.160, 31.810], ["M9", 189.160, 35.810], ["M9", 189.160, 39.810], ["M9", 197.160, 77.810], ["M9", 197.160, 81.810], ["M9", 197.160, 85.810], ["M9", 197.160, 89.810], ["M9", 189.160, 77.810], ["M9", 189.160, 81.810], ["M9", 189.160, 85.810], ["M9", 189.160, 89.810], ["M9", 197.160, 127.810], ["M9", 197.160, 131.810], ["M9", 197.160, 135.810], ["M9", 197.160, 139.810], ["M9", 189.160, 127.810], ["M9", 189.160, 131.810], ["M9", 189.160, 135.810], ["M9", 189.160, 139.810], ["M9", 197.160, 177.810], ["M9", 197.160, 181.810], ["M9", 197.160, 185.810], ["M9", 197.160, 189.810], ["M9", 189.160, 177.810], ["M9", 189.160, 181.810], ["M9", 189.160, 185.810], ["M9", 189.160, 189.810], ["M9", 245.160, 27.810], ["M9", 245.160, 31.810], ["M9", 245.160, 35.810], ["M9", 245.160, 39.810], ["M9", 237.160, 27.810], ["M9", 237.160, 31.810], ["M9", 237.160, 35.810], ["M9", 237.160, 39.810], ["M9", 245.160, 77.810], ["M9", 245.160, 81.810], ["M9", 245.160, 85.810], ["M9", 245.160, 89.810], ["M9", 237.160, 77.810], ["M9", 237.160, 81.810], ["M9", 237.160, 85.810], ["M9", 237.160, 89.810], ["M9", 245.160, 127.810], ["M9", 245.160, 131.810], ["M9", 245.160, 135.810], ["M9", 245.160, 139.810], ["M9", 237.160, 127.810], ["M9", 237.160, 131.810], ["M9", 237.160, 135.810], ["M9", 237.160, 139.810], ["M9", 245.160, 177.810], ["M9", 245.160, 181.810], ["M9", 245.160, 185.810], ["M9", 245.160, 189.810], ["M9", 237.160, 177.810], ["M9", 237.160, 181.810], ["M9", 237.160, 185.810], ["M9", 237.160, 189.810], ["M9", 293.160, 27.810], ["M9", 293.160, 31.810], ["M9", 293.160, 35.810], ["M9", 293.160, 39.810], ["M9", 285.160, 27.810], ["M9", 285.160, 31.810], ["M9", 285.160, 35.810], ["M9", 285.160, 39.810], ["M9", 293.160, 77.810], ["M9", 293.160, 81.810], ["M9", 293.160, 85.810], ["M9", 293.160, 89.810], ["M9", 285.160, 77.810], ["M9", 285.160, 81.810], ["M9", 285.160, 85.810], ["M9", 285.160, 89.810], ["M9", 293.160, 127.810], ["M9", 293.160, 131.810], ["M9", 293.160, 135.810], ["M9", 293.160, 139.810], ["M9", 285.160, 127.810], ["M9", 285.160, 131.810], ["M9", 285.160, 135.810], ["M9", 285.160, 139.810], ["M9", 293.160, 177.810], ["M9", 293.160, 181.810], ["M9", 293.160, 185.810], ["M9", 293.160, 189.810], ["M9", 285.160, 177.810], ["M9", 285.160, 181.810], ["M9", 285.160, 185.810], ["M9", 285.160, 189.810], ["M9", 349.160, 27.810], ["M9", 349.160, 31.810], ["M9", 349.160, 35.810], ["M9", 349.160, 39.810], ["M9", 341.160, 27.810], ["M9", 341.160, 31.810], ["M9", 341.160, 35.810], ["M9", 341.160, 39.810], ["M9", 349.160, 77.810], ["M9", 349.160, 81.810], ["M9", 349.160, 85.810], ["M9", 349.160, 89.810], ["M9", 341.160, 77.810], ["M9", 341.160, 81.810], ["M9", 341.160, 85.810], ["M9", 341.160, 89.810], ["M9", 349.160, 127.810], ["M9", 349.160, 131.810], ["M9", 349.160, 135.810], ["M9", 349.160, 139.810], ["M9", 341.160, 127.810], ["M9", 341.160, 131.810], ["M9", 341.160, 135.810], ["M9", 341.160, 139.810], ["M9", 349.160, 177.810], ["M9", 349.160, 181.810], ["M9", 349.160, 185.810], ["M9", 349.160, 189.810], ["M9", 341.160, 177.810], ["M9", 341.160, 181.810], ["M9", 341.160, 185.810], ["M9", 341.160, 189.810], ["M9", 397.160, 27.810], ["M9", 397.160, 31.810], ["M9", 397.160, 35.810], ["M9", 397.160, 39.810], ["M9", 389.160, 27.810], ["M9", 389.160, 31.810], ["M9", 389.160, 35.810], ["M9", 389.160, 39.810], ["M9", 397.160, 77.810], ["M9", 397.160, 81.810], ["M9", 397.160, 85.810], ["M9", 397.160, 89.810], ["M9", 389.160, 77.810], ["M9", 389.160, 81.810], ["M9", 389.160, 85.810], ["M9", 389.160, 89.810], ["M9", 397.160, 127.810], ["M9", 397.160, 131.810], ["M9", 397.160, 135.810], ["M9", 397.160, 139.810], ["M9", 389.160, 127.810], ["M9", 389.160, 131.810], ["M9", 389.160, 135.810], ["M9", 389.160, 139.810], ["M9", 397.160, 177.810], ["M9", 397.160, 181.810], ["M9", 397.160, 185.810], ["M9", 397.160, 189.810], ["M9", 389.160, 177.810], ["M9", 389.160, 181.810], ["M9", 389.160, 185.810], ["M9", 389.160, 189.810]]
 
 [[macro]]
 name = "fakeram7_256x32"

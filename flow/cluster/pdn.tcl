@@ -48,8 +48,8 @@ foreach offset [list $lower_offset $upper_offset] {
 
 # M7 straps over the whole die, and the mesh for the bumps
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.6 -pitch 8.0 -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.6 -pitch 8.0 -offset 3.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M3}
