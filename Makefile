@@ -269,6 +269,8 @@ pictures: $(PARTITION)/placed.png
 	@mkdir -p doc/images
 	convert $(PARTITION)/placed.png -resize 560x -colors 64 doc/images/partition_placed.png
 	if [ -f $(CLUSTER)/place.png ]; then convert $(CLUSTER)/place.png -resize 700x -colors 64 doc/images/cluster_placed.png; fi
+	if [ -f $(PARTITION)/routed.png ]; then convert $(PARTITION)/routed.png -resize 560x -colors 64 doc/images/partition_routed.png; fi
+	if [ -f $(CLUSTER)/routed.png ]; then convert $(CLUSTER)/routed.png -resize 900x -colors 64 doc/images/cluster_routed.png; fi
 
 # continuous integration
 CI := $(BUILD)/ci

@@ -5,7 +5,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 
 set stage $::env(CLUSTER_STAGE)
-set def [dict get {floorplan floorplan.def place place.def congestion place.def} $stage]
+set def [dict get {floorplan floorplan.def place place.def congestion place.def routed final.def} $stage]
 read_def $::env(CLUSTER_BUILD)/$def
 
 # the congestion map is OpenROAD's own global route of the placed DEF, with the same layers and adjustment
