@@ -114,6 +114,11 @@ cluster-gds: $(CLUSTER_RESULTS)/5_route.odb
 	cp $(CLUSTER_RESULTS)/6_final.def $(CLUSTER_BUILD)/final.def
 	cp $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_BUILD)/final.gds
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cluster-netlist
+	$(call cluster_picture,routed)
+
+.PHONY: cluster-netlist cluster-picture
+cluster-picture:
+	$(call cluster_picture,routed)
 
 .PHONY: cluster-netlist
 cluster-netlist:
