@@ -187,8 +187,8 @@ Top-level ports
 Budgets are external input and output delays at the SS corner. They count from the mean
 arrival of the port's clock at the top's registers, at each corner, and not from the
 clock pin. A neighbouring block must therefore launch and capture its data against these
-latencies behind the clock pins, which the routed top gives (sign-off run T6, with the
-late derate):
+latencies behind the clock pins, the mean arrival at the top's port registers in the routed
+top (sign-off run T6, with the late derate):
 
 .. list-table::
    :header-rows: 1
@@ -198,11 +198,11 @@ late derate):
      - SS
      - FF
    * - ``core_clk``
-     - 396 ps
-     - 254 ps
+     - 365 ps
+     - 233 ps
    * - ``fab_clk``
-     - 160 ps
-     - 88 ps
+     - 142 ps
+     - 79 ps
 
 Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output drives 4 fF.
 

@@ -544,8 +544,8 @@ the macros' M4 pins. The partition's supply pins are on M6. The top adds M7 stra
 for each rail, which carry only power. The supplies enter from the chip's bumps, one VDD
 and one VSS bump every 50 um in each direction, each a 16 um pad. The two arrays form a
 checkerboard of 25 um centred on the die, which gives 45 VDD and 32 VSS bumps. With straps
-of 1.6 um at 12.5 um, VSS reached 2.04% at the top, over its share, and the mesh was widened
-to bring both rails under 1% (run T6).
+of 1.6 um at 12.5 um, VSS reached 2.04% at the top, over its share, and the widened mesh
+gives 1.15% on VDD and 1.27% on VSS (run T6).
 
 The static drop is computed at the typical supply of 0.7 V. The 3% limit (21 mV) is shared
 between the levels, since their drops add.
@@ -712,6 +712,23 @@ counterexamples are the cases of the review's DR-1, DR-2 and DR-3. The testbench
 ``whole_partition`` and ``backpressure`` reproduce them at full size, and ``first_of_32``
 runs the model's DR-2 case (port 0 of ``u_part0`` first in a group of 32, then 31 empty
 groups).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ebe21ce. The runs to routed GDS of both levels (P4, T6) called for
+no RTL change: every sign-off miss was closed in constraints, layout or sign-off entries. The
+last changes before the freeze came from the second review of the plan:
+
+* busy follows the core side through a fabric reset (DR-16, ``+test=held_command`` failed with
+  "STATUS 00000000 after a fabric reset while a group write is held, expected busy 1 and
+  core_ready 0" when that term was forced off);
+* a group write holds busy until every packet dealt before it is retired (DR-15,
+  ``+test=group_rewrite``).
+
+Earlier, the bench found one fault in the window's release streams (run B1). Later RTL
+changes need a reason from a report, a review or a failing test. The die outline that the
+frozen RTL gives is 435.02 x 217.62 um (``die_area_um2`` 94,669), derived under Floorplan.
 
 Verification
 ------------

@@ -33,7 +33,8 @@ Causes and fixes
   command handshake, the status synchronizers and the read result have their entries.
 * IR drop: after the die grew the VSS array kept four rows of bumps against five for VDD,
   and VSS reached 2.04% against the top's share of 2%. M8 and M9 straps of 2.0 um at 8.0 um,
-  in place of 1.6 um at 12.5 um, brought VDD to 0.94% and VSS to 0.91%.
+  in place of 1.6 um at 12.5 um, brought VDD to 1.15% and VSS to 1.27% in the whole run
+  (0.94% and 0.91% in a run of the ir check alone, which took its activity elsewhere).
 * lvs wells: the top's run counts the 230 n-wells inside each partition copy but reads none
   of their tap cells, which lie inside ``mre_partition``. ``checks/well_taps.py`` finds a tap in
   each of the 1,903 n-wells of the flattened GDS. This stays open with a reason that starts
@@ -48,18 +49,38 @@ Figures
    * - Figure
      - T5
      - T6
-   * - setup WNS, all modes and corners
-     - +91 ps
-     - see the sign-off excerpt in the README
-   * - hold WNS
-     - -25.7 ps (shift SS)
-     - see the sign-off excerpt in the README
+   * - setup WNS, func SS / FF
+     - +91 ps / +242 ps
+     - +44.6 ps / +218.8 ps (``rel_ready`` into the partitions)
+   * - setup WNS, shift SS / FF
+     - +802 ps / +909 ps
+     - +785.3 ps / +899.6 ps
+   * - hold WNS, func SS / FF
+     - +1.5 ps / -18.1 ps
+     - +47.7 ps / +9.4 ps
+   * - hold WNS, shift SS / FF
+     - -25.7 ps / -18.1 ps
+     - +47.7 ps / +9.4 ps
    * - static IR drop, VDD and VSS
      - not judged
-     - 0.94% and 0.91% (ir check alone)
+     - 1.15% and 1.27%
    * - router violations
      - 0
      - 0
-   * - sign-off checks failing
-     - 9, drc unfinished
-     - lvs wells only (tool), see the README
+   * - routed standard cells
+     - not recorded
+     - 18,860 (13.4% SLVT)
+   * - sign-off
+     - FAIL, 9 checks, drc unfinished
+     - SIGNOFF OPEN: 28 checks pass, lvs wells open (tool)
+
+Sign-off's lines for the open check::
+
+    OPEN  lvs          6 of 7 items passed, 879 s
+            fail wells: 1672 n-wells reach no tap (fill every row): 386.289,162.27 um, ...
+            note: traced to their pins, and not checked inside: mre_partition
+
+The project's own checks on the same database: the scan shift simulation passes through all
+nine chains, flat timing has no negative slack in either mode at SS or FF (worst setup
++10.0 ps at func SS, worst hold +10.5 ps at FF), the clock reaches every sink within 449.4 ps
+with 77.1 ps of skew, and the two levels' drops add to 1.77% against 3%.

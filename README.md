@@ -8,88 +8,111 @@ hardened copies of one engine partition (`mre_partition`, 11,500 cells and five 
 each) around a top (`mre_cluster`, 7,800 cells) that holds the dispatcher, the allocator and
 crossbar of the release path, and an AHB-Lite configuration slave on its own clock.
 
-![Partition after global placement](doc/images/partition_placed.png)
+![Routed top](doc/images/cluster_routed.png)
 
-The partition after global placement (made by `make pictures` from the placed DEF): the node
-banks on the west edge, the group table at the south-east, the two window macros back to back
-at the north edge, the spine edge with its pins at the bottom. The placed top, with the eight
-partitions around the spine, is in `doc/images/cluster_placed.png`.
+The routed top (made by `make pictures` from the final DEF): the eight partitions as abstracts,
+upper row R0 and lower row mirrored, the spine between them with the top's logic and wiring,
+and the release gates in the strips along the north and south edges. The routed partition is
+in `doc/images/partition_routed.png`: the node banks on the west edge, the group table at the
+east, the two window macros at the north edge, the spine edge with its pins at the bottom.
 
 ## Targets and results
 
-Figures are from the tree of commit 41f968c (RTL unchanged since) and the runs recorded in `runs/`. Slack is at SS
-(0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty. Paths into and out of the SRAMs
-rest on their typical-only timing views, so those figures are estimates.
+RTL is frozen at commit ebe21ce. The figures come from the partition built at commit cb0caba
+(run P4) and the top built at commit e2bae98 (run T6); later commits change no layout input. Slack is at SS (0.63 V, 100 C) or FF as named,
+with 5% derates and 30 ps setup uncertainty. Paths into and out of the SRAMs rest on their
+typical-only timing views, so those figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained copies per cycle (groups of 8 to 32 ports) | at least 6.0 | 6.67 | testbench run `workload` |
-| Throughput model at the chosen queue depth (6) | at least 6.0 | 6.87 | `python3 model/mre_model.py --table` |
 | Partition cells at first synthesis | planned 22,000, at most 44,000 | 11,516 (12,130 with the sign-off count) | `make synth` |
-| Top cells at first synthesis | planned 15,000, at most 30,000 | 7,779 | `make synth` |
-| Partition sign-off, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS (27 checks) | `make partition-signoff` (run P3) |
-| Partition setup and hold slack, routed and extracted | not negative | +66.6 ps, +8.4 ps | sign-off, run P3 |
-| Partition clock insertion and skew | share of 230 ps and 50 ps | 185 ps latency, 22 ps skew (sign-off); 197 ps to the latest sink with the late derate | run P3 |
-| Partition static IR drop | at most 1% | 0.49% | sign-off, run P3 |
+| Top cells at synthesis | planned 15,000, at most 30,000 | 7,814 (sign-off count) | `make synth` |
+| Partition sign-off, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS (27 checks) | `make partition-signoff`, run P4 |
+| Top sign-off, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF OPEN: all checks pass but lvs wells, a fault of the command (below) | `make cluster-signoff`, run T6 |
+| Partition setup and hold, routed and extracted | not negative | +94.1 ps (func SS), +8.0 ps (shift FF) | run P4 |
+| Top setup and hold, partitions as timing views | not negative | setup +44.6 ps (func SS), hold +9.4 ps (FF) | run T6 |
+| Flat setup, func SS / FF, shift SS / FF | not negative | +10.0 / +192.7 / +785.3 / +899.6 ps | `checks/flat_timing.sh` |
+| Flat hold, func SS / FF, shift SS / FF | not negative | +42.7 / +10.5 / +42.7 / +10.5 ps | `checks/flat_timing.sh` |
+| Clock insertion and skew through the hierarchy (SS, late derate) | at most 595 ps and 100 ps | 449.4 ps, 77.1 ps | `checks/flat_timing.sh --clock-tree` |
+| Clock shares: top to the partition pins, pin spread, partition | 265 ps, 25 ps, 230 ps with 50 ps skew | 248.8 ps, 2.2 ps, 200.7 ps with 28.4 ps | `checks/flat_timing.sh --clock-tree` |
+| Static IR drop: partition, top | 1%, 2% (3% in all) | 0.49%, 1.27%; 1.77% through both | sign-off runs P4 and T6, `checks/ir_split.py` |
+| SLVT share of standard cells | at most 32% | 0.3% partition, 13.4% top (routed) | `checks/slvt_share.py` |
 | Partition utilization | 53% | 52.8% over the outline (sign-off counts 68.1% over its own core, which leaves out the node-bank column) | `checks/check_floorplan.py` |
-| SLVT share of cells | at most 32% | 0.2% (routed partition) | `checks/slvt_share.py`, sign-off |
-| Channels between partitions | at most 12 um | 8.2 um | `checks/channels.py` |
-| Spine use of M4 and M6 at global route | at most 85%, no overflow | 72.4% and 68.3%, no overflow | `make cluster-grt` (run T3) |
-| Top setup slack after global placement | WNS no worse than -50 ps | +27 ps (partitions as placed views) | `make cluster-place` (run T3) |
-| Partition pins' clock arrival from `core_clk` | top's share at most 265 ps, pins within 25 ps | 242.6 ps, 0.4 ps apart (before extraction) | `make cluster-cts` (run T4) |
-| Die outline | near 2.2:1 | 435.0 x 215.5 um, 2.02:1 (review finding DR-13) | `make cluster-floorplan` |
-| Top setup and hold, routed and extracted | not negative | setup +91 ps, hold -25.7 ps (shift, SS) and -18.1 ps (FF) | sign-off, run T5 |
-| Clock insertion and skew through the hierarchy | at most 595 ps and 100 ps | not measured on the routed top yet (about 241 + 185 ps by the two runs) | `checks/flat_timing.sh --clock-tree` |
-| Top static IR drop | at most 2% | not measured yet | `checks/ir_split.py` |
+| Channels between partitions | at most 12 um | 8.208 um | `checks/channels.py` |
+| Spine use of M4 and M6 at global route | at most 85%, no overflow | 68.3% and 63.9%, one gcell edge one track over the adjusted capacity (open) | `make cluster-grt`, run T6 |
+| Routed standard cells | | 14,683 a partition, 18,860 at the top | `checks/slvt_share.py` |
+| Die outline | near 2.2:1 | 435.02 x 217.62 um, 2.00:1, `die_area_um2` 94,669 (review finding DR-13) | `make cluster-floorplan`, derived in `doc/plan.rst` |
+
+Sign-off excerpt of the top (run T6, lines of the other passing checks left out):
+
+```
+PASS  slack        36 of 36 items passed, 140 s
+PASS  equiv        6 of 6 items passed, 341 s
+PASS  bench        16 of 16 items passed, 363 s
+PASS  gatesim      24 of 24 items passed, 462 s
+PASS  clocks       16 of 16 items passed, 473 s
+PASS  rtl          6 of 6 items passed, 478 s
+PASS  ir           2 of 2 items passed, 837 s
+OPEN  lvs          6 of 7 items passed, 879 s
+        fail wells: 1672 n-wells reach no tap (fill every row): 386.289,162.27 um, ...
+PASS  mutants      2 of 2 items passed, 1525 s
+PASS  drc          3 of 3 items passed, 2183 s
+PASS  levels       1 of 1 items passed, 0 s
+SIGNOFF OPEN mre_cluster (not signed off): 28 passed; open: lvs; not applicable: frozen,
+antenna, rebuilt, faults, record
+```
 
 ## Status
 
-The partition is signed off (SIGNOFF PASS). The top is scanned, routed with no router
-violations and streamed to GDS, but its first whole sign-off run fails (run T5), so the design
-as a whole is not signed off. Every miss stands in `signoff/pending` with its figure and cause.
+The partition is signed off. The top passes every check of the sign-off command but lvs
+wells, where the command counts the n-wells inside the partitions without reading their tap
+cells. That row stands in `signoff/pending` with a reason that starts with 'tool:', and
+`checks/well_taps.py` stands in: it finds a tap in every n-well of the top's flattened GDS.
+The design as a whole is therefore not signed off.
 
 Closed:
-- the specification (`doc/plan.rst`, `doc/interface.rst`) and the review table (`doc/design_review.rst`);
-- the Python reference and throughput model, and the two ordering-protocol models in
-  `model/murphi/` (no error; the old retire rule and done flops without wrap tags give the
-  counterexamples of DR-1 and DR-2), run by `make model` outside CI;
-- RTL of every unit at full size, all 40 macros;
-- the testbench: nine runs pass on the RTL of both levels, with 99.7% of lines and 99.6% of
-  branches covered, and the mutant check passes;
-- the partition from RTL to GDS: floorplan, scan (four chains), clock tree, routing, hand-off views
-  (`make partition-views`: LEF, Liberty at three corners, netlist, SPEF) and SIGNOFF PASS;
-- the project's own checks at the partition: scan shift through every chain, no unknown control
-  output after reset, equivalence of the synthesized netlist with the RTL.
+- the specification (`doc/plan.rst`, `doc/interface.rst`) and the review table
+  (`doc/design_review.rst`, DR-1 to DR-18, each with its run);
+- the Python reference and throughput model, and the ordering-protocol models in
+  `model/murphi/` (no error; variants give the counterexamples of DR-1, DR-2 and DR-3), run by
+  `make model` outside CI;
+- RTL of every unit at full size, all 40 macros, frozen at ebe21ce;
+- the testbench: twelve run entries (seventeen cases) pass on the RTL and on the synthesized
+  and final netlists from random starts, coverage of lines and branches is checked in CI, and
+  the mutant check passes;
+- both levels from RTL to GDS: floorplan, scan, clock trees, power grid, routing and the
+  partition's hand-off views (`make partition-views`: LEF, Liberty at three corners, netlist,
+  SPEF);
+- the project's own checks: scan shift through every chain of both levels, no unknown control
+  output after reset, flat timing in both modes at SS and FF, clock arrival through the
+  hierarchy, channels, SLVT share and the IR split.
 
-Open:
+Open, each in `signoff/pending`:
+- lvs wells at the top (tool: the command reads no tap inside the partitions);
+- the placement-stage global route leaves one gcell edge at the crossbar one track over its
+  adjusted capacity, with free tracks; detailed routing is clean;
 - three surviving mutants (the notice tracker's full flag and its stall term, a queue's empty
-  flag), which the testbench shows cannot act under the specification's input rules; the
-  fourth (a stream's round-robin pointer) is caught by the run `release_order`;
-- the top's sign-off misses: hold at FF and in shift, slew on its scan-enable tree, port
-  buffers, crossing entries, the inserted scan segments in the equivalence checks, n-well taps
-  and one short in LVS, gate-level simulation from random starts, and DRC, which had not
-  finished;
-- the partition's routed abstract covers its own pins, and the top cuts slots into a copy of it
-  to route; the abstract itself must leave its pins open;
-- flat timing, clock arrival and the IR split through the hierarchy, and the scan shift of the
-  routed top, which need the top's finished sign-off run;
-- RTL freeze is not declared.
+  flag), which the testbench shows cannot act under the specification's input rules;
+- the kit-update ECO has not started.
 
 ## Building and testing
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts
-with the asap7 platform in `$FLOW_HOME`, OpenROAD, Verilator, Python 3 and the synthesis, layout,
-simulation and equivalence tools that `tools/README.rst` names with their versions.
+with the asap7 platform in `$FLOW_HOME`, OpenROAD, KLayout's Python module, Verilator, Python 3
+and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with
+their versions and steps.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, document check, bench and mutants of both levels, partition placement with its checks, equivalence, early sign-off of both levels, floorplan and scan targets |
+| `bash .ci/run` | the test command: model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan and tap targets |
+| `make signoff` | every level from the netlist to GDS, the sign-off command on each, then the scan, four-state and hierarchy checks |
 | `make synth` | synthesis of the partition and the top |
-| `make partition-place` | partition floorplan through global placement, placed DEF, timing and picture |
-| `make partition-abstract` | the partition's LEF and its timing views |
-| `make cluster-layout` | top floorplan, placement and global route with abstract partitions |
+| `make partition-final partition-views` | the routed partition and its hand-off views |
+| `make cluster-gds` | the routed top and its GDS |
 | `make bench` | the bench check of both levels |
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
+| `make pictures` | the layout pictures in `doc/images` |
 
 Build results go to `build/`, which is never committed. Runs that decided something are
 recorded in `runs/`.
