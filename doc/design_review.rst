@@ -208,4 +208,7 @@ DR-8 and DR-9
 -------------
 
 Both are layout findings. The derivations are in the design plan under Floorplan and Clock
-plan, and the runs are recorded in ``runs/``.
+plan, and the runs are recorded in ``runs/``. On the routed top of run T6 the spine carries
+68.3% of M4 and 63.9% of M6 at its busiest cut, and ``checks/flat_timing.sh --clock-tree``
+gives 449.4 ps of insertion at SS with the late derate and 77.1 ps of skew to every flop and
+macro clock pin (top share 248.8 ps, partition share 200.7 ps).
