@@ -96,6 +96,13 @@ Open, each in `signoff/pending`:
   flag), which the testbench shows cannot act under the specification's input rules;
 - the kit-update ECO has not started.
 
+Known weaknesses of the tests:
+- the runs `wrap_jump` and `error_each_engine` reach their cases through the dispatcher's
+  tie rule and the measured 12-cycle notice delay of an empty packet; if either changes, they
+  still check order and progress but may no longer reach those exact cases;
+- sign-off takes at most twelve run entries, so four of the cases share two entries
+  (`+test=wrap_jump,first_of_32` and `+test=group_rewrite,held_command`).
+
 ## Building and testing
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts
@@ -105,7 +112,7 @@ their versions and steps.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan and tap targets |
+| `bash .ci/run` | the test command (17 minutes on this machine at commit d811873): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan and tap targets |
 | `make signoff` | every level from the netlist to GDS, the sign-off command on each, then the scan, four-state and hierarchy checks |
 | `make synth` | synthesis of the partition and the top |
 | `make partition-final partition-views` | the routed partition and its hand-off views |
