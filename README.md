@@ -79,8 +79,8 @@ Closed:
   `make model` outside CI;
 - RTL of every unit at full size, all 40 macros, frozen at ebe21ce;
 - the testbench: twelve run entries (seventeen cases) pass on the RTL and on the synthesized
-  and final netlists from random starts, coverage of lines and branches is checked in CI, and
-  the mutant check passes;
+  and final netlists from random starts, they cover 100% of lines and branches at both levels
+  (at least 90% is checked in CI), and the mutant check passes;
 - both levels from RTL to GDS: floorplan, scan, clock trees, power grid, routing and the
   partition's hand-off views (`make partition-views`: LEF, Liberty at three corners, netlist,
   SPEF);
