@@ -40,7 +40,8 @@ cluster_picture = $(call cluster_script,picture.tcl,OPENROAD_EXE=$(shell command
 
 .PHONY: cluster-floorplan cluster-place cluster-grt cluster-layout
 
-cluster-floorplan: $(CLUSTER_NETLIST) $(CLUSTER_PARTITION_LEF)
+cluster-floorplan: $(CLUSTER_NETLIST) $(CLUSTER_PARTITION_LEF) $(CLUSTER_PARTITION_SLOW) $(CLUSTER_PARTITION_FAST) \
+  $(CLUSTER_PARTITION_TYPICAL) $(CLUSTER_PARTITION_GDS)
 	@mkdir -p $(CLUSTER_RESULTS) $(CLUSTER_VIEWS)
 	@rm -f $(CLUSTER_LOG) $(CLUSTER_VIEWS)/*
 	cp $(CLUSTER_PARTITION_LEF) $(CLUSTER_LEF)
