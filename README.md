@@ -92,8 +92,15 @@ Open, each in `signoff/pending`:
 - lvs wells at the top (tool: the command reads no tap inside the partitions);
 - the placement-stage global route leaves one gcell edge at the crossbar one track over its
   adjusted capacity, with free tracks; detailed routing is clean;
-- three surviving mutants (the notice tracker's full flag and its stall term, a queue's empty
-  flag), which the testbench shows cannot act under the specification's input rules;
+- three surviving mutants of the top's run (the notice tracker's full flag and its stall term, a
+  queue's empty flag), which the testbench shows cannot act under the specification's input
+  rules;
+- three surviving mutants of the partition's run: the window's head skip taken with copies
+  still buffered (a stalled port with 40 empty packets behind it catches it in a copy of the
+  RTL mutated in every partition, but not as sign-off applies it, so the stall must probably
+  be repeated in every partition), the notice tracker starting at 2 after reset (it costs a few
+  cycles only while every head already waits, which no bound of the specification catches),
+  and the group table enabled in scan mode (the testbench holds `scan_mode` low);
 - the kit-update ECO has not started.
 
 Known weaknesses of the tests:
