@@ -19,8 +19,8 @@ east, the two window macros at the north edge, the spine edge with its pins at t
 ## Targets and results
 
 RTL is frozen at commit ebe21ce. The figures come from the partition built at commit cb0caba
-(run P4) and the top built at commit e2bae98 (run T6); later commits change no layout input. Slack is at SS (0.63 V, 100 C) or FF as named,
-with 5% derates and 30 ps setup uncertainty. Paths into and out of the SRAMs rest on their
+(run P4) and the top built at commit e2bae98 (run T6); later commits change no layout input.
+Slack is at SS (0.63 V, 100 C) or FF as named, with 5% derates and 30 ps setup uncertainty. Paths into and out of the SRAMs rest on their
 typical-only timing views, so those figures are estimates.
 
 | Target | Limit | Measured | Source |
