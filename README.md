@@ -120,7 +120,7 @@ their versions and steps.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command (17 minutes on this machine at commit d811873): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan and tap targets |
-| `make signoff` | every level from the netlist to GDS, the sign-off command on each, then the scan, four-state and hierarchy checks |
+| `make signoff` | every level from the netlist to GDS, the sign-off command on each, then the scan, four-state and hierarchy checks (81 minutes from a clean clone at commit 46cfebb: the partition gives SIGNOFF PASS, the top SIGNOFF OPEN with its record check passing, every own check passes) |
 | `make synth` | synthesis of the partition and the top |
 | `make partition-final partition-views` | the routed partition and its hand-off views |
 | `make cluster-gds` | the routed top and its GDS |
