@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size of the top's own logic 15,000 cells; ceiling at twice that
-cells = 30000
+# planned size of the top's own logic 8,000 cells, as corrected after the first synthesis
+# (the requirements' estimate was 15,000); ceiling at twice that
+cells = 16000
 
 [limits]
 # static drop per rail: 3% in all, 2% of it in the top
@@ -83,3 +84,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_copies_per_cycle"
 min = 6.0
+
+# outline: partitions at 53% utilization, the 36.2 um spine and the channels, near 2.2:1
+# (94,670 um2 at 2.00:1 derived at RTL freeze; about 95,400 um2 at 2.2:1 with the same spine and channels)
+[[goal]]
+figure = "die_area_um2"
+max = 97500.0
