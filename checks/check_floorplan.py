@@ -27,9 +27,10 @@ DEF_HEADER = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAR
 FACING = {"N": {}, "FS": {}, "S": {"west": "east", "east": "west"}, "FN": {"west": "east", "east": "west"}}
 
 # macro masters as the plan places them in the upper orientation
+# (facing is given west to east)
 PLAN = {
-    "fakeram_256x64": {"count": 2, "edge": "west", "facing": "east", "halves": ["south", "north"]},
-    "fakeram7_256x32": {"count": 1, "edge": "east", "facing": "west", "halves": ["south"]},
+    "fakeram_256x64": {"count": 2, "edge": "north", "facing": ["east", "west"], "halves": ["north", "north"]},
+    "fakeram7_256x32": {"count": 1, "edge": "west", "facing": ["east"], "halves": ["south"]},
     "fakeregfile_128x64": {"count": 2, "edge": "north"},
 }
 
@@ -283,12 +284,12 @@ def check_macros(plan):
             faults.append(f"{len(found)} placed {master}, the plan has {rule['count']}")
             continue
         halves = []
-        for box, name in found:
+        for index, (box, name) in enumerate(found):
             if plan.gap(box, rule["edge"]) >= plan.row_height:
                 faults.append(f"{name} is {plan.gap(box, rule['edge']):.2f} um off the {rule['edge']} edge")
-            if "facing" in rule and plan.facing(name) != rule["facing"]:
+            if "facing" in rule and plan.facing(name) != rule["facing"][index]:
                 faults.append(f"{name} ({plan.design['components'][name]['at'][2]}) has its pins facing "
-                              f"{plan.facing(name)}, the plan has {rule['facing']}")
+                              f"{plan.facing(name)}, the plan has {rule['facing'][index]}")
             halves.append("south" if (box[1] + box[3]) / 2 < centre_y else "north")
         if "halves" in rule and sorted(halves) != sorted(rule["halves"]):
             faults.append(f"{master} lies in the {' and '.join(halves)}, the plan has {' and '.join(rule['halves'])}")
@@ -297,8 +298,12 @@ def check_macros(plan):
         (left, left_name), (right, right_name) = windows
         if not 0 <= right[0] - left[2] <= BACK_TO_BACK_UM:
             faults.append(f"window macros stand {right[0] - left[2]:.2f} um apart, not back to back")
-        if abs((left[0] + right[2]) / 2 - centre_x) > CENTRE_SHARE * (plan.core[2] - plan.core[0]):
-            faults.append(f"window macros are centred at x {(left[0] + right[2]) / 2:.2f} um, the core at {centre_x:.2f}")
+        banks = placed.get("fakeram_256x64", [])
+        free_west = max([plan.core[0]] + [box[2] for box, name in banks])
+        free_centre = (free_west + plan.core[2]) / 2
+        if abs((left[0] + right[2]) / 2 - free_centre) > CENTRE_SHARE * (plan.core[2] - plan.core[0]):
+            faults.append(f"window macros are centred at x {(left[0] + right[2]) / 2:.2f} um, the free north edge "
+                          f"east of the node banks at {free_centre:.2f}")
         if (plan.facing(left_name), plan.facing(right_name)) != ("west", "east"):
             faults.append(f"window macros face {plan.facing(left_name)} and {plan.facing(right_name)}, not outward")
         for box, name in windows:

@@ -19,7 +19,12 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # floorplan
 export OUTLINE_UTILIZATION = 53
-export OUTLINE_HEIGHT = 88
+# one macro height and a little over, in steps of eight rows: with the node banks side by side the die comes near 2.2:1
+export OUTLINE_HEIGHT = 84
+# walk logic between the node banks, wide enough for rows with taps
+export WALK_CHANNEL = 14.8
+# one tap master at both levels, the top's first threshold voltage
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export PRE_FLOORPLAN_TCL = $(HOOKS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(HOOKS)/macro_place.tcl
@@ -30,8 +35,8 @@ export POST_PDN_TCL = $(HOOKS)/pins.tcl
 # routing
 export MAX_ROUTING_LAYER = M6
 
-# the stages after the scan stitch run as their own variant of the flow
-ifeq ($(FLOW_VARIANT),scan)
+# the stages after the scan stitch, and the kit-update ECO, run as their own variants of the flow
+ifneq ($(filter scan eco,$(FLOW_VARIANT)),)
 export CONSTRAINTS_FILE = $(SDC_FILE)
 
 # clock tree

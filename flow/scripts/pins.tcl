@@ -142,8 +142,26 @@ place_on_track core_clk $pin_layer $clock_track 0
 
 spread_pins [bits_of $south_west] $pin_layer 0 0 [expr { $clock_track - $clearance }]
 spread_pins [bits_of $south_east] $pin_layer 0 [expr { $clock_track + $clearance }] $width
-spread_pins [bits_of $north_west] $pin_layer $height 0 $centre
-spread_pins [bits_of $north_east] $pin_layer $height $centre $width
+# release streams split where the two window macros meet, and keep east of the node banks, whose walk
+# channel the release logic never uses
+set window_west $width
+set window_east 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "fakeregfile_128x64" } {
+    set window_west [expr { min($window_west, [[$inst getBBox] xMin]) }]
+    set window_east [expr { max($window_east, [[$inst getBBox] xMax]) }]
+  }
+}
+set release_west 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { [[$inst getMaster] isBlock] && [$box yMax] == $height && [$box xMax] < $window_west } {
+    set release_west [expr { max($release_west, [$box xMax]) }]
+  }
+}
+set windows_centre [expr { ($window_west + $window_east) / 2 }]
+spread_pins [bits_of $north_west] $pin_layer $height $release_west $windows_centre
+spread_pins [bits_of $north_east] $pin_layer $height $windows_centre $width
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

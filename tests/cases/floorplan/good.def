@@ -334,11 +334,11 @@ ROW ROW_324 asap7sc7p5t 0 87480 N DO 2000 BY 1 STEP 54 0 ;
 ROW ROW_325 asap7sc7p5t 0 87750 FS DO 2000 BY 1 STEP 54 0 ;
 
 COMPONENTS 114 ;
-    - u_engine/u_node_bank0/u_macro fakeram_256x64 + FIXED ( 0 0 ) FN ;
-    - u_engine/u_node_bank1/u_macro fakeram_256x64 + FIXED ( 0 46020 ) FN ;
-    - u_engine/u_group_table/u_macro fakeram7_256x32 + FIXED ( 99640 0 ) N ;
-    - u_window/u_window_ram0/u_macro fakeregfile_128x64 + FIXED ( 45640 54420 ) N ;
-    - u_window/u_window_ram1/u_macro fakeregfile_128x64 + FIXED ( 54000 54420 ) FN ;
+    - u_engine/u_node_bank0/u_macro fakeram_256x64 + FIXED ( 0 46020 ) FN ;
+    - u_engine/u_node_bank1/u_macro fakeram_256x64 + FIXED ( 31536 46020 ) N ;
+    - u_engine/u_group_table/u_macro fakeram7_256x32 + FIXED ( 0 0 ) FN ;
+    - u_window/u_window_ram0/u_macro fakeregfile_128x64 + FIXED ( 69768 54420 ) N ;
+    - u_window/u_window_ram1/u_macro fakeregfile_128x64 + FIXED ( 78128 54420 ) FN ;
     - bulk_0 BULKx40 + PLACED ( 18000 2700 ) N ;
     - bulk_1 BULKx40 + PLACED ( 28800 2700 ) N ;
     - bulk_2 BULKx40 + PLACED ( 39600 2700 ) N ;
@@ -554,15 +554,15 @@ PINS 30 ;
     - rel1_valid + NET rel1_valid + DIRECTION OUTPUT + USE SIGNAL
   + PORT
     + LAYER M4 ( -12 0 ) ( 12 72 )
-    + PLACED ( 80000 88020 ) N ;
+    + PLACED ( 90000 88020 ) N ;
     - rel1_ready + NET rel1_ready + DIRECTION INPUT + USE SIGNAL
   + PORT
     + LAYER M4 ( -12 0 ) ( 12 72 )
-    + PLACED ( 82000 88020 ) N ;
+    + PLACED ( 92000 88020 ) N ;
     - rel1_data[0] + NET rel1_data[0] + DIRECTION OUTPUT + USE SIGNAL
   + PORT
     + LAYER M4 ( -12 0 ) ( 12 72 )
-    + PLACED ( 84000 88020 ) N ;
+    + PLACED ( 94000 88020 ) N ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER ;
     - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND ;
 END PINS
