@@ -60,6 +60,7 @@ module mre_tb;
   wire         ahb_hresp;
   wire         ahb_hready;
 
+  logic      scan_mode = 1'b0;
   wire [7:0] scan_out;
   wire       scan_fab_out;
 
@@ -89,7 +90,7 @@ module mre_tb;
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (8'd0),
     .scan_out      (scan_out),
     .scan_fab_in   (1'b0),
@@ -232,6 +233,7 @@ module mre_tb;
   logic              packet_discarded [MAX_PACKETS];
   logic              packet_complete [MAX_PACKETS];
   longint            packet_cycle [MAX_PACKETS];
+  longint            packet_out_cycle [MAX_PACKETS];
 
   int     packets = 0;
   int     incomplete = 0;
@@ -379,6 +381,7 @@ module mre_tb;
                      port, index, packet_desc[index][17:10], copy[25:9]));
     packet_seen[index][port] = 1'b1;
     packet_seen_encap[index][port] = copy[25:9];
+    packet_out_cycle[index] = cycle;
     last_index[port] = index;
     update_complete(index);
   endfunction
@@ -391,9 +394,63 @@ module mre_tb;
     incomplete = 0;
     discard_from = packets;
     sticky_from = packets;
+    model_on = 1'b0;
     for (int g = 0; g < 256; g++)
       group_shadow[g] = '0;
   endfunction
+
+  // deal model
+  // The dispatcher deals each packet to the engine with the fewest packets outstanding, ties in
+  // round-robin order from one past the engine dealt last, and a packet counts from its deal until
+  // its notice returns. The ports show neither, so runs that need a packet at a given engine follow
+  // the rule here from the observed acceptance cycles. A packet with copies counts until its last
+  // copy is out, which its notice never follows, so the model holds only while no deal falls
+  // between the two. An empty packet counts for deals of packets taken up to 13 cycles after it,
+  // as measured on the RTL.
+  localparam int EMPTY_RETURN = 14;
+
+  logic   model_on = 1'b0;
+  int     model_pointer = 0;
+  int     model_engine [MAX_PACKETS];
+  longint model_taken [MAX_PACKETS];
+
+  function automatic logic packet_empty(int index);
+    return packet_candidates[index] == 1 && candidate_ports[index][0] == '0;
+  endfunction
+
+  function automatic void model_deal(int index);
+    int load [8];
+    int best;
+    int engine;
+    model_taken[index] = cycle;
+    model_engine[index] = -1;
+    if (!model_on)
+      return;
+    for (int e = 0; e < 8; e++)
+      load[e] = 0;
+    for (int j = index - IN_FLIGHT_LIMIT; j < index; j++) begin
+      if (j < discard_from || model_engine[j] < 0)
+        continue;
+      if (packet_empty(j) ? cycle < model_taken[j] + EMPTY_RETURN : !packet_complete[j])
+        load[model_engine[j]]++;
+    end
+    best = -1;
+    for (int step = 0; step < 8; step++) begin
+      engine = (model_pointer + step) % 8;
+      if (best < 0 || load[engine] < load[best])
+        best = engine;
+    end
+    model_engine[index] = best;
+    model_pointer = (best + 1) % 8;
+  endfunction
+
+  // the model starts from a core reset, with every engine idle and engine 0 first in tie order
+  task automatic model_start(input string what);
+    if (packets != discard_from)
+      fail($sformatf("bench fault: %s must start right after a core reset", what));
+    model_on = 1'b1;
+    model_pointer = 0;
+  endtask
 
   // round robin within a stream
   // Armed only while every expected copy of the stream already sits in its slot. The first three
@@ -671,6 +728,7 @@ module mre_tb;
       if (first_accept_cycle < 0 || first_accept_cycle < core_rise_cycle)
         first_accept_cycle = cycle;
       accept_packet(desc_data);
+      model_deal(packets - 1);
       void'(desc_queue.pop_front());
     end
     if (traffic_on)
@@ -1436,7 +1494,40 @@ module mre_tb;
     core_cycles(300);
     drain("backpressure", 10000);
     check_sticky("backpressure");
+    held_port_alone();
     $display("backpressure: %0d packets, %0d copies", packets, released_total);
+  endtask
+
+  // One port alone holds the retire point: its stream is held not-ready, three packets put a copy
+  // on that port and nowhere else, and the empty packets behind them are done at every head. The
+  // copies read out for the port but not taken keep its packets in flight, so exactly 32
+  // descriptors are taken until the stream moves again. Each local port index takes its turn, in
+  // partition p for local port p.
+  task automatic held_port_alone();
+    int first_packet;
+    int port;
+    change_percent = 0;
+    set_ready(100);
+    for (int index = 0; index < 8; index++)
+      write_group(30 + index, '{9 * index});
+    wait_ready();
+    for (int index = 0; index < 8; index++) begin
+      port = 9 * index;
+      ready_hold_low[port / 4] = 1'b1;
+      first_packet = packets;
+      for (int n = 0; n < 3; n++)
+        send(30 + index, 3'(n), 1'b0, 6'd0);
+      for (int n = 0; n < IN_FLIGHT_LIMIT + 4; n++)
+        send(255, 3'(n), 1'b0, 6'd0);
+      wait_accepts(IN_FLIGHT_LIMIT, 2000);
+      core_cycles(100);
+      if (packets - first_packet != IN_FLIGHT_LIMIT)
+        fail($sformatf("%0d descriptors taken while three copies for port %0d wait on a stream held not-ready, expected %0d",
+                       packets - first_packet, port, IN_FLIGHT_LIMIT));
+      ready_hold_low[port / 4] = 1'b0;
+      drain($sformatf("port %0d released alone", port));
+      expect_copies(first_packet, first_packet + 3, 30 + index, 64'd1 << port, '0, "packets held at one port");
+    end
   endtask
 
   task automatic run_whole_partition();
@@ -1914,13 +2005,17 @@ module mre_tb;
   // spaced to find an idle engine each time (two cycles apart among seven engines, seven cycles per
   // three among six) and none waits behind a long one. With one long packet in 32, the tie order
   // then gives its engine the packet 36 later. With two, each of the two gets the packet exactly 32
-  // later, in the same slot with the other wrap bit.
+  // later, in the same slot with the other wrap bit. The deal model confirms both.
   task automatic run_wrap_jump();
     int longs;
     int first_packet;
+    int next;
+    int jumps;
+    int same_slot;
     set_ready(100);
     write_group(0, port_range(0, 63));
     wait_ready();
+    model_start("wrap_jump");
     first_packet = packets;
     for (int round = 0; round < 9; round++) begin
       longs = 1 + round % 2;
@@ -1936,6 +2031,30 @@ module mre_tb;
     end
     drain("wrap_jump", 2000);
     expect_copies(first_packet, packets, 0, '1, '0, "wrap_jump");
+
+    // every long packet's engine gets its next packet 32 or more later
+    jumps = 0;
+    same_slot = 0;
+    for (int j = first_packet; j < packets; j++) begin
+      if (packet_desc[j][17:10] != 8'd0)
+        continue;
+      next = j + 1;
+      while (next < packets && model_engine[next] != model_engine[j])
+        next++;
+      if (next == packets)
+        continue;
+      if (next - j < IN_FLIGHT_LIMIT)
+        fail($sformatf("wrap_jump: engine %0d got packet %0d only %0d after its 64-port packet %0d",
+                       model_engine[j], next, next - j, j));
+      else
+        jumps++;
+      if (next - j == IN_FLIGHT_LIMIT)
+        same_slot++;
+    end
+    if (jumps < 8 || same_slot < 4)
+      fail($sformatf("wrap_jump: %0d engines got their next packet 32 or more after a 64-port packet, %0d of them in the same slot (8 and 4 expected)",
+                     jumps, same_slot));
+    $display("wrap_jump: %0d jumps of 32 or more after a 64-port packet, %0d to the same slot", jumps, same_slot);
   endtask
 
   // a 32-port packet that starts at port 0 of u_part0, then 31 empty packets that fill the window
@@ -2224,10 +2343,14 @@ module mre_tb;
 
   // the dispatcher deals to the engine with the fewest packets outstanding, ties in round-robin
   // order, so eight packets sent back to back with every engine idle go to eight different engines
-  // in a fixed order and leave the tie order where it was. The faulty packet takes each of the eight
-  // positions in turn.
+  // in a fixed order and leave the tie order where it was, as long as no notice returns within the
+  // burst. The faulty packet takes each of the eight positions in turn, and the deal model confirms
+  // that each burst went to all eight engines and the faulty packets to every engine.
   task automatic run_error_each_engine();
     logic [8:0] chain [$];
+    logic [7:0] burst_engines;
+    logic [7:0] faulty_engines [2];
+    int         first_packet;
     for (int n = 0; n < 18; n++)
       chain.push_back(take_node());
     for (int n = 0; n < 16; n++)
@@ -2245,14 +2368,30 @@ module mre_tb;
       '{8'd20, 1'b0, 6'd0, 7'd32, 1'b0, 1'b1},
       '{8'd21, 1'b0, 6'd0, 7'd4, 1'b1, 1'b0}});
     clear_sticky();
+    model_start("error_each_engine");
+    for (int kind = 0; kind < 2; kind++)
+      faulty_engines[kind] = '0;
     for (int position = 0; position < 8; position++)
       for (int kind = 0; kind < 2; kind++) begin
+        first_packet = packets;
         for (int n = 0; n < 8; n++)
           send(n == position ? 20 + kind : 255, 3'(n), 1'b0, 6'd0);
         drain($sformatf("%s at deal position %0d", kind ? "duplicate port" : "looped list", position), 1000);
+        burst_engines = '0;
+        for (int j = first_packet; j < first_packet + 8; j++)
+          if (model_engine[j] >= 0)
+            burst_engines[model_engine[j]] = 1'b1;
+        if (burst_engines != '1)
+          fail($sformatf("error_each_engine: the deal model gives burst %0d to engines %b, not to all eight",
+                         2 * position + kind, burst_engines));
+        faulty_engines[kind][model_engine[first_packet + position]] = 1'b1;
         check_sticky($sformatf("%s at deal position %0d", kind ? "duplicate port" : "looped list", position));
         clear_sticky();
       end
+    for (int kind = 0; kind < 2; kind++)
+      if (faulty_engines[kind] != '1)
+        fail($sformatf("error_each_engine: by the deal model the %s reached engines %b only",
+                       kind ? "duplicate port" : "looped list", faulty_engines[kind]));
     check_sticky("after the last clear");
   endtask
 
@@ -2284,6 +2423,59 @@ module mre_tb;
     send(group, 3'd6, prune_en, prune_port);
     drain(what);
     check_sticky(what);
+  endtask
+
+  // scan_mode alone, with scan_en low, holds every macro enable low: a table read returns the word
+  // that the group table last delivered, and table writes leave both tables as they were
+  task automatic scan_mode_tables();
+    logic [8:0]  node;
+    logic [63:0] value;
+    logic [31:0] held;
+    int          first_packet;
+    write_group(62, '{4, 13, 22, 31, 40});
+    write_group(63, '{5, 14, 23, 32, 41, 50});
+    wait_ready();
+    node = group_shadow[62][8:0];
+    held = group_shadow[62];
+    table_expect(GROUP_TABLE, 9'd62, {32'd0, held}, "group read before scan_mode");
+    core_cycles(4);
+    scan_mode = 1'b1;
+    core_cycles(4);
+    table_read(GROUP_TABLE, 9'd63, value);
+    if (value !== {32'd0, held})
+      fail($sformatf("group read under scan_mode returned %h, the macro's last word was %h and entry 63 holds %h",
+                     value, {32'd0, held}, {32'd0, group_shadow[63]}));
+
+    // writes of both tables, which must not land
+    op_count = 0;
+    op_add(1'b1, REG_TABLE_SEL, 32'd62);
+    op_add(1'b1, REG_WDATA_LO, make_group(1'b1, ~node));
+    op_add(1'b1, REG_COMMAND, CMD_WRITE);
+    ahb_run();
+    wait_ready();
+    op_count = 0;
+    op_add(1'b1, REG_TABLE_SEL, {15'd0, NODE_TABLE, 7'd0, node});
+    op_add(1'b1, REG_WDATA_LO, ~node_shadow[node][31:0]);
+    op_add(1'b1, REG_WDATA_HI, {6'd0, ~node_shadow[node][57:32]});
+    op_add(1'b1, REG_COMMAND, CMD_WRITE);
+    ahb_run();
+    for (int i = 0; i < 4; i++)
+      if (op_error[i])
+        fail($sformatf("transfer %0d of a table write under scan_mode got ERROR", i));
+    wait_ready();
+    core_cycles(4);
+    scan_mode = 1'b0;
+    core_cycles(4);
+
+    table_expect(GROUP_TABLE, 9'd62, {32'd0, group_shadow[62]}, "group written under scan_mode");
+    table_expect(GROUP_TABLE, 9'd63, {32'd0, group_shadow[63]}, "group read under scan_mode");
+    table_expect(NODE_TABLE, node, node_shadow[node], "node written under scan_mode");
+    first_packet = packets;
+    for (int n = 0; n < 8; n++)
+      send(62 + n % 2, 3'(n), 1'b0, 6'd0);
+    drain("packets after scan_mode");
+    expect_copies(first_packet, packets, 62, port_mask('{4, 13, 22, 31, 40}), '0, "group 62 after scan_mode");
+    expect_copies(first_packet, packets, 63, port_mask('{5, 14, 23, 32, 41, 50}), '0, "group 63 after scan_mode");
   endtask
 
   task automatic run_corner_cases();
@@ -2481,6 +2673,8 @@ module mre_tb;
       fail("a write to STATUS set busy");
     clear_sticky();
     check_sticky("final clear");
+
+    scan_mode_tables();
   endtask
 
   // start-up
