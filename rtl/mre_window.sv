@@ -329,11 +329,18 @@ module mre_window (
   assign rel1_data = stream_data[1];
 
   // ordering invariants
-  // the checks start at the first reset, because every register starts at any value
+  // the checks start once a reset has lasted four cycles, because every register starts at any value
+  // and a reset synchronizer that starts at random can pass a one-cycle pulse before the real reset
   bit checks_armed = 1'b0;
+  int unsigned reset_cycles = 0;
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
+      reset_cycles <= reset_cycles + 1;
+    end else begin
+      reset_cycles <= 0;
+    end
+    if (!rst_n && reset_cycles >= 3) begin
       checks_armed <= 1'b1;
     end
   end
