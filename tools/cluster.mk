@@ -22,7 +22,7 @@ CLUSTER_LEF := $(CLUSTER_VIEWS)/mre_partition.lef
 CLUSTER_ORFS = $(MAKE) --no-print-directory -f $(CLUSTER_FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/cluster/config.mk FLOW_HOME=$(CLUSTER_FLOW_HOME) WORK_HOME=$(CLUSTER_BUILD)/flow \
 	OPENROAD_EXE=$(CLUSTER_ROUTER) NUM_CORES=$(CLUSTER_THREADS) SDC_FILE=$(abspath $(CLUSTER_SDC)) \
-	DONT_USE_CELLS='$(CLUSTER_DONT_USE)' SYNTH_NETLIST_FILES=$(abspath $(CLUSTER_NETLIST)) PARTITION_LEF=$(CLUSTER_LEF) \
+	DONT_USE_CELLS='$(CLUSTER_DONT_USE) $(ECO_DONT_USE)' SYNTH_NETLIST_FILES=$(abspath $(CLUSTER_NETLIST)) PARTITION_LEF=$(CLUSTER_LEF) \
 	CLUSTER_BUILD=$(CLUSTER_BUILD) TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl \
 	-o $(CLUSTER_RESULTS)/1_2_yosys.v -o $(CLUSTER_RESULTS)/1_2_yosys.sdc
 
@@ -124,3 +124,57 @@ cluster-picture:
 .PHONY: cluster-netlist
 cluster-netlist:
 	$(call cluster_script,export.tcl,CLUSTER_STAGE=6_final CLUSTER_NETLIST_OUT=final.v)
+
+# kit-update ECO of the top: the stock sign-off's routed top on the changed kit, with the partition's ECO views
+CLUSTER_ECO_RESULTS := $(CLUSTER_BUILD)/flow/results/asap7/mre_cluster/eco
+CLUSTER_ECO_LOGS := $(CLUSTER_BUILD)/flow/logs/asap7/mre_cluster/eco
+CLUSTER_ECO_VIEWS := $(CLUSTER_BUILD)/flow/partition_eco
+CLUSTER_ECO_OUT := $(CLUSTER_BUILD)/eco
+CLUSTER_ECO_SETTINGS = FLOW_VARIANT=eco PLATFORM_DIR=$(abspath $(KIT_OUT)) ECO_SWAPS=$(abspath $(KIT_OUT)/swaps.tsv) \
+	ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=25
+
+.PHONY: cluster-eco cluster-eco-signoff
+cluster-eco: ECO_DONT_USE = $(strip $(file < $(KIT_OUT)/banned_cells.txt))
+cluster-eco: CLUSTER_LEF = $(CLUSTER_ECO_VIEWS)/mre_partition.lef
+cluster-eco: partition-eco partition-eco-views $(KIT_OUT)/swaps.tsv
+	@test -f $(CLUSTER_RESULTS)/6_final.odb || { echo "cluster-eco: the stock top is not routed"; exit 1; }
+	@rm -rf $(CLUSTER_ECO_RESULTS) $(CLUSTER_ECO_VIEWS) && mkdir -p $(CLUSTER_ECO_RESULTS) $(CLUSTER_ECO_VIEWS) $(CLUSTER_ECO_OUT)
+	cp $(ECO_OUT)/final.lef $(CLUSTER_ECO_VIEWS)/mre_partition.lef
+	for corner in slow fast typical; do cp $(ECO_OUT)/final_$$corner.lib $(CLUSTER_ECO_VIEWS)/mre_partition_$$corner.lib; done
+	cp $(ECO_OUT)/final.gds $(CLUSTER_ECO_VIEWS)/mre_partition.gds
+	cp $(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_ECO_RESULTS)/6_0_start.odb
+	cp $(CLUSTER_RESULTS)/6_final.sdc $(CLUSTER_ECO_RESULTS)/6_0_start.sdc
+	$(call cluster_flow,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco $(CLUSTER_ECO_SETTINGS))
+	@grep -h "^eco " $(CLUSTER_ECO_LOGS)/eco.log
+	$(call cluster_flow,do-6_final.sdc do-6_report do-gds $(CLUSTER_ECO_SETTINGS))
+	cp $(CLUSTER_ECO_RESULTS)/6_final.def $(CLUSTER_ECO_OUT)/final.def
+	cp $(CLUSTER_ECO_RESULTS)/6_final.gds $(CLUSTER_ECO_OUT)/final.gds
+	$(call cluster_script,export.tcl,CLUSTER_STAGE=6_final CLUSTER_NETLIST_OUT=eco/final.v $(CLUSTER_ECO_SETTINGS))
+	python3 kit/swap_cells.py $(KIT_OUT)/swaps.tsv $(CLUSTER_NETLIST) $(CLUSTER_ECO_OUT)/synth.v
+	python3 kit/swap_cells.py $(KIT_OUT)/swaps.tsv $(CLUSTER_BUILD)/final.def $(CLUSTER_ECO_OUT)/start.def
+
+cluster-eco-signoff:
+	python3 checks/eco_check.py --level mre_cluster --start $(CLUSTER_BUILD)/final.def --final $(CLUSTER_ECO_OUT)/final.def \
+	  --banned $(KIT_OUT)/banned_cells.txt --swaps $(KIT_OUT)/swaps.tsv
+	signoff run signoff/mre_cluster_eco.toml --out $(CURDIR)/build/signoff/mre_cluster_eco
+
+# the top's own views after the ECO, each Liberty file written in a session with one corner
+.PHONY: cluster-eco-views
+cluster-eco-views: CLUSTER_LEF = $(CLUSTER_ECO_VIEWS)/mre_partition.lef
+cluster-eco-views:
+	@test -f $(CLUSTER_ECO_RESULTS)/6_final.odb || { echo "cluster-eco-views: the top's ECO has not run"; exit 1; }
+	$(call cluster_flow,run RUN_SCRIPT=$(CURDIR)/flow/scripts/final_abstract.tcl RUN_LOG_NAME_STEM=final_abstract \
+	  $(CLUSTER_ECO_SETTINGS))
+	cp $(CLUSTER_ECO_RESULTS)/mre_cluster.lef $(CLUSTER_ECO_OUT)/final.lef
+	for corner in slow fast typical; do \
+	  $(CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/final_timing_view.tcl RUN_LOG_NAME_STEM=final_timing_view_$$corner \
+	    $(CLUSTER_ECO_SETTINGS) CORNERS=$$corner >> $(CLUSTER_LOG) 2>&1 || exit 1; \
+	  cp $(CLUSTER_ECO_RESULTS)/mre_cluster_$$corner.lib $(CLUSTER_ECO_OUT)/final_$$corner.lib; \
+	done
+
+# netlists of the top after the ECO, with and without supply pins
+.PHONY: cluster-eco-netlists
+cluster-eco-netlists: CLUSTER_LEF = $(CLUSTER_ECO_VIEWS)/mre_partition.lef
+cluster-eco-netlists:
+	$(call cluster_flow,run RUN_SCRIPT=$(CURDIR)/flow/handoff/netlists.tcl RUN_LOG_NAME_STEM=netlists \
+	  HANDOFF_DIR=$(abspath $(HANDOFF)) $(CLUSTER_ECO_SETTINGS))

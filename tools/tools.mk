@@ -25,7 +25,7 @@ define layout
 	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(abspath flow/$1/config.mk) WORK_HOME=$(abspath $(BUILD)/$1/flow) \
 	  OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) SDC_FILE=$(abspath $3) \
-	  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ROUTER_CTS_ARGS='$(ROUTER_CTS_ARGS)' \
+	  DONT_USE_CELLS='$(LAYOUT_DONT_USE) $(ECO_DONT_USE)' ROUTER_CTS_ARGS='$(ROUTER_CTS_ARGS)' \
 	  -o $(abspath $(BUILD)/$1/flow/results/asap7/mre_$1/base/1_2_yosys.v) \
 	  -o $(abspath $(BUILD)/$1/flow/results/asap7/mre_$1/base/1_2_yosys.sdc) \
 	  $2 >> $(BUILD)/$1/layout.log 2>&1 || { tail -30 $(BUILD)/$1/layout.log; exit 1; }
