@@ -18,3 +18,7 @@ kit-check: $(KIT_OUT)/banned_cells.txt
 
 kit-self-test: kit-check
 	python3 kit/test_kit_update.py --self-test
+
+# one-for-one swaps that the ECO makes, the first two columns of the replacement list
+$(KIT_OUT)/swaps.tsv: $(KIT_OUT)/banned_cells.txt
+	cut -d ' ' -f 1,2 $(KIT_OUT)/replacements.txt | tr ' ' '\t' > $@
