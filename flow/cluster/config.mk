@@ -21,14 +21,17 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIB)
+export PARTITION_TYPICAL_LIB ?= $(wildcard $(dir $(PARTITION_LEF))mre_partition_typical.lib)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PARTITION_TYPICAL_LIB)
 export ASAP7_USE_VT = RVT LVT SLVT
 
 # floorplan
 export CLUSTER_MARGIN = 2
 export CLUSTER_CHANNEL = 8
-# the spine is sized by the wires along it: at 32 um the route overflowed beside the crossbar, and at 34 um it
-# still did by 2 tracks once every port had its buffer
-export CLUSTER_SPINE ?= 36
+# the spine is sized by the wires along it: at 32 um the route overflowed beside the crossbar, at 34 um it
+# still did by 2 tracks once every port had its buffer, and at 36.18 um one M6 edge under a partition's spine
+# pins stayed a track over
+export CLUSTER_SPINE ?= 36.6
 # the release gates sit in rows between the die edge and the release pins, so that rel_valid leaves straight
 # from its partition pin instead of detouring through the spine
 export CLUSTER_STRIP_GAP = 0.54
