@@ -16,6 +16,7 @@ SYNTH_LIBS := $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t
   $(addprefix $(LIB_DIR)/,fakeram7_256x32.lib fakeram_256x64.lib fakeregfile_128x64.lib)
 
 include tools/tools.mk
+include kit/kit.mk
 
 PARTITION := $(BUILD)/partition
 CLUSTER := $(BUILD)/cluster
@@ -25,7 +26,7 @@ REPORTS := $(PARTITION)/flow/reports/asap7/mre_partition/base
 
 .PHONY: all synth partition-synth cluster-synth partition-place partition-abstract partition-equivalence \
   partition-scan partition-cts partition-grt partition-route partition-final partition-views partition-signoff \
-  model bench clean signoff cluster-signoff hierarchy-checks pictures x-check scan-sim scan-sim-partition scan-sim-cluster sim-checks-self-test docs ci-bench-cluster ci-bench-partition ci-early-partition ci-early-cluster ci-floorplan FORCE
+  model bench clean signoff cluster-signoff hierarchy-checks eco-hierarchy-checks view-gap view-gap-self-test pictures x-check scan-sim scan-sim-partition scan-sim-cluster sim-checks-self-test docs ci-bench-cluster ci-bench-partition ci-early-partition ci-early-cluster ci-floorplan FORCE
 all: synth partition-place partition-abstract
 
 # a stamp holds the hash of its prerequisites' content and of the settings given, and is rewritten only
@@ -204,9 +205,18 @@ $(PARTITION)/final.lef: $(STAMPS)/final_abstract.hash | $(SCAN)/6_final.odb
 	$(call layout_script,partition,flow/scripts/final_abstract.tcl,$(PARTITION_SDC),FLOW_VARIANT=scan)
 	cp $(SCAN)/mre_partition.lef $@
 
-$(PARTITION)/final_%.lib: $(STAMPS)/final_timing_view.hash | $(SCAN)/6_final.odb
+# each view is timed on sign-off's extraction of its corner, so the partition's sign-off comes first
+view_corner = $(if $(filter slow,$1),SS,$(if $(filter fast,$1),FF,TT))
+PARTITION_PARASITICS := $(BUILD)/signoff/mre_partition/parasitics
+
+# the views wait for a sign-off run's parasitics, but not for its verdict, which make signoff reports on its own
+$(PARTITION_PARASITICS)/%.spef:
+	-$(MAKE) --no-print-directory partition-signoff
+	@test -f $@
+
+$(PARTITION)/final_%.lib: $(STAMPS)/final_timing_view.hash | $(SCAN)/6_final.odb $(PARTITION_PARASITICS)/SS.spef
 	$(call layout_script,partition,flow/scripts/final_timing_view.tcl,$(PARTITION_SDC),FLOW_VARIANT=scan CORNERS=$* \
-	  RUN_LOG_NAME_STEM=final_timing_view_$*)
+	  RUN_LOG_NAME_STEM=final_timing_view_$* TIMING_VIEW_SPEF=$(abspath $(PARTITION_PARASITICS))/$(call view_corner,$*).spef)
 	cp $(SCAN)/mre_partition_$*.lib $@
 
 $(PARTITION)/routed.png: $(PARTITION)/final.def flow/scripts/routed_picture.tcl
@@ -215,7 +225,126 @@ $(PARTITION)/routed.png: $(PARTITION)/final.def flow/scripts/routed_picture.tcl
 
 # the whole sign-off of the routed partition, in both modes
 partition-signoff: $(PARTITION)/synth.v $(PARTITION)/final.def $(PARTITION)/final.gds
-	signoff run signoff/mre_partition.toml --out $(BUILD)/signoff/mre_partition
+	signoff run signoff/mre_partition.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mre_partition
+
+# kit-update ECO of the routed partition: the stock sign-off's database on the changed kit, banned cells swapped
+# one for one, then repaired on the new capacitance and routed again where it changed
+PARTITION_ECO := $(PARTITION)/flow/results/asap7/mre_partition/eco
+PARTITION_ECO_LOGS := $(PARTITION)/flow/logs/asap7/mre_partition/eco
+ECO_OUT := $(PARTITION)/eco
+ECO_SETTINGS = FLOW_VARIANT=eco PLATFORM_DIR=$(abspath $(KIT_OUT)) ECO_SWAPS=$(abspath $(KIT_OUT)/swaps.tsv)
+PARTITION_ECO_MARGINS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10
+
+.PHONY: partition-eco partition-eco-views partition-eco-signoff
+partition-eco: $(ECO_OUT)/final.def $(ECO_OUT)/final.gds $(ECO_OUT)/final.v $(ECO_OUT)/final.spef $(ECO_OUT)/synth.v \
+  $(ECO_OUT)/start.def
+partition-eco-views: $(ECO_OUT)/final.lef $(ECO_OUT)/final_slow.lib $(ECO_OUT)/final_fast.lib $(ECO_OUT)/final_typical.lib
+
+$(STAMPS)/eco.hash: $(STAMPS)/scan_6_final.hash $(KIT_STAMP) flow/scripts/eco.tcl FORCE
+	$(call content_stamp,$(PARTITION_ECO_MARGINS))
+
+$(PARTITION_ECO)/6_1_fill.odb $(PARTITION_ECO)/6_final.odb $(PARTITION_ECO)/6_final.gds: \
+  ECO_DONT_USE = $(strip $(file < $(KIT_OUT)/banned_cells.txt))
+
+$(PARTITION_ECO)/6_1_fill.odb: $(STAMPS)/eco.hash | $(SCAN)/6_final.odb $(KIT_OUT)/swaps.tsv
+	@mkdir -p $(PARTITION_ECO)
+	cp $(SCAN)/6_final.odb $(PARTITION_ECO)/6_0_start.odb
+	cp $(SCAN)/6_final.sdc $(PARTITION_ECO)/6_0_start.sdc
+	$(call layout_script,partition,flow/scripts/eco.tcl,$(PARTITION_SDC),$(ECO_SETTINGS) $(PARTITION_ECO_MARGINS))
+	@grep -h "^eco " $(PARTITION_ECO_LOGS)/eco.log
+
+$(PARTITION_ECO)/6_final.odb: $(PARTITION_ECO)/6_1_fill.odb
+	$(call layout,partition,do-6_final.sdc do-6_report $(ECO_SETTINGS),$(PARTITION_SDC))
+
+$(PARTITION_ECO)/6_final.gds: $(PARTITION_ECO)/6_final.odb
+	$(call layout,partition,do-gds $(ECO_SETTINGS),$(PARTITION_SDC))
+
+# the changed kit has no view of a banned cell, so the ECO sign-off reads the synthesized netlist and the stock
+# database with the same one-for-one swaps that the ECO makes first
+$(ECO_OUT)/synth.v: $(PARTITION)/synth.v $(KIT_OUT)/swaps.tsv
+	@mkdir -p $(ECO_OUT)
+	python3 kit/swap_cells.py $(KIT_OUT)/swaps.tsv $< $@
+
+$(ECO_OUT)/start.def: $(PARTITION)/final.def $(KIT_OUT)/swaps.tsv
+	@mkdir -p $(ECO_OUT)
+	python3 kit/swap_cells.py $(KIT_OUT)/swaps.tsv $< $@
+
+$(ECO_OUT)/final.def: $(PARTITION_ECO)/6_final.odb
+	@mkdir -p $(ECO_OUT)
+	cp $(PARTITION_ECO)/6_final.def $@
+
+$(ECO_OUT)/final.v: $(PARTITION_ECO)/6_final.odb
+	@mkdir -p $(ECO_OUT)
+	cp $(PARTITION_ECO)/6_final.v $@
+
+$(ECO_OUT)/final.spef: $(PARTITION_ECO)/6_final.odb
+	@mkdir -p $(ECO_OUT)
+	cp $(PARTITION_ECO)/6_final.spef $@
+
+$(ECO_OUT)/final.gds: $(PARTITION_ECO)/6_final.gds
+	@mkdir -p $(ECO_OUT)
+	cp $< $@
+
+$(ECO_OUT)/final.lef: $(PARTITION_ECO)/6_final.odb flow/scripts/final_abstract.tcl
+	$(call layout_script,partition,flow/scripts/final_abstract.tcl,$(PARTITION_SDC),$(ECO_SETTINGS))
+	cp $(PARTITION_ECO)/mre_partition.lef $@
+
+$(BUILD)/signoff/mre_partition_eco/parasitics/%.spef:
+	-$(MAKE) --no-print-directory partition-eco-signoff
+	@test -f $@
+
+$(ECO_OUT)/final_%.lib: $(PARTITION_ECO)/6_final.odb flow/scripts/final_timing_view.tcl $(PARTITION_SDC) \
+  | $(BUILD)/signoff/mre_partition_eco/parasitics/SS.spef
+	$(call layout_script,partition,flow/scripts/final_timing_view.tcl,$(PARTITION_SDC),$(ECO_SETTINGS) CORNERS=$* \
+	  RUN_LOG_NAME_STEM=final_timing_view_$* \
+	  TIMING_VIEW_SPEF=$(abspath $(BUILD)/signoff/mre_partition_eco/parasitics)/$(call view_corner,$*).spef)
+	cp $(PARTITION_ECO)/mre_partition_$*.lib $@
+
+# the ECO's own check against the stock database, then the sign-off of the changed kit
+partition-eco-signoff: partition-eco
+	python3 checks/eco_check.py --level mre_partition --start $(PARTITION)/final.def --final $(ECO_OUT)/final.def \
+	  --banned $(KIT_OUT)/banned_cells.txt --swaps $(KIT_OUT)/swaps.tsv
+	signoff run signoff/mre_partition_eco.toml --out $(BUILD)/signoff/mre_partition_eco
+
+# hand-off of both levels after the ECO. The abstracts, timing views and pin orders come first, since the ECO
+# sign-off holds the copies in views/ to them; the standalone constraints and the parasitics come from that run.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_NOTE := generated by make handoff from the ECO database
+
+.PHONY: handoff-views handoff views
+handoff-views: partition-eco partition-eco-views
+	@mkdir -p $(HANDOFF)
+	$(MAKE) --no-print-directory cluster-eco-views
+	{ echo '# $(HANDOFF_NOTE) (flow/scripts/final_abstract.tcl)'; cat $(ECO_OUT)/final.lef; } > $(HANDOFF)/mre_partition.lef
+	{ echo '# $(HANDOFF_NOTE) (flow/scripts/final_abstract.tcl)'; cat $(CLUSTER)/eco/final.lef; } > $(HANDOFF)/mre_cluster.lef
+	for corner in slow typical fast; do \
+	  { echo '/* $(HANDOFF_NOTE) (flow/scripts/final_timing_view.tcl, corner '$$corner') */'; \
+	    cat $(ECO_OUT)/final_$$corner.lib; } > $(HANDOFF)/mre_partition_$$corner.lib; \
+	  { echo '/* $(HANDOFF_NOTE) (flow/scripts/final_timing_view.tcl, corner '$$corner') */'; \
+	    cat $(CLUSTER)/eco/final_$$corner.lib; } > $(HANDOFF)/mre_cluster_$$corner.lib; \
+	done
+	python3 flow/handoff/pin_order.py $(ECO_OUT)/final.def --out $(HANDOFF)/mre_partition.pins.csv
+	python3 flow/handoff/pin_order.py $(CLUSTER)/eco/final.def --out $(HANDOFF)/mre_cluster.pins.csv
+
+handoff: handoff-views
+	@for level in mre_partition mre_cluster; do test -f $(BUILD)/signoff/$${level}_eco/report.json || \
+	  { echo "handoff: $$level has no ECO sign-off run"; exit 1; }; done
+	cp $(ECO_OUT)/final.gds $(HANDOFF)/mre_partition.gds
+	cp $(CLUSTER)/eco/final.gds $(HANDOFF)/mre_cluster.gds
+	$(call layout_script,partition,flow/handoff/netlists.tcl,$(PARTITION_SDC),$(ECO_SETTINGS) HANDOFF_DIR=$(abspath $(HANDOFF)))
+	$(MAKE) --no-print-directory cluster-eco-netlists
+	for level in mre_partition mre_cluster; do \
+	  for corner in SS TT FF; do cp $(BUILD)/signoff/$${level}_eco/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef; done; \
+	  for mode in func shift; do python3 flow/handoff/standalone_sdc.py constraints/$$level.$$mode.sdc --mode $$mode \
+	    --report $(BUILD)/signoff/$${level}_eco/report.json --out $(HANDOFF)/$$level.$$mode.sdc || exit 1; done; \
+	done
+	@ls $(HANDOFF)
+
+# the committed copies of the abstracts, timing views and pin orders
+views: handoff-views
+	@mkdir -p views
+	cp $(foreach level,mre_partition mre_cluster,$(HANDOFF)/$(level).lef $(HANDOFF)/$(level).pins.csv \
+	  $(foreach corner,slow typical fast,$(HANDOFF)/$(level)_$(corner).lib)) views/
 
 # protocol models and the bench check of both levels
 model:
@@ -249,6 +378,25 @@ hierarchy-checks:
 	python3 checks/channels.py $(CLUSTER)/final.def --lef $(CLUSTER)/flow/partition/mre_partition.lef
 	python3 checks/well_taps.py $(CLUSTER)/final.gds
 
+# the same checks after the ECO, on the changed kit and the ECO sign-off's netlists and parasitics
+eco-hierarchy-checks:
+	checks/flat_timing.sh --platform $(KIT_OUT) --top $(BUILD)/signoff/mre_cluster_eco \
+	  --partition $(BUILD)/signoff/mre_partition_eco --out $(BUILD)/checks/flat_eco
+	checks/flat_timing.sh --clock-tree --platform $(KIT_OUT) --top $(BUILD)/signoff/mre_cluster_eco \
+	  --partition $(BUILD)/signoff/mre_partition_eco --out $(BUILD)/checks/clock_eco
+	python3 checks/ir_split.py --partition-report $(BUILD)/signoff/mre_partition_eco/report.json \
+	  --top-report $(BUILD)/signoff/mre_cluster_eco/report.json
+	python3 checks/channels.py $(CLUSTER)/eco/final.def --lef $(CLUSTER)/flow/partition_eco/mre_partition.lef
+	python3 checks/slvt_share.py $(ECO_OUT)/final.def
+	python3 checks/slvt_share.py $(CLUSTER)/eco/final.def
+
+# the partition's timing views against flat timing at every partition pin, on sign-off's netlists and parasitics
+view-gap:
+	checks/view_gap.sh
+
+view-gap-self-test:
+	checks/view_gap.sh --self-test
+
 # every level from the netlist to GDS, the sign-off command on each, then the own checks; the
 # run goes on past a failing step so that it reports every miss, and fails if any step failed
 signoff:
@@ -260,9 +408,9 @@ signoff:
 	echo "make signoff: every step passed"
 
 cluster-signoff:
-	@grep '^sources' signoff/mre_cluster.toml | diff -q - $(CLUSTER)/power_sources.toml > /dev/null || \
-	  { echo "signoff/mre_cluster.toml: power sources differ from $(CLUSTER)/power_sources.toml"; exit 1; }
-	signoff run signoff/mre_cluster.toml --out $(BUILD)/signoff/mre_cluster
+	@grep '^sources' signoff/mre_cluster.common.toml | diff -q - $(CLUSTER)/power_sources.toml > /dev/null || \
+	  { echo "signoff/mre_cluster.common.toml: power sources differ from $(CLUSTER)/power_sources.toml"; exit 1; }
+	signoff run signoff/mre_cluster.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mre_cluster
 
 # small copies of the layout pictures for the documents
 pictures: $(PARTITION)/placed.png

@@ -31,6 +31,7 @@ its parasitics read under the copy's instance path.
   --clock-tree          report clock arrivals through the hierarchy instead (SS, func)
   --placed              use the placed DEFs with estimated parasitics
   --top DIR             sign-off output of the top ($top_views)
+  --platform DIR        kit platform with its Liberty, LEF and layer RC ($platform)
   --partition DIR       sign-off output of the partition ($partition_views)
   --top-def FILE        placed top, with --placed ($top_def)
   --partition-def FILE  placed partition, with --placed ($partition_def)
@@ -92,6 +93,7 @@ while [ $# -gt 0 ]; do
         --clock-tree) check=clock_tree; modes=func; corners=SS ;;
         --placed) placed=1 ;;
         --top) top_views=$2; shift ;;
+        --platform) platform=$2; shift ;;
         --partition) partition_views=$2; shift ;;
         --top-def) top_def=$2; shift ;;
         --partition-def) partition_def=$2; shift ;;
@@ -181,7 +183,14 @@ for mode in $modes; do
         session=$out/${check}_${mode}_${corner}
         spef_name=$corner
         [ $placed = 1 ] && spef_name=estimate
+        # the routed top is timed under the constraints as sign-off resolved them, because in a flat netlist the
+        # partitions' registers would join the mean clock arrival that the port budgets count from
         sdc=$constraints/$top_module.$mode.sdc
+        resolved=0
+        if [ $placed = 0 ] && [ "$clocks" != ideal ]; then
+            sdc=$top_views/timing/$mode/$corner/effective.sdc
+            resolved=1
+        fi
         for file in "$top_views/layout/final.v" "$partition_views/layout/final.v" \
             "$top_views/parasitics/$spef_name.spef" "$partition_views/parasitics/$spef_name.spef" "$sdc"; do
             [ -f "$file" ] || fail "$file: no such file"
@@ -233,7 +242,14 @@ if {[llength \$unannotated]} {
 
 # constraints
 set ::clock_tree_built [expr {"\$clocks" eq "propagated"}]
-source $sdc
+if {$resolved} {
+    # sign-off writes its resolved constraints in ns
+    set_cmd_units -time ns
+    read_sdc $sdc
+    set_cmd_units -time ps
+} else {
+    source $sdc
+}
 if {\$::clock_tree_built} { set_propagated_clock [all_clocks] }
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1

@@ -11,7 +11,13 @@ read_sdc $::env(SDC_FILE)
 # holds scan_en and scan_mode by case analysis in each of its modes
 unset_case_analysis [get_ports {scan_en scan_mode}]
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# sign-off's extraction of the same layout, where given: the router's own has about a tenth more capacitance,
+# which made the view's outputs up to 16 ps slower than flat timing
+if { [info exists ::env(TIMING_VIEW_SPEF)] } {
+  read_spef $::env(TIMING_VIEW_SPEF)
+} else {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+}
 set_propagated_clock [all_clocks]
 
 set corner $::env(CORNERS)
