@@ -156,7 +156,7 @@ cluster-eco: partition-eco partition-eco-views $(KIT_OUT)/swaps.tsv
 cluster-eco-signoff:
 	python3 checks/eco_check.py --level mre_cluster --start $(CLUSTER_BUILD)/final.def --final $(CLUSTER_ECO_OUT)/final.def \
 	  --banned $(KIT_OUT)/banned_cells.txt --swaps $(KIT_OUT)/swaps.tsv
-	signoff run signoff/mre_cluster_eco.toml --out $(CURDIR)/build/signoff/mre_cluster_eco
+	signoff run signoff/mre_cluster_eco.toml $(ECO_SIGNOFF_FLAGS) --out $(CURDIR)/build/signoff/mre_cluster_eco
 
 # the top's own views after the ECO, each Liberty file written in a session with one corner
 .PHONY: cluster-eco-views
