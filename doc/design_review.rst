@@ -120,12 +120,15 @@ Testbench runs are named by their ``+test=`` argument. A run entry of the bench 
 
    * - DR-13
      - The outline near 2.2:1 rests on partitions of 22,000 cells. The first synthesis gives
-       11,500, so at 53% a partition is 101.5 x 88.6 um and the die 435 x 218 um (2.00:1).
-       Even 12 um channels give only 2.05:1.
+       11,500, so at 53% a partition with its node banks stacked on the west edge is
+       101.5 x 88.6 um and the die 435 x 218 um (2.00:1).
      - low
-     - None. Nothing is added to reach a size, and the utilization and the macro arrangement
-       of the plan are kept. The derivation is in the design plan under Floorplan.
-     - run P1, ``checks/channels.py`` on the placed top
+     - The partition's height is derived from the die's ratio instead of the stacked banks:
+       84.24 um, with the banks side by side facing each other across the walk logic. The die
+       is 454.03 x 209.52 um (2.17:1, within 3% of 2.2:1) at 53% utilization, with 8.21 um
+       channels. Nothing is added to reach a size.
+     - runs P5 and T9, ``checks/check_floorplan.py``, ``checks/channels.py``, the sign-off goal
+       ``die_area_um2``
 
 Second review
 -------------
@@ -180,6 +183,61 @@ on the design as it stood.
      - Already handled by DR-11: every partition drives ``cfg_error``, and the bridge ORs
        all eight.
      - ``+test=error_each_engine``
+
+Closure review
+--------------
+
+The closure of both levels on the stock kit, and the estimate of the kit update on the closed
+databases, found four more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - The top's sign-off reads n-well taps by the top's own tap master (RVT). The partition
+       placed the LVT tap, so 209 n-wells of each partition copy counted as without a tap, and
+       lvs failed at the top although every well had one.
+     - medium
+     - One tap master, ``TAPCELL_ASAP7_75t_R``, at both levels, as the chip uses one. The top's
+       lvs then passes, wells included.
+     - sign-off runs T8 and T9 (lvs)
+   * - DR-20
+     - The top timed with the partition's views gave +44.6 ps on ``rel_ready`` where flat
+       timing gave +10.0 ps (run T6). The flat session took the partitions' registers into the
+       mean clock arrival that the port budgets count from, which moved the reference 34.6 ps.
+       The views' outputs were also up to 15.8 ps slower than flat timing, because the views
+       were timed on the router's own extraction, which carries about 10% more capacitance than
+       sign-off's.
+     - medium
+     - Flat timing reads the constraints as sign-off resolved them, and the partition's views
+       are timed on sign-off's extraction of each corner. The release ports' budget in the
+       partition (0.56 ns outside) allows 10 ps for the top's side, where the port buffer and
+       two hold buffers take 66 ps; the top keeps that path positive (DR-21).
+     - ``checks/view_gap.sh``, ``checks/flat_timing.sh``, runs V1 and V2
+   * - DR-21
+     - The kit update raises M1 to M4 capacitance by 10%. The tightest boundary path,
+       ``rel_ready`` into the partitions' windows, had +37.7 ps at SS on the top with views
+       (run T8), and the router's estimate after the swaps read -20 ps there.
+     - medium
+     - Measured on the closed databases by the ECO itself, which repairs setup and hold on the
+       new capacitance within its 10% share. The figures before and after are in the ECO
+       summary.
+     - runs E1 and E2, the ECO sign-off of both levels
+   * - DR-22
+     - The top's gate-level run from random start seed 2 failed the queue's grant-to-empty
+       check at 3 ns (run T8). A reset synchronizer that starts at random can pass a one-cycle
+       pulse of reset before the real one, which armed the checks while the registers still
+       held random values.
+     - low
+     - The simulation checks arm only after a reset of four cycles. The synthesized netlists
+       are unchanged.
+     - sign-off gatesim of the top, 24 of 24 runs
 
 DR-1
 ----

@@ -287,7 +287,7 @@ sign-off limits allow twice each estimate.
 Floorplan
 ---------
 
-The die is a wide rectangle of 435.02 x 217.62 um. Partitions ``u_part0`` to ``u_part3``
+The die is a wide rectangle of 454.03 x 209.52 um. Partitions ``u_part0`` to ``u_part3``
 form the upper row in orientation R0, with the spine edge south and the release pins
 north. Partitions ``u_part4`` to ``u_part7`` form the lower row mirrored (MX), with the
 spine edge north and the release pins south, so that upper partition i and lower partition
@@ -301,7 +301,15 @@ Partition outline
 Utilization counts cells, taps and macros over the core, and must be 53%. The cell area comes
 from the first synthesis at queue depth 6 (11,516 cells), with every flop counted as its scan
 twin, since the flops are swapped after the floorplan. The flow computes the outline from it
-(``flow/scripts/outline.tcl``).
+(``flow/scripts/floorplan.tcl``).
+
+The outline's shape follows from the die. The requirements ask for a wide rectangle near 2.2:1,
+and this plan holds the die within 3% of that ratio (2.13 to 2.27). Four partitions, three
+channels and two margins set the width, and two partitions, the spine and two margins the
+height, so with the spine and channels fixed the ratio depends on the partition's height.
+At 53% the partition covers about 8,990 um\ :sup:`2`, and the ratio lies inside the band
+only for heights between about 82 and 85 um. The height is therefore one node bank (42 um)
+twice over, rounded up to eight rows (84.24 um), and the width follows from the area.
 
 .. list-table::
    :header-rows: 1
@@ -317,34 +325,45 @@ twin, since the flops are swapped after the floorplan. The flow computes the out
      - 351.1 + 2 x 702.2 + 2 x 280.9
      - 2,317 um\ :sup:`2`
    * - tap area
-     - one tap cell every 25 um of row
-     - 57 um\ :sup:`2`
+     - about six taps a row
+     - 55 um\ :sup:`2`
    * - height
-     - two node banks of 42 um on the west edge with a blocked gap, rounded up to eight rows
-     - 88.56 um
+     - 2 x 42 um, rounded up to eight rows (2.16 um)
+     - 84.24 um
    * - width
-     - (A\ :sub:`cell` + A\ :sub:`macro` + taps) / 0.53 / 88.56, rounded up to the placement grid
-     - 101.52 um
-   * - utilization at 101.52 x 88.56
-     - 4,746 / 8,991
-     - 52.8%
+     - (A\ :sub:`cell` + A\ :sub:`macro` + taps) / 0.53 / 84.24, rounded up to 0.432 um
+     - 106.27 um
+   * - utilization at 106.27 x 84.24
+     - 4,744 / 8,952
+     - 53.0%
+
+At 84.24 um the two node banks can no longer stand one above the other on the west edge with
+a channel between them, so the macro arrangement is derived again from the data flow:
+
+* The engine's node walk reads one bank or the other by bit 8 of the node pointer and feeds the
+  next pointer back from the bank's output, so the walk loop runs through both banks' pins. The
+  two banks stand side by side in the north-west, bank 0 on the west edge with its pins east and
+  bank 1 mirrored with its pins west, and the walk logic sits in a 14.8 um channel between them.
+  The channel is wider than 14 um, so its rows get taps.
+* The group table is read first for every descriptor and written by every group command, both
+  of which arrive on the spine edge's west half. It stands at the south-west corner with its pins
+  east, below bank 0, and takes only 8.4 um of the spine edge.
+* The two window macros stand back to back on the north edge, centred over the free stretch east
+  of the banks, each facing its own release stream. The release pins lie east of the banks, each
+  stream over its own window.
+* The queues, the crossbar ports and the notice ports face the spine edge's east half, and the
+  descriptor and configuration ports its west half, with ``core_clk`` between them.
+
+Every macro is flush with the outline, and every gap of under 14 um beside a macro (the 0.24 um
+between the group table and bank 0) is blocked to cells. The partition has 389 pins on its
+spine edge and 100 on its release edge, on M5, and every port is registered within 20 um of its
+pin. The partition's tap master is the top's (``TAPCELL_ASAP7_75t_R``), as the top reads the
+partition's wells with its own tap master.
 
 The plan's estimate of 22,000 cells a partition assumed far more flops in the queues and the
 window than the RTL holds. The first synthesis gave 10,301 cells at queue depth 4 and 11,677 at
 depth 6, so the depth is 6, the nearest to the estimate, and the corrected estimate is about
-11,500 cells before scan, clock tree and repair. The outline shrinks from the planned 108 um
-to 101.52 um accordingly.
-
-The macro pins all lie on one vertical edge on M4. In the upper orientation both node banks
-stand on the west edge, one at the south and one at the north, with their pins facing east
-and the walk logic between them. The group table stands on the east edge at the south,
-pins facing west. The two window macros stand back to back at the centre of the north edge,
-each facing its own release stream's logic and pins. The queues, the crossbar interfaces
-and the deal interface lie along the spine edge. Every macro is flush with the outline,
-and every gap of under 14 um beside a macro is blocked to cells.
-
-The partition has 389 pins on its spine edge and 100 on its release edge, on M5. Every port
-is registered within 20 um of its pin.
+11,500 cells before scan, clock tree and repair.
 
 Die and spine
 ~~~~~~~~~~~~~
@@ -390,10 +409,16 @@ edges over capacity at the crossbar's pin access. The worst M4 demand needs
 which also holds the clock trunk. At that height the route had no overflow, with 72.4% use of
 M4 and 68.3% of M6 at the busiest cut against the limit of 85% (DR-8, runs T1 and T2). Once
 every top port had its buffer and hold was repaired at both corners, the route at 34.02 um
-left two gcell edges two tracks over at the crossbar, so the spine is 36.18 um (134 rows),
-and the allocator's cells are padded by a site. The route then uses 68.3% of M4 and 63.9% of
-M6 at the busiest cut, and leaves one gcell edge at the crossbar one track over the adjusted
-capacity, with free tracks (run T6). Detailed routing ends with no violation.
+left two gcell edges two tracks over at the crossbar, so the spine became 36.18 um (134 rows),
+and the allocator's cells are padded by a site (run T6).
+
+The present outline's wider partitions lengthen the spine by 19 um but add no wire across any
+cut, because every cut still parts the same partitions from the crossbar. At 36.18 um its route
+used 65.6% of M4 and 61.6% of M6 at the busiest cut, and again left one M6 gcell edge one track
+over the adjusted capacity, just below ``u_part1``'s spine pins, where the wires from those pins
+turn along the spine edge (run T7). Two more rows clear it, so the spine is 36.72 um (136 rows).
+The route then has no overflow, with 66.6% of M4 and 60.2% of M6 used at the busiest cut
+(run T8). Detailed routing ends with no violation.
 
 The channels between partitions are 8.21 um, against the limit of 12 um, and the outline keeps
 2.16 um at each die edge. Both are rounded to the 0.432 um grid that keeps every partition on a
@@ -408,28 +433,27 @@ the release pins, for the gates that hold ``rel_valid`` low in reset.
      - Derivation
      - Value
    * - die width
-     - 2.16 + 4 x 101.52 + 3 x 8.208 + 2.16
-     - 435.02 um
+     - 2.16 + 4 x 106.272 + 3 x 8.208 + 2.16
+     - 454.03 um
    * - die height
-     - 2.16 + 88.56 + 36.18 + 88.56 + 2.16
-     - 217.62 um
+     - 2.16 + 84.24 + 36.72 + 84.24 + 2.16
+     - 209.52 um
    * - aspect ratio
-     - 435.02 / 217.62
-     - 2.00
+     - 454.03 / 209.52
+     - 2.17
    * - die area (``die_area_um2``)
-     - 435.02 x 217.62
-     - 94,669 um2
+     - 454.03 x 209.52
+     - 95,129 um2
 
-The requirements ask for an outline near 2.2:1. With partitions at half the estimated size the
-die is 2.00:1, and even 12 um channels would give only 2.05:1. Nothing is added to the
-partitions to widen them.
+The ratio lies within the 2.13 to 2.27 band. The first outline (partitions of 101.52 x 88.56 um,
+with the banks stacked on the west edge) gave 2.00:1 (run T6, DR-13).
 
 Pins and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The west edge carries 158 pins: the descriptor port, the AHB port, ``fab_clk``, both
-resets and the scan ports. They are placed over the spine's west end, where 36 um of edge
-hold 753 M4 tracks. ``core_clk`` enters at the south-west corner, where the chip's clock
+resets and the scan ports. They are placed over the spine's west end, where 36.72 um of edge
+hold 765 M4 tracks. ``core_clk`` enters at the south-west corner, where the chip's clock
 spine ends. The 16 release streams leave straight above the upper partitions' release pins
 on the north edge and below the lower partitions' on the south edge.
 
@@ -479,8 +503,10 @@ of the cycle, and each crossing gets the rest in the top. The partition's own co
 give each port 0.5 ns outside and 0.5 ns inside. With the 30 ps uncertainty this leaves
 0.47 ns for the top's register and wire, enough for the longest crossing of about 400 um,
 from the dispatcher at the west end to ``u_part3`` and ``u_part7``. The release ports
-instead take the top's 0.55 ns plus the top's wire, 0.58 ns outside, which leaves
-0.39 ns inside the partition.
+instead take the top's 0.55 ns plus 10 ps for the top's wire, 0.56 ns outside, which leaves
+0.41 ns inside the partition. The top's side of ``rel_ready`` in fact takes about 66 ps (its
+port buffer and two hold buffers, which the partition's later clock calls for at FF), so the
+top keeps that path positive with less margin than the partition shows (DR-20).
 
 Clock plan
 ----------
@@ -727,8 +753,10 @@ last changes before the freeze came from the second review of the plan:
   ``+test=group_rewrite``).
 
 Earlier, the bench found one fault in the window's release streams (run B1). Later RTL
-changes need a reason from a report, a review or a failing test. The die outline that the
-frozen RTL gives is 435.02 x 217.62 um (``die_area_um2`` 94,669), derived under Floorplan.
+changes need a reason from a report, a review or a failing test. The first outline at the
+freeze was 435.02 x 217.62 um (2.00:1). The outline was then derived again for the required
+ratio with the RTL unchanged, and is 454.03 x 209.52 um (``die_area_um2`` 95,129), derived under
+Floorplan.
 
 Verification
 ------------
@@ -798,9 +826,40 @@ with abstract partitions (DR-8), and the floorplan and scan targets of the place
 Kit update
 ----------
 
-The first sign-off uses the stock kit with its full cell list, and cells are restricted
-only for a reason found in a run. The kit update (item 7, Kit update by ECO) is then
-applied to a copy of the kit at build time and closed by an ECO on the routed databases,
-with no macro, partition pin or port moved and at most 10% of standard-cell instances
-changed beyond one-for-one swaps. Placed timing is kept with about 5% of the period in
-hand, because the raised M1 to M4 capacitance slows wire-heavy paths.
+The first sign-off uses the stock kit with its full cell list, and cells are restricted only
+for a reason found in a run. The late kit release is then applied at build time to a copy of
+the platform, and the routed databases of the stock sign-off are changed by an ECO on that copy.
+The ECO moves no macro, partition pin or port and changes no RTL.
+
+The release bans the weakest-drive SLVT cells and the weakest-drive XOR2 and XNOR2 cells of
+every Vt. Where its wording allows two readings, the stricter one is taken:
+
+* The cells of a Vt are grouped by the truth tables of their outputs, their pins and any
+  flip-flop or latch function. In each group, and also among the cells of one name family
+  (``BUFx2`` among the ``BUF`` cells), the cells of the lowest drive are banned. Cells tied at
+  the lowest drive are all banned.
+* A function with a single drive is its own weakest, so such SLVT cells (``FAx1``,
+  ``TIEHIx1``, ``DFFHQx4`` and others) are banned.
+* XOR2 and XNOR2 cover every cell with an output that is a two-input XOR or XNOR of its inputs.
+  This takes in the half adder ``HAxp5``, whose only drive is banned in every Vt.
+* Every Vt includes the SRAM Vt. Filler, decap and tap cells have no drive and stay allowed.
+
+This gives 108 banned cells: 99 in SLVT and ``HAxp5``, ``XNOR2xp5`` and ``XOR2xp5`` in each of
+LVT, RVT and SRAM. In the copy they are marked don't-use and left out of every Liberty file and
+LEF, so that none can link. The release also raises M1 to M4 capacitance by 10%: the copy's
+layer RC and the coupling and fringe values of every extraction rule for a wire on M1 to M4 are
+scaled by 1.10, and every other layer and every resistance are left as they are.
+
+The ECO first swaps each banned cell one for one: an SLVT cell becomes the same cell in LVT,
+which has the same pins and footprint, and ``XOR2xp5`` and ``XNOR2xp5`` become the next drive
+(``x1``) of their Vt. The half adder has no allowed replacement and is in neither design. The
+ECO then repairs slew, load, setup and hold on the new capacitance with a global route's
+parasitics, by sizing and buffering, with every other cell of the start locked in place, and
+routes again only the nets of changed cells. Its limits are those of the stock sign-off.
+
+A standard-cell instance counts as changed when it is added, removed, given another master
+(resized), or moved in location or orientation. A one-for-one swap is not counted, provided the
+instance keeps its place and orientation. A swapped instance that also moved counts as moved. The
+share is the number changed over the standard-cell instances of the start, taps, fill and decap
+cells aside, and must not exceed 10% at either level.
+
