@@ -33,8 +33,8 @@ all: synth partition-place partition-abstract
 # when that hash changes, so a stage is redone for a change of content and never for a date alone.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(strip $1)' $(filter-out FORCE,$^); cat $(filter-out FORCE,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+	@{ echo '$(strip $1)' $(filter-out FORCE,$^); cat $(filter-out FORCE,$^); } | sha256sum > $@.new.$$$$ && \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$(@F) changed"; fi
 endef
 
 # synthesis
@@ -399,19 +399,37 @@ view-gap:
 view-gap-self-test:
 	checks/view_gap.sh --self-test
 
-# every level from the netlist to GDS, the stock sign-off of each, the kit-update ECO of each with its sign-off
-# at the release bars, the hand-off, then the own checks; the run goes on past a failing step so that it reports
-# every miss, and fails if any step failed
+# every level from the netlist to GDS and the stock sign-off of each; then two lanes side by side: the top's
+# sign-off with the own checks of the stock design, and the kit-update ECO of each level with its sign-off at the
+# release bars, the hand-off and the own checks after the ECO. A lane goes on past a failing step so that it
+# reports every miss, and make signoff fails if any step failed.
 ECO_SIGNOFF_FLAGS ?=
-signoff:
-	@failed=""; \
-	for step in partition-signoff partition-views cluster-gds cluster-signoff \
-	  "partition-eco-signoff ECO_SIGNOFF_FLAGS=--release" partition-eco-views cluster-eco handoff-views \
-	  "cluster-eco-signoff ECO_SIGNOFF_FLAGS=--release" handoff x-check scan-sim hierarchy-checks eco-hierarchy-checks; do \
+SIGNOFF_LOG := $(BUILD)/make_signoff
+define signoff_lane
+	@failed=""; for step in $2; do \
+	  echo "make signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "$$failed" > $(SIGNOFF_LOG)/$1.failed
+endef
+
+.PHONY: signoff signoff-stock signoff-eco
+signoff:
+	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
+	$(call signoff_lane,layout,partition-signoff partition-views cluster-gds)
+	@$(MAKE) --no-print-directory signoff-stock > $(SIGNOFF_LOG)/stock.log 2>&1 & \
+	$(MAKE) --no-print-directory signoff-eco > $(SIGNOFF_LOG)/eco.log 2>&1; wait; \
+	tail -n 5 $(SIGNOFF_LOG)/stock.log $(SIGNOFF_LOG)/eco.log; \
+	failed="$$(cat $(SIGNOFF_LOG)/*.failed | tr -s ' \n' ' ')"; \
+	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+signoff-stock:
+	$(call signoff_lane,stock,cluster-signoff x-check scan-sim hierarchy-checks)
+
+signoff-eco:
+	$(call signoff_lane,eco,"partition-eco-signoff ECO_SIGNOFF_FLAGS=--release" partition-eco-views cluster-eco \
+	  handoff-views "cluster-eco-signoff ECO_SIGNOFF_FLAGS=--release" handoff eco-hierarchy-checks)
 
 cluster-signoff:
 	@grep '^sources' signoff/mre_cluster.common.toml | diff -q - $(CLUSTER)/power_sources.toml > /dev/null || \
