@@ -37,3 +37,16 @@ lib = ["build/kit/lib/NLDM/asap7sc7p5t_*_TT_nldm_2[12]*.lib*"]
 name = "FF"
 rcx = "build/kit/rcx_patterns.rules"
 lib = ["build/kit/lib/NLDM/asap7sc7p5t_*_FF_nldm_2[12]*.lib*"]
+
+# hand-off views of both levels after the ECO, committed under views/ and written again by make handoff-views
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.pins.csv"
+built = "build/handoff/*.pins.csv"
