@@ -1,28 +1,41 @@
 name,figure,value
 mre_cluster,bench_copies_per_cycle,6.67
-mre_cluster,cell_area_um2,2190.43
-mre_cluster,core_area_um2,93264.6
-mre_cluster,die_area_um2,94669.9
+mre_cluster,cell_area_um2,2236.19
+mre_cluster,core_area_um2,93738
+mre_cluster,die_area_um2,95128.8
 mre_cluster,excepted_endpoints,622
 mre_cluster,exceptions,17
-mre_cluster,hold_slack_ns,0.009391
+mre_cluster,hold_slack_ns,0.013074
 mre_cluster,max_delays_ns,1
 mre_cluster,period_ns,1
-mre_cluster,power_mw,294.746
-mre_cluster,setup_slack_ns,0.044552
+mre_cluster,power_mw,2.93877
+mre_cluster,setup_slack_ns,0.030486
 mre_cluster,synth_cells,7814
-mre_cluster,timed_endpoints,12055
-mre_cluster,wire_length_um,273736
+mre_cluster,timed_endpoints,12063
+mre_cluster,wire_length_um,284084
 mre_partition,bench_copies_per_cycle,6.67
-mre_partition,cell_area_um2,2638.24
-mre_partition,core_area_um2,7331.17
-mre_partition,die_area_um2,8990.61
+mre_partition,cell_area_um2,2633.21
+mre_partition,core_area_um2,8078.95
+mre_partition,die_area_um2,8952.35
 mre_partition,excepted_endpoints,0
 mre_partition,exceptions,4
-mre_partition,hold_slack_ns,0.007993
+mre_partition,hold_slack_ns,0.009097
 mre_partition,period_ns,1
-mre_partition,power_mw,36.4734
-mre_partition,setup_slack_ns,0.094087
+mre_partition,power_mw,36.4968
+mre_partition,setup_slack_ns,0.088005
 mre_partition,synth_cells,12130
 mre_partition,timed_endpoints,18650
-mre_partition,wire_length_um,105141
+mre_partition,wire_length_um,98879.8
+mre_partition_eco,bench_copies_per_cycle,6.67
+mre_partition_eco,cell_area_um2,2634.49
+mre_partition_eco,core_area_um2,8078.95
+mre_partition_eco,die_area_um2,8952.35
+mre_partition_eco,excepted_endpoints,0
+mre_partition_eco,exceptions,4
+mre_partition_eco,hold_slack_ns,0.010092
+mre_partition_eco,period_ns,1
+mre_partition_eco,power_mw,36.5079
+mre_partition_eco,setup_slack_ns,0.067712
+mre_partition_eco,synth_cells,12130
+mre_partition_eco,timed_endpoints,18650
+mre_partition_eco,wire_length_um,98915.8

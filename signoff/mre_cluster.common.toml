@@ -7,6 +7,8 @@ name = "mre_partition"
 lef = "$partition_views/mre_partition.lef"
 gds = "$partition_views/mre_partition.gds"
 lib = { slow = "$partition_views/mre_partition_slow.lib", typical = "$partition_views/mre_partition_typical.lib", fast = "$partition_views/mre_partition_fast.lib" }
+# the partition's own whole run on that GDS, stock or after the ECO
+report = "$partition_report"
 
 # one VDD and one VSS bump every 50 um in each direction, 16 um pads, four feed points on every M9 strap under a pad;
 # the two lists below are written by flow/cluster/bumps.tcl, and make cluster-signoff stops if they differ from its output

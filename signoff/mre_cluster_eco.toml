@@ -1,6 +1,7 @@
 include = ["signoff/mre_cluster.limits.toml", "signoff/mre_cluster.common.toml"]
 
 [vars]
+partition_report = "build/signoff/mre_partition_eco/report.json"
 partition_views = "build/cluster/flow/partition_eco"
 
 # the kit-update ECO: the stock sign-off's routed top, changed only by cell swaps, repair and routing, with the
