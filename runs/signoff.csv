@@ -8,11 +8,25 @@ mre_cluster,exceptions,17
 mre_cluster,hold_slack_ns,0.013074
 mre_cluster,max_delays_ns,1
 mre_cluster,period_ns,1
-mre_cluster,power_mw,2.93877
+mre_cluster,power_mw,294.913
 mre_cluster,setup_slack_ns,0.030486
 mre_cluster,synth_cells,7814
 mre_cluster,timed_endpoints,12063
 mre_cluster,wire_length_um,284084
+mre_cluster_eco,bench_copies_per_cycle,6.67
+mre_cluster_eco,cell_area_um2,2258.14
+mre_cluster_eco,core_area_um2,93738
+mre_cluster_eco,die_area_um2,95128.8
+mre_cluster_eco,excepted_endpoints,622
+mre_cluster_eco,exceptions,17
+mre_cluster_eco,hold_slack_ns,0.014376
+mre_cluster_eco,max_delays_ns,1
+mre_cluster_eco,period_ns,1
+mre_cluster_eco,power_mw,2.97713
+mre_cluster_eco,setup_slack_ns,0.003287
+mre_cluster_eco,synth_cells,7814
+mre_cluster_eco,timed_endpoints,12063
+mre_cluster_eco,wire_length_um,284567
 mre_partition,bench_copies_per_cycle,6.67
 mre_partition,cell_area_um2,2633.21
 mre_partition,core_area_um2,8078.95
