@@ -22,7 +22,7 @@ mre_cluster_eco,exceptions,17
 mre_cluster_eco,hold_slack_ns,0.014376
 mre_cluster_eco,max_delays_ns,1
 mre_cluster_eco,period_ns,1
-mre_cluster_eco,power_mw,2.97713
+mre_cluster_eco,power_mw,295.04
 mre_cluster_eco,setup_slack_ns,0.003287
 mre_cluster_eco,synth_cells,7814
 mre_cluster_eco,timed_endpoints,12063
