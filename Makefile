@@ -377,6 +377,7 @@ sim-checks-self-test:
 hierarchy-checks:
 	checks/flat_timing.sh
 	checks/flat_timing.sh --clock-tree
+	checks/view_gap.sh
 	python3 checks/ir_split.py
 	python3 checks/channels.py $(CLUSTER)/final.def --lef $(CLUSTER)/flow/partition/mre_partition.lef
 
