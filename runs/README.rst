@@ -110,3 +110,93 @@ A record of each run follows the table in its own file.
      - not recorded
      - ``t5_top_signoff.rst``
 
+   * - P4
+     - partition, pins 0.3 um deep
+     - GDS and whole sign-off
+     - +94.1 (sign-off)
+     - 0
+     - +8.0
+     - 0
+     - 0 (pass)
+     - not recorded
+     - ``p4_partition_pins.rst``
+   * - T6
+     - top, spine 36.18 um
+     - GDS and whole sign-off
+     - +44.6 (func SS, views)
+     - 0
+     - +9.4
+     - 1 gcell edge
+     - 0 (pass)
+     - not recorded
+     - ``t6_top_signoff.rst``
+   * - V1
+     - views against flat timing, on T6
+     - own check
+     - gap 34.6 ps, then 15.8 ps
+     - 
+     - gap 7.9 ps
+     - 
+     - 
+     - 
+     - ``v1_timing_view.rst``
+   * - P5
+     - partition, 106.27 x 84.24 um
+     - GDS and whole sign-off
+     - +88.0 (sign-off)
+     - 0
+     - +9.1
+     - 0
+     - 0 (pass)
+     - 4,951 (cells 2,633, macros 2,317)
+     - ``p5_partition_outline.rst``
+   * - T7
+     - top on P5, spine 36.18 um
+     - GDS
+     - +27.6 (router's estimate)
+     - 0
+     - not timed
+     - 1 gcell edge, 1 track
+     - 0 router violations
+     - not recorded
+     - ``t7_t8_spine.rst``
+   * - T8
+     - top on P5, spine 36.72 um
+     - GDS and whole sign-off
+     - +37.7 (func SS, views)
+     - 0
+     - +9.0
+     - 0
+     - 0 (pass)
+     - not recorded
+     - ``t7_t8_spine.rst``
+   * - T9
+     - top on P5's views from sign-off's extraction
+     - GDS and whole sign-off, stock kit
+     - +30.5 (func SS, views), +33.5 flat
+     - 0
+     - +13.1 (views), +11.3 flat
+     - 4 gcell edges, 4 tracks
+     - 0 (pass)
+     - 2,256 cells
+     - ``t9_stock_signoff.rst``
+   * - E1
+     - partition ECO on the updated kit
+     - GDS and whole sign-off
+     - +67.7 (sign-off)
+     - 0
+     - +10.1
+     - 0
+     - 0 (pass)
+     - 4,952 (cells 2,634, macros 2,317)
+     - ``e1_e2_kit_update_eco.rst``
+   * - E2
+     - top ECO on the updated kit
+     - GDS and whole sign-off
+     - +3.3 (func SS, views)
+     - 0
+     - +14.4
+     - as T9
+     - 0 (pass)
+     - 2,258 cells
+     - ``e1_e2_kit_update_eco.rst``

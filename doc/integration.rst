@@ -1,0 +1,360 @@
+Andkhoy-MRE integration notes
+=============================
+
+Andkhoy-MRE (``mre_cluster``) is the multicast replication engine of one switch pipeline.
+It takes one 40-bit descriptor per ``core_clk`` cycle from the ingress pipeline and releases
+48-bit copies for the pipeline's 64 egress ports on 16 valid/ready streams to the traffic
+manager. Its tables are written through an AHB-Lite slave on ``fab_clk``. The cluster is a
+hard macro that contains eight placed copies of the hardened partition ``mre_partition``,
+and the chip instantiates only the top level. Ports and behaviour are specified in the
+Andkhoy-MRE interface, and the floorplan, clocking and power budgets are derived in the
+Andkhoy-MRE design plan.
+
+The delivered design is the one after the kit-update ECO on the updated kit, from run E1 for
+the partition and run E2 for the top. Every figure below names the run that produced it. A
+figure that names P5 or T9 comes from the sign-off on the stock kit, which the ECO started
+from. The ECO moved no macro, partition pin or port, so the outline and the pin order are
+those of the stock layout. What the ECO changed is summarized in Kit-update ECO.
+
+Run E1 gives SIGNOFF PASS. The whole runs of the top, T9 and E2, passed every check but
+levels, because the sign-off command took the other partition run (stock or ECO) for each top
+and then counted no power for the partitions. Each top now names its partition's own run, and
+levels, power and ir pass on both. The README gives the verdict of the latest whole run.
+
+Hand-off files
+--------------
+
+``make handoff`` builds the views of both levels from the ECO databases into
+``build/handoff/``. The abstracts, timing models and pin-order files are small text files
+that chip integration reads directly, so they are also committed under ``views/``. Layouts,
+netlists, parasitics and the standalone constraints are only built.
+
+=============================  ==============================================  ================================
+File in ``build/handoff/``     Content                                         Committed as
+=============================  ==============================================  ================================
+``<level>.gds``                layout                                          not committed
+``<level>.lef``                abstract with pins and routed obstructions      ``views/<level>.lef``
+``<level>_<corner>.lib``       timing model, corner slow, typical or fast      ``views/<level>_<corner>.lib``
+``<level>.v``                  final netlist without supply pins               not committed
+``<level>.pg.v``               final netlist with ``VDD`` and ``VSS`` pins     not committed
+``<level>_<corner>.spef``      parasitics, corner SS, TT or FF                 not committed
+``<level>.<mode>.sdc``         standalone constraints, mode func or shift      not committed
+``<level>.pins.csv``           pin order                                       ``views/<level>.pins.csv``
+=============================  ==============================================  ================================
+
+``<level>`` is ``mre_partition`` or ``mre_cluster``. The chip needs the cluster's views. The
+partition's views are for flat timing across the hierarchy and for checking the cluster's
+GDS, which already contains the partition's layout.
+
+Each Liberty file is written in a session of its own, one corner at a time, from the level's
+functional SDC without the driving cell on the clock port. The clock tree is propagated
+with zero source latency, so every arc includes the level's own insertion delay. The scan
+arcs are kept (``scan_en`` and ``scan_mode`` are left free), so that the next level can
+time its chains through the macro in shift mode.
+
+The partition's timing models are written on sign-off's extraction of each corner (E1). With
+models written that way, the setup check at the partitions' ``rel_ready`` pins agrees with
+flat timing within 3.0 ps (T9). The cluster's timing models are written on the router's own
+extraction, which carries about 10% more capacitance than sign-off's. Their clock-to-output
+arcs can therefore be up to about 16 ps slow, which is pessimistic for setup and optimistic
+for hold at the neighbour. Run V1 measured this on the partition's models, with a hold error
+of up to 7.9 ps.
+
+The LEF abstract is written from the routed shapes, and its obstructions follow the routed
+wires. Each partition pin reaches 0.3 um into the outline, and the keep-outs that the
+partition's router held on M4 and M6 in front of its pins are left out, so the next level
+can reach every pin by a via (E1). The partition's supply pins are on M6, and the cluster's
+supply enters on its M9 mesh.
+
+The three SRAM masters (``fakeram7_256x32``, ``fakeram_256x64``, ``fakeregfile_128x64``)
+have no layout in the kit and stay empty cells in the GDS. They also have only typical
+timing, so the partition's internal paths to and from them are estimates. Every partition
+port is registered, so no port arc of either level passes through a macro.
+
+The netlist without supply pins leaves out taps, decaps and fillers and is meant for
+simulation and timing. The netlist with supply pins holds every cell and is meant for LVS
+and power analysis. No netlist or view holds any of the 108 cells that the updated kit bans
+(the weakest-drive SLVT cells, and the weakest XOR2, XNOR2 and ``HAxp5`` cells of every Vt).
+
+The SPEF files are the ECO sign-off's own extraction on the updated kit, in which M1 to M4
+carry 10% more capacitance than on the stock kit. The kit has one set of RC rules, so the
+three SPEF files of a level carry the same wire capacitance:
+
+===============  =========================  =========================
+Level            Stock kit                  Updated kit
+===============  =========================  =========================
+mre_partition    13.98 pF (P5)              14.96 pF (E1)
+mre_cluster      48.73 pF (T9)              52.28 pF (E2)
+===============  =========================  =========================
+
+The standalone SDC of each mode contains the constraints of ``constraints/`` with the
+reference to the mean register arrival replaced by the published latencies below, so it can
+be read without the layout database.
+
+The pin-order file has one row per pin bit with the columns ``pin``, ``direction``,
+``edge`` (N, S, E or W), ``layer``, ``order`` and ``position``. The order counts from 1 at
+the west end of the north and south edges and at the south end of the west and east edges.
+The position is the pin centre along its edge in um from the die's south-west corner.
+
+The partition's views are those of E1, which the top's ECO and its sign-off in E2 read. The
+cluster's views are written from the E2 database. E2 checks that the copies under ``views/``
+equal the ones that ``make handoff-views`` writes again.
+
+Port budgets and clock latencies
+--------------------------------
+
+Budgets are external delays at the SS corner, counted from the mean arrival of the port's
+clock at the level's registers at each corner, and not from the clock pin. Minimum delays
+are 0, inputs are driven by ``BUFx2_ASAP7_75t_L`` and outputs drive 4 fF. The full port list
+is in the Andkhoy-MRE interface under Top-level ports.
+
+=================================  ==========  ======  ======
+``mre_cluster`` ports              Clock       Input   Output
+=================================  ==========  ======  ======
+``desc_*``                         core_clk    400 ps  400 ps
+``rel_*``                          core_clk    550 ps  550 ps
+``ahb_*``                          fab_clk     1.8 ns  1.8 ns
+``scan_in``, ``scan_out``          core_clk    400 ps  100 ps
+``scan_fab_in``, ``scan_fab_out``  fab_clk     1.8 ns  1.8 ns
+``fab_rst_n``                      fab_clk     100 ps
+every port in shift mode           both        4.0 ns  4.0 ns
+=================================  ==========  ======  ======
+
+The scan budgets in the table apply in functional mode, where the chains carry nothing.
+``core_rst_n`` is asynchronous, and every path from it is bounded to 1.0 ns of delay,
+which leaves the gates that hold ``desc_ready`` and ``rel_valid`` low 600 ps and 450 ps
+inside. ``fab_rst_n`` is timed from the mean ``fab_clk`` arrival, because it also gates
+``ahb_hreadyout`` within the AHB output budget.
+
+The partition gives every spine-edge port 500 ps outside in both directions. Its release
+ports (``rel0_*``, ``rel1_*``) take 560 ps, which is the top's 550 ps plus 10 ps for the
+top's wire to the die edge. In shift mode every partition port takes 4.0 ns.
+
+A neighbour launches and captures against the published latencies, the mean register
+arrival behind the clock pin at each corner:
+
+=============  ===============  ========  ========  ========  ====
+Clock          Level            SS        TT        FF        Run
+=============  ===============  ========  ========  ========  ====
+``core_clk``   mre_cluster      371 ps    285 ps    237 ps    E2
+``fab_clk``    mre_cluster      135 ps    96 ps     75 ps     E2
+``core_clk``   mre_partition    186 ps    135 ps    105 ps    E1
+=============  ===============  ========  ========  ========  ====
+
+The release-ready inputs are the tightest ports of the top. The raised capacitance took 27 ps
+from their setup slack, and no port has slack to spare for a neighbour that misses its
+budget.
+
+================================  ===============================  ===============================
+Run                               Setup at SS                      Hold at FF
+================================  ===============================  ===============================
+T9, stock kit, partition views    +30.5 ps (``rel_ready[8]``)      +13.1 ps (``rel_ready[10]``)
+T9, stock kit, flat               +33.5 ps (``rel_ready[9]``)      +13.2 ps (``rel_ready[10]``)
+E2, updated kit, partition views  +3.3 ps (``rel_ready[8]``)       +14.4 ps (``rel_ready[11]``)
+================================  ===============================  ===============================
+
+Over the whole flat netlist of T9, the worst slack is +33.5 ps of setup at SS and +11.3 ps of
+hold at FF.
+
+Clock entry
+-----------
+
+``core_clk`` enters on M7 at the south-west corner, on the south edge 0.98 um from the west
+edge (E2), where the chip's clock spine ends. The cluster's own trunk climbs the west margin
+to the spine, and a balanced H-tree feeds the eight partitions. Insertion through the
+hierarchy counts from this pin and reaches 446.9 ps at SS with the late derate, with 76.2 ps
+of skew, against the limits of 595 ps and 100 ps (T9). Of that, the top's tree takes
+249.4 ps to the latest partition pin, the eight partition pins lie within 1.1 ps of each
+other, and the partition's own tree adds at most 197.5 ps with 23.4 ps of skew (T9). The ECO
+kept the clock tree as it was, and these figures through the hierarchy were measured on the
+stock kit. The chip's own delay to the pin is outside the limit.
+
+At the pin the chip's clock spine must deliver the following:
+
+* 1.0 GHz in functional mode and 100 MHz in shift mode.
+* An edge at least as fast as that of ``BUFx2_ASAP7_75t_L`` driving the pin, which is how
+  sign-off drove it. The pin's load is one ``BUFx16f_ASAP7_75t_L`` input (2.26 fF at SS)
+  and its short wire, 2.50 fF in all in the slow timing model (E2).
+* Jitter within the 30 ps setup and 10 ps hold uncertainty, the only clock margin that the
+  constraints hold.
+* An arrival that, with the published latency added, matches the clock at the neighbours'
+  port registers. Any offset comes out of the 400 ps and 550 ps budgets.
+
+``fab_clk`` enters on M4 on the west edge, 96.64 um from the south-west corner (E2). It
+needs no phase relation to ``core_clk``.
+
+Bumps and supply
+----------------
+
+The cluster takes its supply from the chip's bumps directly above it, through an M9 and M8
+mesh of 2.0 um straps at a pitch of 8.0 um for each rail. Each rail has a 16 um bump every
+50 um in both directions, and the VSS array is offset by half a pitch in x and y, so the two
+form a 25 um checkerboard centred on the die. This gives 36 VDD bumps (nine columns by four
+rows, the first at 14.52, 17.26 um) and 36 VSS bumps (nine by four, the first at 39.52,
+42.26 um). The static drop was computed with a source under every bump, four on each M9
+strap that the pad covers, 288 for each rail (E2). Each cluster must be placed where the
+chip's bump array falls on these positions.
+
+The cluster draws 295.0 mW at TT on the sustained workload, 36.5 mW for each partition (E1)
+and 3.0 mW in the top's cells (E2). This is an estimate, because the SRAM power rests on
+the models' stated figures.
+
+The static IR limit is 3% per rail (21 mV at the typical 0.7 V), shared between the levels
+because their drops add. The cluster's figures take the bump sources as ideal, so the
+chip's bumps, package and supply together may drop no more than what is left, at every bump
+of the cluster.
+
+======  ==============  ========  ========  ==================
+Rail    Partition (E1)  Top (E2)  Cluster   Left to the chip
+======  ==============  ========  ========  ==================
+VDD     0.46%           1.52%     1.97%     1.03% (7.2 mV)
+VSS     0.47%           1.46%     1.93%     1.07% (7.5 mV)
+======  ==============  ========  ========  ==================
+
+Scan
+----
+
+The cluster has eight core chains on ``core_clk`` and one fabric chain on ``fab_clk``.
+
+=================  =====  =================================================================
+Pin                Width  Use
+=================  =====  =================================================================
+``scan_en``        1      shift enable, also the test enable of every clock gate
+``scan_mode``      1      holds every macro's read and write enables low
+``scan_in``        8      core chain k enters at ``scan_in[k]``
+``scan_out``       8      core chain k leaves at ``scan_out[k]``
+``scan_fab_in``    1      fabric chain input
+``scan_fab_out``   1      fabric chain output
+=================  =====  =================================================================
+
+Core chain k runs from ``scan_in[k]`` through the four chains of ``u_part<k>`` (1,081 or
+1,082 flops each, 4,327 in all, E1), then a lockup latch and a top segment of 170 or 171
+flops to ``scan_out[k]`` (E2). The longest chain holds 4,498 flops, which take 45 us to load
+at 100 MHz. The fabric chain holds 238 flops (E2). A lockup latch stands wherever a chain
+changes clock branch, 59 in each partition (E1) and 42 in the top (E2), of which 38 are on
+the core chains and 4 on the fabric chain. The chains are stitched by location in layout, so
+their order and polarity come from the final netlist and not from the RTL.
+
+In shift mode ``scan_en`` and ``scan_mode`` are held at 1 and both clocks run at 100 MHz.
+Both resets must be held low while the chains shift, as the shift constraints assume and the
+scan shift simulation does. Every flop has at most a synchronous reset and ``scan_en``
+selects its scan input, so a low reset does not disturb the shift. With the reset pins low,
+``desc_ready`` and every ``rel_valid`` stay low and ``ahb_hreadyout`` stays high with OKAY,
+so the neighbours see no transfer during test. A capture cycle (``scan_en`` low with
+``scan_mode`` high) is covered by neither mode's constraints and is not timed. After test,
+both domains are reset as at power-up, and in functional mode ``scan_en`` and ``scan_mode``
+are held at 0.
+
+Resets
+------
+
+Both reset pins are asynchronous and active low, and each passes a two-flop synchronizer in
+its own domain. The clock of a domain must run while its reset is asserted, and each reset
+must be held low for at least four cycles of its clock. At power-up both are asserted, and
+they may be released in either order.
+
+==============  ========  =====================  ==================================================
+Pin             Clock     Synchronizer           Release
+==============  ========  =====================  ==================================================
+``core_rst_n``  core_clk  ``u_core_reset_sync``  logic leaves reset four edges after the pin rises,
+                                                 ``desc_ready`` rises 256 to 272 cycles after it
+``fab_rst_n``   fab_clk   ``u_fab_reset_sync``   ``ahb_hreadyout`` is low for at most three cycles
+                                                 after the pin rises
+==============  ========  =====================  ==================================================
+
+After a core reset every partition clears its group table in 256 cycles. The node tables
+keep their contents. ``desc_ready`` and STATUS[1] (core_ready) rise only once all eight
+clears have finished. A COMMAND write before then gets ERROR.
+
+Software brings the cluster up as follows:
+
+1. Release both resets.
+2. Poll STATUS until core_ready is 1.
+3. Write the node lists and then the group entries, polling busy after each command.
+4. Let the ingress pipeline send descriptors. A descriptor taken before its group is written
+   produces no copy and no error.
+
+A core reset alone discards every packet in flight. Every ``rel_valid`` falls with the pin,
+even on a copy that was offered and not taken, so the traffic manager must accept that drop.
+Software must then rewrite every group entry. A fabric reset alone leaves traffic running,
+and a command whose busy was still 1 may have to be issued again. Both cases are specified in
+the Andkhoy-MRE interface under Resets.
+
+``core_rst_n`` gates ``desc_ready`` and ``rel_valid`` directly, and ``fab_rst_n`` gates
+``ahb_hreadyout`` and ``ahb_hresp``. Each pin should therefore be released from a register
+on its own clock, so those outputs change within their budgets.
+
+Configuration registers
+-----------------------
+
+Each cluster decodes a 4 KiB window (``ahb_haddr[11:2]``) and serves aligned word accesses
+only. Reserved bits read 0 and are written as zero.
+
+======  =========  ===========  ===============================================  ===========
+Offset  Name       Access       Fields                                           Reset
+======  =========  ===========  ===============================================  ===========
+0x000   TABLE_SEL  RW           [8:0] index, [16] table (0 group, 1 node)        undefined
+0x004   WDATA_LO   RW           write data [31:0]                                undefined
+0x008   WDATA_HI   RW           write data [63:32], ignored for the group table  undefined
+0x00C   RDATA_LO   RO           last table read [31:0]                           undefined
+0x010   RDATA_HI   RO           last table read [63:32], 0 for the group table   undefined
+0x014   COMMAND    WO, reads 0  1 table write, 2 table read, 3 clear sticky
+                                errors, other values no effect
+0x018   STATUS     RO           [0] busy, [1] core_ready, [8] duplicate-port     0x0000_0000
+                                error, [9] walk-limit error
+other              reads 0      writes ignored
+======  =========  ===========  ===============================================  ===========
+
+STATUS reads 0x0000_0002 once the group tables have been cleared after a core reset.
+
+An access of another size than a word, and a COMMAND write while busy is 1 or core_ready is
+0, get a two-cycle ERROR response. The command protocol and the responses are in the
+Andkhoy-MRE interface under Configuration registers.
+
+The interface specifies the slave with ``ahb_hready`` looped back from ``ahb_hreadyout``,
+and the testbench checks only that case. On the chip's fabric, ``ahb_hready`` is the bus
+ready from the fabric's multiplexer, and each cluster has its own ``ahb_hsel``.
+
+Four clusters on the chip
+-------------------------
+
+The chip carries four pipelines and therefore four instances of ``mre_cluster``, one for
+the 64 egress ports of each pipeline. Each instance has its own clock, reset, AHB select and
+scan pins and sits under its own bumps. Each neighbour must meet the budgets under Port
+budgets and clock latencies, against the published latencies.
+
+======================  =============================  ================================================
+Neighbour               Edge (E2)                      Requirement
+======================  =============================  ================================================
+ingress pipeline        west, 110.17 to 116.08 um      ``desc_*`` with 400 ps outside
+traffic manager         north (streams 0 to 7),        ``rel_*`` with 550 ps outside, across the die
+                        south (streams 8 to 15)
+AHB fabric              west, 96.78 to 110.03 um       ``ahb_*`` with 1.8 ns outside on ``fab_clk``
+chip clock              south-west corner, south edge  as under Clock entry
+chip supply             bumps over the die             as under Bumps and supply
+test controller         west, 93.47 to 96.20 um        ``scan_*`` with 4.0 ns at 100 MHz
+======================  =============================  ================================================
+
+The west edge carries 158 pins on M4 at a pitch of 0.144 um, centred on the spine. From
+south to north they are the scan ports, the resets and ``fab_clk`` (96.35 to 96.64 um), the
+AHB port and the descriptor port (E2). Partition ``u_part<k>`` drives streams 2k
+(``rel0_*``) and 2k+1 (``rel1_*``). Each release stream has 50 pins on M5 directly above or
+below its partition's pins, and stream k and stream k+8 share an x range (E2):
+
+=======  ================  =======  ================
+Streams  x (um)            Streams  x (um)
+=======  ================  =======  ================
+0, 8     51.42 to 70.09    4, 12    280.38 to 299.05
+1, 9     88.86 to 108.40   5, 13    317.82 to 337.36
+2, 10    165.90 to 184.57  6, 14    394.86 to 413.53
+3, 11    203.34 to 222.88  7, 15    432.30 to 451.84
+=======  ================  =======  ================
+
+The die outline is 454.032 x 209.52 um (2.17:1, 95,129 um2). The partitions of
+106.272 x 84.24 um (8,952 um2) stand in two rows of four, 8.208 um apart, with the 36.72 um
+spine between the rows and a margin of 2.16 um to the die edge. The lower row is mirrored, so
+that each partition's north edge faces the die edge. Inside the partition the two node banks
+stand side by side in the north-west, facing each other across the walk channel, the group
+table is placed at the south-west corner, and the reorder windows lie along the north edge
+east of the banks. The LEF and pin-order files under ``views/`` hold every size and position
+given here.
