@@ -266,7 +266,8 @@ DR-8 and DR-9
 -------------
 
 Both are layout findings. The derivations are in the design plan under Floorplan and Clock
-plan, and the runs are recorded in ``runs/``. On the routed top of run T6 the spine carries
-68.3% of M4 and 63.9% of M6 at its busiest cut, and ``checks/flat_timing.sh --clock-tree``
-gives 449.4 ps of insertion at SS with the late derate and 77.1 ps of skew to every flop and
-macro clock pin (top share 248.8 ps, partition share 200.7 ps).
+plan, and the runs are recorded in ``runs/``. On the top of run T9 the spine carries 64.5% of
+M4 and 59.5% of M6 at its busiest cut, and ``checks/flat_timing.sh --clock-tree`` gives
+446.9 ps of insertion at SS with the late derate and 76.2 ps of skew to every flop and macro
+clock pin (top share 249.4 ps, partition share 197.5 ps). After the ECO (run E2) they are
+449.5 ps and 76.9 ps.
