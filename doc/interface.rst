@@ -187,8 +187,9 @@ Top-level ports
 Budgets are external input and output delays at the SS corner. They count from the mean
 arrival of the port's clock at the top's registers, at each corner, and not from the
 clock pin. A neighbouring block must therefore launch and capture its data against these
-latencies behind the clock pins, the mean arrival at the top's port registers in the routed
-top (sign-off run T6, with the late derate):
+latencies behind the clock pins, the mean arrival at the top's registers in the routed top
+as handed over, after the kit-update ECO (sign-off run E2; the stock top of run T9 gives
+368 and 235 ps for ``core_clk`` and 134 and 75 ps for ``fab_clk``):
 
 .. list-table::
    :header-rows: 1
@@ -198,11 +199,11 @@ top (sign-off run T6, with the late derate):
      - SS
      - FF
    * - ``core_clk``
-     - 365 ps
-     - 233 ps
+     - 371 ps
+     - 237 ps
    * - ``fab_clk``
-     - 142 ps
-     - 79 ps
+     - 135 ps
+     - 75 ps
 
 Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output drives 4 fF.
 

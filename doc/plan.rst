@@ -569,9 +569,10 @@ the macros' M4 pins. The partition's supply pins are on M6. The top adds M7 stra
 (0.544 um at a pitch of 10.8 um) and an M8 and M9 mesh of 2.0 um straps at a pitch of 8.0 um
 for each rail, which carry only power. The supplies enter from the chip's bumps, one VDD
 and one VSS bump every 50 um in each direction, each a 16 um pad. The two arrays form a
-checkerboard of 25 um centred on the die, which gives 45 VDD and 32 VSS bumps. With straps
-of 1.6 um at 12.5 um, VSS reached 2.04% at the top, over its share, and the widened mesh
-gives 1.15% on VDD and 1.27% on VSS (run T6).
+checkerboard of 25 um centred on the die, which gives 36 VDD and 36 VSS bumps on the present
+outline. With straps of 1.6 um at 12.5 um, VSS reached 2.04% at the top of run T5, over its
+share, and the widened mesh gives 1.52% on VDD and 1.46% on VSS at the top (run T9, and the
+same after the ECO).
 
 The static drop is computed at the typical supply of 0.7 V. The 3% limit (21 mV) is shared
 between the levels, since their drops add.
