@@ -830,7 +830,9 @@ Kit update
 The first sign-off uses the stock kit with its full cell list, and cells are restricted only
 for a reason found in a run. The late kit release is then applied at build time to a copy of
 the platform, and the routed databases of the stock sign-off are changed by an ECO on that copy.
-The ECO moves no macro, partition pin or port and changes no RTL.
+The ECO moves no macro, partition pin or port and changes no RTL. The stock sign-off's
+databases, which are the ECO's start, are those of runs P5 and T9, built from the layout inputs
+of commit 9a641a0, and ``make`` rebuilds them from that commit on.
 
 The release bans the weakest-drive SLVT cells and the weakest-drive XOR2 and XNOR2 cells of
 every Vt. Where its wording allows two readings, the stricter one is taken:
