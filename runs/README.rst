@@ -178,7 +178,7 @@ A record of each run follows the table in its own file.
      - +13.1 (views), +11.3 flat
      - 4 gcell edges, 4 tracks
      - 0 (pass)
-     - 2,256 cells
+     - 2,236 (top cells)
      - ``t9_stock_signoff.rst``
    * - E1
      - partition ECO on the updated kit
@@ -198,5 +198,5 @@ A record of each run follows the table in its own file.
      - +14.4
      - as T9
      - 0 (pass)
-     - 2,258 cells
+     - 2,258 (top cells)
      - ``e1_e2_kit_update_eco.rst``
