@@ -200,3 +200,13 @@ A record of each run follows the table in its own file.
      - 0 (pass)
      - 2,258 (top cells)
      - ``e1_e2_kit_update_eco.rst``
+   * - M1
+     - both levels, ``make signoff`` from a clean clone at ee2d478
+     - stock sign-off, ECO, ECO sign-off at the release bars, hand-off, own checks
+     - +30.5 stock, +3.3 after the ECO (top, func SS)
+     - 0
+     - +13.1 stock, +14.4 after the ECO (top, FF)
+     - as T9
+     - 0 (pass)
+     - as P5, T9, E1 and E2
+     - ``m1_make_signoff.rst``
