@@ -159,7 +159,7 @@ their versions and steps.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command (34.8 minutes on this machine from a clean clone at commit ee2d478, with `make signoff` running beside it; 10 of 10 steps passed): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan, ECO-check and kit-update self-tests |
+| `bash .ci/run` | the test command (17.5 minutes alone on this machine from a clean clone at commit 073f8aa with an empty HOME, 10 of 10 steps passed; 34.8 minutes at ee2d478 with `make signoff` running beside it): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan, ECO-check and kit-update self-tests |
 | `make signoff` | both levels from the netlist to GDS and their stock sign-off, then the top's stock sign-off and own checks beside the kit-update ECO of both levels with its sign-off at the release bars, the hand-off and the own checks after the ECO (125 minutes from a clean clone at commit ee2d478: four times SIGNOFF PASS, every own check passed, run M1) |
 | `make kit` | the updated kit, a changed copy of the platform in `build/kit` |
 | `make partition-eco cluster-eco` | the ECO of each level on its routed stock database |
