@@ -26,7 +26,7 @@ REPORTS := $(PARTITION)/flow/reports/asap7/mre_partition/base
 
 .PHONY: all synth partition-synth cluster-synth partition-place partition-abstract partition-equivalence \
   partition-scan partition-cts partition-grt partition-route partition-final partition-views partition-signoff \
-  model bench clean signoff cluster-signoff hierarchy-checks eco-hierarchy-checks view-gap view-gap-self-test pictures x-check scan-sim scan-sim-partition scan-sim-cluster sim-checks-self-test docs ci-bench-cluster ci-bench-partition ci-early-partition ci-early-cluster ci-floorplan FORCE
+  model bench clean signoff cluster-signoff hierarchy-checks eco-hierarchy-checks view-gap view-gap-self-test rc-correlation rc-correlation-self-test pictures x-check scan-sim scan-sim-partition scan-sim-cluster sim-checks-self-test docs ci-bench-cluster ci-bench-partition ci-early-partition ci-early-cluster ci-floorplan FORCE
 all: synth partition-place partition-abstract
 
 # a stamp holds the hash of its prerequisites' content and of the settings given, and is rewritten only
@@ -399,6 +399,19 @@ view-gap:
 
 view-gap-self-test:
 	checks/view_gap.sh --self-test
+
+# the router's global-route estimate on the layer values of flow/scripts/ against sign-off's extraction, each level
+# on both kits; every run is made before the target fails
+rc-correlation:
+	@failed=""; for level in mre_partition mre_cluster; do \
+	  ROUTER=$(ROUTER_EXE) checks/rc_correlation.sh --level $$level --corners "SS FF TT" \
+	    --layer-rc flow/scripts/layer_rc.tcl || failed="$$failed $$level"; \
+	  ROUTER=$(ROUTER_EXE) checks/rc_correlation.sh --level $$level --eco --corners "SS FF TT" \
+	    --layer-rc flow/scripts/layer_rc_eco.tcl || failed="$$failed $${level}_eco"; \
+	done; test -z "$$failed" || { echo "rc-correlation: failed:$$failed"; exit 1; }
+
+rc-correlation-self-test:
+	ROUTER=$(ROUTER_EXE) checks/rc_correlation.sh --self-test
 
 # every level from the netlist to GDS and the stock sign-off of each; then two lanes side by side: the top's
 # sign-off with the own checks of the stock design, and the kit-update ECO of each level with its sign-off at the
