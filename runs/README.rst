@@ -210,3 +210,13 @@ A record of each run follows the table in its own file.
      - 0 (pass)
      - as P5, T9, E1 and E2
      - ``m1_make_signoff.rst``
+   * - C1
+     - both levels, stock and ECO databases
+     - correlation of the router's wire estimate with sign-off's extraction
+     - estimate -8.5 before, +3.6 after, sign-off +3.3 (top ECO, func SS)
+     - not recorded
+     - +21.9 estimate after, +14.4 sign-off (top ECO, FF)
+     - as T9
+     - not run
+     - as P5, T9, E1 and E2
+     - ``c1_rc_correlation.rst``
