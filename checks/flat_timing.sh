@@ -20,6 +20,7 @@ placed=0
 report_only=0
 check=flat_timing
 clocks=""
+own_constraints=0
 
 usage() {
     cat <<EOF
@@ -29,6 +30,8 @@ Times mre_cluster flat, with every mre_partition copy linked as a module and
 its parasitics read under the copy's instance path.
 
   --clock-tree          report clock arrivals through the hierarchy instead (SS, func)
+  --budgets             compare each partition pin's slack, flat and in the partition alone, and
+                        derive the budgets that the partition's constraints must give its ports
   --placed              use the placed DEFs with estimated parasitics
   --top DIR             sign-off output of the top ($top_views)
   --platform DIR        kit platform with its Liberty, LEF and layer RC ($platform)
@@ -83,6 +86,10 @@ self_test() {
     expect 0 "PASS clock_tree" --clock-tree $good $constrained
     expect 1 "FAIL partition pins" --clock-tree --top $cases/skewed/mre_cluster \
         --partition $cases/good/mre_partition $constrained
+    expect 0 "PASS port_budgets" --budgets $good --constraints $cases/budgets_true
+    expect 1 "FAIL port_budgets: the partition's budgets are kinder than the top: func d max" --budgets $good \
+        --constraints $cases/budgets_kind
+    expect 1 "FAIL port_budgets: cannot run" --budgets $good --constraints $cases/constraints
     echo "self-test $([ $failed = 0 ] && echo PASS || echo FAIL): $((total - failed)) of $total cases"
     [ $failed = 0 ]
     exit
@@ -91,6 +98,7 @@ self_test() {
 while [ $# -gt 0 ]; do
     case $1 in
         --clock-tree) check=clock_tree; modes=func; corners=SS ;;
+        --budgets) check=port_budgets ;;
         --placed) placed=1 ;;
         --top) top_views=$2; shift ;;
         --platform) platform=$2; shift ;;
@@ -98,7 +106,7 @@ while [ $# -gt 0 ]; do
         --top-def) top_def=$2; shift ;;
         --partition-def) partition_def=$2; shift ;;
         --partition-lef) partition_lef=$2; shift ;;
-        --constraints) constraints=$2; shift ;;
+        --constraints) constraints=$2; own_constraints=1; shift ;;
         --modes) modes=$2; shift ;;
         --corners) corners=$2; shift ;;
         --clocks) clocks=$2; shift ;;
@@ -187,7 +195,7 @@ for mode in $modes; do
         # partitions' registers would join the mean clock arrival that the port budgets count from
         sdc=$constraints/$top_module.$mode.sdc
         resolved=0
-        if [ $placed = 0 ] && [ "$clocks" != ideal ]; then
+        if [ $placed = 0 ] && [ "$clocks" != ideal ] && [ $own_constraints = 0 ]; then
             sdc=$top_views/timing/$mode/$corner/effective.sdc
             resolved=1
         fi
@@ -260,8 +268,39 @@ set memories [get_lib_cells -filter is_memory */*]
 set_timing_derate -early 0.90 -cell_delay \$memories
 set_timing_derate -late 1.10 -cell_delay \$memories
 
+set level flat
+set table_file $session.pins.tsv
 source $root/checks/$check.tcl
 EOF
+        # the same pins in the partition alone, under its own resolved constraints
+        if [ $check = port_budgets ]; then
+            partition_sdc=$partition_views/timing/$mode/$corner/effective.sdc
+            [ $resolved = 0 ] && partition_sdc=$constraints/$partition_module.$mode.sdc
+            [ -f "$partition_sdc" ] || fail "$partition_sdc: no such file"
+            # the budgets are read from a copy, because a later sign-off run replaces the resolved constraints
+            cp "$partition_sdc" "${session}_partition.sdc" || fail "can't copy $partition_sdc"
+            partition_sdc=${session}_partition.sdc
+            read_partition_sdc="source $partition_sdc"
+            [ $resolved = 1 ] && read_partition_sdc="set_cmd_units -time ns; read_sdc $partition_sdc; set_cmd_units -time ps"
+            cat > "${session}_partition.tcl" <<EOF
+set mode $mode
+set corner $corner
+set partition_module $partition_module
+set level partition
+set table_file ${session}_partition.pins.tsv
+set budgets_sdc $partition_sdc
+set budgets_unit $([ $resolved = 1 ] && echo ns || echo ps)
+foreach library {$libraries} { read_liberty \$library }
+read_verilog $partition_views/layout/final.v
+link_design -no_black_boxes $partition_module
+read_spef $partition_views/parasitics/$spef_name.spef
+$read_partition_sdc
+set_operating_conditions -analysis_type on_chip_variation
+source $root/checks/port_budgets.tcl
+EOF
+            sta -no_init -no_splash -threads $threads -exit "${session}_partition.tcl" > "${session}_partition.log" 2>&1 ||
+                fail "the timer stopped on the partition in $mode $corner, see ${session}_partition.log"
+        fi
         echo "running $mode $corner, log in $session.log"
         sta -no_init -no_splash -threads $threads -exit "$session.tcl" > "$session.log" 2>&1
         status=$?
@@ -280,6 +319,14 @@ EOF
 done
 
 [ $check = clock_tree ] && fail "the session gave no verdict, see ${results[0]}"
+
+if [ $check = port_budgets ]; then
+    python3 "$root/checks/port_budgets.py" --out "$out" \
+        $(for log in "${results[@]}"; do echo "${log%.log}.pins.tsv ${log%.log}_partition.pins.tsv"; done)
+    status=$?
+    [ $status = 1 ] && [ $report_only = 1 ] && { echo "(report only, exit 0)"; exit 0; }
+    exit $status
+fi
 
 # slack table
 printf "\n%-6s %-6s %10s %12s %10s %12s\n" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"
