@@ -28,19 +28,65 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# spine edge
-set spine_ports {rst_n deal_* cfg_* push_* grant_* xo_* xi_* note_* retire_* scan_*}
-set_input_delay {*}$outside -max 500 [get_ports -filter "direction == input" $spine_ports]
-set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" $spine_ports]
-set_output_delay {*}$outside -max 500 [get_ports -filter "direction == output" $spine_ports]
-set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" $spine_ports]
+# port budgets outside the partition, max and min, from what the top's side of each port takes in the
+# assembled cluster (wire, port buffer, the top's logic and the clock offset between the levels) plus an
+# allowance of 20 ps on the maximum and 5 ps on the minimum. A maximum never falls below half the cycle, and a
+# minimum never rises above zero.
+proc port_budget {ports max min} {
+    upvar outside outside
+    foreach port [get_ports $ports] {
+        if {[get_property $port direction] eq "input"} {
+            set_input_delay {*}$outside -max $max $port
+            set_input_delay {*}$outside -min $min $port
+        } else {
+            set_output_delay {*}$outside -max $max $port
+            set_output_delay {*}$outside -min $min $port
+        }
+    }
+}
 
-# release edge
-# these ports take the top's 550 ps plus the top's wire to the die edge. The release edge lies 2 um inside the die and
-# the top's pins may sit up to 8 um aside, so the wire is at most 10 um, or 1.7 fF and 0.3 kohm. That costs an x2
-# driver about 5 ps at SS, and 10 ps is added.
-set release_ports {rel0_* rel1_*}
-set_input_delay {*}$outside -max 560 [get_ports -filter "direction == input" $release_ports]
-set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" $release_ports]
-set_output_delay {*}$outside -max 560 [get_ports -filter "direction == output" $release_ports]
-set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" $release_ports]
+# descriptors and table writes from the dispatcher and the configuration bridge
+port_budget {deal_desc[*]} 700 0
+port_budget {deal_seq[*]} 550 0
+port_budget deal_valid 500 0
+port_budget {cfg_index[*]} 680 0
+port_budget {cfg_wdata[*]} 720 -5
+port_budget cfg_table 660 0
+port_budget cfg_valid 670 0
+port_budget cfg_write 650 0
+port_budget {cfg_rdata[*]} 500 -10
+port_budget cfg_rvalid 500 0
+port_budget {cfg_error[*]} 740 0
+port_budget cfg_init_done 600 0
+
+# queue image and grants of the allocator
+port_budget {push_dest[*]} 710 0
+port_budget push_valid 670 0
+port_budget {grant_dest[*]} 500 0
+port_budget grant_valid 500 0
+
+# crossbar flits
+port_budget {xo_flit[*]} 740 0
+port_budget xo_valid 660 0
+port_budget {xi_flit[*]} 500 0
+port_budget xi_valid 500 0
+
+# notices and retire pointers
+port_budget {note_out_seq[*]} 500 -25
+port_budget note_out_valid 700 0
+port_budget {note_in_seq[*]} 690 0
+port_budget {note_in_valid[*]} 670 0
+port_budget {retire_ptr[*]} 600 -5
+
+# reset and scan
+port_budget rst_n 500 0
+port_budget {scan_in[*]} 740 0
+port_budget {scan_en scan_mode} 500 0
+port_budget {scan_out[*]} 500 0
+
+# release streams
+# the top's two hold buffers on rel_ready (56 ps at SS, 22 ps at FF in runs T9 and E2) are left out of its
+# budget, because its minimum now asks for that hold delay on the short branches inside the partition
+port_budget {rel0_ready rel1_ready} 590 -40
+port_budget {rel0_data[*] rel1_data[*]} 650 0
+port_budget {rel0_valid rel1_valid} 680 0

@@ -499,14 +499,192 @@ the pin to the first register, or from the last register to the pin.
 manager, and ``desc_ready`` takes the descriptor budget for the same reason.
 
 Every partition port is registered within 20 um of its pin, so the partition needs little
-of the cycle, and each crossing gets the rest in the top. The partition's own constraints
-give each port 0.5 ns outside and 0.5 ns inside. With the 30 ps uncertainty this leaves
-0.47 ns for the top's register and wire, enough for the longest crossing of about 400 um,
-from the dispatcher at the west end to ``u_part3`` and ``u_part7``. The release ports
-instead take the top's 0.55 ns plus 10 ps for the top's wire, 0.56 ns outside, which leaves
-0.41 ns inside the partition. The top's side of ``rel_ready`` in fact takes about 66 ps (its
-port buffer and two hold buffers, which the partition's later clock calls for at FF), so the
-top keeps that path positive with less margin than the partition shows (DR-20).
+of the cycle. Its budgets state what the assembled cluster takes outside each port: the top's
+wire, port buffer and logic, the other partition's share on a crossing between partitions,
+and the offset between the top's mean clock arrival and the partition's own. They are
+measured in flat timing of the signed-off cluster (``checks/flat_timing.sh --budgets``) as
+the budget at which the partition alone sees the same slack at the pin as the assembled
+cluster. The maximum comes from setup at SS and the minimum from hold at FF, both in the
+functional mode, over every pin of the class in all eight copies.
+
+Each maximum is the larger of runs T9 and E2 plus an allowance of 20 ps, rounded up to 10 ps,
+and never less than half the cycle. E2 is the larger almost everywhere, because the kit
+update's capacitance lengthens the top's long wires along the spine (up to 69 ps on
+``cfg_error``). The allowance covers the difference between the top's timing views and flat
+timing (5 ps) and leaves 15 ps for a later layout of the top. Each minimum is the smaller of the two runs less 5 ps for the
+view difference, rounded down to 5 ps and never above zero, so that a partition never relies on
+hold delay that the top may later remove. Shift mode keeps 4.0 ns and 0 ns on every port.
+
+.. list-table:: Partition budgets outside each port (ps)
+   :header-rows: 1
+   :widths: 34 18 12 18 12
+
+   * - Ports
+     - Top's side, max (T9 / E2)
+     - Budget max
+     - Top's side, min (T9 / E2)
+     - Budget min
+   * - ``deal_desc``
+     - 631 / 676
+     - 700
+     - 10 / 11
+     - 0
+   * - ``deal_seq``
+     - 505 / 522
+     - 550
+     - 62 / 64
+     - 0
+   * - ``deal_valid``
+     - 354 / 379
+     - 500
+     - 16 / 16
+     - 0
+   * - ``cfg_index``
+     - 620 / 660
+     - 680
+     - 16 / 16
+     - 0
+   * - ``cfg_wdata``
+     - 632 / 696
+     - 720
+     - 3 / 4
+     - -5
+   * - ``cfg_table``
+     - 623 / 636
+     - 660
+     - 68 / 69
+     - 0
+   * - ``cfg_valid``
+     - 603 / 648
+     - 670
+     - 60 / 61
+     - 0
+   * - ``cfg_write``
+     - 588 / 626
+     - 650
+     - 32 / 34
+     - 0
+   * - ``cfg_rdata``
+     - 199 / 200
+     - 500
+     - -3 / -2
+     - -10
+   * - ``cfg_rvalid``
+     - 317 / 318
+     - 500
+     - 88 / 91
+     - 0
+   * - ``cfg_error``
+     - 642 / 711
+     - 740
+     - 64 / 65
+     - 0
+   * - ``cfg_init_done``
+     - 546 / 571
+     - 600
+     - 41 / 45
+     - 0
+   * - ``push_dest``
+     - 672 / 690
+     - 710
+     - 91 / 93
+     - 0
+   * - ``push_valid``
+     - 614 / 642
+     - 670
+     - 95 / 96
+     - 0
+   * - ``grant_dest``
+     - 385 / 412
+     - 500
+     - 26 / 27
+     - 0
+   * - ``grant_valid``
+     - 302 / 312
+     - 500
+     - 32 / 33
+     - 0
+   * - ``xo_flit``
+     - 693 / 715
+     - 740
+     - 79 / 81
+     - 0
+   * - ``xo_valid``
+     - 628 / 639
+     - 660
+     - 114 / 119
+     - 0
+   * - ``xi_flit``
+     - 420 / 444
+     - 500
+     - 14 / 14
+     - 0
+   * - ``xi_valid``
+     - 395 / 409
+     - 500
+     - 27 / 27
+     - 0
+   * - ``note_out_seq``
+     - 162 / 200
+     - 500
+     - -16 / 4
+     - -25
+   * - ``note_out_valid``
+     - 640 / 673
+     - 700
+     - 20 / 19
+     - 0
+   * - ``note_in_seq``
+     - 599 / 670
+     - 690
+     - 21 / 25
+     - 0
+   * - ``note_in_valid``
+     - 620 / 648
+     - 670
+     - 23 / 24
+     - 0
+   * - ``retire_ptr``
+     - 561 / 580
+     - 600
+     - 3 / 3
+     - -5
+   * - ``rst_n``
+     - 126 / 127
+     - 500
+     - 12 / 13
+     - 0
+   * - ``scan_in``
+     - 686 / 714
+     - 740
+     - 15 / 17
+     - 0
+   * - ``rel0_ready`` ``rel1_ready``
+     - 621 / 624
+     - 590
+     - -11 / -11
+     - -40
+   * - ``rel0_data`` ``rel1_data``
+     - 622 / 622
+     - 650
+     - 35 / 35
+     - 0
+   * - ``rel0_valid`` ``rel1_valid``
+     - 652 / 656
+     - 680
+     - 44 / 44
+     - 0
+
+``rel_ready`` is the one class that sets the partition's worst path. In run E2 its top side at
+SS took 624 ps: the 550 ps budget outside the cluster, 34 ps of port buffer and wire, and 56 ps
+of two hold buffers on the wire from the port, less 16 ps by which the partition's registers
+are clocked after the top's mean arrival. The hold buffers were there because the partition's
+former minimum of 0 ps ignored the partition's later clock (at FF the assembled path needed
+their 22 ps). A hold buffer on that wire also delays the setup path, since the port feeds one
+partition pin, so the budget leaves them out: 568 ps at SS and -33 ps at FF without them, which
+gives 590 ps and -40 ps. The partition's own hold repair then puts the delay on its short
+branches, and the top's hold margin (15 ps) is below what the partition's view leaves at the
+pin, so the top adds none.
 
 Clock plan
 ----------

@@ -12,23 +12,137 @@ model = ["tb/macros/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
-# port budgets of the plan: the top's 0.55 ns plus its wire to the die edge on the release
-# streams, half the cycle on each side of every spine port
+# port budgets derived from the assembled cluster (the design plan, Port budgets): each SDC budget is at
+# least the maximum and at most the minimum given here, and every other port keeps half the cycle
 [[timing.port]]
-name = "rel0_*"
+name = "deal_desc*"
 modes = ["func"]
-input_ns = [0.0, 0.56]
-output_ns = [0.0, 0.56]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 4.0
+input_ns = [0.000, 0.700]
 
 [[timing.port]]
-name = "rel1_*"
+name = "deal_seq*"
 modes = ["func"]
-input_ns = [0.0, 0.56]
-output_ns = [0.0, 0.56]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 4.0
+input_ns = [0.000, 0.550]
+
+[[timing.port]]
+name = "cfg_index*"
+modes = ["func"]
+input_ns = [0.000, 0.680]
+
+[[timing.port]]
+name = "cfg_wdata*"
+modes = ["func"]
+input_ns = [-0.005, 0.720]
+
+[[timing.port]]
+name = "cfg_table"
+modes = ["func"]
+input_ns = [0.000, 0.660]
+
+[[timing.port]]
+name = "cfg_valid"
+modes = ["func"]
+input_ns = [0.000, 0.670]
+
+[[timing.port]]
+name = "cfg_write"
+modes = ["func"]
+input_ns = [0.000, 0.650]
+
+[[timing.port]]
+name = "cfg_rdata*"
+modes = ["func"]
+output_ns = [-0.010, 0.500]
+
+[[timing.port]]
+name = "cfg_error*"
+modes = ["func"]
+output_ns = [0.000, 0.740]
+
+[[timing.port]]
+name = "cfg_init_done"
+modes = ["func"]
+output_ns = [0.000, 0.600]
+
+[[timing.port]]
+name = "push_dest*"
+modes = ["func"]
+output_ns = [0.000, 0.710]
+
+[[timing.port]]
+name = "push_valid"
+modes = ["func"]
+output_ns = [0.000, 0.670]
+
+[[timing.port]]
+name = "xo_flit*"
+modes = ["func"]
+output_ns = [0.000, 0.740]
+
+[[timing.port]]
+name = "xo_valid"
+modes = ["func"]
+output_ns = [0.000, 0.660]
+
+[[timing.port]]
+name = "note_out_seq*"
+modes = ["func"]
+output_ns = [-0.025, 0.500]
+
+[[timing.port]]
+name = "note_out_valid"
+modes = ["func"]
+output_ns = [0.000, 0.700]
+
+[[timing.port]]
+name = "note_in_seq*"
+modes = ["func"]
+input_ns = [0.000, 0.690]
+
+[[timing.port]]
+name = "note_in_valid*"
+modes = ["func"]
+input_ns = [0.000, 0.670]
+
+[[timing.port]]
+name = "retire_ptr*"
+modes = ["func"]
+output_ns = [-0.005, 0.600]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.000, 0.740]
+
+[[timing.port]]
+name = "rel0_ready"
+modes = ["func"]
+input_ns = [-0.040, 0.590]
+
+[[timing.port]]
+name = "rel1_ready"
+modes = ["func"]
+input_ns = [-0.040, 0.590]
+
+[[timing.port]]
+name = "rel0_data*"
+modes = ["func"]
+output_ns = [0.000, 0.650]
+
+[[timing.port]]
+name = "rel1_data*"
+modes = ["func"]
+output_ns = [0.000, 0.650]
+
+[[timing.port]]
+name = "rel0_valid"
+modes = ["func"]
+output_ns = [0.000, 0.680]
+
+[[timing.port]]
+name = "rel1_valid"
+modes = ["func"]
+output_ns = [0.000, 0.680]
 
 [[timing.port]]
 name = "*"
