@@ -233,7 +233,8 @@ PARTITION_ECO := $(PARTITION)/flow/results/asap7/mre_partition/eco
 PARTITION_ECO_LOGS := $(PARTITION)/flow/logs/asap7/mre_partition/eco
 ECO_OUT := $(PARTITION)/eco
 ECO_SETTINGS = FLOW_VARIANT=eco PLATFORM_DIR=$(abspath $(KIT_OUT)) ECO_SWAPS=$(abspath $(KIT_OUT)/swaps.tsv)
-PARTITION_ECO_MARGINS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10
+# the ECO times the routed nets on their own extraction, so its repairs aim at zero slack
+PARTITION_ECO_MARGINS := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0
 
 .PHONY: partition-eco partition-eco-views partition-eco-signoff
 partition-eco: $(ECO_OUT)/final.def $(ECO_OUT)/final.gds $(ECO_OUT)/final.v $(ECO_OUT)/final.spef $(ECO_OUT)/synth.v \

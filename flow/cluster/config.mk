@@ -25,6 +25,13 @@ export PARTITION_TYPICAL_LIB ?= $(wildcard $(dir $(PARTITION_LEF))mre_partition_
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PARTITION_TYPICAL_LIB)
 export ASAP7_USE_VT = RVT LVT SLVT
 
+# the ECO estimates changed nets on layer values fitted to sign-off's extraction on the updated kit (run C1). The
+# stock layout keeps the platform's values, because no one set of layer values fits both the top's clock trunk and
+# its crowded spine, and the fitted ones read the crossbar paths up to 77 ps fast.
+ifeq ($(FLOW_VARIANT),eco)
+export LAYER_PARASITICS_FILE = $(CLUSTER_ROOT)/flow/scripts/layer_rc_eco.tcl
+endif
+
 # floorplan
 export CLUSTER_MARGIN = 2
 export CLUSTER_CHANNEL = 8
@@ -67,8 +74,10 @@ export PRE_CTS_TCL = $(CLUSTER_FLOW)/clock_trunk.tcl
 export POST_CTS_TCL = $(CLUSTER_FLOW)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLUSTER_CONSTRAINTS = $(SDC_FILE)
-# sign-off found hold at FF up to 15 ps worse than the flow's estimate after routing, on the release ready inputs
-export HOLD_SLACK_MARGIN = 25
+# the global-route estimate reads hold at FF up to 12 ps better than sign-off's extraction (run C1). The release
+# ready inputs get their hold delay inside the partitions, from their minimum budget, and a larger margin here would
+# put it back on the shared wire from the port, where it also delays the setup path.
+export HOLD_SLACK_MARGIN = 15
 
 # routing and finishing
 export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/final_rc.tcl

@@ -17,6 +17,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
+# wire estimates on layer values fitted to sign-off's extraction (run C1), which the platform's own overstate;
+# the ECO's values carry the updated kit's capacitance
+ifeq ($(FLOW_VARIANT),eco)
+export LAYER_PARASITICS_FILE = $(HOOKS)/layer_rc_eco.tcl
+else
+export LAYER_PARASITICS_FILE = $(HOOKS)/layer_rc.tcl
+endif
+
 # floorplan
 export OUTLINE_UTILIZATION = 53
 # one macro height and a little over, in steps of eight rows: with the node banks side by side the die comes near 2.2:1
@@ -47,6 +55,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets $(ROUTER_CTS_ARGS)
 export HOLD_SLACK_MARGIN = 10
+# the kit update's capacitance costs the release ready paths about 20 ps, so setup repair keeps that in hand
+export SETUP_SLACK_MARGIN = 20
 
 # routing and finishing
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/stage_timing.tcl

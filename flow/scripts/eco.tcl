@@ -23,6 +23,12 @@ foreach inst [standard_cells] {
 }
 puts "eco start: [dict size $start] standard cells"
 
+# extraction of the routed start on the updated rules. It comes ahead of the swaps, because a swapped master's pins
+# no longer meet every routed wire, and the extraction then keeps nothing.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_start.spef
+
 # one-for-one swaps of the banned cells
 set swaps {}
 set handle [open $::env(ECO_SWAPS)]
@@ -59,10 +65,21 @@ foreach inst [standard_cells] {
   }
 }
 
-# parasitics of a global route on the updated layer capacitance
+# parasitics of a global route on the updated layer capacitance. The routed nets then take the extraction of
+# their wires on the updated rules, and only nets that the repairs change fall back to the global route's estimate.
 source $::env(FASTROUTE_TCL)
 global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
+read_spef $::env(RESULTS_DIR)/6_0_start.spef
+
+# the port budgets count from the mean register arrival on these parasitics
+set ::clock_tree_built 1
+if { [info exists ::env(CLUSTER_CONSTRAINTS)] } {
+  source $::env(CLUSTER_CONSTRAINTS)
+} else {
+  source $::env(CONSTRAINTS_FILE)
+}
+set_propagated_clock [all_clocks]
 puts "eco timing after the swaps"
 report_worst_slack -max
 report_worst_slack -min
