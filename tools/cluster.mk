@@ -131,7 +131,7 @@ CLUSTER_ECO_LOGS := $(CLUSTER_BUILD)/flow/logs/asap7/mre_cluster/eco
 CLUSTER_ECO_VIEWS := $(CLUSTER_BUILD)/flow/partition_eco
 CLUSTER_ECO_OUT := $(CLUSTER_BUILD)/eco
 CLUSTER_ECO_SETTINGS = FLOW_VARIANT=eco PLATFORM_DIR=$(abspath $(KIT_OUT)) ECO_SWAPS=$(abspath $(KIT_OUT)/swaps.tsv) \
-	ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=25
+	ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5
 
 .PHONY: cluster-eco cluster-eco-signoff
 cluster-eco: ECO_DONT_USE = $(strip $(file < $(KIT_OUT)/banned_cells.txt))
