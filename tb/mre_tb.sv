@@ -1889,9 +1889,70 @@ module mre_tb;
     end
   endtask
 
+  // An engine holds four packets from walk end to notice. In a burst of 32 from idle, engine 0
+  // gets packets 0, 8, 16 and 24. Packet 0 leaves eight copies in its queue for u_part6, which
+  // the other engines keep busy, so its notice is late. Packets 8, 16 and 24 then walk back to
+  // back, each with one copy for port 21 in the last entry of its node. Every packet up to 24 has
+  // a copy there, so port 21 needs no notice and releases packets 8 to 24 in consecutive cycles.
+  // An engine that waited for the first notice at its third or fourth walk end would leave a gap
+  // in that run. With queues of depth 2 that notice returns in time, and no gap shows.
+  task automatic engine_capacity();
+    int_queue_t ports;
+    logic [8:0] node;
+    int         first_packet;
+    int         group;
+    int         span;
+    ports = {21};
+    write_group(24, ports);
+    ports = {ports, port_range(48, 55)};
+    write_group(25, ports);
+    ports = {21, 48, 49, 50, 51};
+    write_group(26, ports);
+    write_group(27, port_range(48, 55));
+    node = take_node();
+    table_write(NODE_TABLE, node, make_node(24'd0, make_entry(1'b1, 6'd21, random32(RNG_TEST)[16:0]), 9'd0, 1'b1));
+    table_write(GROUP_TABLE, 9'd28, {32'd0, make_group(1'b1, node)});
+    set_ready(100);
+    wait_ready();
+
+    // packet n goes to engine n mod 8
+    model_start("engine_capacity");
+    first_packet = packets;
+    for (int n = 0; n < IN_FLIGHT_LIMIT; n++) begin
+      if (n == 0)
+        group = 25;
+      else if (n % 8 == 0)
+        group = 28;
+      else if (n < 8)
+        group = 26;
+      else if (n < 24)
+        group = 24;
+      else
+        group = 27;
+      send(group, 3'(n), 1'b0, 6'd0);
+    end
+    wait_accepts(IN_FLIGHT_LIMIT, 200);
+    drain("four packets at one engine", 1000);
+    model_on = 1'b0;
+    for (int n = 0; n < IN_FLIGHT_LIMIT; n++)
+      if (model_engine[first_packet + n] != n % 8) begin
+        fail($sformatf("bench fault: the deal model gives packet %0d of the capacity burst to engine %0d",
+                       n, model_engine[first_packet + n]));
+        break;
+      end
+
+    span = int'(packet_out_cycle[first_packet + 24] - packet_out_cycle[first_packet + 8]);
+    if (span > 16)
+      fail($sformatf("engine_capacity: port 21 took %0d cycles from packet 8 to packet 24, which engine 0 walked back to back (16 expected)",
+                     span));
+    $display("engine_capacity: port 21 released packets 8 to 24 in %0d cycles, packet 24 in cycle %0d, the last copy of packet 0 in cycle %0d",
+             span + 1, packet_out_cycle[first_packet + 24], packet_out_cycle[first_packet]);
+  endtask
+
   task automatic run_release_order();
     int_queue_t ports;
     set_ready(100);
+    engine_capacity();
 
     // every port, then two or three ports of each stream in turn
     write_group(0, port_range(0, 63));
