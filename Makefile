@@ -199,24 +199,38 @@ $(PARTITION)/final.spef: $(SCAN)/6_final.odb
 	cp $(SCAN)/6_final.spef $@
 
 $(eval $(call layout_view,final_abstract,scan_6_final,flow/scripts/final_abstract.tcl))
-$(eval $(call layout_view,final_timing_view,scan_6_final,flow/scripts/final_timing_view.tcl $(PARTITION_SDC)))
+$(eval $(call layout_view,final_timing_view,scan_6_final,flow/scripts/final_timing_view.tcl \
+  flow/scripts/parasitic_annotation.tcl $(PARTITION_SDC)))
 
 $(PARTITION)/final.lef: $(STAMPS)/final_abstract.hash | $(SCAN)/6_final.odb
 	$(call layout_script,partition,flow/scripts/final_abstract.tcl,$(PARTITION_SDC),FLOW_VARIANT=scan)
 	cp $(SCAN)/mre_partition.lef $@
 
-# each view is timed on sign-off's extraction of its corner, so the partition's sign-off comes first
+# each view is timed on sign-off's extraction of its corner. An extraction-only run gives it in a folder of its
+# own, so that the views, and the top's layout after them, need not wait for the level's whole sign-off, which
+# empties its folder when it starts.
 view_corner = $(if $(filter slow,$1),SS,$(if $(filter fast,$1),FF,TT))
-PARTITION_PARASITICS := $(BUILD)/signoff/mre_partition/parasitics
+PARTITION_EXTRACTION := $(BUILD)/signoff/mre_partition_extraction
 
-# the views wait for a sign-off run's parasitics, but not for its verdict, which make signoff reports on its own
-$(PARTITION_PARASITICS)/%.spef:
-	-$(MAKE) --no-print-directory partition-signoff
-	@test -f $@
+# $(call extraction,configuration,folder)
+define extraction
+	signoff run $1 --only parasitics -j $(THREADS) --out $2
+	@for corner in SS TT FF; do test -s $2/parasitics/$$corner.spef || \
+	  { echo "$2/parasitics/$$corner.spef: not written"; exit 1; }; done
+	@touch $2/parasitics.done
+endef
 
-$(PARTITION)/final_%.lib: $(STAMPS)/final_timing_view.hash | $(SCAN)/6_final.odb $(PARTITION_PARASITICS)/SS.spef
+$(STAMPS)/extraction.hash: $(STAMPS)/scan_6_final.hash signoff/mre_partition.toml signoff/mre_partition.common.toml FORCE
+	$(call content_stamp)
+
+$(PARTITION_EXTRACTION)/parasitics.done: $(STAMPS)/extraction.hash | $(PARTITION)/synth.v $(PARTITION)/final.def \
+  $(PARTITION)/final.gds
+	$(call extraction,signoff/mre_partition.toml,$(PARTITION_EXTRACTION))
+
+$(PARTITION)/final_%.lib: $(STAMPS)/final_timing_view.hash $(PARTITION_EXTRACTION)/parasitics.done | $(SCAN)/6_final.odb
 	$(call layout_script,partition,flow/scripts/final_timing_view.tcl,$(PARTITION_SDC),FLOW_VARIANT=scan CORNERS=$* \
-	  RUN_LOG_NAME_STEM=final_timing_view_$* TIMING_VIEW_SPEF=$(abspath $(PARTITION_PARASITICS))/$(call view_corner,$*).spef)
+	  RUN_LOG_NAME_STEM=final_timing_view_$* \
+	  TIMING_VIEW_SPEF=$(abspath $(PARTITION_EXTRACTION))/parasitics/$(call view_corner,$*).spef)
 	cp $(SCAN)/mre_partition_$*.lib $@
 
 $(PARTITION)/routed.png: $(PARTITION)/final.def flow/scripts/routed_picture.tcl
@@ -289,16 +303,25 @@ $(ECO_OUT)/final.lef: $(PARTITION_ECO)/6_final.odb flow/scripts/final_abstract.t
 	$(call layout_script,partition,flow/scripts/final_abstract.tcl,$(PARTITION_SDC),$(ECO_SETTINGS))
 	cp $(PARTITION_ECO)/mre_partition.lef $@
 
-$(BUILD)/signoff/mre_partition_eco/parasitics/%.spef:
-	-$(MAKE) --no-print-directory partition-eco-signoff
-	@test -f $@
+PARTITION_ECO_EXTRACTION := $(BUILD)/signoff/mre_partition_eco_extraction
 
-$(ECO_OUT)/final_%.lib: $(PARTITION_ECO)/6_final.odb flow/scripts/final_timing_view.tcl $(PARTITION_SDC) \
-  | $(BUILD)/signoff/mre_partition_eco/parasitics/SS.spef
+$(PARTITION_ECO_EXTRACTION)/parasitics.done: $(ECO_OUT)/final.def $(ECO_OUT)/final.gds $(ECO_OUT)/synth.v \
+  $(KIT_OUT)/banned_cells.txt signoff/mre_partition_eco.toml signoff/mre_partition.common.toml | $(ECO_OUT)/start.def
+	$(call extraction,signoff/mre_partition_eco.toml,$(PARTITION_ECO_EXTRACTION))
+
+$(ECO_OUT)/final_%.lib: $(PARTITION_ECO)/6_final.odb flow/scripts/final_timing_view.tcl flow/scripts/parasitic_annotation.tcl \
+  $(PARTITION_SDC) $(PARTITION_ECO_EXTRACTION)/parasitics.done
 	$(call layout_script,partition,flow/scripts/final_timing_view.tcl,$(PARTITION_SDC),$(ECO_SETTINGS) CORNERS=$* \
 	  RUN_LOG_NAME_STEM=final_timing_view_$* \
-	  TIMING_VIEW_SPEF=$(abspath $(BUILD)/signoff/mre_partition_eco/parasitics)/$(call view_corner,$*).spef)
+	  TIMING_VIEW_SPEF=$(abspath $(PARTITION_ECO_EXTRACTION))/parasitics/$(call view_corner,$*).spef)
 	cp $(PARTITION_ECO)/mre_partition_$*.lib $@
+
+# the top's ECO views wait only for the extraction of the top's ECO layout, which make cluster-eco writes
+CLUSTER_ECO_EXTRACTION := $(BUILD)/signoff/mre_cluster_eco_extraction
+
+$(CLUSTER_ECO_EXTRACTION)/parasitics.done: $(abspath $(CLUSTER)/eco/final.def $(CLUSTER)/eco/final.gds $(CLUSTER)/eco/synth.v) \
+  $(KIT_OUT)/banned_cells.txt signoff/mre_cluster_eco.toml signoff/mre_cluster.common.toml | $(abspath $(CLUSTER)/eco/start.def)
+	$(call extraction,signoff/mre_cluster_eco.toml,$(CLUSTER_ECO_EXTRACTION))
 
 # the ECO's own check against the stock database, then the sign-off of the changed kit
 partition-eco-signoff: partition-eco

@@ -15,6 +15,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # which made the view's outputs up to 16 ps slower than flat timing
 if { [info exists ::env(TIMING_VIEW_SPEF)] } {
   read_spef $::env(TIMING_VIEW_SPEF)
+
+  # a loaded net missing from that extraction would be timed with no wire at all, so no view is written
+  source [file dirname [info script]]/parasitic_annotation.tcl
+  set unannotated [unannotated_loaded_drivers]
+  if { [llength $unannotated] } {
+    error "[llength $unannotated] loaded nets have no parasitics in $::env(TIMING_VIEW_SPEF), first at [lindex $unannotated 0]"
+  }
+  puts "timing view: every loaded net is annotated from $::env(TIMING_VIEW_SPEF)"
 } else {
   read_spef $::env(RESULTS_DIR)/6_final.spef
 }
