@@ -158,19 +158,28 @@ cluster-eco-signoff:
 	  --banned $(KIT_OUT)/banned_cells.txt --swaps $(KIT_OUT)/swaps.tsv
 	signoff run signoff/mre_cluster_eco.toml $(ECO_SIGNOFF_FLAGS) --out $(CURDIR)/build/signoff/mre_cluster_eco
 
-# the top's own views after the ECO, each Liberty file written in a session with one corner
+# the top's own views after the ECO, each Liberty file written in a session with one corner, on sign-off's
+# extraction of that corner; make cluster-eco writes the DEF again, and the extraction and views follow it
 .PHONY: cluster-eco-views
-cluster-eco-views: CLUSTER_LEF = $(CLUSTER_ECO_VIEWS)/mre_partition.lef
-cluster-eco-views:
-	@test -f $(CLUSTER_ECO_RESULTS)/6_final.odb || { echo "cluster-eco-views: the top's ECO has not run"; exit 1; }
+cluster-eco-views: $(CLUSTER_ECO_OUT)/final.lef $(CLUSTER_ECO_OUT)/final_slow.lib $(CLUSTER_ECO_OUT)/final_fast.lib \
+  $(CLUSTER_ECO_OUT)/final_typical.lib
+
+$(CLUSTER_ECO_OUT)/final.lef $(CLUSTER_ECO_OUT)/final_%.lib: CLUSTER_LEF = $(CLUSTER_ECO_VIEWS)/mre_partition.lef
+
+$(CLUSTER_ECO_OUT)/final.def $(CLUSTER_ECO_OUT)/final.gds $(CLUSTER_ECO_OUT)/synth.v $(CLUSTER_ECO_OUT)/start.def:
+	@echo "$@: the top's ECO has not run (make cluster-eco)"; exit 1
+
+$(CLUSTER_ECO_OUT)/final.lef: $(CLUSTER_ECO_OUT)/final.def flow/scripts/final_abstract.tcl
 	$(call cluster_flow,run RUN_SCRIPT=$(CURDIR)/flow/scripts/final_abstract.tcl RUN_LOG_NAME_STEM=final_abstract \
 	  $(CLUSTER_ECO_SETTINGS))
-	cp $(CLUSTER_ECO_RESULTS)/mre_cluster.lef $(CLUSTER_ECO_OUT)/final.lef
-	for corner in slow fast typical; do \
-	  $(CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/final_timing_view.tcl RUN_LOG_NAME_STEM=final_timing_view_$$corner \
-	    $(CLUSTER_ECO_SETTINGS) CORNERS=$$corner >> $(CLUSTER_LOG) 2>&1 || exit 1; \
-	  cp $(CLUSTER_ECO_RESULTS)/mre_cluster_$$corner.lib $(CLUSTER_ECO_OUT)/final_$$corner.lib; \
-	done
+	cp $(CLUSTER_ECO_RESULTS)/mre_cluster.lef $@
+
+$(CLUSTER_ECO_OUT)/final_%.lib: $(CLUSTER_ECO_OUT)/final.def $(CLUSTER_ECO_EXTRACTION)/parasitics.done \
+  flow/scripts/final_timing_view.tcl flow/scripts/parasitic_annotation.tcl $(CLUSTER_SDC)
+	$(call cluster_flow,run RUN_SCRIPT=$(CURDIR)/flow/scripts/final_timing_view.tcl RUN_LOG_NAME_STEM=final_timing_view_$* \
+	  $(CLUSTER_ECO_SETTINGS) CORNERS=$* \
+	  TIMING_VIEW_SPEF=$(abspath $(CLUSTER_ECO_EXTRACTION))/parasitics/$(call view_corner,$*).spef)
+	cp $(CLUSTER_ECO_RESULTS)/mre_cluster_$*.lib $@
 
 # netlists of the top after the ECO, with and without supply pins
 .PHONY: cluster-eco-netlists
