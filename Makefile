@@ -423,37 +423,59 @@ view-gap:
 view-gap-self-test:
 	checks/view_gap.sh --self-test
 
-# every level from the netlist to GDS and the stock sign-off of each; then two lanes side by side: the top's
-# sign-off with the own checks of the stock design, and the kit-update ECO of each level with its sign-off at the
-# release bars, the hand-off and the own checks after the ECO. A lane goes on past a failing step so that it
+# make signoff: the partition from its netlist to GDS and its timing views, which wait only for an extraction-only
+# run. Then two lanes side by side: the partition's whole sign-off, and the top's layout. Then two more: the top's
+# sign-off with the own checks of the stock design, and the kit-update ECO with its sign-off at the release bars, the
+# hand-off and the own checks after the ECO. Inside the ECO lane the partition's whole sign-off runs beside the top's
+# ECO and views, and the top's sign-off waits for both, since its levels check reads the partition's run. Each lane
+# calls only targets whose files no other lane writes at that time. A lane goes on past a failing step so that it
 # reports every miss, and make signoff fails if any step failed.
 ECO_SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/make_signoff
 define signoff_lane
-	@failed=""; for step in $2; do \
+	@mkdir -p $(SIGNOFF_LOG); failed=""; for step in $2; do \
 	  echo "make signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	echo "$$failed" > $(SIGNOFF_LOG)/$1.failed
 endef
 
-.PHONY: signoff signoff-stock signoff-eco
+# $(call side_by_side,target,target): two lanes at once, each with its own log
+define side_by_side
+	@$(MAKE) --no-print-directory $1 > $(SIGNOFF_LOG)/$1.log 2>&1 & \
+	$(MAKE) --no-print-directory $2 > $(SIGNOFF_LOG)/$2.log 2>&1; wait; \
+	tail -n 3 $(SIGNOFF_LOG)/$1.log $(SIGNOFF_LOG)/$2.log
+endef
+
+.PHONY: signoff signoff-partition signoff-top signoff-stock signoff-eco signoff-eco-partition signoff-eco-top
 signoff:
 	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
-	$(call signoff_lane,layout,partition-signoff partition-views cluster-gds)
-	@$(MAKE) --no-print-directory signoff-stock > $(SIGNOFF_LOG)/stock.log 2>&1 & \
-	$(MAKE) --no-print-directory signoff-eco > $(SIGNOFF_LOG)/eco.log 2>&1; wait; \
-	tail -n 5 $(SIGNOFF_LOG)/stock.log $(SIGNOFF_LOG)/eco.log; \
-	failed="$$(cat $(SIGNOFF_LOG)/*.failed | tr -s ' \n' ' ')"; \
+	$(call signoff_lane,layout,partition-views)
+	$(call side_by_side,signoff-partition,signoff-top)
+	$(call side_by_side,signoff-stock,signoff-eco)
+	@failed="$$(cat $(SIGNOFF_LOG)/*.failed | tr -s ' \n' ' ')"; \
 	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+signoff-partition:
+	$(call signoff_lane,partition,partition-signoff)
+
+signoff-top:
+	$(call signoff_lane,top,cluster-gds)
 
 signoff-stock:
 	$(call signoff_lane,stock,cluster-signoff x-check scan-sim hierarchy-checks)
 
 signoff-eco:
-	$(call signoff_lane,eco,"partition-eco-signoff ECO_SIGNOFF_FLAGS=--release" partition-eco-views cluster-eco \
-	  handoff-views "cluster-eco-signoff ECO_SIGNOFF_FLAGS=--release" handoff eco-hierarchy-checks)
+	$(call signoff_lane,eco,partition-eco-views)
+	$(call side_by_side,signoff-eco-partition,signoff-eco-top)
+	$(call signoff_lane,eco-release,"cluster-eco-signoff ECO_SIGNOFF_FLAGS=--release" handoff eco-hierarchy-checks)
+
+signoff-eco-partition:
+	$(call signoff_lane,eco-partition,"partition-eco-signoff ECO_SIGNOFF_FLAGS=--release")
+
+signoff-eco-top:
+	$(call signoff_lane,eco-top,cluster-eco handoff-views)
 
 cluster-signoff:
 	@grep '^sources' signoff/mre_cluster.common.toml | diff -q - $(CLUSTER)/power_sources.toml > /dev/null || \
