@@ -26,7 +26,7 @@ REPORTS := $(PARTITION)/flow/reports/asap7/mre_partition/base
 
 .PHONY: all synth partition-synth cluster-synth partition-place partition-abstract partition-equivalence \
   partition-scan partition-cts partition-grt partition-route partition-final partition-views partition-signoff \
-  model bench clean signoff cluster-signoff hierarchy-checks eco-hierarchy-checks view-gap view-gap-self-test pictures x-check scan-sim scan-sim-partition scan-sim-cluster sim-checks-self-test docs ci-bench-cluster ci-bench-partition ci-early-partition ci-early-cluster ci-floorplan FORCE
+  model bench clean signoff cluster-signoff hierarchy-checks eco-hierarchy-checks view-gap view-gap-eco view-gap-self-test port-gap port-gap-self-test pictures x-check scan-sim scan-sim-partition scan-sim-cluster sim-checks-self-test docs ci-bench-cluster ci-bench-partition ci-early-partition ci-early-cluster ci-floorplan FORCE
 all: synth partition-place partition-abstract
 
 # a stamp holds the hash of its prerequisites' content and of the settings given, and is rewritten only
@@ -415,13 +415,28 @@ eco-hierarchy-checks:
 	python3 checks/channels.py $(CLUSTER)/eco/final.def --lef $(CLUSTER)/flow/partition_eco/mre_partition.lef
 	python3 checks/slvt_share.py $(ECO_OUT)/final.def
 	python3 checks/slvt_share.py $(CLUSTER)/eco/final.def
+	$(MAKE) --no-print-directory view-gap-eco
+	$(MAKE) --no-print-directory port-gap
 
-# the partition's timing views against flat timing at every partition pin, on sign-off's netlists and parasitics
+# the partition's timing views against flat timing at every partition pin, on sign-off's netlists and parasitics,
+# of the stock design and after the ECO
 view-gap:
 	checks/view_gap.sh
 
+view-gap-eco:
+	checks/view_gap.sh --platform $(KIT_OUT) --top $(BUILD)/signoff/mre_cluster_eco \
+	  --partition $(BUILD)/signoff/mre_partition_eco --views $(CLUSTER)/flow/partition_eco --out $(BUILD)/checks/view_gap_eco
+
 view-gap-self-test:
 	checks/view_gap.sh --self-test
+
+# the top's own timing views under views/ against flat timing at the top's ports, after the ECO
+port-gap:
+	checks/port_gap.sh --platform $(KIT_OUT) --top $(BUILD)/signoff/mre_cluster_eco \
+	  --partition $(BUILD)/signoff/mre_partition_eco --views views --out $(BUILD)/checks/port_gap
+
+port-gap-self-test:
+	checks/port_gap.sh --self-test
 
 # make signoff: the partition from its netlist to GDS and its timing views, which wait only for an extraction-only
 # run. Then two lanes side by side: the partition's whole sign-off, and the top's layout. Then two more: the top's

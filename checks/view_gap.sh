@@ -29,6 +29,7 @@ and compares the slack at each partition pin.
   --top DIR          sign-off output of the top, with layout/final.odb ($top_views)
   --partition DIR    sign-off output of the partition ($partition_views)
   --views DIR        folder of the timing views, final_ROLE.lib or $partition_module""_ROLE.lib ($timing_views)
+  --platform DIR     kit platform with its Liberty ($platform)
   --constraints DIR  folder of $top_module.func.sdc ($constraints)
   --corners LIST     ($corners)
   --limit PS         largest allowed difference on the worst paths of a class ($limit)
@@ -106,15 +107,24 @@ EOF
     exit
 }
 
-# libraries by corner, taking sign-off's edited copy of a library where it made one
+# libraries by corner, taking sign-off's edited copy of a library where it made one. The copy lies under the
+# library's real path, which differs between checkouts, so a copy of the same name is taken where that is unique.
 standard_libraries() {
-    local corner=$1 copies=$2 group vt found copy
+    local corner=$1 copies=$2 group vt found copy matches
     for group in AO_211120 INVBUF_220122 OA_211120 SEQ_220123 SIMPLE_211120; do
         for vt in LVT RVT SLVT; do
             found=$(ls "$platform"/lib/NLDM/asap7sc7p5t_${group%_*}_${vt}_${corner}_nldm_${group#*_}.lib* 2>/dev/null | head -1)
             [ -n "$found" ] || return 1
-            copy=$copies$found
-            [ -n "$copies" ] && [ -f "$copy" ] && found=$copy
+            found=$(realpath "$found")
+            if [ -n "$copies" ] && [ -d "$copies" ]; then
+                copy=$copies$found
+                matches=$(find "$copies" -name "$(basename "$found")" | wc -l)
+                if [ -f "$copy" ]; then
+                    found=$copy
+                elif [ "$matches" = 1 ]; then
+                    found=$(find "$copies" -name "$(basename "$found")")
+                fi
+            fi
             echo "$found"
         done
     done
@@ -129,6 +139,7 @@ while [ $# -gt 0 ]; do
         --top) top_views=$2; shift ;;
         --partition) partition_views=$2; shift ;;
         --views) timing_views=$2; shift ;;
+        --platform) platform=$2; shift ;;
         --constraints) constraints=$2; shift ;;
         --corners) corners=$2; shift ;;
         --limit) limit=$2; shift ;;
