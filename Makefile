@@ -361,8 +361,10 @@ handoff: handoff-views
 	$(MAKE) --no-print-directory cluster-eco-netlists
 	for level in mre_partition mre_cluster; do \
 	  for corner in SS TT FF; do cp $(BUILD)/signoff/$${level}_eco/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef; done; \
-	  for mode in func shift; do python3 flow/handoff/standalone_sdc.py constraints/$$level.$$mode.sdc --mode $$mode \
-	    --report $(BUILD)/signoff/$${level}_eco/report.json --out $(HANDOFF)/$$level.$$mode.sdc || exit 1; done; \
+	  for mode in func shift; do for corner in SS TT FF; do \
+	    python3 flow/handoff/standalone_sdc.py constraints/$$level.$$mode.sdc --mode $$mode --corner $$corner \
+	      --report $(BUILD)/signoff/$${level}_eco/report.json --out $(HANDOFF)/$$level.$$mode.$$corner.sdc || exit 1; \
+	  done; done; \
 	done
 	@ls $(HANDOFF)
 
