@@ -29,18 +29,19 @@ Hand-off files
 that chip integration reads directly, so they are also committed under ``views/``. Layouts,
 netlists, parasitics and the standalone constraints are only built.
 
-=============================  ==============================================  ================================
-File in ``build/handoff/``     Content                                         Committed as
-=============================  ==============================================  ================================
-``<level>.gds``                layout                                          not committed
-``<level>.lef``                abstract with pins and routed obstructions      ``views/<level>.lef``
-``<level>_<corner>.lib``       timing model, corner slow, typical or fast      ``views/<level>_<corner>.lib``
-``<level>.v``                  final netlist without supply pins               not committed
-``<level>.pg.v``               final netlist with ``VDD`` and ``VSS`` pins     not committed
-``<level>_<corner>.spef``      parasitics, corner SS, TT or FF                 not committed
-``<level>.<mode>.sdc``         standalone constraints, mode func or shift      not committed
-``<level>.pins.csv``           pin order                                       ``views/<level>.pins.csv``
-=============================  ==============================================  ================================
+=================================  ==============================================  ================================
+File in ``build/handoff/``         Content                                         Committed as
+=================================  ==============================================  ================================
+``<level>.gds``                    layout                                          not committed
+``<level>.lef``                    abstract with pins and routed obstructions      ``views/<level>.lef``
+``<level>_<corner>.lib``           timing model, corner slow, typical or fast      ``views/<level>_<corner>.lib``
+``<level>.v``                      final netlist without supply pins               not committed
+``<level>.pg.v``                   final netlist with ``VDD`` and ``VSS`` pins     not committed
+``<level>_<corner>.spef``          parasitics, corner SS, TT or FF                 not committed
+``<level>.<mode>.<corner>.sdc``    standalone constraints, mode func or shift,     not committed
+                                   corner SS, TT or FF
+``<level>.pins.csv``               pin order                                       ``views/<level>.pins.csv``
+=================================  ==============================================  ================================
 
 ``<level>`` is ``mre_partition`` or ``mre_cluster``. The chip needs the cluster's views. The
 partition's views are for flat timing across the hierarchy and for checking the cluster's
@@ -52,13 +53,50 @@ with zero source latency, so every arc includes the level's own insertion delay.
 arcs are kept (``scan_en`` and ``scan_mode`` are left free), so that the next level can
 time its chains through the macro in shift mode.
 
-The partition's timing models are written on sign-off's extraction of each corner (E1). With
-models written that way, the setup check at the partitions' ``rel_ready`` pins agrees with
-flat timing within 3.0 ps (T9). The cluster's timing models are written on the router's own
-extraction, which carries about 10% more capacitance than sign-off's. Their clock-to-output
-arcs can therefore be up to about 16 ps slow, which is pessimistic for setup and optimistic
-for hold at the neighbour. Run V1 measured this on the partition's models, with a hold error
-of up to 7.9 ps.
+The timing models of both levels are written on sign-off's extraction of the same layout: SS
+for the slow model, TT for the typical one and FF for the fast one. The extraction comes from
+a sign-off run that only extracts, in a folder of its own (``build/signoff/<level>_extraction``).
+It gives the same parasitics as the whole sign-off run and takes about three minutes, so the
+views and the top's layout do not wait for the whole run. A view is not written if a loaded
+net is missing from the extraction.
+
+The models are compared with flat timing under the constraints as sign-off resolved them, the
+partition's at every partition pin (``make view-gap-eco``) and the cluster's at its own ports
+(``make port-gap``). For the cluster's model, each reference register's clock arrival in flat
+timing is added to the port delays, since the model has no register to count from. The table
+gives the largest difference in ps over the ten worst ports of each class, from the cluster's
+models as delivered (V3). The row of ``core_rst_n`` compares the arrival at the outputs that it
+gates.
+
+==============================  =========  ========  ========  ========  ========
+Ports                           Direction  SS setup  SS hold   FF setup  FF hold
+==============================  =========  ========  ========  ========  ========
+``desc_*``                      in         1.1       0.4       0.5       0.3
+``desc_*``                      out        0.2       0.5       0.3       0.2
+``rel_*``                       in         0.6       0.3       0.2       0.3
+``rel_*``                       out        0.9       0.3       0.7       0.2
+``ahb_*``                       in         0.3       1.0       0.5       0.8
+``ahb_*``                       out        1.5       12.9      1.3       6.5
+``scan_in``, ``scan_fab_in``    in         0.8       0.9       1.1       0.8
+``scan_out``, ``scan_fab_out``  out        1.3       1.0       0.9       0.6
+``fab_rst_n``                   in         0.4       0.2       0.2       0.1
+``core_rst_n`` to outputs       in         0.7                 0.3
+==============================  =========  ========  ========  ========  ========
+
+At the AHB read-data outputs the model's earliest arrival lies up to 12.9 ps before flat
+timing, which is pessimistic for hold at the neighbour. The router's timer, which writes the
+model, takes some arcs of complex gates faster than sign-off's timer on the same slews and
+loads (the ``OA331x1`` gate in front of ``ahb_hrdata[12]``: 33.6 ps against 46.0 ps at SS).
+These outputs keep at least 98.6 ps of hold slack at SS and 41.3 ps at FF. The partition's
+models agree with flat timing within 2.8 ps at every class of partition pin (V3). The cluster's
+models that were written on the router's own extraction differed by up to 17.6 ps, and were
+optimistic by up to 11.5 ps for hold at the ``rel_ready`` inputs (V3).
+
+A timing model can't carry a bound that ignores clock latency, because its arcs into a
+register count from its clock pin. The comparison therefore leaves out the 1.0 ns bound from
+``core_rst_n``, the bound from ``fab_rst_n`` to its synchronizer and the bounds between
+``core_clk`` and ``fab_clk``, which are signed off at the cluster only. The model times
+``core_rst_n`` as an input on ``core_clk``, which is how the chip should drive it (see Resets).
 
 The LEF abstract is written from the routed shapes, and its obstructions follow the routed
 wires. Each partition pin reaches 0.3 um into the outline, and the keep-outs that the
@@ -87,9 +125,25 @@ mre_partition    13.98 pF (P5)              14.96 pF (E1)
 mre_cluster      48.73 pF (T9)              52.28 pF (E2)
 ===============  =========================  =========================
 
-The standalone SDC of each mode contains the constraints of ``constraints/`` with the
-reference to the mean register arrival replaced by the published latencies below, so it can
-be read without the layout database.
+The standalone SDC of each mode and corner contains the constraints of ``constraints/`` with
+the reference to the mean register arrival replaced by that corner's published latency below,
+so it can be read without the layout database. There is a file for each corner because the
+budgets count from the arrival at the same corner. One file with the SS latency in every
+maximum delay and the FF latency in every minimum delay would move the reference by the
+difference of the two latencies, which is 134 ps on ``core_clk`` and 60 ps on ``fab_clk`` at
+the cluster and 81 ps at the partition. A setup check at FF would then see the inputs that
+much later, which is pessimistic, and give the outputs that much more time, which is
+optimistic. A hold check at SS would see the inputs that much earlier, which is pessimistic,
+and ask the outputs to hold that much less, which is optimistic.
+
+Sign-off counts a maximum delay from the latest arrival at the reference register and a
+minimum delay from the earliest, with the 5% derates, where the standalone files carry the
+mean. On ``core_clk`` of the cluster these arrivals are 398.9 and 342.3 ps at SS around the
+published 370.7 ps, and 254.1 and 219.6 ps at FF around 236.8 ps. On ``fab_clk`` they are 146.1
+and 122.9 ps at SS around 134.5 ps, and 80.8 and 68.9 ps at FF around 74.9 ps (V3). Sign-off's
+output checks are therefore up to 28.4 ps looser than the published latencies imply, and its
+input checks as much tighter. Every output keeps more than that in flat timing at SS, at least
+123.2 ps of setup slack from a register and 98.6 ps of hold slack (V3).
 
 The pin-order file has one row per pin bit with the columns ``pin``, ``direction``,
 ``edge`` (N, S, E or W), ``layer``, ``order`` and ``position``. The order counts from 1 at
@@ -97,8 +151,9 @@ the west end of the north and south edges and at the south end of the west and e
 The position is the pin centre along its edge in um from the die's south-west corner.
 
 The partition's views are those of E1, which the top's ECO and its sign-off in E2 read. The
-cluster's views are written from the E2 database. E2 checks that the copies under ``views/``
-equal the ones that ``make handoff-views`` writes again.
+cluster's views are written from the E2 database, on the extraction of run V3. The ECO
+sign-off checks that the copies under ``views/`` equal the ones that ``make handoff-views``
+writes again, and that check passes on the views of V3.
 
 Port budgets and clock latencies
 --------------------------------

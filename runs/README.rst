@@ -210,3 +210,13 @@ A record of each run follows the table in its own file.
      - 0 (pass)
      - as P5, T9, E1 and E2
      - ``m1_make_signoff.rst``
+   * - V3
+     - the top's views on sign-off's extraction, against flat timing at the top's ports, on E1 and E2
+     - extraction-only runs, views, own checks
+     - gap 1.5 ps (router's views 17.6 ps)
+     - 
+     - gap 12.9 ps on the AHB outputs, pessimistic (router's views 16.7 ps)
+     - 
+     - 
+     - 
+     - ``v3_cluster_views.rst``

@@ -39,7 +39,8 @@ rest on their typical-only timing views, so those figures are estimates.
 | Top setup and hold, partitions as timing views, func SS / FF, shift SS / FF | not negative | setup +30.5 / +213.2 / +740.3 / +876.1 ps, hold +58.5 / +13.1 / +58.5 / +13.1 ps | setup +3.3 / +205.4 / +726.8 / +871.3 ps, hold +59.3 / +14.4 / +59.3 / +14.4 ps | sign-off |
 | Flat setup, func SS / FF, shift SS / FF | not negative | +33.5 / +213.1 / +740.2 / +876.1 ps | +3.8 / +205.2 / +726.8 / +871.3 ps | `checks/flat_timing.sh` |
 | Flat hold, func SS / FF, shift SS / FF | not negative | +43.1 / +11.3 / +48.8 / +14.2 ps | +42.8 / +11.2 / +49.4 / +14.4 ps | `checks/flat_timing.sh` |
-| Views against flat timing at the partition pins | aim 5 ps | within 4.9 ps at every class of pin, 10 worst pins each, SS and FF (run V2 on T9) | not run by the check; worst setup at func SS 0.5 ps apart (+3.3 views, +3.9 flat) | `checks/view_gap.sh` |
+| Views against flat timing at the partition pins | aim 5 ps | within 4.9 ps at every class of pin, 10 worst pins each, SS and FF (run V2 on T9) | within 2.8 ps at every class of pin, SS and FF (run V3) | `checks/view_gap.sh` |
+| The top's views against flat timing at its own ports | aim 5 ps | | within 1.5 ps at every class, direction and check, 10 worst ports each, SS and FF, but the AHB outputs' hold: 12.9 ps at SS and 6.5 ps at FF, the view pessimistic (run V3; 17.6 ps with the views on the router's extraction) | `checks/port_gap.sh` |
 | Clock insertion and skew through the hierarchy (SS, late derate) | at most 595 ps and 100 ps | 446.9 ps, 76.2 ps | 449.5 ps, 76.9 ps | `checks/flat_timing.sh --clock-tree` |
 | Clock shares: top to the partition pins, pin spread, partition | 265 ps, 25 ps, 230 ps with 50 ps skew | 249.4 ps, 1.1 ps, 197.5 ps with 23.4 ps | 251.0 ps, 1.2 ps, 198.6 ps with 23.7 ps | `checks/flat_timing.sh --clock-tree` |
 | Static IR drop: partition, top, sum | 1%, 2%, 3% | 0.46% and 0.47% partition, 1.52% and 1.46% top, 1.97% in all (VDD and VSS) | 0.46% and 0.47% partition, 1.52% and 1.46% top, 1.97% in all | sign-off, `checks/ir_split.py` |
@@ -119,8 +120,9 @@ Closed:
 - both levels from RTL to GDS on the stock kit, and the kit-update ECO of both on the updated
   kit (`make kit`, `flow/scripts/eco.tcl`), with no macro, pin or port moved;
 - the hand-off (`make handoff`: GDS, LEF, Liberty at three corners, netlists with and without
-  supply pins, SPEF at three corners, a standalone SDC for each mode and the pin order of each
-  level; the abstracts, timing views and pin orders are committed in `views/`);
+  supply pins, SPEF at three corners, a standalone SDC for each mode and corner and the pin
+  order of each level; the abstracts, timing views and pin orders are committed in `views/`,
+  the timing views of both levels written on sign-off's extraction);
 - the project's own checks on the stock and the ECO databases: scan shift through every chain,
   no unknown control output after reset, flat timing in both modes at SS and FF, the views
   against flat timing, clock arrival through the hierarchy, the IR split, SLVT share and
@@ -133,6 +135,10 @@ Open:
   routing ends with no violation. Two more spine rows cleared it in T8, and the next
   placement brought it back, so the demand comes from pin access and the wires that turn
   along the spine edge there, not from the track count;
+- `port_gap` in `signoff/pending`: at the AHB read-data outputs the top's view gives hold
+  up to 12.9 ps (SS) and 6.5 ps (FF) less slack than flat timing, which is pessimistic, because
+  the router's timer, which writes the view, takes an `OA331x1` arc 12.4 ps faster than
+  sign-off's timer (run V3). Every other class agrees within 1.5 ps;
 - four surviving mutants, with reasons in `tb/survivors.rst`: three at the top (the notice
   tracker's full flag and its stall term, a queue's empty flag) that cannot act under the
   specification's input rules, and the partition's notice tracker starting at 2 after reset,
@@ -160,7 +166,8 @@ their versions and steps.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command (17.5 minutes alone on this machine from a clean clone at commit 073f8aa with an empty HOME, 10 of 10 steps passed; 34.8 minutes at ee2d478 with `make signoff` running beside it): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan, ECO-check and kit-update self-tests |
-| `make signoff` | both levels from the netlist to GDS and their stock sign-off, then the top's stock sign-off and own checks beside the kit-update ECO of both levels with its sign-off at the release bars, the hand-off and the own checks after the ECO (125 minutes from a clean clone at commit ee2d478: four times SIGNOFF PASS, every own check passed, run M1) |
+| `make signoff` | the partition from the netlist to GDS and its timing views on an extraction-only run, then its stock sign-off beside the top's layout, then the top's stock sign-off and own checks beside the kit-update ECO of both levels with its sign-off at the release bars, the hand-off and the own checks after the ECO (125 minutes from a clean clone at commit ee2d478 with the earlier order, in which the views waited for the whole sign-off: four times SIGNOFF PASS, every own check passed, run M1) |
+| `make port-gap`, `make view-gap-eco` | the views of the top and of the partition after the ECO against flat timing, at the top's ports and at the partition pins |
 | `make kit` | the updated kit, a changed copy of the platform in `build/kit` |
 | `make partition-eco cluster-eco` | the ECO of each level on its routed stock database |
 | `make handoff` | the hand-off views of both levels after the ECO, in `build/handoff` |
