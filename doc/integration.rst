@@ -95,8 +95,9 @@ optimistic by up to 11.5 ps for hold at the ``rel_ready`` inputs (V3).
 A timing model can't carry a bound that ignores clock latency, because its arcs into a
 register count from its clock pin. The comparison therefore leaves out the 1.0 ns bound from
 ``core_rst_n``, the bound from ``fab_rst_n`` to its synchronizer and the bounds between
-``core_clk`` and ``fab_clk``, which are signed off at the cluster only. The model times
-``core_rst_n`` as an input on ``core_clk``, which is how the chip should drive it (see Resets).
+``core_clk`` and ``fab_clk``, which are signed off at the cluster only, and compares only the
+arcs from ``core_rst_n`` to the outputs that it gates. The model times ``core_rst_n`` as an
+input on ``core_clk``, which is how the chip should drive it (see Resets).
 
 The LEF abstract is written from the routed shapes, and its obstructions follow the routed
 wires. Each partition pin reaches 0.3 um into the outline, and the keep-outs that the
