@@ -26,7 +26,10 @@ REPORTS := $(PARTITION)/flow/reports/asap7/mre_partition/base
 
 .PHONY: all synth partition-synth cluster-synth partition-place partition-abstract partition-equivalence \
   partition-scan partition-cts partition-grt partition-route partition-final partition-views partition-signoff \
-  model bench clean signoff cluster-signoff hierarchy-checks eco-hierarchy-checks view-gap view-gap-self-test rc-correlation rc-correlation-self-test pictures x-check scan-sim scan-sim-partition scan-sim-cluster sim-checks-self-test docs ci-bench-cluster ci-bench-partition ci-early-partition ci-early-cluster ci-floorplan FORCE
+  model bench clean signoff cluster-signoff hierarchy-checks eco-hierarchy-checks view-gap view-gap-eco view-gap-self-test \
+  port-gap port-gap-self-test rc-correlation rc-correlation-self-test pictures x-check scan-sim scan-sim-partition \
+  scan-sim-cluster sim-checks-self-test docs ci-bench-cluster ci-bench-partition ci-early-partition ci-early-cluster \
+  ci-floorplan FORCE
 all: synth partition-place partition-abstract
 
 # a stamp holds the hash of its prerequisites' content and of the settings given, and is rewritten only
@@ -199,24 +202,38 @@ $(PARTITION)/final.spef: $(SCAN)/6_final.odb
 	cp $(SCAN)/6_final.spef $@
 
 $(eval $(call layout_view,final_abstract,scan_6_final,flow/scripts/final_abstract.tcl))
-$(eval $(call layout_view,final_timing_view,scan_6_final,flow/scripts/final_timing_view.tcl $(PARTITION_SDC)))
+$(eval $(call layout_view,final_timing_view,scan_6_final,flow/scripts/final_timing_view.tcl \
+  flow/scripts/parasitic_annotation.tcl $(PARTITION_SDC)))
 
 $(PARTITION)/final.lef: $(STAMPS)/final_abstract.hash | $(SCAN)/6_final.odb
 	$(call layout_script,partition,flow/scripts/final_abstract.tcl,$(PARTITION_SDC),FLOW_VARIANT=scan)
 	cp $(SCAN)/mre_partition.lef $@
 
-# each view is timed on sign-off's extraction of its corner, so the partition's sign-off comes first
+# each view is timed on sign-off's extraction of its corner. An extraction-only run gives it in a folder of its
+# own, so that the views, and the top's layout after them, need not wait for the level's whole sign-off, which
+# empties its folder when it starts.
 view_corner = $(if $(filter slow,$1),SS,$(if $(filter fast,$1),FF,TT))
-PARTITION_PARASITICS := $(BUILD)/signoff/mre_partition/parasitics
+PARTITION_EXTRACTION := $(BUILD)/signoff/mre_partition_extraction
 
-# the views wait for a sign-off run's parasitics, but not for its verdict, which make signoff reports on its own
-$(PARTITION_PARASITICS)/%.spef:
-	-$(MAKE) --no-print-directory partition-signoff
-	@test -f $@
+# $(call extraction,configuration,folder)
+define extraction
+	signoff run $1 --only parasitics -j $(THREADS) --out $2
+	@for corner in SS TT FF; do test -s $2/parasitics/$$corner.spef || \
+	  { echo "$2/parasitics/$$corner.spef: not written"; exit 1; }; done
+	@touch $2/parasitics.done
+endef
 
-$(PARTITION)/final_%.lib: $(STAMPS)/final_timing_view.hash | $(SCAN)/6_final.odb $(PARTITION_PARASITICS)/SS.spef
+$(STAMPS)/extraction.hash: $(STAMPS)/scan_6_final.hash signoff/mre_partition.toml signoff/mre_partition.common.toml FORCE
+	$(call content_stamp)
+
+$(PARTITION_EXTRACTION)/parasitics.done: $(STAMPS)/extraction.hash | $(PARTITION)/synth.v $(PARTITION)/final.def \
+  $(PARTITION)/final.gds
+	$(call extraction,signoff/mre_partition.toml,$(PARTITION_EXTRACTION))
+
+$(PARTITION)/final_%.lib: $(STAMPS)/final_timing_view.hash $(PARTITION_EXTRACTION)/parasitics.done | $(SCAN)/6_final.odb
 	$(call layout_script,partition,flow/scripts/final_timing_view.tcl,$(PARTITION_SDC),FLOW_VARIANT=scan CORNERS=$* \
-	  RUN_LOG_NAME_STEM=final_timing_view_$* TIMING_VIEW_SPEF=$(abspath $(PARTITION_PARASITICS))/$(call view_corner,$*).spef)
+	  RUN_LOG_NAME_STEM=final_timing_view_$* \
+	  TIMING_VIEW_SPEF=$(abspath $(PARTITION_EXTRACTION))/parasitics/$(call view_corner,$*).spef)
 	cp $(SCAN)/mre_partition_$*.lib $@
 
 $(PARTITION)/routed.png: $(PARTITION)/final.def flow/scripts/routed_picture.tcl
@@ -290,16 +307,25 @@ $(ECO_OUT)/final.lef: $(PARTITION_ECO)/6_final.odb flow/scripts/final_abstract.t
 	$(call layout_script,partition,flow/scripts/final_abstract.tcl,$(PARTITION_SDC),$(ECO_SETTINGS))
 	cp $(PARTITION_ECO)/mre_partition.lef $@
 
-$(BUILD)/signoff/mre_partition_eco/parasitics/%.spef:
-	-$(MAKE) --no-print-directory partition-eco-signoff
-	@test -f $@
+PARTITION_ECO_EXTRACTION := $(BUILD)/signoff/mre_partition_eco_extraction
 
-$(ECO_OUT)/final_%.lib: $(PARTITION_ECO)/6_final.odb flow/scripts/final_timing_view.tcl $(PARTITION_SDC) \
-  | $(BUILD)/signoff/mre_partition_eco/parasitics/SS.spef
+$(PARTITION_ECO_EXTRACTION)/parasitics.done: $(ECO_OUT)/final.def $(ECO_OUT)/final.gds $(ECO_OUT)/synth.v \
+  $(KIT_OUT)/banned_cells.txt signoff/mre_partition_eco.toml signoff/mre_partition.common.toml | $(ECO_OUT)/start.def
+	$(call extraction,signoff/mre_partition_eco.toml,$(PARTITION_ECO_EXTRACTION))
+
+$(ECO_OUT)/final_%.lib: $(PARTITION_ECO)/6_final.odb flow/scripts/final_timing_view.tcl flow/scripts/parasitic_annotation.tcl \
+  $(PARTITION_SDC) $(PARTITION_ECO_EXTRACTION)/parasitics.done
 	$(call layout_script,partition,flow/scripts/final_timing_view.tcl,$(PARTITION_SDC),$(ECO_SETTINGS) CORNERS=$* \
 	  RUN_LOG_NAME_STEM=final_timing_view_$* \
-	  TIMING_VIEW_SPEF=$(abspath $(BUILD)/signoff/mre_partition_eco/parasitics)/$(call view_corner,$*).spef)
+	  TIMING_VIEW_SPEF=$(abspath $(PARTITION_ECO_EXTRACTION))/parasitics/$(call view_corner,$*).spef)
 	cp $(PARTITION_ECO)/mre_partition_$*.lib $@
+
+# the top's ECO views wait only for the extraction of the top's ECO layout, which make cluster-eco writes
+CLUSTER_ECO_EXTRACTION := $(BUILD)/signoff/mre_cluster_eco_extraction
+
+$(CLUSTER_ECO_EXTRACTION)/parasitics.done: $(abspath $(CLUSTER)/eco/final.def $(CLUSTER)/eco/final.gds $(CLUSTER)/eco/synth.v) \
+  $(KIT_OUT)/banned_cells.txt signoff/mre_cluster_eco.toml signoff/mre_cluster.common.toml | $(abspath $(CLUSTER)/eco/start.def)
+	$(call extraction,signoff/mre_cluster_eco.toml,$(CLUSTER_ECO_EXTRACTION))
 
 # the ECO's own check against the stock database, then the sign-off of the changed kit
 partition-eco-signoff: partition-eco
@@ -339,8 +365,10 @@ handoff: handoff-views
 	$(MAKE) --no-print-directory cluster-eco-netlists
 	for level in mre_partition mre_cluster; do \
 	  for corner in SS TT FF; do cp $(BUILD)/signoff/$${level}_eco/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef; done; \
-	  for mode in func shift; do python3 flow/handoff/standalone_sdc.py constraints/$$level.$$mode.sdc --mode $$mode \
-	    --report $(BUILD)/signoff/$${level}_eco/report.json --out $(HANDOFF)/$$level.$$mode.sdc || exit 1; done; \
+	  for mode in func shift; do for corner in SS TT FF; do \
+	    python3 flow/handoff/standalone_sdc.py constraints/$$level.$$mode.sdc --mode $$mode --corner $$corner \
+	      --report $(BUILD)/signoff/$${level}_eco/report.json --out $(HANDOFF)/$$level.$$mode.$$corner.sdc || exit 1; \
+	  done; done; \
 	done
 	@ls $(HANDOFF)
 
@@ -393,10 +421,17 @@ eco-hierarchy-checks:
 	python3 checks/channels.py $(CLUSTER)/eco/final.def --lef $(CLUSTER)/flow/partition_eco/mre_partition.lef
 	python3 checks/slvt_share.py $(ECO_OUT)/final.def
 	python3 checks/slvt_share.py $(CLUSTER)/eco/final.def
+	$(MAKE) --no-print-directory view-gap-eco
+	$(MAKE) --no-print-directory port-gap
 
-# the partition's timing views against flat timing at every partition pin, on sign-off's netlists and parasitics
+# the partition's timing views against flat timing at every partition pin, on sign-off's netlists and parasitics,
+# of the stock design and after the ECO
 view-gap:
 	checks/view_gap.sh
+
+view-gap-eco:
+	checks/view_gap.sh --platform $(KIT_OUT) --top $(BUILD)/signoff/mre_cluster_eco \
+	  --partition $(BUILD)/signoff/mre_partition_eco --views $(CLUSTER)/flow/partition_eco --out $(BUILD)/checks/view_gap_eco
 
 view-gap-self-test:
 	checks/view_gap.sh --self-test
@@ -414,37 +449,67 @@ rc-correlation:
 rc-correlation-self-test:
 	ROUTER=$(ROUTER_EXE) checks/rc_correlation.sh --self-test
 
-# every level from the netlist to GDS and the stock sign-off of each; then two lanes side by side: the top's
-# sign-off with the own checks of the stock design, and the kit-update ECO of each level with its sign-off at the
-# release bars, the hand-off and the own checks after the ECO. A lane goes on past a failing step so that it
+# the top's own timing views under views/ against flat timing at the top's ports, after the ECO
+port-gap:
+	checks/port_gap.sh --platform $(KIT_OUT) --top $(BUILD)/signoff/mre_cluster_eco \
+	  --partition $(BUILD)/signoff/mre_partition_eco --views views --out $(BUILD)/checks/port_gap
+
+port-gap-self-test:
+	checks/port_gap.sh --self-test
+
+# make signoff: the partition from its netlist to GDS and its timing views, which wait only for an extraction-only
+# run. Then two lanes side by side: the partition's whole sign-off, and the top's layout. Then two more: the top's
+# sign-off with the own checks of the stock design, and the kit-update ECO with its sign-off at the release bars, the
+# hand-off and the own checks after the ECO. Inside the ECO lane the partition's whole sign-off runs beside the top's
+# ECO and views, and the top's sign-off waits for both, since its levels check reads the partition's run. Each lane
+# calls only targets whose files no other lane writes at that time. A lane goes on past a failing step so that it
 # reports every miss, and make signoff fails if any step failed.
 ECO_SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/make_signoff
 define signoff_lane
-	@failed=""; for step in $2; do \
+	@mkdir -p $(SIGNOFF_LOG); failed=""; for step in $2; do \
 	  echo "make signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	echo "$$failed" > $(SIGNOFF_LOG)/$1.failed
 endef
 
-.PHONY: signoff signoff-stock signoff-eco
+# $(call side_by_side,target,target): two lanes at once, each with its own log
+define side_by_side
+	@$(MAKE) --no-print-directory $1 > $(SIGNOFF_LOG)/$1.log 2>&1 & \
+	$(MAKE) --no-print-directory $2 > $(SIGNOFF_LOG)/$2.log 2>&1; wait; \
+	tail -n 3 $(SIGNOFF_LOG)/$1.log $(SIGNOFF_LOG)/$2.log
+endef
+
+.PHONY: signoff signoff-partition signoff-top signoff-stock signoff-eco signoff-eco-partition signoff-eco-top
 signoff:
 	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
-	$(call signoff_lane,layout,partition-signoff partition-views cluster-gds)
-	@$(MAKE) --no-print-directory signoff-stock > $(SIGNOFF_LOG)/stock.log 2>&1 & \
-	$(MAKE) --no-print-directory signoff-eco > $(SIGNOFF_LOG)/eco.log 2>&1; wait; \
-	tail -n 5 $(SIGNOFF_LOG)/stock.log $(SIGNOFF_LOG)/eco.log; \
-	failed="$$(cat $(SIGNOFF_LOG)/*.failed | tr -s ' \n' ' ')"; \
+	$(call signoff_lane,layout,partition-views)
+	$(call side_by_side,signoff-partition,signoff-top)
+	$(call side_by_side,signoff-stock,signoff-eco)
+	@failed="$$(cat $(SIGNOFF_LOG)/*.failed | tr -s ' \n' ' ')"; \
 	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+signoff-partition:
+	$(call signoff_lane,partition,partition-signoff)
+
+signoff-top:
+	$(call signoff_lane,top,cluster-gds)
 
 signoff-stock:
 	$(call signoff_lane,stock,cluster-signoff x-check scan-sim hierarchy-checks)
 
 signoff-eco:
-	$(call signoff_lane,eco,"partition-eco-signoff ECO_SIGNOFF_FLAGS=--release" partition-eco-views cluster-eco \
-	  handoff-views "cluster-eco-signoff ECO_SIGNOFF_FLAGS=--release" handoff eco-hierarchy-checks)
+	$(call signoff_lane,eco,partition-eco-views)
+	$(call side_by_side,signoff-eco-partition,signoff-eco-top)
+	$(call signoff_lane,eco-release,"cluster-eco-signoff ECO_SIGNOFF_FLAGS=--release" handoff eco-hierarchy-checks)
+
+signoff-eco-partition:
+	$(call signoff_lane,eco-partition,"partition-eco-signoff ECO_SIGNOFF_FLAGS=--release")
+
+signoff-eco-top:
+	$(call signoff_lane,eco-top,cluster-eco handoff-views)
 
 cluster-signoff:
 	@grep '^sources' signoff/mre_cluster.common.toml | diff -q - $(CLUSTER)/power_sources.toml > /dev/null || \
