@@ -262,7 +262,7 @@ $(STAMPS)/eco.hash: $(STAMPS)/scan_6_final.hash $(KIT_STAMP) flow/scripts/eco.tc
 	$(call content_stamp,$(PARTITION_ECO_MARGINS))
 
 $(PARTITION_ECO)/6_1_fill.odb $(PARTITION_ECO)/6_final.odb $(PARTITION_ECO)/6_final.gds: \
-  ECO_DONT_USE = $(strip $(file < $(KIT_OUT)/banned_cells.txt))
+  private ECO_DONT_USE = $(strip $(file < $(KIT_OUT)/banned_cells.txt))
 
 $(PARTITION_ECO)/6_1_fill.odb: $(STAMPS)/eco.hash | $(SCAN)/6_final.odb $(KIT_OUT)/swaps.tsv
 	@mkdir -p $(PARTITION_ECO)
@@ -331,7 +331,7 @@ $(CLUSTER_ECO_EXTRACTION)/parasitics.done: $(abspath $(CLUSTER)/eco/final.def $(
 partition-eco-signoff: partition-eco
 	python3 checks/eco_check.py --level mre_partition --start $(PARTITION)/final.def --final $(ECO_OUT)/final.def \
 	  --banned $(KIT_OUT)/banned_cells.txt --swaps $(KIT_OUT)/swaps.tsv
-	signoff run signoff/mre_partition_eco.toml $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff/mre_partition_eco
+	signoff run signoff/mre_partition_eco.toml $(SIGNOFF_FLAGS) $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff/mre_partition_eco
 
 # hand-off of both levels after the ECO. The writers' own comment lines are left out of the copies.
 # The abstracts, timing views and pin orders come first, since the ECO
@@ -403,26 +403,56 @@ sim-checks-self-test:
 	tools/sim_checks.sh self-test
 
 # the project's own checks across the hierarchy, on sign-off's final netlists and parasitics
+# every check of a list runs, and the target fails after the last one if any failed
+define run_checks
+	@failed=""; for check in $1; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	test -z "$$failed" || { echo "$@: failed:$$failed"; exit 1; }
+endef
+
+.PHONY: flat-timing clock-tree ir-split channels flat-timing-eco clock-tree-eco ir-split-eco channels-eco slvt-share-eco \
+  port-budgets
 hierarchy-checks:
+	$(call run_checks,flat-timing clock-tree view-gap ir-split channels)
+
+flat-timing:
 	checks/flat_timing.sh
+
+clock-tree:
 	checks/flat_timing.sh --clock-tree
-	checks/view_gap.sh
+
+ir-split:
 	python3 checks/ir_split.py
+
+channels:
 	python3 checks/channels.py $(CLUSTER)/final.def --lef $(CLUSTER)/flow/partition/mre_partition.lef
 
-# the same checks after the ECO, on the changed kit and the ECO sign-off's netlists and parasitics
+# the same checks after the ECO, on the changed kit and the ECO sign-off's netlists and parasitics, with the
+# partition's port budgets against the assembled cluster and the top's views against flat timing at its ports
+ECO_RUNS := --platform $(KIT_OUT) --top $(BUILD)/signoff/mre_cluster_eco --partition $(BUILD)/signoff/mre_partition_eco
+
 eco-hierarchy-checks:
-	checks/flat_timing.sh --platform $(KIT_OUT) --top $(BUILD)/signoff/mre_cluster_eco \
-	  --partition $(BUILD)/signoff/mre_partition_eco --out $(BUILD)/checks/flat_eco
-	checks/flat_timing.sh --clock-tree --platform $(KIT_OUT) --top $(BUILD)/signoff/mre_cluster_eco \
-	  --partition $(BUILD)/signoff/mre_partition_eco --out $(BUILD)/checks/clock_eco
+	$(call run_checks,flat-timing-eco clock-tree-eco ir-split-eco channels-eco slvt-share-eco view-gap-eco port-gap \
+	  port-budgets)
+
+flat-timing-eco:
+	checks/flat_timing.sh $(ECO_RUNS) --out $(BUILD)/checks/flat_eco
+
+clock-tree-eco:
+	checks/flat_timing.sh --clock-tree $(ECO_RUNS) --out $(BUILD)/checks/clock_eco
+
+ir-split-eco:
 	python3 checks/ir_split.py --partition-report $(BUILD)/signoff/mre_partition_eco/report.json \
 	  --top-report $(BUILD)/signoff/mre_cluster_eco/report.json
+
+channels-eco:
 	python3 checks/channels.py $(CLUSTER)/eco/final.def --lef $(CLUSTER)/flow/partition_eco/mre_partition.lef
+
+slvt-share-eco:
 	python3 checks/slvt_share.py $(ECO_OUT)/final.def
 	python3 checks/slvt_share.py $(CLUSTER)/eco/final.def
-	$(MAKE) --no-print-directory view-gap-eco
-	$(MAKE) --no-print-directory port-gap
+
+port-budgets:
+	checks/flat_timing.sh --budgets --modes func $(ECO_RUNS) --out $(BUILD)/checks/port_budgets
 
 # the partition's timing views against flat timing at every partition pin, on sign-off's netlists and parasitics,
 # of the stock design and after the ECO

@@ -24,10 +24,10 @@ def read_budgets(path, unit):
             continue
         side = re.search(r"\s-(max|min)\b", line)
         value = re.search(r"\s(-?\d+(?:\.\d+)?)(?=\s)", line)
-        port = re.search(r"\[get_ports \{?([^}\]]+?)\}?\]\s*$", line)
+        port = re.search(r"\[get_ports (?:\{([^}]+)\}|([^\s\]]+))\]\s*$", line)
         if not (side and value and port):
             fail(f"{path}: unparsed line '{line}'")
-        budgets.setdefault(port.group(1), {})[side.group(1)] = float(value.group(1)) * scale
+        budgets.setdefault(port.group(1) or port.group(2), {})[side.group(1)] = float(value.group(1)) * scale
     if not budgets:
         fail(f"{path}: no port budget")
     return budgets
