@@ -134,7 +134,7 @@ CLUSTER_ECO_SETTINGS = FLOW_VARIANT=eco PLATFORM_DIR=$(abspath $(KIT_OUT)) ECO_S
 	ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5
 
 .PHONY: cluster-eco cluster-eco-signoff
-cluster-eco: ECO_DONT_USE = $(strip $(file < $(KIT_OUT)/banned_cells.txt))
+cluster-eco: private ECO_DONT_USE = $(strip $(file < $(KIT_OUT)/banned_cells.txt))
 cluster-eco: CLUSTER_LEF = $(CLUSTER_ECO_VIEWS)/mre_partition.lef
 cluster-eco: partition-eco partition-eco-views $(KIT_OUT)/swaps.tsv
 	@test -f $(CLUSTER_RESULTS)/6_final.odb || { echo "cluster-eco: the stock top is not routed"; exit 1; }
@@ -156,7 +156,7 @@ cluster-eco: partition-eco partition-eco-views $(KIT_OUT)/swaps.tsv
 cluster-eco-signoff:
 	python3 checks/eco_check.py --level mre_cluster --start $(CLUSTER_BUILD)/final.def --final $(CLUSTER_ECO_OUT)/final.def \
 	  --banned $(KIT_OUT)/banned_cells.txt --swaps $(KIT_OUT)/swaps.tsv
-	signoff run signoff/mre_cluster_eco.toml $(ECO_SIGNOFF_FLAGS) --out $(CURDIR)/build/signoff/mre_cluster_eco
+	signoff run signoff/mre_cluster_eco.toml $(SIGNOFF_FLAGS) $(ECO_SIGNOFF_FLAGS) --out $(CURDIR)/build/signoff/mre_cluster_eco
 
 # the top's own views after the ECO, each Liberty file written in a session with one corner, on sign-off's
 # extraction of that corner; make cluster-eco writes the DEF again, and the extraction and views follow it
