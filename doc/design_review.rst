@@ -238,6 +238,33 @@ databases, found four more cases.
      - The simulation checks arm only after a reset of four cycles. The synthesized netlists
        are unchanged.
      - sign-off gatesim of the top, 24 of 24 runs
+   * - DR-23
+     - The cluster's timing views were written on the router's own extraction, which carries
+       about a tenth more capacitance than sign-off's. Against flat timing at the cluster's
+       ports they were up to 17.6 ps off, and the ``rel_data`` arcs 10.6 ps early, which is
+       optimistic for hold at the chip's neighbour (run V3).
+     - medium
+     - Each level's views are written on an extraction-only sign-off run of each corner, ahead
+       of the whole run. ``checks/port_gap.sh`` compares the cluster's views with flat timing
+       at its ports, and the standalone constraints are written for each corner.
+     - ``make port-gap``, ``make view-gap-eco``, run V3
+   * - DR-24
+     - The partition closed ``rel_ready`` against 0.56 ns outside, 10 ps for the top's side,
+       where the assembled path took 66 ps (port buffer and two hold buffers). The partition's
+       sign-off showed +67.7 ps after the ECO while the cluster had +3.3 ps (run E2).
+     - high
+     - Every partition budget is derived from the assembled cluster (the design plan, Port
+       budgets), and ``rel_ready`` takes its hold delay inside the partition, on its short
+       branches. The ECO times the routed nets on an extraction.
+     - ``checks/flat_timing.sh --budgets``, sign-off's sdc check, runs P6 to E4
+   * - DR-25
+     - Partition mutant #100 (bit 1 of the notice tracker's count held at 1) survived every
+       run of the testbench, and no run looked at the engine's capacity of four packets.
+     - low
+     - ``release_order`` opens with a burst that needs all four packets in one engine. It
+       fails a tracker that holds two or three. Mutant #100 itself keeps the count short of
+       four and never stalls the engine, so it stays listed in ``tb/survivors.rst``.
+     - ``+test=release_order``, sign-off mutants of the partition
 
 DR-1
 ----
