@@ -487,6 +487,16 @@ port-gap:
 port-gap-self-test:
 	checks/port_gap.sh --self-test
 
+# the bad inputs of the own checks across the hierarchy, which need no build (the correlation check's need the
+# sign-off runs)
+.PHONY: hierarchy-self-test
+hierarchy-self-test:
+	$(call run_checks,flat-timing-self-test view-gap-self-test port-gap-self-test)
+
+.PHONY: flat-timing-self-test
+flat-timing-self-test:
+	checks/flat_timing.sh --self-test
+
 # make signoff: the partition from its netlist to GDS and its timing views, which wait only for an extraction-only
 # run. Then two lanes side by side: the partition's whole sign-off, and the top's layout. Then two more: the top's
 # sign-off with the own checks of the stock design, and the kit-update ECO with its sign-off at the release bars, the
