@@ -418,7 +418,9 @@ used 65.6% of M4 and 61.6% of M6 at the busiest cut, and again left one M6 gcell
 over the adjusted capacity, just below ``u_part1``'s spine pins, where the wires from those pins
 turn along the spine edge (run T7). Two more rows clear it, so the spine is 36.72 um (136 rows).
 The route then has no overflow, with 66.6% of M4 and 60.2% of M6 used at the busiest cut
-(run T8). Detailed routing ends with no violation.
+(run T8). Detailed routing ends with no violation. Run T9 brought back four M6 edges four tracks
+over at the same place, and run T10, on the partitions of the derived budgets, has none again
+(66.2% of M4 and 60.7% of M6).
 
 The channels between partitions are 8.21 um, against the limit of 12 um, and the outline keeps
 2.16 um at each die edge. Both are rounded to the 0.432 um grid that keeps every partition on a
@@ -974,7 +976,9 @@ scoreboard. Its runs are selected by ``+test=NAME``.
      - an access in the first cycles after each reset ends, and a write with read-back in
        fab cycles 0, 1 and 2 after ``fab_rst_n`` rises (DR-6)
    * - ``release_order``
-     - round-robin order among the waiting ports of every stream, a hot spot with empty
+     - a burst of four packets in one engine while its first notice is held back, which must
+       release back to back at one port (DR-25), round-robin order among the waiting ports of
+       every stream, a hot spot with empty
        packets that fills every engine's notice queue, and rounds in which an early notice
        would make a head skip a copy still on its way
    * - ``wrap_jump``
@@ -1009,8 +1013,8 @@ The first sign-off uses the stock kit with its full cell list, and cells are res
 for a reason found in a run. The late kit release is then applied at build time to a copy of
 the platform, and the routed databases of the stock sign-off are changed by an ECO on that copy.
 The ECO moves no macro, partition pin or port and changes no RTL. The stock sign-off's
-databases, which are the ECO's start, are those of runs P5 and T9, built from the layout inputs
-of commit 9a641a0, and ``make`` rebuilds them from that commit on.
+databases, which are the ECO's start, are those of runs P6 and T10 (release 1.0.1), and of
+runs P5 and T9 in release 1.0. ``make`` rebuilds each from its release commit.
 
 The release bans the weakest-drive SLVT cells and the weakest-drive XOR2 and XNOR2 cells of
 every Vt. Where its wording allows two readings, the stricter one is taken:
