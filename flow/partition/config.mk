@@ -29,6 +29,8 @@ endif
 export OUTLINE_UTILIZATION = 53
 # one macro height and a little over, in steps of eight rows: with the node banks side by side the die comes near 2.2:1
 export OUTLINE_HEIGHT = 84
+# the outline of release 1.0, which the top's die, spine and channels follow
+export OUTLINE_WIDTH = 106.272
 # walk logic between the node banks, wide enough for rows with taps
 export WALK_CHANNEL = 14.8
 # one tap master at both levels, the top's first threshold voltage

@@ -43,6 +43,10 @@ set x_step [expr { 8 * $site_width }]
 set used_area [expr { $cell_area + $macro_area + $tap_area }]
 set core_area [expr { $used_area * 100.0 / $::env(OUTLINE_UTILIZATION) }]
 set width [expr { int(ceil($core_area / $height / $x_step)) * $x_step }]
+# a released outline is held, so that the top's die, spine and channels stay as they were signed off
+if { [info exists ::env(OUTLINE_WIDTH)] && $::env(OUTLINE_WIDTH) != "" } {
+  set width [expr { int(round([ord::microns_to_dbu $::env(OUTLINE_WIDTH)] / double($x_step))) * $x_step }]
+}
 
 set width_um [ord::dbu_to_microns $width]
 set height_um [ord::dbu_to_microns $height]
