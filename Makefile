@@ -304,6 +304,7 @@ $(ECO_OUT)/final.gds: $(PARTITION_ECO)/6_final.gds
 	cp $< $@
 
 $(ECO_OUT)/final.lef: $(PARTITION_ECO)/6_final.odb flow/scripts/final_abstract.tcl
+	@mkdir -p $(ECO_OUT)
 	$(call layout_script,partition,flow/scripts/final_abstract.tcl,$(PARTITION_SDC),$(ECO_SETTINGS))
 	cp $(PARTITION_ECO)/mre_partition.lef $@
 
@@ -315,6 +316,7 @@ $(PARTITION_ECO_EXTRACTION)/parasitics.done: $(ECO_OUT)/final.def $(ECO_OUT)/fin
 
 $(ECO_OUT)/final_%.lib: $(PARTITION_ECO)/6_final.odb flow/scripts/final_timing_view.tcl flow/scripts/parasitic_annotation.tcl \
   $(PARTITION_SDC) $(PARTITION_ECO_EXTRACTION)/parasitics.done
+	@mkdir -p $(ECO_OUT)
 	$(call layout_script,partition,flow/scripts/final_timing_view.tcl,$(PARTITION_SDC),$(ECO_SETTINGS) CORNERS=$* \
 	  RUN_LOG_NAME_STEM=final_timing_view_$* \
 	  TIMING_VIEW_SPEF=$(abspath $(PARTITION_ECO_EXTRACTION))/parasitics/$(call view_corner,$*).spef)
