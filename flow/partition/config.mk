@@ -57,8 +57,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets $(ROUTER_CTS_ARGS)
 export HOLD_SLACK_MARGIN = 10
-# the kit update's capacitance costs the release ready paths about 20 ps, so setup repair keeps that in hand
-export SETUP_SLACK_MARGIN = 20
+# the kit update's capacitance costs the release ready paths about 20 ps, and their hold delay shares cells with
+# the setup path, so setup repair keeps 30 ps in hand
+export SETUP_SLACK_MARGIN = 30
 
 # routing and finishing
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/stage_timing.tcl
