@@ -23,9 +23,10 @@ wires on layer values fitted to sign-off's extraction, and the ECO times every r
 extraction of the start database on the updated rules, with the port budgets resolved again
 on those parasitics.
 
-Four attempts were made on the partition. Each row is a slack-only sign-off run (``--only
+Five attempts were made on the partition. Each row is a slack-only sign-off run (``--only
 slack``) of the partition, and of the top where it was built, at func SS for setup and func
-FF for hold.
+FF for hold. A1 to A4 ran on an outline that the new synthesis had narrowed by one step
+(105.84 um, run M2); A5 holds the released outline.
 
 .. list-table:: Attempts (ps)
    :header-rows: 1
@@ -55,6 +56,11 @@ FF for hold.
      - +20.0 / +5.0
      - +46.7 / +12.5
      - +0.9 / +27.4
+   * - A5
+     - A4 on the released outline, which left hold at -0.7 ps; setup repair with 30 ps in hand
+     - +34.8 / +11.4
+     - {T10}
+     - {E34}
 
 A1 failed because the partition's hold repair could not add 55 ps on the short branches
 behind ``rel_ready``. Those branches and the setup-critical ones end on the same window
@@ -63,7 +69,10 @@ repair stopped at 220 endpoints where hold delay would have cost setup. A3 met e
 sign-off limit but left the assembled path at +19.0 ps after the ECO, against the aim of
 20 ps. In A4 the ECO's own repair at 10 ps of setup margin added buffers that left the
 partition at -3.3 ps, and at 0 ps it ended at +0.9 ps, so A4 keeps 0 ps margins in the
-partition's ECO. A4 is the released base: P6 (partition), T10 (top), E3 and E4 (their ECOs).
+partition's ECO. On the released outline the same settings left the partition's hold at -0.7 ps
+on ``rel_ready``, where the hold repair gave up 18 endpoints to protect 20 ps of setup. With
+30 ps of setup in hand the setup repair makes the long branches faster, and the hold repair
+then completes. A5 is the released base: P6 (partition), T10 (top), E3 and E4 (their ECOs).
 
 Flat timing of E3 and E4 (``checks/flat_timing.sh`` on the slack-only runs) gives +27.2 ps of
 setup at SS and +16.8 ps of hold at FF on ``rel_ready``, against +3.8 and +11.2 in E2. The
