@@ -255,7 +255,9 @@ databases, found four more cases.
      - high
      - Every partition budget is derived from the assembled cluster (the design plan, Port
        budgets), and ``rel_ready`` takes its hold delay inside the partition, on its short
-       branches. The ECO times the routed nets on an extraction.
+       branches. The ECO times the routed nets on an extraction. The assembled path keeps
+       +9.4 ps after the ECO (E4), under the aim of 20 ps, and ten classes of the new layout
+       take more than their budget.
      - ``checks/flat_timing.sh --budgets``, sign-off's sdc check, runs P6 to E4
    * - DR-25
      - Partition mutant #100 (bit 1 of the notice tracker's count held at 1) survived every

@@ -188,8 +188,8 @@ Budgets are external input and output delays at the SS corner. They count from t
 arrival of the port's clock at the top's registers, at each corner, and not from the
 clock pin. A neighbouring block must therefore launch and capture its data against these
 latencies behind the clock pins, the mean arrival at the top's registers in the routed top
-as handed over, after the kit-update ECO (sign-off run E2; the stock top of run T9 gives
-368 and 235 ps for ``core_clk`` and 134 and 75 ps for ``fab_clk``):
+as handed over, after the kit-update ECO (sign-off run E4; the stock top of run T10 gives
+383 and 243 ps for ``core_clk`` and 134 and 75 ps for ``fab_clk``):
 
 .. list-table::
    :header-rows: 1
@@ -199,8 +199,8 @@ as handed over, after the kit-update ECO (sign-off run E2; the stock top of run 
      - SS
      - FF
    * - ``core_clk``
-     - 371 ps
-     - 237 ps
+     - 384 ps
+     - 244 ps
    * - ``fab_clk``
      - 135 ps
      - 75 ps

@@ -230,3 +230,53 @@ A record of each run follows the table in its own file.
      - 
      - 
      - ``v3_cluster_views.rst``
+   * - P6 (A1 to A5)
+     - partition, budgets derived from the assembled cluster
+     - sign-off, stock kit; A1 to A4 slack only
+     - +34.8 (A5; A1 +1.0, A2 -0.1, A3 +13.6, A4 +20.0)
+     - 0
+     - +11.4 FF (A5; A1 -27.0, A2 +1.6, A3 +1.4, A4 +5.0)
+     - 0
+     - 0 (pass)
+     - 2,659
+     - ``p6_e4_port_budgets.rst``
+   * - M2
+     - both levels, ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone at 559bd25
+     - partition sign-off, then stopped
+     - +20.0 (partition, A4)
+     - 0
+     - +5.0 (partition, FF)
+     - not reached
+     - 0 (pass, partition)
+     - 2,646 (partition)
+     - ``m2_make_signoff.rst``
+   * - T10
+     - top on the partitions of P6
+     - sign-off, stock kit
+     - +43.1 (views), +45.4 (flat)
+     - 0
+     - +12.1 FF
+     - 0 at placement
+     - 0 (pass)
+     - 2,134 (standard cells)
+     - ``p6_e4_port_budgets.rst``
+   * - E3
+     - partition, kit-update ECO on P6
+     - sign-off at the release bars
+     - +6.9
+     - 0
+     - +11.5 FF
+     - as P6
+     - 0 (pass)
+     - 2,661
+     - ``p6_e4_port_budgets.rst``
+   * - E4
+     - top, kit-update ECO on T10
+     - sign-off at the release bars
+     - +9.4 (views and flat)
+     - 0
+     - +13.3 FF
+     - as T10
+     - 0 (pass)
+     - 2,137 (standard cells)
+     - ``p6_e4_port_budgets.rst``

@@ -59,8 +59,8 @@ FF for hold. A1 to A4 ran on an outline that the new synthesis had narrowed by o
    * - A5
      - A4 on the released outline, which left hold at -0.7 ps; setup repair with 30 ps in hand
      - +34.8 / +11.4
-     - {T10}
-     - {E34}
+     - +43.1 / +12.1
+     - +6.9 / +9.4
 
 A1 failed because the partition's hold repair could not add 55 ps on the short branches
 behind ``rel_ready``. Those branches and the setup-critical ones end on the same window
@@ -74,14 +74,33 @@ on ``rel_ready``, where the hold repair gave up 18 endpoints to protect 20 ps of
 30 ps of setup in hand the setup repair makes the long branches faster, and the hold repair
 then completes. A5 is the released base: P6 (partition), T10 (top), E3 and E4 (their ECOs).
 
-Flat timing of E3 and E4 (``checks/flat_timing.sh`` on the slack-only runs) gives +27.2 ps of
-setup at SS and +16.8 ps of hold at FF on ``rel_ready``, against +3.8 and +11.2 in E2. The
-placement-stage global route of T10 has no overflowed gcell edge at the spine.
+The released base gives SIGNOFF PASS at both levels, on the stock kit and after the ECO at
+the release bars (README). Flat timing puts ``rel_ready`` at +45.4 ps of setup on the stock
+kit and +9.4 ps after the ECO, with views and flat alike, against +3.3 ps in E2 and the aim of
+20 ps. Hold is +12.1 ps at FF on the stock kit and +13.3 ps after the ECO, and no hold buffer
+is left on a ``rel_ready`` wire at the top. The placement-stage global route of T10 has no
+overflowed gcell edge at the spine.
 
-The port budget check on E3 and E4 still fails on seven classes. The maxima of
-``deal_seq``, ``push_dest``, ``push_valid``, ``xo_flit`` and ``xo_valid`` are 7 to 20 ps under
-what T10 and E4 take, because a path between partitions counts the other partition's inside
-as part of the outside, and that changed with the new partition. The minima of
-``cfg_rdata`` and ``rel1_ready`` are 15 and 5 ps above what the top's side gives at SS, where
-hold keeps more than 35 ps of slack. These were not iterated, since each change of a budget
+.. list-table:: ``rel_ready`` in the assembled cluster at func SS (ps)
+   :header-rows: 1
+
+   * - Run
+     - Views
+     - Flat
+     - Top's side (budget 590 ps)
+   * - T9 and E2 (release 1.0)
+     - +30.5 / +3.3
+     - +33.5 / +3.8
+     - 624 with two hold buffers
+   * - T10 and E4 (A5)
+     - +43.1 / +9.4
+     - +45.4 / +9.4
+     - 588 (E4), no hold buffer
+
+The aim of 20 ps after the ECO is missed. In E4 the top's mean register arrival (414.5 ps)
+lies about 24 ps further after the partitions' clock pins than in E2, which the budget's
+allowance of 20 ps does not cover, and the partition's own ECO sign-off keeps +6.9 ps. The
+port budget check on E3 and E4 fails on ten classes for the same reason: a path between
+partitions counts the other partition's inside and the top's clock offset as outside, and both
+moved with the new layout. The budgets were not iterated, since each change of a budget
 rebuilds both levels and moves the top's side again.

@@ -10,106 +10,110 @@ crossbar of the release path, and an AHB-Lite configuration slave on its own clo
 
 ![Routed top](doc/images/cluster_routed.png)
 
-The routed top of run T9 (made by `make pictures`): the eight partitions as abstracts, upper
+The routed top of run T10 (made by `make pictures`): the eight partitions as abstracts, upper
 row R0 and lower row mirrored, the spine between them with the top's logic and wiring, and the
-release gates in the strips along the north and south edges. The routed partition is in
-`doc/images/partition_routed.png`: the two node banks facing each other in the north-west, the
-group table at the south-west corner, the two window macros on the north edge, and the spine
-edge with its pins at the bottom.
+release gates in the strips along the north and south edges. The routed partition of run P6 is
+in `doc/images/partition_routed.png`: the two node banks facing each other in the north-west,
+the group table at the south-west corner, the two window macros on the north edge, and the
+spine edge with its pins at the bottom.
 
 ## Targets and results
 
-RTL is frozen at commit ebe21ce; the one later change (656add6) only arms the simulation
-checks later, and the synthesized netlists are unchanged. The stock sign-off's databases, which
-are also the ECO's start, are those of the partition of run P5 and the top of run T9, and the
-ECO's are those of runs E1 and E2. All four were built from the layout inputs of commit
-9a641a0, and later commits change none of them, so `make` rebuilds them from the present
-commit. Slack is at SS (0.63 V, 100 C) or FF as named, with 5% derates and 30 ps setup uncertainty. Paths into and out of the SRAMs
-rest on their typical-only timing views, so those figures are estimates.
+Release 1.0.1 is commit 0769699. RTL is frozen at commit ebe21ce; the one later change
+(656add6) only arms the simulation checks later. The stock sign-off's databases, which are
+also the ECO's start, are those of the partition of run P6 and the top of run T10, and the
+ECO's are those of runs E3 and E4, all built by `make` from the layout inputs of the release
+commit. Slack is at SS (0.63 V, 100 C) or FF as named, with 5% derates and 30 ps setup
+uncertainty. Paths into and out of the SRAMs rest on their typical-only timing views, so those
+figures are estimates. Release 1.0 (commit ee2d478, runs P5, T9, E1 and E2) is described in
+`runs/m1_make_signoff.rst`.
 
-| Target | Limit | Stock sign-off (P5, T9) | ECO sign-off on the updated kit (E1, E2) | Source |
+| Target | Limit | Stock sign-off (P6, T10) | ECO sign-off on the updated kit (E3, E4) | Source |
 |---|---|---|---|---|
 | Sustained copies per cycle (groups of 8 to 32 ports) | at least 6.0 | 6.67 | 6.67 | testbench run `workload` |
-| Partition sign-off, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS (28 checks in the run with `--record`, 29 with record in `make signoff` from a clean clone) | SIGNOFF PASS (29 checks, frozen included; 30 with record at the release bars in `make signoff`) | `make partition-signoff`, `make partition-eco-signoff` |
-| Top sign-off, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS (30 checks, levels and record included) in `make signoff` from a clean clone at ee2d478; the first whole run of T9 failed levels alone, since it took the ECO partition's run | SIGNOFF PASS at the release bars (32 checks, rebuilt, frozen, levels and record included) in `make signoff` from a clean clone at ee2d478; the first whole run of E2 failed levels alone, for the same cause | `make cluster-signoff`, `make cluster-eco-signoff` |
-| Banned cells (kit update) | none | 16 a partition, 548 at the top (allowed on the stock kit) | 0 and 0 | `checks/eco_check.py` |
-| Instances changed beyond the one-for-one swaps | at most 10% | | 0.15% partition, 1.68% top | `checks/eco_check.py` |
-| Macros, partition pins, ports moved | none | | none; sign-off frozen passes (ports, pins, pin order, outline, logic, clock tree) | `checks/eco_check.py`, sign-off |
-| Partition setup and hold, func SS / FF, shift SS / FF | not negative | setup +88.0 / +232.6 / +4,830 / +4,902 ps, hold +28.0 / +9.1 / +28.0 / +9.1 ps | setup +67.7 / +224.9 / +4,829 / +4,901 ps, hold +28.6 / +10.1 / +28.6 / +10.3 ps | sign-off |
-| Top setup and hold, partitions as timing views, func SS / FF, shift SS / FF | not negative | setup +30.5 / +213.2 / +740.3 / +876.1 ps, hold +58.5 / +13.1 / +58.5 / +13.1 ps | setup +3.3 / +205.4 / +726.8 / +871.3 ps, hold +59.3 / +14.4 / +59.3 / +14.4 ps | sign-off |
-| Flat setup, func SS / FF, shift SS / FF | not negative | +33.5 / +213.1 / +740.2 / +876.1 ps | +3.8 / +205.2 / +726.8 / +871.3 ps | `checks/flat_timing.sh` |
-| Flat hold, func SS / FF, shift SS / FF | not negative | +43.1 / +11.3 / +48.8 / +14.2 ps | +42.8 / +11.2 / +49.4 / +14.4 ps | `checks/flat_timing.sh` |
-| Views against flat timing at the partition pins | aim 5 ps | within 4.9 ps at every class of pin, 10 worst pins each, SS and FF (run V2 on T9) | within 2.8 ps at every class of pin, SS and FF (run V3) | `checks/view_gap.sh` |
-| The top's views against flat timing at its own ports | aim 5 ps | | within 1.5 ps at every class, direction and check, 10 worst ports each, SS and FF, but the AHB outputs' hold: 12.9 ps at SS and 6.5 ps at FF, the view pessimistic (run V3; 17.6 ps with the views on the router's extraction) | `checks/port_gap.sh` |
-| Clock insertion and skew through the hierarchy (SS, late derate) | at most 595 ps and 100 ps | 446.9 ps, 76.2 ps | 449.5 ps, 76.9 ps | `checks/flat_timing.sh --clock-tree` |
-| Clock shares: top to the partition pins, pin spread, partition | 265 ps, 25 ps, 230 ps with 50 ps skew | 249.4 ps, 1.1 ps, 197.5 ps with 23.4 ps | 251.0 ps, 1.2 ps, 198.6 ps with 23.7 ps | `checks/flat_timing.sh --clock-tree` |
-| Static IR drop: partition, top, sum | 1%, 2%, 3% | 0.46% and 0.47% partition, 1.52% and 1.46% top, 1.97% in all (VDD and VSS) | 0.46% and 0.47% partition, 1.52% and 1.46% top, 1.97% in all | sign-off, `checks/ir_split.py` |
-| SLVT share of standard cells | at most 32% | 0.3% partition, 11.2% top | 0.2% partition, 9.0% top | `checks/slvt_share.py` |
-| Partition utilization | 53% | 53.0% over the outline (sign-off counts 61.8% over its own core, which leaves out the column of macros on the west edge) | the same | `checks/check_floorplan.py`, sign-off |
+| Partition sign-off, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS (28 checks, record written) | SIGNOFF PASS at the release bars (30 checks, record compared); 29 checks in the run that wrote the record | `make partition-signoff`, `make partition-eco-signoff` |
+| Top sign-off, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS (29 checks, levels included, record written) | SIGNOFF PASS at the release bars (32 checks, rebuilt, frozen, levels and record included) | `make cluster-signoff`, `make cluster-eco-signoff` |
+| Banned cells (kit update) | none | 306 a partition, 512 at the top (allowed on the stock kit) | 0 and 0 | `checks/eco_check.py` |
+| Instances changed beyond the one-for-one swaps | at most 10% | | 0.15% partition (23 hold buffers), 0.32% top (2 added, 57 moved) | `checks/eco_check.py` |
+| Macros, partition pins, ports moved | none | | none | `checks/eco_check.py`, sign-off frozen |
+| Partition setup and hold, func SS / FF, shift SS / FF | not negative | setup +34.8 / +143.5 / +4,820 / +4,901 ps, hold +35.3 / +11.4 / +35.3 / +11.4 ps | setup +6.9 / +141.6 / +4,819 / +4,900 ps, hold +35.8 / +11.5 / +35.8 / +11.4 ps | sign-off |
+| Top setup and hold, partitions as timing views, func SS / FF, shift SS / FF | not negative | setup +43.1 / +208.7 / +716.7 / +865.3 ps, hold +38.8 / +12.1 / +38.8 / +12.1 ps | setup +9.4 / +197.7 / +710.5 / +862.5 ps, hold +39.5 / +13.3 / +39.5 / +13.3 ps | sign-off |
+| Flat setup, func SS / FF, shift SS / FF | not negative | +45.4 / +208.4 / +716.7 / +865.3 ps | +9.4 / +197.6 / +710.5 / +862.5 ps | `checks/flat_timing.sh` |
+| Flat hold, func SS / FF, shift SS / FF | not negative | +35.5 / +12.1 / +35.5 / +12.1 ps | +35.8 / +12.4 / +35.8 / +12.4 ps | `checks/flat_timing.sh` |
+| Assembled `rel_ready` setup at func SS, views / flat | aim 20 ps after the ECO | +43.1 / +45.4 ps (release 1.0: +30.5 / +33.5 ps) | +9.4 / +9.4 ps, under the aim (release 1.0: +3.3 / +3.8 ps) | sign-off, `checks/flat_timing.sh` |
+| Partition budgets against the assembled cluster | each covers the top's side | | FAIL on 10 of 33 timed classes: the maxima of 8 spine classes are 1 to 53 ps under what T10 and E4 take (`xo_valid` 713 ps against 660 ps), and the minima of `cfg_rdata` and `retire_ptr` lie above what the top gives at SS; `rel_ready` takes 588 ps and -21 ps against 590 ps and -40 ps | `checks/flat_timing.sh --budgets` |
+| Views against flat timing at the partition pins | aim 5 ps | within 4.0 ps at FF and 1.1 ps for setup at SS; hold at SS 7.8 ps on the release inputs and 6.9 ps on the spine outputs, with over 85 ps of slack there | within 3.7 ps at FF and 1.1 ps for setup at SS; hold at SS 8.2 ps on the release inputs and 7.0 ps on the spine outputs | `checks/view_gap.sh` |
+| The top's views against flat timing at its own ports | aim 5 ps | | within 3.4 ps but hold at SS on the release inputs (8.3 ps) and hold on the AHB outputs (12.7 ps at SS, 6.0 ps at FF, the view pessimistic) | `checks/port_gap.sh` |
+| Clock insertion and skew through the hierarchy (SS, late derate) | at most 595 ps and 100 ps | 452.5 ps, 63.6 ps; top share 241.9 ps, pin spread 1.3 ps, partition share 210.5 ps with 60.5 ps of skew, over the plan's 50 ps | 453.6 ps, 63.8 ps; partition share 211.1 ps with 60.8 ps of skew | `checks/flat_timing.sh --clock-tree` |
+| Static IR drop: partition, top, sum | 1%, 2%, 3% | 0.46% and 0.47% partition, 1.52% and 1.46% top, 1.97% in all (VDD and VSS) | the same, 1.97% in all | sign-off, `checks/ir_split.py` |
+| SLVT share of standard cells | at most 32% | 4.0% partition, 11.6% top | 2.0% partition, 9.2% top | `checks/slvt_share.py` |
+| Partition utilization | 53% | 53.6% over the outline in the placed design (sign-off counts 62.1% over its own core, which leaves out the column of macros on the west edge) | the same | `checks/check_floorplan.py`, sign-off |
 | Channels between partitions | at most 12 um | 8.208 um | 8.208 um | `checks/channels.py` |
-| Die outline | near 2.2:1; partition at most 9,100 um2, die at most 97,500 um2 | 454.03 x 209.52 um (2.17:1, 95,129 um2); partition 106.27 x 84.24 um (8,952 um2) | the same | sign-off goals `die_area_um2`, `doc/plan.rst` |
-| Spine at global route | no overflow | 66.6% of M4 and 60.2% of M6 at the busiest cut in run T8; in T9 4 gcell edges 4 tracks over the adjusted capacity (open, detailed routing clean) | the same routing | `make cluster-grt` |
-| Routed standard cells | at most 23,000 and 16,000 at synthesis | 14,626 a partition, 19,492 at the top (12,130 and 7,814 at synthesis) | 14,648 and 19,756 | sign-off |
+| Die outline | near 2.2:1; partition at most 9,100 um2, die at most 97,500 um2 | 454.03 x 209.52 um (2.17:1, 95,129 um2); partition 106.27 x 84.24 um (8,952 um2), as in release 1.0 | the same | sign-off goals `die_area_um2`, `doc/plan.rst` |
+| Spine at global route | no overflow | 66.2% of M4 and 60.7% of M6 at the busiest cut, no overflowed gcell edge (T10) | the same routing | `make cluster-grt` |
+| Routed standard cells | at most 23,000 and 16,000 at synthesis | 14,842 a partition, 18,419 at the top (11,497 and 7,814 at synthesis) | 14,865 and 18,421 | sign-off |
 
 Sign-off excerpts (lines of the other passing checks left out):
 
 ```
-make signoff from a clean clone at ee2d478 (run M1)
-SIGNOFF PASS mre_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS mre_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+partition, stock kit (run P6, whole run with --record)
+PASS  slack        36 of 36 items passed, 180 s
+PASS  drc          3 of 3 items passed, 1050 s
+SIGNOFF PASS mre_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+top, stock kit (run T10, whole run with --record)
+PASS  slack        36 of 36 items passed, 174 s
+PASS  power        4 of 4 items passed, 415 s
+PASS  drc          3 of 3 items passed, 3531 s
+PASS  levels       1 of 1 items passed, 0 s
+SIGNOFF PASS mre_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+partition after the ECO (run E3, --release)
+PASS  frozen       6 of 6 items passed, 166 s
+PASS  record       15 of 15 items passed, 0 s
 SIGNOFF PASS mre_partition_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+top after the ECO (run E4, --release)
+PASS  rebuilt      10 of 10 items passed, 20 s
+PASS  frozen       6 of 6 items passed, 225 s
+PASS  drc          3 of 3 items passed, 3568 s
+PASS  record       16 of 16 items passed, 0 s
 SIGNOFF PASS mre_cluster_eco: 32 passed; not applicable: antenna, faults
-make signoff: every step passed
-
-partition after the ECO (run E1, whole run with --record)
-PASS  frozen       6 of 6 items passed, 252 s
-PASS  slack        36 of 36 items passed, 358 s
-PASS  drc          3 of 3 items passed, 2166 s
-SIGNOFF PASS mre_partition_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-top after the ECO (run E2, whole run)
-PASS  rebuilt      10 of 10 items passed, 109 s
-PASS  frozen       6 of 6 items passed, 420 s
-PASS  electrical   13 of 13 items passed, 505 s
-PASS  slack        36 of 36 items passed, 508 s
-PASS  lvs          7 of 7 items passed, 2052 s
-PASS  drc          3 of 3 items passed, 4850 s
-FAIL  levels       0 of 1 items passed, 0 s
-        fail mre_partition: no run of its own has judged this GDS
-SIGNOFF FAIL mre_cluster_eco (not signed off): 30 passed; failed: levels
-
-levels, power and ir again once each top names its partition's run (T9, then E2)
-PASS  power        4 of 4 items passed, 521 s
-PASS  ir           2 of 2 items passed, 860 s
-PASS  levels       1 of 1 items passed, 0 s
-figures: power_mw=294.91
-PASS  power        4 of 4 items passed, 351 s
-PASS  ir           2 of 2 items passed, 656 s
-PASS  levels       1 of 1 items passed, 0 s
-figures: power_mw=295.04
 ```
+
+## Release 1.0.1
+
+Changes since release 1.0:
+- The partition's port budgets are derived from what the assembled cluster takes outside each
+  port in runs T9 and E2, with 20 ps of allowance on the maximum and 5 ps on the minimum
+  (`doc/plan.rst`, Port budgets; DR-24). `rel_ready` takes 590 ps and -40 ps, so its hold
+  delay is inside the partition on the short branches, and the top no longer puts two hold
+  buffers on the wire from the port. Sign-off's sdc check holds the partition's constraints
+  to the derived budgets.
+- The router's wire estimate was correlated with sign-off's extraction (run C1). The partition
+  and both ECOs estimate on fitted layer values, and the ECO times the routed nets on an
+  extraction of the start on the updated rules.
+- The cluster's timing views are written on an extraction-only sign-off run of each corner, as
+  the partition's are, and `checks/port_gap.sh` compares them with flat timing at the cluster's
+  ports (DR-23, run V3). The standalone constraints are written for each corner.
+- `release_order` opens with a four-packet burst on one engine (DR-25).
+- The partition holds the outline of release 1.0; the die, spine, channels and pins stay.
 
 ## Status
 
 Both levels are signed off on the stock kit and, through the kit-update ECO, on the updated
-kit. One run of `make signoff` from a clean clone at commit ee2d478 rebuilt both levels to the
-same DEF files as runs P5 and T9, and gave SIGNOFF PASS four times: the partition (29 checks)
-and the top (30) on the stock kit, and the partition (30) and the top (32) after the ECO, both
-with `--release`. Every figure it recorded matched the table above. The first whole runs of the top
-(T9, E2) had failed levels alone: with the stock and the ECO partition runs both under
-`build/signoff`, the command took the wrong one for each top, and its power check then left the
-partitions' power out. Each top now names its partition's own run.
-
-Release 1.0 is commit ee2d478: the design, its ECO and its hand-off views as that run signed
-them off. Later commits change documents only.
-
-The same run passed every own check, with the figures of the table: scan shift through every
-chain, the four-state check, flat timing, clock arrival, the views against flat timing, the IR
-split, channels and SLVT share, on the stock and on the ECO databases.
+kit at the release bars. The four whole runs were made on the working build of commit
+0769699, whose DEF files `make` rebuilds from the committed inputs (run M2 rebuilt the
+earlier base from a clean clone byte for byte). `make signoff` from a clean clone was not run
+on release 1.0.1: the one attempt, M2, was stopped on three faults of its own and of the
+outline (`runs/m2_make_signoff.rst`), and the records and the release runs above were then
+made step by step. Every own check ran on the stock and the ECO runs, with the results of the
+table; the partition's budgets against the assembled cluster, the partition's internal clock
+skew and the views against flat timing fail, as listed below.
 
 Closed:
 - the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
-  (`doc/design_review.rst`, DR-1 to DR-22, each with its run), the ECO summary (`doc/eco.rst`)
+  (`doc/design_review.rst`, DR-1 to DR-25, each with its run), the ECO summary (`doc/eco.rst`)
   and the integration notes (`doc/integration.rst`);
 - the Python reference and throughput model, and the ordering-protocol models in
   `model/murphi/`, run by `make model` outside CI;
@@ -120,37 +124,48 @@ Closed:
 - both levels from RTL to GDS on the stock kit, and the kit-update ECO of both on the updated
   kit (`make kit`, `flow/scripts/eco.tcl`), with no macro, pin or port moved;
 - the hand-off (`make handoff`: GDS, LEF, Liberty at three corners, netlists with and without
-  supply pins, SPEF at three corners, a standalone SDC for each mode and corner and the pin
-  order of each level; the abstracts, timing views and pin orders are committed in `views/`,
-  the timing views of both levels written on sign-off's extraction);
-- the project's own checks on the stock and the ECO databases: scan shift through every chain,
-  no unknown control output after reset, flat timing in both modes at SS and FF, the views
-  against flat timing, clock arrival through the hierarchy, the IR split, SLVT share and
-  channels.
+  supply pins, SPEF at three corners, standalone constraints for each mode and corner and the
+  pin order of each level; the abstracts, timing views and pin orders are committed in
+  `views/`, the timing views of both levels written on sign-off's extraction).
 
 Open:
-- `spine_usage` in `signoff/pending`: the placement-stage global route of T9 leaves 4 gcell
-  edges on M6 below `u_part1`'s spine pins nearest the crossbar 4 tracks over the adjusted
-  capacity, with free tracks, and the route before detailed routing 2 edges by 2. Detailed
-  routing ends with no violation. Two more spine rows cleared it in T8, and the next
-  placement brought it back, so the demand comes from pin access and the wires that turn
-  along the spine edge there, not from the track count;
-- `port_gap` in `signoff/pending`: at the AHB read-data outputs the top's view gives hold
-  up to 12.9 ps (SS) and 6.5 ps (FF) less slack than flat timing, which is pessimistic, because
-  the router's timer, which writes the view, takes an `OA331x1` arc 12.4 ps faster than
-  sign-off's timer (run V3). Every other class agrees within 1.5 ps;
-- four surviving mutants, with reasons in `tb/survivors.rst`: three at the top (the notice
-  tracker's full flag and its stall term, a queue's empty flag) that cannot act under the
-  specification's input rules, and the partition's notice tracker starting at 2 after reset,
-  which only costs cycles that no bound of the specification checks;
-- the top's `rel_ready` inputs keep 3.3 ps of setup slack at SS after the ECO (30.5 ps on the
-  stock kit). The partition's release budget leaves 10 ps for the top's side, where the port
-  buffer and two hold buffers take about 66 ps (DR-20).
+- the assembled `rel_ready` setup slack after the ECO is +9.4 ps with views and flat, under the
+  aim of 20 ps. Five attempts were made (`runs/p6_e4_port_budgets.rst`). The best, A4 (+27.4 ps),
+  was on an outline one step narrower than released; on the released outline the partition's
+  hold repair needed 30 ps of setup in hand, and the top's own clock now reaches the partitions
+  about 24 ps earlier against its mean register than in E2. The limit is the partition's window
+  logic behind `rel_ready`: the setup and the hold paths end on the same registers
+  (`u_window.buffered[*][2]`, `u_window.g_queue[*].queue_port`), so hold delay for the
+  partition's later clock cannot go on a branch that the setup path avoids. Registering
+  `rel_ready` at the pin would remove it, and is an RTL change that was not made;
+- the partition budgets cover the top's side of T9 and E2, but 10 of 33 classes fail against T10
+  and E4 (`checks/flat_timing.sh --budgets`): a crossing between partitions counts the other
+  partition's inside and the top's clock offset as outside, and both moved with the new layout.
+  The budgets were not iterated, since each change rebuilds both levels;
+- the partition's internal clock skew is 60.5 ps (60.8 ps after the ECO) against the plan's
+  50 ps, set by the window macros' read clocks (one hung 23 ps early, one 21 ps late); the
+  insertion and skew through the hierarchy (452.5 ps and 63.6 ps) meet their limits;
+- the views against flat timing exceed 5 ps for hold at SS on the release inputs (7.8 to
+  8.3 ps) and the partition's spine outputs (6.9 and 7.0 ps), with over 85 ps of slack there,
+  and on the AHB outputs' hold (12.7 ps at SS, 6.0 ps at FF, the view pessimistic; the
+  `port_gap` row in `signoff/pending`);
+- `spine_usage` in `signoff/pending`: the placement-stage global route of T9 left 4 gcell
+  edges on M6 over the adjusted capacity; T10 has none (66.2% of M4 and 60.7% of M6), and the
+  row stays until another placement confirms it;
+- the router's estimate at the top fails `make rc-correlation` (FF hold 7.5 to 8.2 ps
+  optimistic, the crossbar paths fast), because no set of layer values fits both the clock
+  trunk and the spine, so the ECO times routed nets on an extraction (run C1, on the databases
+  of release 1.0; the correlation was not run again on 1.0.1);
+- four surviving mutants, with reasons in `tb/survivors.rst`: three at the top and the
+  partition's notice tracker held short of four (#100), none of which can act under the
+  specification's input rules; `release_order` now catches a tracker of two or three packets.
 
 Known weaknesses of the tests:
 - `wrap_jump` reaches its case only through the dispatcher's tie rule and a 14-cycle notice
   delay that the testbench models from the RTL; with a delay of 15 cycles or more it no longer
   reaches it, and it then fails rather than passing;
+- the four-packet burst of `release_order` cannot tell a notice tracker of three packets from
+  one of four at a queue depth of 2 (the design has 6);
 - sign-off takes at most twelve run entries, so four of the cases share two entries;
 - the ECO's frozen start and reference netlist are the stock ones with the same one-for-one
   swaps applied (`kit/swap_cells.py`), because the updated kit has no view of a banned cell;
@@ -165,9 +180,10 @@ their versions and steps.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command (17.5 minutes alone on this machine from a clean clone at commit 073f8aa with an empty HOME, 10 of 10 steps passed; 34.8 minutes at ee2d478 with `make signoff` running beside it): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan, ECO-check and kit-update self-tests |
-| `make signoff` | the partition from the netlist to GDS and its timing views on an extraction-only run, then its stock sign-off beside the top's layout, then the top's stock sign-off and own checks beside the kit-update ECO of both levels with its sign-off at the release bars, the hand-off and the own checks after the ECO (125 minutes from a clean clone at commit ee2d478 with the earlier order, in which the views waited for the whole sign-off: four times SIGNOFF PASS, every own check passed, run M1) |
-| `make port-gap`, `make view-gap-eco` | the views of the top and of the partition after the ECO against flat timing, at the top's ports and at the partition pins |
+| `bash .ci/run` | the test command (55.8 minutes from a clean clone at commit 71ddf33 with an empty HOME, 11 of 11 steps passed, with two top-level sign-off runs beside it; 17.5 minutes alone at release 1.0 with 10 steps): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan, ECO-check and kit-update self-tests, and the bad inputs of flat timing and of both views-against-flat checks |
+| `make signoff` | the partition from the netlist to GDS and its timing views on an extraction-only run, then its stock sign-off beside the top's layout, then the top's stock sign-off and own checks beside the kit-update ECO of both levels with its sign-off at the release bars, the hand-off and the own checks after the ECO. Run M1 at ee2d478 passed every step in 125 minutes; run M2 at 559bd25 was stopped (`runs/m2_make_signoff.rst`), and release 1.0.1 has not been through it from a clean clone |
+| `make hierarchy-checks`, `make eco-hierarchy-checks` | the own checks across the hierarchy on the stock and on the ECO sign-off runs: flat timing, clock arrival, the views against flat timing, the IR split, channels, SLVT share, and after the ECO the partition's budgets against the assembled cluster |
+| `make rc-correlation` | the router's wire estimate against sign-off's extraction, each level on both kits (run C1) |
 | `make kit` | the updated kit, a changed copy of the platform in `build/kit` |
 | `make partition-eco cluster-eco` | the ECO of each level on its routed stock database |
 | `make handoff` | the hand-off views of both levels after the ECO, in `build/handoff` |
