@@ -50,7 +50,7 @@ figures are estimates. Release 1.0 (commit ee2d478, runs P5, T9, E1 and E2) is d
 | Partition utilization | 53% | 53.6% over the outline in the placed design (sign-off counts 62.1% over its own core, which leaves out the column of macros on the west edge) | the same | `checks/check_floorplan.py`, sign-off |
 | Channels between partitions | at most 12 um | 8.208 um | 8.208 um | `checks/channels.py` |
 | Die outline | near 2.2:1; partition at most 9,100 um2, die at most 97,500 um2 | 454.03 x 209.52 um (2.17:1, 95,129 um2); partition 106.27 x 84.24 um (8,952 um2), as in release 1.0 | the same | sign-off goals `die_area_um2`, `doc/plan.rst` |
-| Spine at global route | no overflow | 66.2% of M4 and 60.7% of M6 at the busiest cut, no overflowed gcell edge (T10) | the same routing | `make cluster-grt` |
+| Spine at global route | no overflow | 66.9% of M4 and 61.7% of M6 at the busiest cut, no overflowed gcell edge (T10) | the same routing | `make cluster-grt` |
 | Routed standard cells | at most 23,000 and 16,000 at synthesis | 14,842 a partition, 18,419 at the top (11,497 and 7,814 at synthesis) | 14,865 and 18,421 | sign-off |
 
 Sign-off excerpts (lines of the other passing checks left out):
@@ -150,7 +150,7 @@ Open:
   and on the AHB outputs' hold (12.7 ps at SS, 6.0 ps at FF, the view pessimistic; the
   `port_gap` row in `signoff/pending`);
 - `spine_usage` in `signoff/pending`: the placement-stage global route of T9 left 4 gcell
-  edges on M6 over the adjusted capacity; T10 has none (66.2% of M4 and 60.7% of M6), and the
+  edges on M6 over the adjusted capacity; T10 has none (66.9% of M4 and 61.7% of M6), and the
   row stays until another placement confirms it;
 - the router's estimate at the top fails `make rc-correlation` (FF hold 7.5 to 8.2 ps
   optimistic, the crossbar paths fast), because no set of layer values fits both the clock
