@@ -10,16 +10,15 @@ and the chip instantiates only the top level. Ports and behaviour are specified 
 Andkhoy-MRE interface, and the floorplan, clocking and power budgets are derived in the
 Andkhoy-MRE design plan.
 
-The delivered design is the one after the kit-update ECO on the updated kit, from run E1 for
-the partition and run E2 for the top. Every figure below names the run that produced it. A
-figure that names P5 or T9 comes from the sign-off on the stock kit, which the ECO started
+The delivered design is the one after the kit-update ECO on the updated kit, from run E3 for
+the partition and run E4 for the top. Every figure below names the run that produced it. A
+figure that names P6 or T10 comes from the sign-off on the stock kit, which the ECO started
 from. The ECO moved no macro, partition pin or port, so the outline and the pin order are
 those of the stock layout. What the ECO changed is summarized in Kit-update ECO.
 
-Run E1 gives SIGNOFF PASS. The whole runs of the top, T9 and E2, passed every check but
-levels, because the sign-off command took the other partition run (stock or ECO) for each top
-and then counted no power for the partitions. Each top now names its partition's own run, and
-levels, power and ir pass on both. The README gives the verdict of the latest whole run.
+Every level gives SIGNOFF PASS. On the stock kit P6 passes 28 checks and T10 passes 29. On the
+updated kit E3 and E4 were signed off as releases, against the figures recorded for them, and
+pass 30 and 32 checks. The README gives the verdict of the latest whole run.
 
 Hand-off files
 --------------
@@ -65,32 +64,41 @@ partition's at every partition pin (``make view-gap-eco``) and the cluster's at 
 (``make port-gap``). For the cluster's model, each reference register's clock arrival in flat
 timing is added to the port delays, since the model has no register to count from. The table
 gives the largest difference in ps over the ten worst ports of each class, from the cluster's
-models as delivered (V3). The row of ``core_rst_n`` compares the arrival at the outputs that it
+models as delivered (E4). The row of ``core_rst_n`` compares the arrival at the outputs that it
 gates.
 
 ==============================  =========  ========  ========  ========  ========
 Ports                           Direction  SS setup  SS hold   FF setup  FF hold
 ==============================  =========  ========  ========  ========  ========
-``desc_*``                      in         1.1       0.4       0.5       0.3
-``desc_*``                      out        0.2       0.5       0.3       0.2
-``rel_*``                       in         0.6       0.3       0.2       0.3
-``rel_*``                       out        0.9       0.3       0.7       0.2
-``ahb_*``                       in         0.3       1.0       0.5       0.8
-``ahb_*``                       out        1.5       12.9      1.3       6.5
-``scan_in``, ``scan_fab_in``    in         0.8       0.9       1.1       0.8
-``scan_out``, ``scan_fab_out``  out        1.3       1.0       0.9       0.6
+``desc_*``                      in         0.8       0.1       0.7       0.1
+``desc_*``                      out        0.2       0.4       0.2       0.3
+``rel_*``                       in         0.3       8.3       0.4       3.4
+``rel_*``                       out        1.3       0.2       1.0       0.0
+``ahb_*``                       in         0.4       0.7       0.5       0.7
+``ahb_*``                       out        1.7       12.7      1.4       6.0
+``scan_in``, ``scan_fab_in``    in         0.8       0.7       1.0       0.7
+``scan_out``, ``scan_fab_out``  out        1.2       1.1       0.9       0.6
 ``fab_rst_n``                   in         0.4       0.2       0.2       0.1
-``core_rst_n`` to outputs       in         0.7                 0.3
+``core_rst_n`` to outputs       in         0.5                 0.3
 ==============================  =========  ========  ========  ========  ========
 
-At the AHB read-data outputs the model's earliest arrival lies up to 12.9 ps before flat
+At the AHB read-data outputs the model's earliest arrival lies up to 12.7 ps before flat
 timing, which is pessimistic for hold at the neighbour. The router's timer, which writes the
 model, takes some arcs of complex gates faster than sign-off's timer on the same slews and
-loads (the ``OA331x1`` gate in front of ``ahb_hrdata[12]``: 33.6 ps against 46.0 ps at SS).
-These outputs keep at least 98.6 ps of hold slack at SS and 41.3 ps at FF. The partition's
-models agree with flat timing within 2.8 ps at every class of partition pin (V3). The cluster's
-models that were written on the router's own extraction differed by up to 17.6 ps, and were
-optimistic by up to 11.5 ps for hold at the ``rel_ready`` inputs (V3).
+loads (in V3, the ``OA331x1`` gate in front of ``ahb_hrdata[12]``: 33.6 ps against 46.0 ps at
+SS). These outputs keep at least 95.8 ps of hold slack at SS and 40.3 ps at FF (E4). At the
+``rel_ready`` inputs of the odd streams, which reach the partitions' ``rel1_ready`` pins, the
+model gives 8.3 ps less hold slack than flat timing at SS and 3.4 ps less at FF, which is also
+pessimistic. The ``rel_ready`` inputs keep at least 87.1 ps of hold slack at SS and 35.2 ps at
+FF in flat timing (E4).
+
+The partition's models agree with flat timing within 3.7 ps at every class of partition pin
+but two, both for hold at SS (E3 in E4). At the ``rel1_ready`` pins the model gives 8.2 ps less
+hold slack, the same gap that the cluster's model shows at the odd ``rel_ready`` inputs. At the
+``cfg_rdata`` outputs of ``u_part0`` it gives up to 7.0 ps more, which is optimistic, where flat
+timing leaves at least 126.7 ps of hold slack. The cause of either gap was not traced. The
+cluster's models that were written on the router's own extraction differed by up to 17.6 ps,
+and were optimistic by up to 11.5 ps for hold at the ``rel_ready`` inputs (V3).
 
 A timing model can't carry a bound that ignores clock latency, because its arcs into a
 register count from its clock pin. The comparison therefore leaves out the 1.0 ns bound from
@@ -102,7 +110,7 @@ input on ``core_clk``, which is how the chip should drive it (see Resets).
 The LEF abstract is written from the routed shapes, and its obstructions follow the routed
 wires. Each partition pin reaches 0.3 um into the outline, and the keep-outs that the
 partition's router held on M4 and M6 in front of its pins are left out, so the next level
-can reach every pin by a via (E1). The partition's supply pins are on M6, and the cluster's
+can reach every pin by a via (E3). The partition's supply pins are on M6, and the cluster's
 supply enters on its M9 mesh.
 
 The three SRAM masters (``fakeram7_256x32``, ``fakeram_256x64``, ``fakeregfile_128x64``)
@@ -122,8 +130,8 @@ three SPEF files of a level carry the same wire capacitance:
 ===============  =========================  =========================
 Level            Stock kit                  Updated kit
 ===============  =========================  =========================
-mre_partition    13.98 pF (P5)              14.96 pF (E1)
-mre_cluster      48.73 pF (T9)              52.28 pF (E2)
+mre_partition    13.99 pF (P6)              15.00 pF (E3)
+mre_cluster      47.59 pF (T10)             51.00 pF (E4)
 ===============  =========================  =========================
 
 The standalone SDC of each mode and corner contains the constraints of ``constraints/`` with
@@ -131,7 +139,7 @@ the reference to the mean register arrival replaced by that corner's published l
 so it can be read without the layout database. There is a file for each corner because the
 budgets count from the arrival at the same corner. One file with the SS latency in every
 maximum delay and the FF latency in every minimum delay would move the reference by the
-difference of the two latencies, which is 134 ps on ``core_clk`` and 60 ps on ``fab_clk`` at
+difference of the two latencies, which is 141 ps on ``core_clk`` and 59 ps on ``fab_clk`` at
 the cluster and 81 ps at the partition. A setup check at FF would then see the inputs that
 much later, which is pessimistic, and give the outputs that much more time, which is
 optimistic. A hold check at SS would see the inputs that much earlier, which is pessimistic,
@@ -139,22 +147,22 @@ and ask the outputs to hold that much less, which is optimistic.
 
 Sign-off counts a maximum delay from the latest arrival at the reference register and a
 minimum delay from the earliest, with the 5% derates, where the standalone files carry the
-mean. On ``core_clk`` of the cluster these arrivals are 398.9 and 342.3 ps at SS around the
-published 370.7 ps, and 254.1 and 219.6 ps at FF around 236.8 ps. On ``fab_clk`` they are 146.1
-and 122.9 ps at SS around 134.5 ps, and 80.8 and 68.9 ps at FF around 74.9 ps (V3). Sign-off's
-output checks are therefore up to 28.4 ps looser than the published latencies imply, and its
+mean. On ``core_clk`` of the cluster these arrivals are 414.5 and 354.3 ps at SS around the
+published 384.3 ps, and 260.5 and 226.4 ps at FF around 243.5 ps. On ``fab_clk`` they are 146.3
+and 122.6 ps at SS around 134.5 ps, and 81.1 and 69.0 ps at FF around 75.1 ps (E4). Sign-off's
+output checks are therefore up to 30.2 ps looser than the published latencies imply, and its
 input checks as much tighter. Every output keeps more than that in flat timing at SS, at least
-123.2 ps of setup slack from a register and 98.6 ps of hold slack (V3).
+162.1 ps of setup slack from a register and 95.8 ps of hold slack (E4).
 
 The pin-order file has one row per pin bit with the columns ``pin``, ``direction``,
 ``edge`` (N, S, E or W), ``layer``, ``order`` and ``position``. The order counts from 1 at
 the west end of the north and south edges and at the south end of the west and east edges.
 The position is the pin centre along its edge in um from the die's south-west corner.
 
-The partition's views are those of E1, which the top's ECO and its sign-off in E2 read. The
-cluster's views are written from the E2 database, on the extraction of run V3. The ECO
+The partition's views are those of E3, which the top's ECO and its sign-off in E4 read. The
+cluster's views are written from the E4 database, on the extraction-only run of E4. The ECO
 sign-off checks that the copies under ``views/`` equal the ones that ``make handoff-views``
-writes again, and that check passes on the views of V3.
+writes again, and that check passes in E4 (10 of 10 items).
 
 Port budgets and clock latencies
 --------------------------------
@@ -182,9 +190,19 @@ which leaves the gates that hold ``desc_ready`` and ``rel_valid`` low 600 ps and
 inside. ``fab_rst_n`` is timed from the mean ``fab_clk`` arrival, because it also gates
 ``ahb_hreadyout`` within the AHB output budget.
 
-The partition gives every spine-edge port 500 ps outside in both directions. Its release
-ports (``rel0_*``, ``rel1_*``) take 560 ps, which is the top's 550 ps plus 10 ps for the
-top's wire to the die edge. In shift mode every partition port takes 4.0 ns.
+The partition's budgets state what the assembled cluster takes outside each partition pin.
+They were measured in flat timing of runs T9 and E2 and are listed by port class in the design
+plan under Port budgets. The release-ready inputs (``rel0_ready``, ``rel1_ready``) take 590 ps
+and -40 ps, so their hold delay lies inside the partition and the top puts no hold buffer on
+the ``rel_ready`` wire. In shift mode every partition port takes 4.0 ns and 0 ns.
+
+Checked against the assembled cluster of E4 (``checks/flat_timing.sh --budgets``), the
+release-ready budgets hold with 2.5 ps to spare on the maximum, and ten classes are kinder than
+what the top's side takes. The maxima of ``deal_desc``, ``deal_seq``, ``note_in_seq``,
+``push_dest``, ``push_valid``, ``xi_flit``, ``xo_flit`` and ``xo_valid`` are 1 to 53 ps short
+(``xo_valid`` needs 713 ps against 660 ps), and the minima of ``cfg_rdata`` and ``retire_ptr``
+are 37 and 2 ps too high. The partition's own sign-off is optimistic on these pins by that
+much, and flat timing of the cluster meets every path through them (E4).
 
 A neighbour launches and captures against the published latencies, the mean register
 arrival behind the clock pin at each corner:
@@ -192,51 +210,58 @@ arrival behind the clock pin at each corner:
 =============  ===============  ========  ========  ========  ====
 Clock          Level            SS        TT        FF        Run
 =============  ===============  ========  ========  ========  ====
-``core_clk``   mre_cluster      371 ps    285 ps    237 ps    E2
-``fab_clk``    mre_cluster      135 ps    96 ps     75 ps     E2
-``core_clk``   mre_partition    186 ps    135 ps    105 ps    E1
+``core_clk``   mre_cluster      384 ps    295 ps    243 ps    E4
+``fab_clk``    mre_cluster      135 ps    96 ps     75 ps     E4
+``core_clk``   mre_partition    185 ps    134 ps    104 ps    E3
 =============  ===============  ========  ========  ========  ====
 
-The release-ready inputs are the tightest ports of the top. The raised capacitance took 27 ps
+The release-ready inputs are the tightest ports of the top. The raised capacitance took 34 ps
 from their setup slack, and no port has slack to spare for a neighbour that misses its
-budget.
+budget. Their wire inside the top holds only the port buffer (24 ps at SS in E4), because the
+partition's budget leaves their hold delay to the partition. In release 1.0 the top added two
+hold buffers on each of these wires, and E2 kept +3.3 ps of setup on them.
 
-================================  ===============================  ===============================
-Run                               Setup at SS                      Hold at FF
-================================  ===============================  ===============================
-T9, stock kit, partition views    +30.5 ps (``rel_ready[8]``)      +13.1 ps (``rel_ready[10]``)
-T9, stock kit, flat               +33.5 ps (``rel_ready[9]``)      +13.2 ps (``rel_ready[10]``)
-E2, updated kit, partition views  +3.3 ps (``rel_ready[8]``)       +14.4 ps (``rel_ready[11]``)
-================================  ===============================  ===============================
+=================================  ===============================  ===============================
+Run                                Setup at SS                      Hold at FF
+=================================  ===============================  ===============================
+T10, stock kit, partition views    +43.1 ps (``rel_ready[1]``)      +27.2 ps (``rel_ready[10]``)
+T10, stock kit, flat               +45.4 ps (``rel_ready[1]``)      +31.2 ps (``rel_ready[10]``)
+E4, updated kit, partition views   +9.4 ps (``rel_ready[8]``)       +31.9 ps (``rel_ready[11]``)
+E4, updated kit, flat              +9.4 ps (``rel_ready[8]``)       +35.2 ps (``rel_ready[11]``)
+=================================  ===============================  ===============================
 
-Over the whole flat netlist of T9, the worst slack is +33.5 ps of setup at SS and +11.3 ps of
-hold at FF.
+Over the whole flat netlist of T10, the worst slack is +45.4 ps of setup at SS and +12.1 ps of
+hold at FF, and that of E4 is +9.4 ps and +12.4 ps.
 
 Clock entry
 -----------
 
 ``core_clk`` enters on M7 at the south-west corner, on the south edge 0.98 um from the west
-edge (E2), where the chip's clock spine ends. The cluster's own trunk climbs the west margin
+edge (E4), where the chip's clock spine ends. The cluster's own trunk climbs the west margin
 to the spine, and a balanced H-tree feeds the eight partitions. Insertion through the
-hierarchy counts from this pin and reaches 446.9 ps at SS with the late derate, with 76.2 ps
-of skew, against the limits of 595 ps and 100 ps (T9). Of that, the top's tree takes
-249.4 ps to the latest partition pin, the eight partition pins lie within 1.1 ps of each
-other, and the partition's own tree adds at most 197.5 ps with 23.4 ps of skew (T9). The ECO
-kept the clock tree as it was, and these figures through the hierarchy were measured on the
-stock kit. The chip's own delay to the pin is outside the limit.
+hierarchy counts from this pin and reaches 453.6 ps at SS with the late derate, with 63.8 ps
+of skew, against the limits of 595 ps and 100 ps (E4). Of that, the top's tree takes
+242.5 ps to the latest partition pin, the eight partition pins lie within 1.3 ps of each
+other, and the partition's own tree adds at most 211.1 ps with 60.8 ps of skew (E4). On the
+stock kit these figures are 452.5, 63.6, 241.9, 1.3, 210.5 and 60.5 ps (T10). The partition's
+registers lie within 18.8 ps of each other, and its skew comes from the SRAM clock pins, which
+lie up to 25 ps before the earliest register (the read clock of one reorder window) and 17 ps
+after the latest (the other window clocks and the group table). That skew is over the 50 ps
+that the design plan gives the partition's tree. The chip's own delay to the pin is outside
+the limit.
 
 At the pin the chip's clock spine must deliver the following:
 
 * 1.0 GHz in functional mode and 100 MHz in shift mode.
 * An edge at least as fast as that of ``BUFx2_ASAP7_75t_L`` driving the pin, which is how
   sign-off drove it. The pin's load is one ``BUFx16f_ASAP7_75t_L`` input (2.26 fF at SS)
-  and its short wire, 2.50 fF in all in the slow timing model (E2).
+  and its short wire, 2.50 fF in all in the slow timing model (E4).
 * Jitter within the 30 ps setup and 10 ps hold uncertainty, the only clock margin that the
   constraints hold.
 * An arrival that, with the published latency added, matches the clock at the neighbours'
   port registers. Any offset comes out of the 400 ps and 550 ps budgets.
 
-``fab_clk`` enters on M4 on the west edge, 96.64 um from the south-west corner (E2). It
+``fab_clk`` enters on M4 on the west edge, 96.64 um from the south-west corner (E4). It
 needs no phase relation to ``core_clk``.
 
 Bumps and supply
@@ -248,11 +273,11 @@ mesh of 2.0 um straps at a pitch of 8.0 um for each rail. Each rail has a 16 um 
 form a 25 um checkerboard centred on the die. This gives 36 VDD bumps (nine columns by four
 rows, the first at 14.52, 17.26 um) and 36 VSS bumps (nine by four, the first at 39.52,
 42.26 um). The static drop was computed with a source under every bump, four on each M9
-strap that the pad covers, 288 for each rail (E2). Each cluster must be placed where the
+strap that the pad covers, 288 for each rail (E4). Each cluster must be placed where the
 chip's bump array falls on these positions.
 
-The cluster draws 295.0 mW at TT on the sustained workload, 36.5 mW for each partition (E1)
-and 3.0 mW in the top's cells (E2). This is an estimate, because the SRAM power rests on
+The cluster draws 294.9 mW at TT on the sustained workload, 36.5 mW for each partition (E3)
+and 2.9 mW in the top's cells (E4). This is an estimate, because the SRAM power rests on
 the models' stated figures.
 
 The static IR limit is 3% per rail (21 mV at the typical 0.7 V), shared between the levels
@@ -261,9 +286,9 @@ chip's bumps, package and supply together may drop no more than what is left, at
 of the cluster.
 
 ======  ==============  ========  ========  ==================
-Rail    Partition (E1)  Top (E2)  Cluster   Left to the chip
+Rail    Partition (E3)  Top (E4)  Cluster   Left to the chip
 ======  ==============  ========  ========  ==================
-VDD     0.46%           1.52%     1.97%     1.03% (7.2 mV)
+VDD     0.46%           1.51%     1.97%     1.03% (7.2 mV)
 VSS     0.47%           1.46%     1.93%     1.07% (7.5 mV)
 ======  ==============  ========  ========  ==================
 
@@ -284,10 +309,10 @@ Pin                Width  Use
 =================  =====  =================================================================
 
 Core chain k runs from ``scan_in[k]`` through the four chains of ``u_part<k>`` (1,081 or
-1,082 flops each, 4,327 in all, E1), then a lockup latch and a top segment of 170 or 171
-flops to ``scan_out[k]`` (E2). The longest chain holds 4,498 flops, which take 45 us to load
-at 100 MHz. The fabric chain holds 238 flops (E2). A lockup latch stands wherever a chain
-changes clock branch, 59 in each partition (E1) and 42 in the top (E2), of which 38 are on
+1,082 flops each, 4,327 in all, E3), then a lockup latch and a top segment of 170 or 171
+flops to ``scan_out[k]`` (E4). The longest chain holds 4,498 flops, which take 45 us to load
+at 100 MHz. The fabric chain holds 238 flops (E4). A lockup latch stands wherever a chain
+changes clock branch, 59 in each partition (E3) and 41 in the top (E4), of which 37 are on
 the core chains and 4 on the fabric chain. The chains are stitched by location in layout, so
 their order and polarity come from the final netlist and not from the RTL.
 
@@ -380,7 +405,7 @@ scan pins and sits under its own bumps. Each neighbour must meet the budgets und
 budgets and clock latencies, against the published latencies.
 
 ======================  =============================  ================================================
-Neighbour               Edge (E2)                      Requirement
+Neighbour               Edge (E4)                      Requirement
 ======================  =============================  ================================================
 ingress pipeline        west, 110.17 to 116.08 um      ``desc_*`` with 400 ps outside
 traffic manager         north (streams 0 to 7),        ``rel_*`` with 550 ps outside, across the die
@@ -393,9 +418,9 @@ test controller         west, 93.47 to 96.20 um        ``scan_*`` with 4.0 ns at
 
 The west edge carries 158 pins on M4 at a pitch of 0.144 um, centred on the spine. From
 south to north they are the scan ports, the resets and ``fab_clk`` (96.35 to 96.64 um), the
-AHB port and the descriptor port (E2). Partition ``u_part<k>`` drives streams 2k
+AHB port and the descriptor port (E4). Partition ``u_part<k>`` drives streams 2k
 (``rel0_*``) and 2k+1 (``rel1_*``). Each release stream has 50 pins on M5 directly above or
-below its partition's pins, and stream k and stream k+8 share an x range (E2):
+below its partition's pins, and stream k and stream k+8 share an x range (E4):
 
 =======  ================  =======  ================
 Streams  x (um)            Streams  x (um)

@@ -34,7 +34,7 @@ figures are estimates. Release 1.0 (commit ee2d478, runs P5, T9, E1 and E2) is d
 | Partition sign-off, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS (28 checks, record written) | SIGNOFF PASS at the release bars (30 checks, record compared); 29 checks in the run that wrote the record | `make partition-signoff`, `make partition-eco-signoff` |
 | Top sign-off, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS (29 checks, levels included, record written) | SIGNOFF PASS at the release bars (32 checks, rebuilt, frozen, levels and record included) | `make cluster-signoff`, `make cluster-eco-signoff` |
 | Banned cells (kit update) | none | 306 a partition, 512 at the top (allowed on the stock kit) | 0 and 0 | `checks/eco_check.py` |
-| Instances changed beyond the one-for-one swaps | at most 10% | | 0.15% partition (23 hold buffers), 0.32% top (2 added, 57 moved) | `checks/eco_check.py` |
+| Instances changed beyond the one-for-one swaps | at most 10% | | 0.15% partition (23 added: 8 setup and 15 hold buffers), 0.32% top (2 added, 57 moved) | `checks/eco_check.py` |
 | Macros, partition pins, ports moved | none | | none | `checks/eco_check.py`, sign-off frozen |
 | Partition setup and hold, func SS / FF, shift SS / FF | not negative | setup +34.8 / +143.5 / +4,820 / +4,901 ps, hold +35.3 / +11.4 / +35.3 / +11.4 ps | setup +6.9 / +141.6 / +4,819 / +4,900 ps, hold +35.8 / +11.5 / +35.8 / +11.4 ps | sign-off |
 | Top setup and hold, partitions as timing views, func SS / FF, shift SS / FF | not negative | setup +43.1 / +208.7 / +716.7 / +865.3 ps, hold +38.8 / +12.1 / +38.8 / +12.1 ps | setup +9.4 / +197.7 / +710.5 / +862.5 ps, hold +39.5 / +13.3 / +39.5 / +13.3 ps | sign-off |
