@@ -180,7 +180,7 @@ their versions and steps.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command (55.8 minutes from a clean clone at commit 71ddf33 with an empty HOME, 11 of 11 steps passed, with two top-level sign-off runs beside it; 17.5 minutes alone at release 1.0 with 10 steps): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan, ECO-check and kit-update self-tests, and the bad inputs of flat timing and of both views-against-flat checks |
+| `bash .ci/run` | the test command (24.0 minutes alone on this machine from a clean clone at commit 7353c83 with an empty HOME, 11 of 11 steps passed): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan, ECO-check and kit-update self-tests, and the bad inputs of flat timing and of both views-against-flat checks |
 | `make signoff` | the partition from the netlist to GDS and its timing views on an extraction-only run, then its stock sign-off beside the top's layout, then the top's stock sign-off and own checks beside the kit-update ECO of both levels with its sign-off at the release bars, the hand-off and the own checks after the ECO. Run M1 at ee2d478 passed every step in 125 minutes; run M2 at 559bd25 was stopped (`runs/m2_make_signoff.rst`), and release 1.0.1 has not been through it from a clean clone |
 | `make hierarchy-checks`, `make eco-hierarchy-checks` | the own checks across the hierarchy on the stock and on the ECO sign-off runs: flat timing, clock arrival, the views against flat timing, the IR split, channels, SLVT share, and after the ECO the partition's budgets against the assembled cluster |
 | `make rc-correlation` | the router's wire estimate against sign-off's extraction, each level on both kits (run C1) |
