@@ -220,6 +220,16 @@ A record of each run follows the table in its own file.
      - not run
      - as P5, T9, E1 and E2
      - ``c1_rc_correlation.rst``
+   * - C2
+     - both levels, stock and ECO databases of release 1.0.1
+     - correlation of the router's wire estimate with sign-off's extraction
+     - estimate +4.8, sign-off +9.4 (top ECO, func SS); fails at the top
+     - not recorded
+     - +13.5 estimate, +13.3 sign-off (top ECO, FF)
+     - as T10
+     - not run
+     - as P6, T10, E3 and E4
+     - ``c2_rc_correlation.rst``
    * - V3
      - the top's views on sign-off's extraction, against flat timing at the top's ports, on E1 and E2
      - extraction-only runs, views, own checks

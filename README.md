@@ -152,10 +152,12 @@ Open:
 - `spine_usage` in `signoff/pending`: the placement-stage global route of T9 left 4 gcell
   edges on M6 over the adjusted capacity; T10 has none (66.9% of M4 and 61.7% of M6), and the
   row stays until another placement confirms it;
-- the router's estimate at the top fails `make rc-correlation` (FF hold 7.5 to 8.2 ps
-  optimistic, the crossbar paths fast), because no set of layer values fits both the clock
-  trunk and the spine, so the ECO times routed nets on an extraction (run C1, on the databases
-  of release 1.0; the correlation was not run again on 1.0.1);
+- the router's estimate at the top fails `make rc-correlation` on release 1.0.1 (run C2): at
+  SS the mean of sign-off's 50 worst setup endpoints reads 11.9 ps (stock) and 13.5 ps (ECO)
+  optimistic, because the crossbar's nets along the spine read fast while the `rel_ready`
+  wires read slow, and no set of layer values fits both. The partition passes at every corner
+  on both kits, and the top's FF hold, which failed in C1, now agrees within 1.0 ps. The ECO
+  therefore times routed nets on an extraction;
 - four surviving mutants, with reasons in `tb/survivors.rst`: three at the top and the
   partition's notice tracker held short of four (#100), none of which can act under the
   specification's input rules; `release_order` now catches a tracker of two or three packets.
@@ -183,7 +185,7 @@ their versions and steps.
 | `bash .ci/run` | the test command (24.0 minutes alone on this machine from a clean clone at commit 7353c83 with an empty HOME, 11 of 11 steps passed): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan, ECO-check and kit-update self-tests, and the bad inputs of flat timing and of both views-against-flat checks |
 | `make signoff` | the partition from the netlist to GDS and its timing views on an extraction-only run, then its stock sign-off beside the top's layout, then the top's stock sign-off and own checks beside the kit-update ECO of both levels with its sign-off at the release bars, the hand-off and the own checks after the ECO. Run M1 at ee2d478 passed every step in 125 minutes; run M2 at 559bd25 was stopped (`runs/m2_make_signoff.rst`), and release 1.0.1 has not been through it from a clean clone |
 | `make hierarchy-checks`, `make eco-hierarchy-checks` | the own checks across the hierarchy on the stock and on the ECO sign-off runs: flat timing, clock arrival, the views against flat timing, the IR split, channels, SLVT share, and after the ECO the partition's budgets against the assembled cluster |
-| `make rc-correlation` | the router's wire estimate against sign-off's extraction, each level on both kits (run C1) |
+| `make rc-correlation` | the router's wire estimate against sign-off's extraction, each level on both kits (runs C1 and C2) |
 | `make kit` | the updated kit, a changed copy of the platform in `build/kit` |
 | `make partition-eco cluster-eco` | the ECO of each level on its routed stock database |
 | `make handoff` | the hand-off views of both levels after the ECO, in `build/handoff` |
