@@ -493,7 +493,11 @@ port-gap-self-test:
 # sign-off runs)
 .PHONY: hierarchy-self-test
 hierarchy-self-test:
-	$(call run_checks,flat-timing-self-test view-gap-self-test port-gap-self-test)
+	$(call run_checks,spef-ports-self-test flat-timing-self-test view-gap-self-test port-gap-self-test)
+
+.PHONY: spef-ports-self-test
+spef-ports-self-test:
+	python3 checks/spef_ports.py --self-test
 
 .PHONY: flat-timing-self-test
 flat-timing-self-test:

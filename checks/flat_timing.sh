@@ -204,6 +204,9 @@ for mode in $modes; do
             [ -f "$file" ] || fail "$file: no such file"
         done
         libraries=$(standard_libraries "$corner") || fail "a library of corner $corner is missing in $platform/lib/NLDM"
+        partition_spef=$out/${mode}_${corner}_partition.spef
+        python3 "$root/checks/spef_ports.py" "$partition_views/parasitics/$spef_name.spef" "$partition_spef" ||
+            fail "no partition SPEF with its port coupling grounded"
         cat > "$session.tcl" <<EOF
 set mode $mode
 set corner $corner
@@ -224,7 +227,7 @@ read_spef $top_views/parasitics/$spef_name.spef
 set partitions [get_cells -filter "ref_name == $partition_module" *]
 if {![llength \$partitions]} { error "$top_module holds no instance of $partition_module" }
 foreach instance \$partitions {
-    read_spef -path [get_full_name \$instance] $partition_views/parasitics/$spef_name.spef
+    read_spef -path [get_full_name \$instance] $partition_spef
 }
 
 # every net with a load must carry parasitics

@@ -202,6 +202,9 @@ for corner in $corners; do
 
     # flat, with sign-off's resolved constraints, because a flat netlist would take the partitions' registers into
     # the mean clock arrival that the port budgets count from
+    partition_spef=$session.partition.spef
+    python3 "$root/checks/spef_ports.py" "$partition_views/parasitics/$corner.spef" "$partition_spef" ||
+        fail "no partition SPEF with its port coupling grounded at $corner"
     cat > $session.flat.tcl <<EOF
 set top_module $top_module
 set slacks $session.flat.tsv
@@ -218,7 +221,7 @@ read_spef $top_views/parasitics/$corner.spef
 set partitions [get_cells -filter "ref_name == $partition_module" *]
 if {![llength \$partitions]} { error "$top_module holds no instance of $partition_module" }
 foreach instance \$partitions {
-    read_spef -path [get_full_name \$instance] $partition_views/parasitics/$corner.spef
+    read_spef -path [get_full_name \$instance] $partition_spef
 }
 source $root/flow/scripts/parasitic_annotation.tcl
 set unannotated [unannotated_loaded_drivers]

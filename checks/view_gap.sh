@@ -212,6 +212,9 @@ write_sdc -no_timestamp -digits 6 $session.resolved.sdc
 source $root/checks/view_gap.tcl
 EOF
 
+    partition_spef=$session.partition.spef
+    python3 "$root/checks/spef_ports.py" "$partition_views/parasitics/$corner.spef" "$partition_spef" ||
+        fail "no partition SPEF with its port coupling grounded at $corner"
     cat > $session.flat.tcl <<EOF
 set top_module $top_module
 set partition_module $partition_module
@@ -222,7 +225,7 @@ read_verilog $top_views/layout/final.v
 link_design -no_black_boxes $top_module
 read_spef $top_views/parasitics/$corner.spef
 foreach instance [get_cells -filter "ref_name == $partition_module" *] {
-    read_spef -path [get_full_name \$instance] $partition_views/parasitics/$corner.spef
+    read_spef -path [get_full_name \$instance] $partition_spef
 }
 
 read_sdc $session.resolved.sdc
