@@ -369,10 +369,16 @@ handoff: handoff-views
 	  for corner in SS TT FF; do cp $(BUILD)/signoff/$${level}_eco/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef; done; \
 	  for mode in func shift; do for corner in SS TT FF; do \
 	    python3 flow/handoff/standalone_sdc.py constraints/$$level.$$mode.sdc --mode $$mode --corner $$corner \
-	      --report $(BUILD)/signoff/$${level}_eco/report.json --out $(HANDOFF)/$$level.$$mode.$$corner.sdc || exit 1; \
+	      --effective $(BUILD)/signoff/$${level}_eco/timing/$$mode/$$corner/effective.sdc --pins $(HANDOFF)/$$level.pins.csv \
+	      --out $(HANDOFF)/$$level.$$mode.$$corner.sdc || exit 1; \
 	  done; done; \
 	done
 	@ls $(HANDOFF)
+
+# the standalone constraints' writer on a small block, a good case and two bad ones
+.PHONY: handoff-self-test
+handoff-self-test:
+	python3 flow/handoff/standalone_sdc.py --self-test
 
 # the committed copies of the abstracts, timing views and pin orders
 views: handoff-views

@@ -135,24 +135,20 @@ mre_cluster      47.59 pF (T10)             51.00 pF (E4)
 ===============  =========================  =========================
 
 The standalone SDC of each mode and corner contains the constraints of ``constraints/`` with
-the reference to the mean register arrival replaced by that corner's published latency below,
-so it can be read without the layout database. There is a file for each corner because the
-budgets count from the arrival at the same corner. One file with the SS latency in every
-maximum delay and the FF latency in every minimum delay would move the reference by the
-difference of the two latencies, which is 141 ps on ``core_clk`` and 59 ps on ``fab_clk`` at
-the cluster and 81 ps at the partition. A setup check at FF would then see the inputs that
-much later, which is pessimistic, and give the outputs that much more time, which is
-optimistic. A hold check at SS would see the inputs that much earlier, which is pessimistic,
-and ask the outputs to hold that much less, which is optimistic.
+the reference to the mean register arrival replaced by the register clock pin that sign-off
+took for it at that corner (``-reference_pin``), so it can be read without the sign-off
+helper. Sign-off chooses that register again at each corner, which is why there is a file for
+each corner. A maximum delay then counts from the latest arrival at that pin and a minimum
+delay from the earliest, with the 5% derates, exactly as in sign-off. On the partition of
+run M3 at SS the file gives +6.86 ps of setup and +35.77 ps of hold, against sign-off's +6.9
+and +35.8 ps.
 
-Sign-off counts a maximum delay from the latest arrival at the reference register and a
-minimum delay from the earliest, with the 5% derates, where the standalone files carry the
-mean. On ``core_clk`` of the cluster these arrivals are 414.5 and 354.3 ps at SS around the
-published 384.3 ps, and 260.5 and 226.4 ps at FF around 243.5 ps. On ``fab_clk`` they are 146.3
-and 122.6 ps at SS around 134.5 ps, and 81.1 and 69.0 ps at FF around 75.1 ps (E4). Sign-off's
-output checks are therefore up to 30.2 ps looser than the published latencies imply, and its
-input checks as much tighter. Every output keeps more than that in flat timing at SS, at least
-162.1 ps of setup slack from a register and 95.8 ps of hold slack (E4).
+Until release 1.0.1 the files carried the published mean latency in place of the pin. That
+left out the derate and the register's own distance from the mean, and read the partition's
+worst input path (``rel0_ready``) 16 ps optimistic at SS (+23.2 ps). The writer also failed on
+the partition's ``port_budget`` procedure, so ``make handoff`` stopped at release 1.0.1 (run
+M3). Each ``port_budget`` call is now written out as plain delays on the ports of each
+direction, which the pin-order file gives.
 
 The pin-order file has one row per pin bit with the columns ``pin``, ``direction``,
 ``edge`` (N, S, E or W), ``layer``, ``order`` and ``position``. The order counts from 1 at

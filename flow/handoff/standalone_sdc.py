@@ -1,63 +1,157 @@
 #!/usr/bin/env python3
 import argparse
-import json
+import csv
+import os
+import pathlib
 import re
 import sys
 
 ARRIVAL = re.compile(r"^set (\w+) \[at_mean_arrival (\w+)\]\s*$")
 DELAY = re.compile(r"^(set_(?:input|output)_delay) \{\*\}\$(\w+) -(max|min) (\d+(?:\.\d+)?)(.*)$")
+BUDGET_PROC = re.compile(r"^proc port_budget \{ports max min\} \{\s*$")
+BUDGET_CLOCK = re.compile(r"^\s*set_(?:input|output)_delay \{\*\}\$(\w+) -(?:max|min) \$(?:max|min) \$port\s*$")
+REFERENCE = re.compile(r"-clock \[get_clocks \{(\w+)\}\].*?-reference_pin \[get_pins \{([^}]*)\}\]")
+BUDGET = re.compile(r"^port_budget (\{[^}]*\}|\S+) (-?\d+(?:\.\d+)?) (-?\d+(?:\.\d+)?)\s*$")
+
+
+def pattern_regex(pattern):
+    return re.compile("^" + re.escape(pattern).replace("\\*", ".*").replace("\\?", ".") + "$")
+
+
+def read_directions(path):
+    with open(path) as handle:
+        rows = csv.DictReader(line for line in handle if not line.startswith("#"))
+        return {row["pin"]: row["direction"] for row in rows}
+
+
+def self_test():
+    root = pathlib.Path(__file__).resolve().parent.parent.parent
+    cases = root / "tests/cases/handoff"
+    scratch = root / "build/handoff_self_test"
+    os.chdir(root)
+    scratch.mkdir(parents=True, exist_ok=True)
+    failed = 0
+    cases_folder = cases.relative_to(root)
+    for name, sdc, effective, passes in (("block", "block", "effective", True),
+                                         ("bad_pin", "bad_pin", "effective", False),
+                                         ("bad_proc", "bad_proc", "effective", False),
+                                         ("bad_reference", "block", "bad_reference.effective", False)):
+        out = scratch / f"{name}.func.SS.sdc"
+        status = main([str(cases_folder / f"{sdc}.func.sdc"), "--mode", "func", "--corner", "SS",
+                       "--effective", str(cases_folder / f"{effective}.sdc"),
+                       "--pins", str(cases_folder / "block.pins.csv"), "--out", str(out)])
+        if passes:
+            good = status == 0 and out.read_text() == (cases / "block.func.SS.expected.sdc").read_text()
+        else:
+            good = status != 0
+        print(f"self-test {'pass' if good else 'FAIL'}: {name}")
+        failed += not good
+    return 1 if failed else 0
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="write a mode's constraints at one corner without the sign-off "
-                                                 "helper, with that corner's mean register arrival of each clock "
-                                                 "resolved into the port delays")
+                                                 "helper, each port delay counted from the register clock pin that "
+                                                 "sign-off took as the clock's mean arrival at that corner")
     parser.add_argument("sdc")
-    parser.add_argument("--report", required=True, help="report.json of the level's sign-off run")
+    parser.add_argument("--effective", required=True,
+                        help="the sign-off run's resolved constraints of this mode and corner (effective.sdc)")
     parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", required=True, help="SS, TT or FF")
+    parser.add_argument("--pins", help="pin order CSV of the level, for the direction of each port_budget port")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args(argv)
 
     try:
-        figures = json.load(open(arguments.report))["figures"]
         lines = open(arguments.sdc).read().split("\n")
-    except (OSError, KeyError, ValueError) as error:
+        resolved = open(arguments.effective).read()
+    except OSError as error:
         print(f"FAIL standalone_sdc: cannot run: {error}")
         return 1
 
-    # the budgets count from the arrival at the same corner, so both bounds of a port take that corner's arrival;
-    # a file for the slow and fast corners at once would shift setup at FF and hold at SS by the difference
-    def arrival_ps(clock):
-        key = f"clock_arrival_{clock}_{arguments.mode}_{arguments.corner}_ns"
-        if key not in figures:
-            raise KeyError(f"{arguments.report} has no figure {key}")
-        return 1000.0 * figures[key]
+    # sign-off resolves at_mean_arrival into a -reference_pin on one register of each clock, chosen again at each
+    # corner; its late arrival counts for input setup and output hold and its early one for the others, with the
+    # derates, which a delay shifted by the mean arrival would leave out (16 ps at SS on rel_ready)
+    references = {}
+    for clock, pin in REFERENCE.findall(resolved):
+        references.setdefault(clock, set()).add(pin)
+
+    def reference(clock):
+        pins = references.get(clock, set())
+        if len(pins) != 1:
+            raise KeyError(f"{arguments.effective} gives {len(pins)} reference pins for {clock}")
+        return next(iter(pins))
+
+    def origin(clock):
+        return f"-clock {clock} -reference_pin [get_pins {{{reference(clock)}}}]"
 
     clocks = {}
-    written = [f"# written by flow/handoff/standalone_sdc.py from {arguments.sdc} and the sign-off run's clock arrivals;",
-               f"# for corner {arguments.corner} only, whose arrival every port delay carries"]
+    budget_clock = None
+    in_budget_proc = False
+    directions = None
+    written = [f"# written by flow/handoff/standalone_sdc.py from {arguments.sdc} and the sign-off run's resolved",
+               f"# constraints of mode {arguments.mode}; for corner {arguments.corner} only, whose reference register each port delay counts from"]
     try:
         for number, line in enumerate(lines, 1):
             if line.strip() == "source /opt/signoff/sdc.tcl":
                 continue
+
+            # port_budget sets both bounds of each port in a class from the direction of the port, so each call
+            # is written out as plain delays on the ports of each direction
+            if BUDGET_PROC.match(line):
+                in_budget_proc = True
+                continue
+            if in_budget_proc:
+                found = BUDGET_CLOCK.match(line)
+                if found:
+                    budget_clock = found.group(1)
+                if line.rstrip() == "}":
+                    in_budget_proc = False
+                continue
+            found = BUDGET.match(line)
+            if found:
+                if budget_clock not in clocks:
+                    raise KeyError(f"{arguments.sdc}:{number}: port_budget comes before its proc or its clock")
+                if directions is None:
+                    if not arguments.pins:
+                        raise KeyError(f"{arguments.sdc}:{number}: port_budget needs --pins")
+                    directions = read_directions(arguments.pins)
+                group, maximum, minimum = found.groups()
+                patterns = group.strip("{}").split()
+                by_direction = {}
+                for pattern in patterns:
+                    regex = pattern_regex(pattern)
+                    matched = [pin for pin in directions if regex.match(pin)]
+                    if not matched:
+                        raise KeyError(f"{arguments.sdc}:{number}: {pattern} matches no pin of {arguments.pins}")
+                    for pin in matched:
+                        by_direction.setdefault(directions[pin], set()).add(pattern)
+                for direction, command in (("input", "set_input_delay"), ("output", "set_output_delay")):
+                    if direction not in by_direction:
+                        continue
+                    ports = " ".join(pattern for pattern in patterns if pattern in by_direction[direction])
+                    selection = f'[get_ports -filter "direction == {direction}" {{{ports}}}]'
+                    for bound, value in (("max", maximum), ("min", minimum)):
+                        written.append(f"{command} {origin(clocks[budget_clock])} -{bound} {value} {selection}")
+                unknown = set(by_direction) - {"input", "output"}
+                if unknown:
+                    raise KeyError(f"{arguments.sdc}:{number}: ports of direction {', '.join(sorted(unknown))}")
+                continue
+
             found = ARRIVAL.match(line)
             if found:
                 name, clock = found.groups()
                 clocks[name] = clock
-                written.append(f"# {clock}: mean register arrival {arrival_ps(clock):.1f} ps at {arguments.corner}")
+                written.append(f"# {clock}: port delays count from {reference(clock)}, as sign-off chose at {arguments.corner}")
                 continue
             found = DELAY.match(line)
             if found:
                 command, name, bound, value, rest = found.groups()
                 if name not in clocks:
                     raise KeyError(f"{arguments.sdc}:{number}: ${name} is set by no at_mean_arrival line")
-                shift = arrival_ps(clocks[name])
-                # an input delay counts from the clock's arrival and an output delay back from it
-                delay = float(value) + shift if command == "set_input_delay" else float(value) - shift
-                written.append(f"{command} -clock {clocks[name]} -{bound} {delay:.1f}{rest}")
+                written.append(f"{command} {origin(clocks[name])} -{bound} {value}{rest}")
                 continue
-            if "at_mean_arrival" in line or "mean_clock_arrival" in line or "$outside" in line:
+            if "at_mean_arrival" in line or "mean_clock_arrival" in line:
                 raise KeyError(f"{arguments.sdc}:{number}: unresolved line: {line.strip()}")
             written.append(line)
     except KeyError as error:
@@ -66,9 +160,9 @@ def main(argv=None):
 
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(written))
-    print(f"standalone_sdc: {arguments.out}, {len(clocks)} clock arrivals resolved")
+    print(f"standalone_sdc: {arguments.out}, {len(clocks)} clocks referenced to their sign-off register")
     return 0
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(self_test() if sys.argv[1:] == ["--self-test"] else main())
