@@ -260,6 +260,26 @@ A record of each run follows the table in its own file.
      - 0 (pass, partition)
      - 2,646 (partition)
      - ``m2_make_signoff.rst``
+   * - M3
+     - both levels, ``make signoff`` from a clean clone of release 1.0.1 (0769699)
+     - every step; the hand-off and the own checks failed
+     - +6.9 (partition ECO), +9.4 (top ECO), as E3 and E4
+     - 0
+     - +11.4 (partition, FF)
+     - as T10
+     - 0 (pass, all four runs)
+     - as P6, T10, E3 and E4
+     - ``m3_make_signoff.rst``
+   * - V4
+     - both levels, ECO databases of release 1.0.1
+     - views against flat timing, path by path
+     - not a layout run
+     - not a layout run
+     - hold at SS 8.2 ps view gap (release inputs), 1.0 ps (spine outputs) after the check's fix
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - ``v4_view_gap_causes.rst``
    * - T10
      - top on the partitions of P6
      - sign-off, stock kit
