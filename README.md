@@ -23,7 +23,7 @@ Release 1.0.1 is commit 0769699. RTL is frozen at commit ebe21ce; the one later 
 (656add6) only arms the simulation checks later. The stock sign-off's databases, which are
 also the ECO's start, are those of the partition of run P6 and the top of run T10, and the
 ECO's are those of runs E3 and E4, all built by `make` from the layout inputs of the release
-commit. Slack is at SS (0.63 V, 100 C) or FF as named, with 5% derates and 30 ps setup
+commit; run M3 rebuilt them from a clean clone of it and gave every recorded figure again. Slack is at SS (0.63 V, 100 C) or FF as named, with 5% derates and 30 ps setup
 uncertainty. Paths into and out of the SRAMs rest on their typical-only timing views, so those
 figures are estimates. Release 1.0 (commit ee2d478, runs P5, T9, E1 and E2) is described in
 `runs/m1_make_signoff.rst`.
@@ -42,8 +42,8 @@ figures are estimates. Release 1.0 (commit ee2d478, runs P5, T9, E1 and E2) is d
 | Flat hold, func SS / FF, shift SS / FF | not negative | +35.5 / +12.1 / +35.5 / +12.1 ps | +35.8 / +12.4 / +35.8 / +12.4 ps | `checks/flat_timing.sh` |
 | Assembled `rel_ready` setup at func SS, views / flat | aim 20 ps after the ECO | +43.1 / +45.4 ps (release 1.0: +30.5 / +33.5 ps) | +9.4 / +9.4 ps, under the aim (release 1.0: +3.3 / +3.8 ps) | sign-off, `checks/flat_timing.sh` |
 | Partition budgets against the assembled cluster | each covers the top's side | | FAIL on 10 of 33 timed classes: the maxima of 8 spine classes are 1 to 53 ps under what T10 and E4 take (`xo_valid` 713 ps against 660 ps), and the minima of `cfg_rdata` and `retire_ptr` lie above what the top gives at SS; `rel_ready` takes 588 ps and -21 ps against 590 ps and -40 ps | `checks/flat_timing.sh --budgets` |
-| Views against flat timing at the partition pins | aim 5 ps | within 4.0 ps at FF and 1.1 ps for setup at SS; hold at SS 7.8 ps on the release inputs and 6.9 ps on the spine outputs, with over 85 ps of slack there | within 3.7 ps at FF and 1.1 ps for setup at SS; hold at SS 8.2 ps on the release inputs and 7.0 ps on the spine outputs | `checks/view_gap.sh` |
-| The top's views against flat timing at its own ports | aim 5 ps | | within 3.4 ps but hold at SS on the release inputs (8.3 ps) and hold on the AHB outputs (12.7 ps at SS, 6.0 ps at FF, the view pessimistic) | `checks/port_gap.sh` |
+| Views against flat timing at the partition pins | aim 5 ps | within 4.0 ps at FF and 2.4 ps elsewhere at SS but hold at SS on the release inputs, 7.8 ps (spine outputs 0.8 ps, 6.9 ps before the flat reference kept the ports' coupling) | within 3.3 ps at FF and 1.5 ps elsewhere at SS but hold at SS on the release inputs, 8.2 ps (spine outputs 1.0 ps, 7.0 ps before); the cause is the router's credit for inputs that switch together (run V4) | `checks/view_gap.sh` at a3eadde |
+| The top's views against flat timing at its own ports | aim 5 ps | | within 3.4 ps but hold at SS on the release inputs (8.3 ps) and hold on the AHB outputs (12.7 ps at SS, 6.0 ps at FF, the view pessimistic), the same cause (V4) | `checks/port_gap.sh` at a3eadde |
 | Clock insertion and skew through the hierarchy (SS, late derate) | at most 595 ps and 100 ps | 452.5 ps, 63.6 ps; top share 241.9 ps, pin spread 1.3 ps, partition share 210.5 ps with 60.5 ps of skew, over the plan's 50 ps | 453.6 ps, 63.8 ps; partition share 211.1 ps with 60.8 ps of skew | `checks/flat_timing.sh --clock-tree` |
 | Static IR drop: partition, top, sum | 1%, 2%, 3% | 0.46% and 0.47% partition, 1.52% and 1.46% top, 1.97% in all (VDD and VSS) | the same, 1.97% in all | sign-off, `checks/ir_split.py` |
 | SLVT share of standard cells | at most 32% | 4.0% partition, 11.6% top | 2.0% partition, 9.2% top | `checks/slvt_share.py` |
@@ -99,17 +99,27 @@ Changes since release 1.0:
 - `release_order` opens with a four-packet burst on one engine (DR-25).
 - The partition holds the outline of release 1.0; the die, spine, channels and pins stay.
 
+Changes after the release commit, none of which changes the layout or the views:
+- The standalone constraints of the hand-off are written again (`flow/handoff/standalone_sdc.py`).
+  At the release commit the writer stopped on the partition's `port_budget` procedure, so
+  `make handoff` failed there (run M3). It now writes each call out as plain port delays, and
+  counts every delay from the register pin that sign-off resolved at the corner, which gives
+  sign-off's own slack (`doc/integration.rst`).
+- The flat timing of the own checks keeps the coupling on the partitions' port nodes, which
+  `read_spef -path` drops (`checks/spef_ports.py`, run V4).
+- Runs C2 (the router's estimate on release 1.0.1), M3 and V4 are recorded.
+
 ## Status
 
 Both levels are signed off on the stock kit and, through the kit-update ECO, on the updated
 kit at the release bars. The four whole runs were made on the working build of commit
-0769699, whose DEF files `make` rebuilds from the committed inputs (run M2 rebuilt the
-earlier base from a clean clone byte for byte). `make signoff` from a clean clone was not run
-on release 1.0.1: the one attempt, M2, was stopped on three faults of its own and of the
-outline (`runs/m2_make_signoff.rst`), and the records and the release runs above were then
-made step by step. Every own check ran on the stock and the ECO runs, with the results of the
-table; the partition's budgets against the assembled cluster, the partition's internal clock
-skew and the views against flat timing fail, as listed below.
+0769699, and run M3, `make signoff` from a clean clone of that commit, rebuilt every layout
+byte for byte and passed the same four sign-off runs with every recorded figure again
+(`runs/m3_make_signoff.rst`). M3 ended on two kinds of failure: the hand-off's constraints
+writer, fixed after the release commit, and the own checks across the hierarchy that are
+listed below (the partition's budgets against the assembled cluster, the partition's internal
+clock skew, and the views against flat timing at both levels). The own checks' figures in the
+table come from the checks of commit a3eadde on the release's databases.
 
 Closed:
 - the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
@@ -126,7 +136,10 @@ Closed:
 - the hand-off (`make handoff`: GDS, LEF, Liberty at three corners, netlists with and without
   supply pins, SPEF at three corners, standalone constraints for each mode and corner and the
   pin order of each level; the abstracts, timing views and pin orders are committed in
-  `views/`, the timing views of both levels written on sign-off's extraction).
+  `views/`, the timing views of both levels written on sign-off's extraction). The standalone
+  constraints of release 1.0.1 come from the writer of commit 545996d, which was run on M3's
+  sign-off runs and read in OpenSTA against the partition (the same slack as sign-off at SS);
+  `make handoff` as a whole was not run again after that fix.
 
 Open:
 - the assembled `rel_ready` setup slack after the ECO is +9.4 ps with views and flat, under the
@@ -145,10 +158,13 @@ Open:
 - the partition's internal clock skew is 60.5 ps (60.8 ps after the ECO) against the plan's
   50 ps, set by the window macros' read clocks (one hung 23 ps early, one 21 ps late); the
   insertion and skew through the hierarchy (452.5 ps and 63.6 ps) meet their limits;
-- the views against flat timing exceed 5 ps for hold at SS on the release inputs (7.8 to
-  8.3 ps) and the partition's spine outputs (6.9 and 7.0 ps), with over 85 ps of slack there,
-  and on the AHB outputs' hold (12.7 ps at SS, 6.0 ps at FF, the view pessimistic; the
-  `port_gap` row in `signoff/pending`);
+- the views against flat timing exceed 5 ps for hold at SS on the release inputs (7.8 ps stock
+  and 8.2 ps after the ECO at the partition pins, 8.3 ps at the cluster's ports) and on the AHB
+  outputs' hold (12.7 ps at SS, 6.0 ps at FF, the view pessimistic; the `port_gap` row in
+  `signoff/pending`), with over 85 ps of slack there. The router, which writes the views,
+  credits gate inputs that switch together, and sign-off does not (run V4). Views written
+  without the credit agreed within 0.5 ps on the release inputs, but they change the top's
+  layout, so they wait for the next base (branch `view-credit`);
 - `spine_usage` in `signoff/pending`: the placement-stage global route of T9 left 4 gcell
   edges on M6 over the adjusted capacity; T10 has none (66.9% of M4 and 61.7% of M6), and the
   row stays until another placement confirms it;
@@ -183,8 +199,9 @@ their versions and steps.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command (24.0 minutes alone on this machine from a clean clone at commit 7353c83 with an empty HOME, 11 of 11 steps passed): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan, ECO-check and kit-update self-tests, and the bad inputs of flat timing and of both views-against-flat checks |
-| `make signoff` | the partition from the netlist to GDS and its timing views on an extraction-only run, then its stock sign-off beside the top's layout, then the top's stock sign-off and own checks beside the kit-update ECO of both levels with its sign-off at the release bars, the hand-off and the own checks after the ECO. Run M1 at ee2d478 passed every step in 125 minutes; run M2 at 559bd25 was stopped (`runs/m2_make_signoff.rst`), and release 1.0.1 has not been through it from a clean clone |
+| `make signoff` | the partition from the netlist to GDS and its timing views on an extraction-only run, then its stock sign-off beside the top's layout, then the top's stock sign-off and own checks beside the kit-update ECO of both levels with its sign-off at the release bars, the hand-off and the own checks after the ECO. Run M1 at ee2d478 passed every step in 125 minutes; run M3 at 0769699 (release 1.0.1) passed the four sign-off runs and failed the hand-off and the own checks listed under Open, in 2 hours 56 minutes beside two other full runs (`runs/m3_make_signoff.rst`) |
 | `make hierarchy-checks`, `make eco-hierarchy-checks` | the own checks across the hierarchy on the stock and on the ECO sign-off runs: flat timing, clock arrival, the views against flat timing, the IR split, channels, SLVT share, and after the ECO the partition's budgets against the assembled cluster |
+| `make handoff-self-test` | the standalone constraints' writer on a small block, one good and three bad inputs |
 | `make rc-correlation` | the router's wire estimate against sign-off's extraction, each level on both kits (runs C1 and C2) |
 | `make kit` | the updated kit, a changed copy of the platform in `build/kit` |
 | `make partition-eco cluster-eco` | the ECO of each level on its routed stock database |
