@@ -267,6 +267,26 @@ databases, found four more cases.
        fails a tracker that holds two or three. Mutant #100 itself keeps the count short of
        four and never stalls the engine, so it stays listed in ``tb/survivors.rst``.
      - ``+test=release_order``, sign-off mutants of the partition
+   * - DR-26
+     - ``make signoff`` from a clean clone of release 1.0.1 stopped in the hand-off: the
+       standalone constraints' writer could not read the partition's ``port_budget``
+       procedure, and its files counted port delays from the mean latency, which read the
+       partition's worst input path 16 ps optimistic at SS (run M3).
+     - medium
+     - Each ``port_budget`` call is written out as plain delays on the ports of each
+       direction, and every delay counts from the register pin that sign-off resolved at the
+       corner. The partition's file at SS gives sign-off's slack (+6.86 and +35.77 ps).
+     - ``make handoff-self-test``, run M3
+   * - DR-27
+     - The views against flat timing missed 5 ps for hold at SS on two causes: the flat
+       reference dropped the coupling on the partitions' port nodes, and the router, which
+       writes the views, credits gate inputs that switch together where sign-off does not
+       (run V4).
+     - low
+     - The checks keep the port coupling (``checks/spef_ports.py``), which brings the spine
+       outputs within 1.0 ps. Views without the credit agree within 0.5 ps on the release
+       inputs, and wait for the next base because they change the top's layout.
+     - ``make view-gap-eco``, ``make spef-ports-self-test``, run V4
 
 DR-1
 ----

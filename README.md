@@ -123,7 +123,7 @@ table come from the checks of commit a3eadde on the release's databases.
 
 Closed:
 - the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
-  (`doc/design_review.rst`, DR-1 to DR-25, each with its run), the ECO summary (`doc/eco.rst`)
+  (`doc/design_review.rst`, DR-1 to DR-27, each with its run), the ECO summary (`doc/eco.rst`)
   and the integration notes (`doc/integration.rst`);
 - the Python reference and throughput model, and the ordering-protocol models in
   `model/murphi/`, run by `make model` outside CI;
