@@ -83,22 +83,25 @@ Ports                           Direction  SS setup  SS hold   FF setup  FF hold
 ==============================  =========  ========  ========  ========  ========
 
 At the AHB read-data outputs the model's earliest arrival lies up to 12.7 ps before flat
-timing, which is pessimistic for hold at the neighbour. The router's timer, which writes the
-model, takes some arcs of complex gates faster than sign-off's timer on the same slews and
-loads (in V3, the ``OA331x1`` gate in front of ``ahb_hrdata[12]``: 33.6 ps against 46.0 ps at
-SS). These outputs keep at least 95.8 ps of hold slack at SS and 40.3 ps at FF (E4). At the
-``rel_ready`` inputs of the odd streams, which reach the partitions' ``rel1_ready`` pins, the
-model gives 8.3 ps less hold slack than flat timing at SS and 3.4 ps less at FF, which is also
-pessimistic. The ``rel_ready`` inputs keep at least 87.1 ps of hold slack at SS and 35.2 ps at
-FF in flat timing (E4).
+timing, which is pessimistic for hold at the neighbour. At the ``rel_ready`` inputs of the odd
+streams, which reach the partitions' ``rel1_ready`` pins, the model gives 8.3 ps less hold
+slack than flat timing at SS and 3.4 ps less at FF, which is also pessimistic. Both come from
+the router, which writes the models and shortens a gate's delay where several of its inputs
+carry the same signal and switch together. Sign-off's timer gives no such credit (run V4: the
+``OA331x1`` gate in front of ``ahb_hrdata[12]`` takes 33.6 ps against 46.0 ps at SS, and an
+``OA33x2`` gate behind ``rel1_ready`` 12.8 ps against 22.8 ps). These outputs keep at least
+95.8 ps of hold slack at SS and 40.3 ps at FF, and the ``rel_ready`` inputs at least 87.1 ps and
+35.2 ps, in flat timing (E4).
 
-The partition's models agree with flat timing within 3.7 ps at every class of partition pin
-but two, both for hold at SS (E3 in E4). At the ``rel1_ready`` pins the model gives 8.2 ps less
-hold slack, the same gap that the cluster's model shows at the odd ``rel_ready`` inputs. At the
-``cfg_rdata`` outputs of ``u_part0`` it gives up to 7.0 ps more, which is optimistic, where flat
-timing leaves at least 126.7 ps of hold slack. The cause of either gap was not traced. The
-cluster's models that were written on the router's own extraction differed by up to 17.6 ps,
-and were optimistic by up to 11.5 ps for hold at the ``rel_ready`` inputs (V3).
+The partition's models agree with flat timing within 3.3 ps at every class of partition pin
+but one (E3 in E4, with the checks of commit a3eadde). At the ``rel1_ready`` pins the model
+gives 8.2 ps less hold slack at SS, the same gap and cause as at the cluster's odd
+``rel_ready`` inputs. A model written without the credit agreed within 0.5 ps there, and is
+left for the next base because it changes the top's layout. The ``cfg_rdata`` outputs of
+``u_part0`` had read 7.0 ps optimistic, because the flat reference had lost the coupling on the
+partition's port nodes; with it kept they agree within 1.0 ps. The cluster's models that were
+written on the router's own extraction differed by up to 17.6 ps, and were optimistic by up to
+11.5 ps for hold at the ``rel_ready`` inputs (V3).
 
 A timing model can't carry a bound that ignores clock latency, because its arcs into a
 register count from its clock pin. The comparison therefore leaves out the 1.0 ns bound from
