@@ -185,6 +185,8 @@ Known weaknesses of the tests:
 - the four-packet burst of `release_order` cannot tell a notice tracker of three packets from
   one of four at a queue depth of 2 (the design has 6);
 - sign-off takes at most twelve run entries, so four of the cases share two entries;
+- the standalone constraints were compared with sign-off only on the partition at SS in mode
+  `func`; the cluster's files and the other corners and mode were written but not timed;
 - the ECO's frozen start and reference netlist are the stock ones with the same one-for-one
   swaps applied (`kit/swap_cells.py`), because the updated kit has no view of a banned cell;
   `checks/eco_check.py` compares the ECO with the unswapped stock database.
