@@ -142,9 +142,20 @@ the reference to the mean register arrival replaced by the register clock pin th
 took for it at that corner (``-reference_pin``), so it can be read without the sign-off
 helper. Sign-off chooses that register again at each corner, which is why there is a file for
 each corner. A maximum delay then counts from the latest arrival at that pin and a minimum
-delay from the earliest, with the 5% derates, exactly as in sign-off. On the partition of
-run M3 at SS the file gives +6.86 ps of setup and +35.77 ps of hold, against sign-off's +6.9
-and +35.8 ps.
+delay from the earliest, with the 5% derates, exactly as in sign-off. Read in OpenSTA with
+the databases and SPEF of run M3, the files of mode ``func`` give sign-off's worst slack at
+both levels:
+
+=================  ==================  ==================
+Level, corner      Standalone (ps)     Sign-off (ps)
+=================  ==================  ==================
+partition, SS      +6.86 / +35.77      +6.9 / +35.8
+partition, FF      +141.56 / +11.51    +141.6 / +11.5
+cluster, SS        +9.37 / +39.54      +9.4 / +39.5
+cluster, FF        +197.70 / +13.32    +197.7 / +13.3
+=================  ==================  ==================
+
+Setup and hold are given as setup / hold. Shift mode and TT were written but not timed.
 
 Until release 1.0.1 the files carried the published mean latency in place of the pin. That
 left out the derate and the register's own distance from the mean, and read the partition's

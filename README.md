@@ -138,7 +138,7 @@ Closed:
   pin order of each level; the abstracts, timing views and pin orders are committed in
   `views/`, the timing views of both levels written on sign-off's extraction). The standalone
   constraints of release 1.0.1 come from the writer of commit 545996d, which was run on M3's
-  sign-off runs and read in OpenSTA against the partition (the same slack as sign-off at SS);
+  sign-off runs and read in OpenSTA against both levels (sign-off's slack at SS and FF);
   `make handoff` as a whole was not run again after that fix.
 
 Open:
@@ -185,8 +185,9 @@ Known weaknesses of the tests:
 - the four-packet burst of `release_order` cannot tell a notice tracker of three packets from
   one of four at a queue depth of 2 (the design has 6);
 - sign-off takes at most twelve run entries, so four of the cases share two entries;
-- the standalone constraints were compared with sign-off only on the partition at SS in mode
-  `func`; the cluster's files and the other corners and mode were written but not timed;
+- the standalone constraints were timed against sign-off in mode `func` at SS and FF on both
+  levels of M3, and gave sign-off's worst setup and hold slack to 0.1 ps; shift mode and TT
+  were written but not timed;
 - the ECO's frozen start and reference netlist are the stock ones with the same one-for-one
   swaps applied (`kit/swap_cells.py`), because the updated kit has no view of a banned cell;
   `checks/eco_check.py` compares the ECO with the unswapped stock database.
