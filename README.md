@@ -201,7 +201,7 @@ their versions and steps.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command (24.0 minutes alone on this machine from a clean clone at commit 7353c83 with an empty HOME, 11 of 11 steps passed): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan, ECO-check and kit-update self-tests, and the bad inputs of flat timing and of both views-against-flat checks |
+| `bash .ci/run` | the test command (27.6 minutes on this machine from a clean clone at commit c5471ff with an empty HOME, beside one other full run, 12 of 12 steps passed; 24.0 minutes alone at 7353c83 with 11 steps): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan, ECO-check and kit-update self-tests, the bad inputs of flat timing, of the SPEF port step and of both views-against-flat checks, and the standalone constraints' writer |
 | `make signoff` | the partition from the netlist to GDS and its timing views on an extraction-only run, then its stock sign-off beside the top's layout, then the top's stock sign-off and own checks beside the kit-update ECO of both levels with its sign-off at the release bars, the hand-off and the own checks after the ECO. Run M1 at ee2d478 passed every step in 125 minutes; run M3 at 0769699 (release 1.0.1) passed the four sign-off runs and failed the hand-off and the own checks listed under Open, in 2 hours 56 minutes beside two other full runs (`runs/m3_make_signoff.rst`) |
 | `make hierarchy-checks`, `make eco-hierarchy-checks` | the own checks across the hierarchy on the stock and on the ECO sign-off runs: flat timing, clock arrival, the views against flat timing, the IR split, channels, SLVT share, and after the ECO the partition's budgets against the assembled cluster |
 | `make handoff-self-test` | the standalone constraints' writer on a small block, one good and three bad inputs |
