@@ -280,6 +280,16 @@ A record of each run follows the table in its own file.
      - not a layout run
      - not a layout run
      - ``v4_view_gap_causes.rst``
+   * - M4
+     - both levels, ``make signoff`` from a clean clone of the candidate 4a2936f (branch ``next-base``)
+     - every step; the top's record and rebuilt checks, the hand-off and the budgets failed
+     - +3.7 (partition ECO), +28.9 (top ECO), +29.8 flat
+     - 0
+     - +7.2 (top, stock)
+     - as T10
+     - 0 (pass, all four runs)
+     - 2,662 (partition ECO)
+     - ``m4_next_base.rst``
    * - T10
      - top on the partitions of P6
      - sign-off, stock kit

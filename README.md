@@ -165,6 +165,10 @@ Open:
   credits gate inputs that switch together, and sign-off does not (run V4). Views written
   without the credit agreed within 0.5 ps on the release inputs, but they change the top's
   layout, so they wait for the next base (branch `view-credit`);
+- a candidate next base (run M4, branch `next-base`) balances the partition's memory clocks
+  (internal skew 24.2 ps) and iterates the budgets once. It reached +29.8 ps on `rel_ready` after
+  the ECO, but five budget classes still miss, so the budgets need another round. The
+  candidate was not released, and its layout, records and views are not committed;
 - `spine_usage` in `signoff/pending`: the placement-stage global route of T9 left 4 gcell
   edges on M6 over the adjusted capacity; T10 has none (66.9% of M4 and 61.7% of M6), and the
   row stays until another placement confirms it;
