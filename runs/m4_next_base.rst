@@ -47,13 +47,22 @@ hand-off stopped on the constraints' writer of 1.0.1, since the fix of commit 54
 the branch. Flat timing, the clock tree, the IR split (1.971%), channels and SLVT share (0.6%
 and 8.1% after the ECO) passed.
 
+Two earlier attempts were stopped. In the first (about 35 minutes) the fallback hold repair
+had removed the ``rel0_ready`` and ``rel1_ready`` port buffers, and the partition failed
+sign-off's electrical check, so the fallback now keeps the port nets as they are. The second
+reused a top layout built on the first attempt's partition views, because the top's layout
+targets are not stamped with the views they read, and was restarted with ``build/cluster``
+cleared. The table is from the third attempt, which took 2 hours 53 minutes.
+
 The budgets did not converge in one step. Against the candidate's own cluster five classes
 still take more than their new budget: ``cfg_init_done`` (639.7 against 610 ps),
 ``note_out_valid`` (706.0 against 700), ``xo_flit`` (800.5 against 800), and the hold minima
 of ``rel0_ready`` and ``rel1_ready`` (-48.6 and -47.9 against -40 ps). The views against flat
-timing read 7.1 ps for hold at SS on the release inputs in the checks of 1.0.1, and the
-cluster's port check compared the cluster's new layout with the views of 1.0.1, so its
-figures say nothing.
+timing, in the checks of 1.0.1, read hold at SS on the release inputs 18.1 ps off on the stock
+databases and 7.1 ps after the ECO (7.8 and 8.2 ps in the release), and the spine outputs
+within 0.3 ps. The cluster's port check in ``make signoff`` compared the cluster's new layout
+with the views of 1.0.1. Against views written from the new layout it read 11.8 ps at SS and
+6.0 ps at FF on the AHB outputs and 7.1 ps at SS on the release inputs.
 
 Not done
 --------
