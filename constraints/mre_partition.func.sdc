@@ -46,41 +46,41 @@ proc port_budget {ports max min} {
 }
 
 # descriptors and table writes from the dispatcher and the configuration bridge
-port_budget {deal_desc[*]} 700 0
-port_budget {deal_seq[*]} 550 0
+port_budget {deal_desc[*]} 740 0
+port_budget {deal_seq[*]} 610 0
 port_budget deal_valid 500 0
 port_budget {cfg_index[*]} 680 0
 port_budget {cfg_wdata[*]} 720 -5
 port_budget cfg_table 660 0
 port_budget cfg_valid 670 0
 port_budget cfg_write 650 0
-port_budget {cfg_rdata[*]} 500 -10
+port_budget {cfg_rdata[*]} 500 -55
 port_budget cfg_rvalid 500 0
 port_budget {cfg_error[*]} 740 0
-port_budget cfg_init_done 600 0
+port_budget cfg_init_done 610 0
 
 # queue image and grants of the allocator
-port_budget {push_dest[*]} 710 0
-port_budget push_valid 670 0
+port_budget {push_dest[*]} 750 0
+port_budget push_valid 720 0
 port_budget {grant_dest[*]} 500 0
 port_budget grant_valid 500 0
 
 # crossbar flits
-port_budget {xo_flit[*]} 740 0
-port_budget xo_valid 660 0
-port_budget {xi_flit[*]} 500 0
+port_budget {xo_flit[*]} 800 0
+port_budget xo_valid 740 0
+port_budget {xi_flit[*]} 540 0
 port_budget xi_valid 500 0
 
 # notices and retire pointers
 port_budget {note_out_seq[*]} 500 -25
-port_budget note_out_valid 700 0
-port_budget {note_in_seq[*]} 690 0
+port_budget note_out_valid 700 -5
+port_budget {note_in_seq[*]} 720 0
 port_budget {note_in_valid[*]} 670 0
-port_budget {retire_ptr[*]} 600 -5
+port_budget {retire_ptr[*]} 600 -15
 
 # reset and scan
 port_budget rst_n 500 0
-port_budget {scan_in[*]} 740 0
+port_budget {scan_in[*]} 750 0
 port_budget {scan_en scan_mode} 500 0
 port_budget {scan_out[*]} 500 0
 

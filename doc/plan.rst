@@ -509,172 +509,175 @@ the budget at which the partition alone sees the same slack at the pin as the as
 cluster. The maximum comes from setup at SS and the minimum from hold at FF, both in the
 functional mode, over every pin of the class in all eight copies.
 
-Each maximum is the larger of runs T9 and E2 plus an allowance of 20 ps, rounded up to 10 ps,
-and never less than half the cycle. E2 is the larger almost everywhere, because the kit
-update's capacitance lengthens the top's long wires along the spine (up to 69 ps on
-``cfg_error``). The allowance covers the difference between the top's timing views and flat
-timing (5 ps) and leaves 15 ps for a later layout of the top. Each minimum is the smaller of the two runs less 5 ps for the
-view difference, rounded down to 5 ps and never above zero, so that a partition never relies on
-hold delay that the top may later remove. Shift mode keeps 4.0 ns and 0 ns on every port.
+Each maximum is the largest of runs T9, E2 and E4 plus an allowance of 20 ps, rounded up to
+10 ps, and never less than half the cycle. Each minimum is the smallest of the three runs less
+5 ps for the view difference, rounded down to 5 ps and never above zero, so that a partition
+never relies on hold delay that the top may later remove. A later run is added to the set and
+none is dropped, so the budgets only tighten. The allowance covers the difference between the
+top's timing views and flat timing (5 ps) and leaves 15 ps for a later layout of the top. The
+kit update's capacitance lengthens the top's long wires along the spine (up to 69 ps on
+``cfg_error`` in E2). E4 raises ten maxima, most of them on the spine
+(``xo_valid`` takes 713 ps against 639 ps in E2), and lowers the minima of ``cfg_rdata``,
+``note_out_valid`` and ``retire_ptr``. Shift mode keeps 4.0 ns and 0 ns on every port.
 
 .. list-table:: Partition budgets outside each port (ps)
    :header-rows: 1
-   :widths: 34 18 12 18 12
+   :widths: 30 20 10 20 10
 
    * - Ports
-     - Top's side, max (T9 / E2)
+     - Top's side, max (T9 / E2 / E4)
      - Budget max
-     - Top's side, min (T9 / E2)
+     - Top's side, min (T9 / E2 / E4)
      - Budget min
    * - ``deal_desc``
-     - 631 / 676
-     - 700
-     - 10 / 11
+     - 631 / 676 / 716
+     - 740
+     - 10 / 11 / 31
      - 0
    * - ``deal_seq``
-     - 505 / 522
-     - 550
-     - 62 / 64
+     - 505 / 522 / 584
+     - 610
+     - 62 / 64 / 69
      - 0
    * - ``deal_valid``
-     - 354 / 379
+     - 354 / 379 / 334
      - 500
-     - 16 / 16
+     - 16 / 16 / 33
      - 0
    * - ``cfg_index``
-     - 620 / 660
+     - 620 / 660 / 618
      - 680
-     - 16 / 16
+     - 16 / 16 / 19
      - 0
    * - ``cfg_wdata``
-     - 632 / 696
+     - 632 / 696 / 696
      - 720
-     - 3 / 4
+     - 3 / 4 / 26
      - -5
    * - ``cfg_table``
-     - 623 / 636
+     - 623 / 636 / 639
      - 660
-     - 68 / 69
+     - 68 / 69 / 64
      - 0
    * - ``cfg_valid``
-     - 603 / 648
+     - 603 / 648 / 603
      - 670
-     - 60 / 61
+     - 60 / 61 / 57
      - 0
    * - ``cfg_write``
-     - 588 / 626
+     - 588 / 626 / 596
      - 650
-     - 32 / 34
+     - 32 / 34 / 46
      - 0
    * - ``cfg_rdata``
-     - 199 / 200
+     - 199 / 200 / 158
      - 500
-     - -3 / -2
-     - -10
+     - -3 / -2 / -47
+     - -55
    * - ``cfg_rvalid``
-     - 317 / 318
+     - 317 / 318 / 308
      - 500
-     - 88 / 91
+     - 88 / 91 / 68
      - 0
    * - ``cfg_error``
-     - 642 / 711
+     - 642 / 711 / 712
      - 740
-     - 64 / 65
+     - 64 / 65 / 28
      - 0
    * - ``cfg_init_done``
-     - 546 / 571
-     - 600
-     - 41 / 45
+     - 546 / 571 / 588
+     - 610
+     - 41 / 45 / 80
      - 0
    * - ``push_dest``
-     - 672 / 690
-     - 710
-     - 91 / 93
+     - 672 / 690 / 721
+     - 750
+     - 91 / 93 / 81
      - 0
    * - ``push_valid``
-     - 614 / 642
-     - 670
-     - 95 / 96
+     - 614 / 642 / 694
+     - 720
+     - 95 / 96 / 81
      - 0
    * - ``grant_dest``
-     - 385 / 412
+     - 385 / 412 / 409
      - 500
-     - 26 / 27
+     - 26 / 27 / 52
      - 0
    * - ``grant_valid``
-     - 302 / 312
+     - 302 / 312 / 402
      - 500
-     - 32 / 33
+     - 32 / 33 / 50
      - 0
    * - ``xo_flit``
-     - 693 / 715
-     - 740
-     - 79 / 81
+     - 693 / 715 / 772
+     - 800
+     - 79 / 81 / 43
      - 0
    * - ``xo_valid``
-     - 628 / 639
-     - 660
-     - 114 / 119
+     - 628 / 639 / 713
+     - 740
+     - 114 / 119 / 71
      - 0
    * - ``xi_flit``
-     - 420 / 444
-     - 500
-     - 14 / 14
+     - 420 / 444 / 515
+     - 540
+     - 14 / 14 / 32
      - 0
    * - ``xi_valid``
-     - 395 / 409
+     - 395 / 409 / 431
      - 500
-     - 27 / 27
+     - 27 / 27 / 31
      - 0
    * - ``note_out_seq``
-     - 162 / 200
+     - 162 / 200 / 174
      - 500
-     - -16 / 4
+     - -16 / 4 / -12
      - -25
    * - ``note_out_valid``
-     - 640 / 673
+     - 640 / 673 / 641
      - 700
-     - 20 / 19
-     - 0
+     - 20 / 19 / 4
+     - -5
    * - ``note_in_seq``
-     - 599 / 670
-     - 690
-     - 21 / 25
+     - 599 / 670 / 691
+     - 720
+     - 21 / 25 / 42
      - 0
    * - ``note_in_valid``
-     - 620 / 648
+     - 620 / 648 / 644
      - 670
-     - 23 / 24
+     - 23 / 24 / 47
      - 0
    * - ``retire_ptr``
-     - 561 / 580
+     - 561 / 580 / 493
      - 600
-     - 3 / 3
-     - -5
+     - 3 / 3 / -7
+     - -15
    * - ``rst_n``
-     - 126 / 127
+     - 126 / 127 / 152
      - 500
-     - 12 / 13
+     - 12 / 13 / 24
      - 0
    * - ``scan_in``
-     - 686 / 714
-     - 740
-     - 15 / 17
+     - 686 / 714 / 721
+     - 750
+     - 15 / 17 / 28
      - 0
    * - ``rel0_ready`` ``rel1_ready``
-     - 621 / 624
+     - 621 / 624 / 588
      - 590
-     - -11 / -11
+     - -11 / -11 / -26
      - -40
    * - ``rel0_data`` ``rel1_data``
-     - 622 / 622
+     - 622 / 622 / 592
      - 650
-     - 35 / 35
+     - 35 / 35 / 20
      - 0
    * - ``rel0_valid`` ``rel1_valid``
-     - 652 / 656
+     - 652 / 656 / 629
      - 680
-     - 44 / 44
+     - 44 / 44 / 23
      - 0
 
 ``rel_ready`` is the one class that sets the partition's worst path. In run E2 its top side at
@@ -715,7 +718,9 @@ partition's spine edge. Every branch has the same length.
      - 526 um
 
 The trunk uses LVT repeaters with a non-default rule, on M7 where it runs vertically and
-on M6 along the spine. Macro clock pins are sinks of the register tree. The top's own flops
+on M6 along the spine. Macro clock pins are sinks of the register tree. Each is driven by a
+buffer of its own beside the pin, fed from the tree level whose estimated arrival there comes
+nearest the mean register, so that every macro lies inside the registers' arrival range. The top's own flops
 are balanced to the partitions' mean flop arrival.
 
 Insertion delay is budgeted at SS with the late 5% derate. The limit is 595 ps to any flop

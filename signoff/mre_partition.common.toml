@@ -17,12 +17,12 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 [[timing.port]]
 name = "deal_desc*"
 modes = ["func"]
-input_ns = [0.000, 0.700]
+input_ns = [0.000, 0.740]
 
 [[timing.port]]
 name = "deal_seq*"
 modes = ["func"]
-input_ns = [0.000, 0.550]
+input_ns = [0.000, 0.610]
 
 [[timing.port]]
 name = "cfg_index*"
@@ -52,7 +52,7 @@ input_ns = [0.000, 0.650]
 [[timing.port]]
 name = "cfg_rdata*"
 modes = ["func"]
-output_ns = [-0.010, 0.500]
+output_ns = [-0.055, 0.500]
 
 [[timing.port]]
 name = "cfg_error*"
@@ -62,27 +62,32 @@ output_ns = [0.000, 0.740]
 [[timing.port]]
 name = "cfg_init_done"
 modes = ["func"]
-output_ns = [0.000, 0.600]
+output_ns = [0.000, 0.610]
 
 [[timing.port]]
 name = "push_dest*"
 modes = ["func"]
-output_ns = [0.000, 0.710]
+output_ns = [0.000, 0.750]
 
 [[timing.port]]
 name = "push_valid"
 modes = ["func"]
-output_ns = [0.000, 0.670]
+output_ns = [0.000, 0.720]
 
 [[timing.port]]
 name = "xo_flit*"
 modes = ["func"]
-output_ns = [0.000, 0.740]
+output_ns = [0.000, 0.800]
 
 [[timing.port]]
 name = "xo_valid"
 modes = ["func"]
-output_ns = [0.000, 0.660]
+output_ns = [0.000, 0.740]
+
+[[timing.port]]
+name = "xi_flit*"
+modes = ["func"]
+input_ns = [0.000, 0.540]
 
 [[timing.port]]
 name = "note_out_seq*"
@@ -92,12 +97,12 @@ output_ns = [-0.025, 0.500]
 [[timing.port]]
 name = "note_out_valid"
 modes = ["func"]
-output_ns = [0.000, 0.700]
+output_ns = [-0.005, 0.700]
 
 [[timing.port]]
 name = "note_in_seq*"
 modes = ["func"]
-input_ns = [0.000, 0.690]
+input_ns = [0.000, 0.720]
 
 [[timing.port]]
 name = "note_in_valid*"
@@ -107,12 +112,12 @@ input_ns = [0.000, 0.670]
 [[timing.port]]
 name = "retire_ptr*"
 modes = ["func"]
-output_ns = [-0.005, 0.600]
+output_ns = [-0.015, 0.600]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.000, 0.740]
+input_ns = [0.000, 0.750]
 
 [[timing.port]]
 name = "rel0_ready"
