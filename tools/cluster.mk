@@ -175,8 +175,9 @@ $(CLUSTER_ECO_OUT)/final.lef: $(CLUSTER_ECO_OUT)/final.def flow/scripts/final_ab
 	cp $(CLUSTER_ECO_RESULTS)/mre_cluster.lef $@
 
 $(CLUSTER_ECO_OUT)/final_%.lib: $(CLUSTER_ECO_OUT)/final.def $(CLUSTER_ECO_EXTRACTION)/parasitics.done \
-  flow/scripts/final_timing_view.tcl flow/scripts/parasitic_annotation.tcl $(CLUSTER_SDC)
+  flow/scripts/final_timing_view.tcl flow/scripts/parasitic_annotation.tcl $(TIMING_VIEW_TCL) $(CLUSTER_SDC)
 	$(call cluster_flow,run RUN_SCRIPT=$(CURDIR)/flow/scripts/final_timing_view.tcl RUN_LOG_NAME_STEM=final_timing_view_$* \
+	  TIMING_VIEW_TCL=$(abspath $(TIMING_VIEW_TCL)) \
 	  $(CLUSTER_ECO_SETTINGS) CORNERS=$* \
 	  TIMING_VIEW_SPEF=$(abspath $(CLUSTER_ECO_EXTRACTION))/parasitics/$(call view_corner,$*).spef)
 	cp $(CLUSTER_ECO_RESULTS)/mre_cluster_$*.lib $@

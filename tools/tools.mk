@@ -31,6 +31,9 @@ define layout
 	  $2 >> $(BUILD)/$1/layout.log 2>&1 || { tail -30 $(BUILD)/$1/layout.log; exit 1; }
 endef
 
+# settings of the router's own for the timing views
+TIMING_VIEW_TCL := tools/timing_view.tcl
+
 # a script of OpenROAD commands on the router, with the flow's variables
 define layout_script
 $(call layout,$1,run RUN_SCRIPT=$(abspath $2) RUN_LOG_NAME_STEM=$(basename $(notdir $2)) $4,$3)
