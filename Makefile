@@ -203,7 +203,7 @@ $(PARTITION)/final.spef: $(SCAN)/6_final.odb
 
 $(eval $(call layout_view,final_abstract,scan_6_final,flow/scripts/final_abstract.tcl))
 $(eval $(call layout_view,final_timing_view,scan_6_final,flow/scripts/final_timing_view.tcl \
-  flow/scripts/parasitic_annotation.tcl $(PARTITION_SDC)))
+  flow/scripts/parasitic_annotation.tcl $(TIMING_VIEW_TCL) $(PARTITION_SDC)))
 
 $(PARTITION)/final.lef: $(STAMPS)/final_abstract.hash | $(SCAN)/6_final.odb
 	$(call layout_script,partition,flow/scripts/final_abstract.tcl,$(PARTITION_SDC),FLOW_VARIANT=scan)
@@ -232,7 +232,7 @@ $(PARTITION_EXTRACTION)/parasitics.done: $(STAMPS)/extraction.hash | $(PARTITION
 
 $(PARTITION)/final_%.lib: $(STAMPS)/final_timing_view.hash $(PARTITION_EXTRACTION)/parasitics.done | $(SCAN)/6_final.odb
 	$(call layout_script,partition,flow/scripts/final_timing_view.tcl,$(PARTITION_SDC),FLOW_VARIANT=scan CORNERS=$* \
-	  RUN_LOG_NAME_STEM=final_timing_view_$* \
+	  RUN_LOG_NAME_STEM=final_timing_view_$* TIMING_VIEW_TCL=$(abspath $(TIMING_VIEW_TCL)) \
 	  TIMING_VIEW_SPEF=$(abspath $(PARTITION_EXTRACTION))/parasitics/$(call view_corner,$*).spef)
 	cp $(SCAN)/mre_partition_$*.lib $@
 
@@ -315,10 +315,10 @@ $(PARTITION_ECO_EXTRACTION)/parasitics.done: $(ECO_OUT)/final.def $(ECO_OUT)/fin
 	$(call extraction,signoff/mre_partition_eco.toml,$(PARTITION_ECO_EXTRACTION))
 
 $(ECO_OUT)/final_%.lib: $(PARTITION_ECO)/6_final.odb flow/scripts/final_timing_view.tcl flow/scripts/parasitic_annotation.tcl \
-  $(PARTITION_SDC) $(PARTITION_ECO_EXTRACTION)/parasitics.done
+  $(TIMING_VIEW_TCL) $(PARTITION_SDC) $(PARTITION_ECO_EXTRACTION)/parasitics.done
 	@mkdir -p $(ECO_OUT)
 	$(call layout_script,partition,flow/scripts/final_timing_view.tcl,$(PARTITION_SDC),$(ECO_SETTINGS) CORNERS=$* \
-	  RUN_LOG_NAME_STEM=final_timing_view_$* \
+	  RUN_LOG_NAME_STEM=final_timing_view_$* TIMING_VIEW_TCL=$(abspath $(TIMING_VIEW_TCL)) \
 	  TIMING_VIEW_SPEF=$(abspath $(PARTITION_ECO_EXTRACTION))/parasitics/$(call view_corner,$*).spef)
 	cp $(PARTITION_ECO)/mre_partition_$*.lib $@
 

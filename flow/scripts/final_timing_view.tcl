@@ -30,4 +30,7 @@ set_propagated_clock [all_clocks]
 
 set corner $::env(CORNERS)
 set_clock_latency -source 0 [all_clocks]
+if { [info exists ::env(TIMING_VIEW_TCL)] } {
+  source $::env(TIMING_VIEW_TCL)
+}
 write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
