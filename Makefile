@@ -153,7 +153,7 @@ partition-grt: $(SCAN)/5_1_grt.odb
 partition-route: $(SCAN)/5_route.odb
 partition-final: $(PARTITION)/final.def $(PARTITION)/final.gds $(PARTITION)/routed.png
 partition-views: $(PARTITION)/final.lef $(PARTITION)/final_slow.lib $(PARTITION)/final_fast.lib \
-  $(PARTITION)/final_typical.lib $(PARTITION)/final.v $(PARTITION)/final.spef
+  $(PARTITION)/final_typical.lib $(PARTITION)/final.v $(PARTITION)/final.spef $(PARTITION)/final_slow_slack.tsv
 
 $(STAMPS)/scan_3_3_place_gp.hash: $(STAMPS)/3_3_place_gp.hash flow/scripts/scan_stitch.tcl FORCE
 	$(call content_stamp)
@@ -203,7 +203,7 @@ $(PARTITION)/final.spef: $(SCAN)/6_final.odb
 
 $(eval $(call layout_view,final_abstract,scan_6_final,flow/scripts/final_abstract.tcl))
 $(eval $(call layout_view,final_timing_view,scan_6_final,flow/scripts/final_timing_view.tcl \
-  flow/scripts/parasitic_annotation.tcl $(TIMING_VIEW_TCL) $(PARTITION_SDC)))
+  flow/scripts/port_slack.tcl flow/scripts/parasitic_annotation.tcl $(TIMING_VIEW_TCL) $(PARTITION_SDC)))
 
 $(PARTITION)/final.lef: $(STAMPS)/final_abstract.hash | $(SCAN)/6_final.odb
 	$(call layout_script,partition,flow/scripts/final_abstract.tcl,$(PARTITION_SDC),FLOW_VARIANT=scan)
@@ -236,6 +236,13 @@ $(PARTITION)/final_%.lib: $(STAMPS)/final_timing_view.hash $(PARTITION_EXTRACTIO
 	  TIMING_VIEW_SPEF=$(abspath $(PARTITION_EXTRACTION))/parasitics/$(call view_corner,$*).spef)
 	cp $(SCAN)/mre_partition_$*.lib $@
 
+# the partition's setup slack at each port under its budgets, for the budget view of the top's layout
+$(PARTITION)/final_%_slack.tsv: $(STAMPS)/final_timing_view.hash $(PARTITION_EXTRACTION)/parasitics.done | $(SCAN)/6_final.odb
+	$(call layout_script,partition,flow/scripts/port_slack.tcl,$(PARTITION_SDC),FLOW_VARIANT=scan CORNERS=$* \
+	  RUN_LOG_NAME_STEM=port_slack_$* TIMING_VIEW_TCL=$(abspath $(TIMING_VIEW_TCL)) \
+	  TIMING_VIEW_SPEF=$(abspath $(PARTITION_EXTRACTION))/parasitics/$(call view_corner,$*).spef)
+	cp $(SCAN)/mre_partition_$*.slack.tsv $@
+
 $(PARTITION)/routed.png: $(PARTITION)/final.def flow/scripts/routed_picture.tcl
 	DEF_FILE=$(PARTITION)/final.def IMAGE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/scripts/routed_picture.tcl > $(PARTITION)/routed_picture.log 2>&1
@@ -256,7 +263,8 @@ PARTITION_ECO_MARGINS := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0
 .PHONY: partition-eco partition-eco-views partition-eco-signoff
 partition-eco: $(ECO_OUT)/final.def $(ECO_OUT)/final.gds $(ECO_OUT)/final.v $(ECO_OUT)/final.spef $(ECO_OUT)/synth.v \
   $(ECO_OUT)/start.def
-partition-eco-views: $(ECO_OUT)/final.lef $(ECO_OUT)/final_slow.lib $(ECO_OUT)/final_fast.lib $(ECO_OUT)/final_typical.lib
+partition-eco-views: $(ECO_OUT)/final.lef $(ECO_OUT)/final_slow.lib $(ECO_OUT)/final_fast.lib $(ECO_OUT)/final_typical.lib \
+  $(ECO_OUT)/final_slow_slack.tsv
 
 $(STAMPS)/eco.hash: $(STAMPS)/scan_6_final.hash $(KIT_STAMP) flow/scripts/eco.tcl FORCE
 	$(call content_stamp,$(PARTITION_ECO_MARGINS))
@@ -321,6 +329,14 @@ $(ECO_OUT)/final_%.lib: $(PARTITION_ECO)/6_final.odb flow/scripts/final_timing_v
 	  RUN_LOG_NAME_STEM=final_timing_view_$* TIMING_VIEW_TCL=$(abspath $(TIMING_VIEW_TCL)) \
 	  TIMING_VIEW_SPEF=$(abspath $(PARTITION_ECO_EXTRACTION))/parasitics/$(call view_corner,$*).spef)
 	cp $(PARTITION_ECO)/mre_partition_$*.lib $@
+
+$(ECO_OUT)/final_%_slack.tsv: $(PARTITION_ECO)/6_final.odb flow/scripts/port_slack.tcl flow/scripts/parasitic_annotation.tcl \
+  $(TIMING_VIEW_TCL) $(PARTITION_SDC) $(PARTITION_ECO_EXTRACTION)/parasitics.done
+	@mkdir -p $(ECO_OUT)
+	$(call layout_script,partition,flow/scripts/port_slack.tcl,$(PARTITION_SDC),$(ECO_SETTINGS) CORNERS=$* \
+	  RUN_LOG_NAME_STEM=port_slack_$* TIMING_VIEW_TCL=$(abspath $(TIMING_VIEW_TCL)) \
+	  TIMING_VIEW_SPEF=$(abspath $(PARTITION_ECO_EXTRACTION))/parasitics/$(call view_corner,$*).spef)
+	cp $(PARTITION_ECO)/mre_partition_$*.slack.tsv $@
 
 # the top's ECO views wait only for the extraction of the top's ECO layout, which make cluster-eco writes
 CLUSTER_ECO_EXTRACTION := $(BUILD)/signoff/mre_cluster_eco_extraction
@@ -602,6 +618,7 @@ ci-floorplan: $(PARTITION)/placed.def
 	python3 checks/slvt_share.py --self-test
 	python3 checks/slvt_share.py $(PARTITION)/placed.def
 	python3 checks/eco_check.py --self-test
+	python3 flow/scripts/budget_view.py --self-test
 
 clean:
 	rm -rf $(PARTITION) $(CLUSTER) $(BUILD)/signoff-bench-partition $(BUILD)/signoff-bench-cluster

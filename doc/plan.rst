@@ -520,6 +520,18 @@ kit update's capacitance lengthens the top's long wires along the spine (up to 6
 (``xo_valid`` takes 713 ps against 639 ps in E2), and lowers the minima of ``cfg_rdata``,
 ``note_out_valid`` and ``retire_ptr``. Shift mode keeps 4.0 ns and 0 ns on every port.
 
+The maxima can't follow the top's layout. In run M4, a new layout of the top on the budgets
+above took up to 65 ps more than before on classes where the top had slack to spare
+(``cfg_init_done`` 640 ps against 610 ps, ``note_out_valid`` 706 ps against 700 ps), because
+the top's repair sees only the path's own slack. The maxima are therefore fixed at the values
+of the table, and the top is laid out against them. Its layout reads a budget view of the
+partition (``flow/scripts/budget_view.py``), whose late arc at each port carries the setup
+slack that the partition alone has there under its budgets at SS. A path whose top side takes
+more than the budget then has negative slack in the top's layout and is repaired there. The
+top's own views, its sign-off and the checks read the partition's real view. The minima still
+follow the rule, with M4 added to the set. It lowers the release ready inputs to -55 ps, since
+at SS they need -48.6 ps in M4.
+
 .. list-table:: Partition budgets outside each port (ps)
    :header-rows: 1
    :widths: 30 20 10 20 10
@@ -667,8 +679,8 @@ kit update's capacitance lengthens the top's long wires along the spine (up to 6
    * - ``rel0_ready`` ``rel1_ready``
      - 621 / 624 / 588
      - 590
-     - -11 / -11 / -26
-     - -40
+     - -11 / -11 / -26 (-49 in M4)
+     - -55
    * - ``rel0_data`` ``rel1_data``
      - 622 / 622 / 592
      - 650
@@ -687,7 +699,7 @@ are clocked after the top's mean arrival. The hold buffers were there because th
 former minimum of 0 ps ignored the partition's later clock (at FF the assembled path needed
 their 22 ps). A hold buffer on that wire also delays the setup path, since the port feeds one
 partition pin, so the budget leaves them out: 568 ps at SS and -33 ps at FF without them, which
-gives 590 ps and -40 ps. The partition's own hold repair then puts the delay on its short
+gave 590 ps and -40 ps, and M4 lowered the minimum to -55 ps. The partition's own hold repair then puts the delay on its short
 branches, and the top's hold margin (15 ps) is below what the partition's view leaves at the
 pin, so the top adds none.
 

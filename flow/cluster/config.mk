@@ -9,7 +9,12 @@ export PLATFORM = asap7
 export SYNTH_NETLIST_FILES ?= $(CLUSTER_ROOT)/build/cluster/synth.v
 export SDC_FILE = $(CLUSTER_ROOT)/constraints/mre_cluster.func.sdc
 export PARTITION_LEF ?= $(CLUSTER_ROOT)/build/partition/mre_partition.lef
-export PARTITION_LIB ?= $(wildcard $(dir $(PARTITION_LEF))mre_partition_slow.lib)
+# the top is laid out and repaired against the partition's port budgets: its slow view for the layout carries on
+# each port's late arc the setup slack that the partition alone has there (flow/scripts/budget_view.py), so that a
+# top's side that takes more than the budget fails in the layout. The top's own views are written on the partition's
+# real view, and sign-off and the checks read only that one.
+export PARTITION_LIB ?= $(firstword $(wildcard $(dir $(PARTITION_LEF))mre_partition_slow_budget.lib) \
+  $(wildcard $(dir $(PARTITION_LEF))mre_partition_slow.lib))
 export PARTITION_GDS ?= $(wildcard $(dir $(PARTITION_LEF))mre_partition.gds)
 export ADDITIONAL_LEFS = $(PARTITION_LEF)
 export PARTITION_FAST_LIB ?= $(wildcard $(dir $(PARTITION_LEF))mre_partition_fast.lib)

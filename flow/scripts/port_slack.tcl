@@ -1,0 +1,36 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# the level's constraints as its sign-off reads them, on sign-off's extraction of one corner
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(TIMING_VIEW_SPEF)
+source [file dirname [info script]]/parasitic_annotation.tcl
+set unannotated [unannotated_loaded_drivers]
+if { [llength $unannotated] } {
+  error "[llength $unannotated] loaded nets have no parasitics in $::env(TIMING_VIEW_SPEF), first at [lindex $unannotated 0]"
+}
+set_propagated_clock [all_clocks]
+if { [info exists ::env(TIMING_VIEW_TCL)] } {
+  source $::env(TIMING_VIEW_TCL)
+}
+
+# worst setup slack at each port, which the top's layout adds to the partition's late arcs
+# (flow/scripts/budget_view.py)
+set corner $::env(CORNERS)
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set table [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.slack.tsv w]
+puts $table "# port, direction and worst setup slack (ps) under the level's constraints, corner $corner"
+foreach port [get_ports *] {
+  if {[get_full_name $port] in $clock_ports || [get_property $port direction] ni {input output}} continue
+  set value [get_property $port slack_max]
+  if {$value eq "" || abs($value) > 1e20} { set value none } else { set value [format %.2f $value] }
+  puts $table [join [list [get_full_name $port] [get_property $port direction] $value] \t]
+}
+close $table
+puts "port slack: [llength [get_ports *]] ports written for corner $corner"
