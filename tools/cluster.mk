@@ -6,6 +6,7 @@ CLUSTER_BUILD := $(CURDIR)/build/cluster
 CLUSTER_NETLIST ?= build/cluster/synth.v
 CLUSTER_PARTITION_LEF ?= build/partition/final.lef
 CLUSTER_PARTITION_SLOW ?= build/partition/final_slow.lib
+CLUSTER_PARTITION_SLOW_SLACK ?= build/partition/final_slow_slack.tsv
 CLUSTER_PARTITION_FAST ?= build/partition/final_fast.lib
 CLUSTER_PARTITION_TYPICAL ?= build/partition/final_typical.lib
 CLUSTER_PARTITION_GDS ?= build/partition/final.gds
@@ -41,11 +42,14 @@ cluster_picture = $(call cluster_script,picture.tcl,OPENROAD_EXE=$(shell command
 .PHONY: cluster-floorplan cluster-place cluster-grt cluster-layout
 
 cluster-floorplan: $(CLUSTER_NETLIST) $(CLUSTER_PARTITION_LEF) $(CLUSTER_PARTITION_SLOW) $(CLUSTER_PARTITION_FAST) \
+  $(CLUSTER_PARTITION_SLOW_SLACK) \
   $(CLUSTER_PARTITION_TYPICAL) $(CLUSTER_PARTITION_GDS)
 	@mkdir -p $(CLUSTER_RESULTS) $(CLUSTER_VIEWS)
 	@rm -f $(CLUSTER_LOG) $(CLUSTER_VIEWS)/*
 	cp $(CLUSTER_PARTITION_LEF) $(CLUSTER_LEF)
 	cp $(CLUSTER_PARTITION_SLOW) $(CLUSTER_VIEWS)/mre_partition_slow.lib
+	python3 flow/scripts/budget_view.py $(CLUSTER_PARTITION_SLOW) $(CLUSTER_PARTITION_SLOW_SLACK) \
+	  --out $(CLUSTER_VIEWS)/mre_partition_slow_budget.lib
 	cp $(CLUSTER_PARTITION_FAST) $(CLUSTER_VIEWS)/mre_partition_fast.lib
 	cp $(CLUSTER_PARTITION_TYPICAL) $(CLUSTER_VIEWS)/mre_partition_typical.lib
 	$(if $(wildcard $(CLUSTER_PARTITION_GDS)),cp $(CLUSTER_PARTITION_GDS) $(CLUSTER_VIEWS)/mre_partition.gds)
@@ -141,6 +145,8 @@ cluster-eco: partition-eco partition-eco-views $(KIT_OUT)/swaps.tsv
 	@rm -rf $(CLUSTER_ECO_RESULTS) $(CLUSTER_ECO_VIEWS) && mkdir -p $(CLUSTER_ECO_RESULTS) $(CLUSTER_ECO_VIEWS) $(CLUSTER_ECO_OUT)
 	cp $(ECO_OUT)/final.lef $(CLUSTER_ECO_VIEWS)/mre_partition.lef
 	for corner in slow fast typical; do cp $(ECO_OUT)/final_$$corner.lib $(CLUSTER_ECO_VIEWS)/mre_partition_$$corner.lib; done
+	python3 flow/scripts/budget_view.py $(ECO_OUT)/final_slow.lib $(ECO_OUT)/final_slow_slack.tsv \
+	  --out $(CLUSTER_ECO_VIEWS)/mre_partition_slow_budget.lib
 	cp $(ECO_OUT)/final.gds $(CLUSTER_ECO_VIEWS)/mre_partition.gds
 	cp $(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_ECO_RESULTS)/6_0_start.odb
 	cp $(CLUSTER_RESULTS)/6_final.sdc $(CLUSTER_ECO_RESULTS)/6_0_start.sdc
@@ -177,7 +183,7 @@ $(CLUSTER_ECO_OUT)/final.lef: $(CLUSTER_ECO_OUT)/final.def flow/scripts/final_ab
 $(CLUSTER_ECO_OUT)/final_%.lib: $(CLUSTER_ECO_OUT)/final.def $(CLUSTER_ECO_EXTRACTION)/parasitics.done \
   flow/scripts/final_timing_view.tcl flow/scripts/parasitic_annotation.tcl $(TIMING_VIEW_TCL) $(CLUSTER_SDC)
 	$(call cluster_flow,run RUN_SCRIPT=$(CURDIR)/flow/scripts/final_timing_view.tcl RUN_LOG_NAME_STEM=final_timing_view_$* \
-	  TIMING_VIEW_TCL=$(abspath $(TIMING_VIEW_TCL)) \
+	  TIMING_VIEW_TCL=$(abspath $(TIMING_VIEW_TCL)) PARTITION_LIB=$(CLUSTER_ECO_VIEWS)/mre_partition_slow.lib \
 	  $(CLUSTER_ECO_SETTINGS) CORNERS=$* \
 	  TIMING_VIEW_SPEF=$(abspath $(CLUSTER_ECO_EXTRACTION))/parasitics/$(call view_corner,$*).spef)
 	cp $(CLUSTER_ECO_RESULTS)/mre_cluster_$*.lib $@
