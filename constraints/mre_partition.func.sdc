@@ -87,6 +87,6 @@ port_budget {scan_out[*]} 500 0
 # release streams
 # the top's two hold buffers on rel_ready (56 ps at SS, 22 ps at FF in runs T9 and E2) are left out of its
 # budget, because its minimum now asks for that hold delay on the short branches inside the partition
-port_budget {rel0_ready rel1_ready} 590 -55
+port_budget {rel0_ready rel1_ready} 590 -40
 port_budget {rel0_data[*] rel1_data[*]} 650 0
 port_budget {rel0_valid rel1_valid} 680 0

@@ -528,9 +528,12 @@ of the table, and the top is laid out against them. Its layout reads a budget vi
 partition (``flow/scripts/budget_view.py``), whose late arc at each port carries the setup
 slack that the partition alone has there under its budgets at SS. A path whose top side takes
 more than the budget then has negative slack in the top's layout and is repaired there. The
-top's own views, its sign-off and the checks read the partition's real view. The minima still
-follow the rule, with M4 added to the set. It lowers the release ready inputs to -55 ps, since
-at SS they need -48.6 ps in M4.
+top's own views, its sign-off and the checks read the partition's real view.
+
+The minima keep the rule, but one figure serves every corner. In M4 the release ready inputs
+need -48.6 ps at SS, where flat timing leaves them 66.8 ps of hold slack, and -40 ps at FF. A
+partition closed at -55 ps (run N1) missed hold at FF by 17.5 ps on the window queues behind
+``rel1_ready``, where the hold delay shares cells with the setup path, so they stay at -40 ps.
 
 .. list-table:: Partition budgets outside each port (ps)
    :header-rows: 1
@@ -679,8 +682,8 @@ at SS they need -48.6 ps in M4.
    * - ``rel0_ready`` ``rel1_ready``
      - 621 / 624 / 588
      - 590
-     - -11 / -11 / -26 (-49 in M4)
-     - -55
+     - -11 / -11 / -26 (-49 at SS in M4)
+     - -40
    * - ``rel0_data`` ``rel1_data``
      - 622 / 622 / 592
      - 650
@@ -699,7 +702,7 @@ are clocked after the top's mean arrival. The hold buffers were there because th
 former minimum of 0 ps ignored the partition's later clock (at FF the assembled path needed
 their 22 ps). A hold buffer on that wire also delays the setup path, since the port feeds one
 partition pin, so the budget leaves them out: 568 ps at SS and -33 ps at FF without them, which
-gave 590 ps and -40 ps, and M4 lowered the minimum to -55 ps. The partition's own hold repair then puts the delay on its short
+gives 590 ps and -40 ps. The partition's own hold repair then puts the delay on its short
 branches, and the top's hold margin (15 ps) is below what the partition's view leaves at the
 pin, so the top adds none.
 
