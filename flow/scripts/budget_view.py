@@ -1,18 +1,20 @@
 #!/usr/bin/env python3
 """Budget view of the partition for the top's layout.
 
-Takes the partition's slow timing view and the setup slack that the partition alone has at each port
-under its port budgets (written beside the view by flow/scripts/final_timing_view.tcl), and adds that
-slack to the port's late arc: the clock-to-output delay of an output, the setup constraint of an
-input. The top, laid out and repaired on this view, then sees a path through a partition pin fail
-as soon as the top's side of the pin takes more than the pin's budget, which the partition's own
-view would leave unseen. Early arcs and hold constraints are left as they are. A port with negative
-or no slack gets nothing. The top's own views and every sign-off and check read the partition's
-real view; this one serves the layout only.
+Takes the partition's slow timing view and the setup and hold slack that the partition alone has
+at each port under its port budgets at SS (written by flow/scripts/port_slack.tcl), and moves the
+port's arcs by that slack: the late clock-to-output delay of an output and the setup constraint of
+an input grow by the setup slack, and the early clock-to-output delay of an output shrinks, and the
+hold constraint of an input grows, by the hold slack less the top's own hold margin. The top, laid
+out and repaired on this view, then sees a path through a partition pin fail as soon as the top's
+side of the pin takes more than the pin's budget, or less than its minimum, which the partition's
+own view would leave unseen. A port with negative or no slack is left as it is. The top's own views
+and every sign-off and check read the partition's real view; this one serves the layout only.
 
-usage: budget_view.py VIEW.lib SLACK.tsv --out BUDGET.lib
+usage: budget_view.py VIEW.lib SLACK.tsv (--hold-margin PS [--hold-allowance PS] | --setup-only) --out BUDGET.lib
        budget_view.py --self-test
 """
+
 import argparse
 import os
 import re
@@ -29,11 +31,17 @@ def read_slack(path):
             if not line.strip() or line.startswith('#'):
                 continue
             fields = line.rstrip('\n').split('\t')
-            if len(fields) != 3 or fields[1] not in ('input', 'output'):
-                raise ValueError(f'{path}:{number}: expected port, direction and slack: {line.strip()}')
-            if fields[2] == 'none':
+            if len(fields) != 4 or fields[1] not in ('input', 'output'):
+                raise ValueError(f'{path}:{number}: expected port, direction, setup and hold slack: {line.strip()}')
+            values = []
+            for field in fields[2:]:
+                try:
+                    values.append(None if field == 'none' else float(field))
+                except ValueError:
+                    raise ValueError(f'{path}:{number}: not a slack: {field}')
+            if values == [None, None]:
                 continue
-            slack[fields[0]] = (fields[1], float(fields[2]))
+            slack[fields[0]] = (fields[1], values[0], values[1])
     if not slack:
         raise ValueError(f'{path}: no port with a slack')
     return slack
@@ -86,52 +94,65 @@ def shift_tables(lines, first, last, names, pad):
     return changed
 
 
-def pad_view(lines, slack):
+def arc_mean(lines, span):
+    values = []
+    for table in blocks(lines, span[0] + 1, span[1], re.compile(r'\s*cell_rise\s*\(')):
+        values += table_values(lines, *table)
+    return sum(values) / len(values) if values else 0.0
+
+
+def pad_view(lines, slack, hold_margin, hold_allowance):
     done = {}
     for first, last in blocks(lines, 0, len(lines), re.compile(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)')):
         name = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', lines[first]).group(1)
         if name not in slack:
             continue
-        direction, value = slack[name]
-        pad = max(0.0, value)
+        direction, setup, hold = slack[name]
+        setup_pad = max(0.0, setup) if setup is not None else 0.0
+        hold_pad = max(0.0, hold - hold_margin + hold_allowance) if hold is not None and hold_margin is not None else 0.0
         arcs = blocks(lines, first + 1, last, re.compile(r'\s*timing\s*\(\s*\)'))
-        kind = 'rising_edge' if direction == 'output' else 'setup_rising'
-        chosen = [(f, l) for f, l in arcs if re.search(r'timing_type\s*:\s*' + kind + r'\s*;', ''.join(lines[f:l + 1]))]
-        if not chosen:
-            raise ValueError(f'pin {name}: no {kind} arc in the view')
+
+        def of_type(kind):
+            return [(f, l) for f, l in arcs if re.search(r'timing_type\s*:\s*' + kind + r'\s*;', ''.join(lines[f:l + 1]))]
         if direction == 'output':
-            # the late arc is the one with the larger delays; the early one stays for hold
-            def mean(span):
-                values = []
-                for table in blocks(lines, span[0] + 1, span[1], re.compile(r'\s*cell_rise\s*\(')):
-                    values += table_values(lines, *table)
-                return sum(values) / len(values) if values else 0.0
-            chosen = [max(chosen, key=mean)]
-            names = ('cell_rise', 'cell_fall')
+            # the late arc is the one with the larger delays, the early one the smaller
+            edges = of_type('rising_edge')
+            if not edges:
+                raise ValueError(f'pin {name}: no rising_edge arc in the view')
+            moves = [(max(edges, key=lambda span: arc_mean(lines, span)), ('cell_rise', 'cell_fall'), setup_pad)]
+            if len(edges) > 1:
+                moves.append((min(edges, key=lambda span: arc_mean(lines, span)), ('cell_rise', 'cell_fall'), -hold_pad))
         else:
-            names = ('rise_constraint', 'fall_constraint')
-        for span in chosen:
+            setups, holds = of_type('setup_rising'), of_type('hold_rising')
+            if not setups or not holds:
+                raise ValueError(f'pin {name}: no setup_rising and hold_rising arcs in the view')
+            moves = [(span, ('rise_constraint', 'fall_constraint'), setup_pad) for span in setups]
+            moves += [(span, ('rise_constraint', 'fall_constraint'), hold_pad) for span in holds]
+        for span, names, pad in moves:
             if pad and not shift_tables(lines, span[0], span[1], names, pad):
-                raise ValueError(f'pin {name}: no table values in its {kind} arc')
-        done[name] = pad
+                raise ValueError(f'pin {name}: no table values in an arc')
+        done[name] = (setup_pad, hold_pad)
     missing = sorted(set(slack) - set(done))
     if missing:
         raise ValueError(f'{len(missing)} ports of the slack table are not in the view, first {missing[0]}')
     return done
 
 
-def write(view, slack_file, out):
+def write(view, slack_file, out, hold_margin, hold_allowance=0.0):
     with open(view) as handle:
         lines = handle.readlines()
     slack = read_slack(slack_file)
-    done = pad_view(lines, slack)
+    done = pad_view(lines, slack, hold_margin, hold_allowance)
     with open(out, 'w') as handle:
         handle.write(f'/* budget view for the top\'s layout, written by flow/scripts/budget_view.py from '
                      f'{os.path.basename(view)} and {os.path.basename(slack_file)} */\n')
         handle.writelines(lines)
-    padded = [pad for pad in done.values() if pad > 0]
-    print(f'budget view: {len(done)} ports, {len(padded)} padded, largest pad {max(padded, default=0):.1f} ps, '
-          f'smallest {min(padded, default=0):.1f} ps')
+    setups = [pads[0] for pads in done.values() if pads[0] > 0]
+    holds = [pads[1] for pads in done.values() if pads[1] > 0]
+    print(f'budget view: {len(done)} ports, {len(setups)} late arcs moved by {min(setups, default=0):.1f} to '
+          f'{max(setups, default=0):.1f} ps, {len(holds)} early and hold arcs by {min(holds, default=0):.1f} to '
+          f'{max(holds, default=0):.1f} ps (' +
+          (f'hold margin {hold_margin:g} ps, allowance {hold_allowance:g} ps)' if hold_margin is not None else 'setup only)'))
 
 
 CASE = '''library (small) {
@@ -197,44 +218,52 @@ def self_test():
         with open(view, 'w') as handle:
             handle.write(CASE)
 
-        def run(table, name):
+        def run(table, name, margin=15, allowance=0):
             slack = os.path.join(scratch, name + '.tsv')
             with open(slack, 'w') as handle:
                 handle.write(table)
             out = os.path.join(scratch, name + '.out.lib')
             try:
-                write(view, slack, out)
+                write(view, slack, out, margin, allowance)
             except ValueError as error:
                 return str(error)
             with open(out) as handle:
                 return handle.read()
 
-        good = run('q\toutput\t25.5\nd\tinput\t4\n', 'good')
-        expected = ['"155.50,165.50"', '"135.50,145.50"', '"136.50,146.50"', '"10,20"', '"9.00,10.00"',
-                    '"11.00,12.00"', '"1,2"', '"3,4"']
+        good = run('q\toutput\t25.5\t40\nd\tinput\t4\t20\n', 'good')
+        expected = ['"135.50,145.50"', '"155.50,165.50"', '"136.50,146.50"', '"-15.00,-5.00"', '"5.00,15.00"',
+                    '"-14.00,-4.00"', '"9.00,10.00"', '"11.00,12.00"', '"6.00,7.00"', '"8.00,9.00"']
         for text in expected:
             if text not in good:
                 failed += 1
                 print(f'self-test FAIL: good case lacks {text}')
-        if '"10,20"' not in good or '"35.50' in good.split('cell_fall')[0]:
-            failed += 1
-            print('self-test FAIL: good case changed the early arc')
         bad = {
-            'unknown port': ('x\toutput\t3\n', 'not in the view'),
-            'unreadable line': ('q output 3\n', 'expected port'),
+            'unknown port': ('x\toutput\t3\t3\n', 'not in the view'),
+            'unreadable line': ('q output 3 3\n', 'expected port'),
+            'not a number': ('q\toutput\tthree\t3\n', 'not a slack'),
             'empty table': ('', 'no port with a slack'),
-            'input without setup arc': ('q\tinput\t3\n', 'no setup_rising arc'),
+            'input without its arcs': ('q\tinput\t3\t3\n', 'no setup_rising and hold_rising arcs'),
         }
         for case, (table, phrase) in bad.items():
             result = run(table, case.replace(' ', '_'))
             if phrase not in result:
                 failed += 1
                 print(f'self-test FAIL: {case} was not refused ({result[:80]!r})')
-        negative = run('q\toutput\t-3\nd\tinput\t-1\n', 'negative')
-        if '"110,120"' not in negative or '"5,6"' not in negative:
+        small = run('q\toutput\t-3\t-1\nd\tinput\t-1\t10\n', 'small')
+        for text in ('"110,120"', '"10,20"', '"5,6"', '"1,2"'):
+            if text not in small:
+                failed += 1
+                print(f'self-test FAIL: a negative slack or one inside the hold margin changed {text}')
+        setup_only = run('q\toutput\t25.5\t40\nd\tinput\t4\t20\n', 'setup_only', None)
+        for text in ('"135.50,145.50"', '"9.00,10.00"', '"10,20"', '"1,2"'):
+            if text not in setup_only:
+                failed += 1
+                print(f'self-test FAIL: setup only lacks {text}')
+        allowance = run('d\tinput\t4\t20\n', 'allowance', 5, 6)
+        if '"22.00,23.00"' not in allowance:
             failed += 1
-            print('self-test FAIL: a negative slack changed the view')
-    print(f'budget_view self-test: {"FAIL" if failed else "PASS"}, {failed} failed of 7 cases')
+            print('self-test FAIL: the hold allowance was not added')
+    print(f'budget_view self-test: {"FAIL" if failed else "PASS"}, {failed} failed of 10 cases')
     return 1 if failed else 0
 
 
@@ -244,10 +273,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split('\n')[0])
     parser.add_argument('view')
     parser.add_argument('slack')
+    side = parser.add_mutually_exclusive_group(required=True)
+    side.add_argument('--hold-margin', type=float)
+    side.add_argument('--setup-only', action='store_true')
+    parser.add_argument('--hold-allowance', type=float, default=0.0)
     parser.add_argument('--out', required=True)
     arguments = parser.parse_args()
     try:
-        write(arguments.view, arguments.slack, arguments.out)
+        write(arguments.view, arguments.slack, arguments.out, arguments.hold_margin, arguments.hold_allowance)
     except (OSError, ValueError) as error:
         print(f'budget view: cannot write: {error}', file=sys.stderr)
         return 1

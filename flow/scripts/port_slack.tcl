@@ -17,7 +17,7 @@ if { [info exists ::env(TIMING_VIEW_TCL)] } {
   source $::env(TIMING_VIEW_TCL)
 }
 
-# worst setup slack at each port, which the top's layout adds to the partition's late arcs
+# worst setup and hold slack at each port, which the top's layout adds to the partition's arcs
 # (flow/scripts/budget_view.py)
 set corner $::env(CORNERS)
 set clock_ports {}
@@ -25,12 +25,15 @@ foreach clock [all_clocks] {
   foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
 }
 set table [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.slack.tsv w]
-puts $table "# port, direction and worst setup slack (ps) under the level's constraints, corner $corner"
+puts $table "# port, direction, worst setup and hold slack (ps) under the level's constraints, corner $corner"
 foreach port [get_ports *] {
   if {[get_full_name $port] in $clock_ports || [get_property $port direction] ni {input output}} continue
-  set value [get_property $port slack_max]
-  if {$value eq "" || abs($value) > 1e20} { set value none } else { set value [format %.2f $value] }
-  puts $table [join [list [get_full_name $port] [get_property $port direction] $value] \t]
+  set values {}
+  foreach property {slack_max slack_min} {
+    set value [get_property $port $property]
+    lappend values [expr {$value eq "" || abs($value) > 1e20 ? "none" : [format %.2f $value]}]
+  }
+  puts $table [join [concat [list [get_full_name $port] [get_property $port direction]] $values] \t]
 }
 close $table
 puts "port slack: [llength [get_ports *]] ports written for corner $corner"
