@@ -49,7 +49,7 @@ cluster-floorplan: $(CLUSTER_NETLIST) $(CLUSTER_PARTITION_LEF) $(CLUSTER_PARTITI
 	cp $(CLUSTER_PARTITION_LEF) $(CLUSTER_LEF)
 	cp $(CLUSTER_PARTITION_SLOW) $(CLUSTER_VIEWS)/mre_partition_slow.lib
 	python3 flow/scripts/budget_view.py $(CLUSTER_PARTITION_SLOW) $(CLUSTER_PARTITION_SLOW_SLACK) \
-	  --out $(CLUSTER_VIEWS)/mre_partition_slow_budget.lib
+	  --setup-only --out $(CLUSTER_VIEWS)/mre_partition_slow_budget.lib
 	cp $(CLUSTER_PARTITION_FAST) $(CLUSTER_VIEWS)/mre_partition_fast.lib
 	cp $(CLUSTER_PARTITION_TYPICAL) $(CLUSTER_VIEWS)/mre_partition_typical.lib
 	$(if $(wildcard $(CLUSTER_PARTITION_GDS)),cp $(CLUSTER_PARTITION_GDS) $(CLUSTER_VIEWS)/mre_partition.gds)
@@ -146,7 +146,7 @@ cluster-eco: partition-eco partition-eco-views $(KIT_OUT)/swaps.tsv
 	cp $(ECO_OUT)/final.lef $(CLUSTER_ECO_VIEWS)/mre_partition.lef
 	for corner in slow fast typical; do cp $(ECO_OUT)/final_$$corner.lib $(CLUSTER_ECO_VIEWS)/mre_partition_$$corner.lib; done
 	python3 flow/scripts/budget_view.py $(ECO_OUT)/final_slow.lib $(ECO_OUT)/final_slow_slack.tsv \
-	  --out $(CLUSTER_ECO_VIEWS)/mre_partition_slow_budget.lib
+	  --setup-only --out $(CLUSTER_ECO_VIEWS)/mre_partition_slow_budget.lib
 	cp $(ECO_OUT)/final.gds $(CLUSTER_ECO_VIEWS)/mre_partition.gds
 	cp $(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_ECO_RESULTS)/6_0_start.odb
 	cp $(CLUSTER_RESULTS)/6_final.sdc $(CLUSTER_ECO_RESULTS)/6_0_start.sdc
