@@ -320,3 +320,93 @@ A record of each run follows the table in its own file.
      - 0 (pass)
      - 2,137 (standard cells)
      - ``p6_e4_port_budgets.rst``
+   * - C3
+     - top, the ECO sign-off run of E4
+     - the router's estimate on the top's own layer values
+     - not a layout run
+     - not a layout run
+     - mean of the 50 worst setup endpoints at SS +17.4 (fitted R and C) and +18.4 ps (fitted C) from sign-off, against +13.5 ps on the shared values (fail)
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - ``c3_top_layer_values.rst``
+   * - N1
+     - partition of M4 with the release ready minima at -55 ps
+     - sign-off, both kits (failed)
+     - not recorded
+     - not recorded
+     - -17.5 FF (stock), -4.7 FF (after the ECO)
+     - not recorded
+     - 0 (pass)
+     - not recorded
+     - ``n1_release_ready_minimum.rst``
+   * - P7
+     - partition of M4 (memory clocks balanced, budgets over T9, E2 and E4), base of release 1.0.1
+     - sign-off, stock kit, record written
+     - +33.7
+     - 0
+     - +9.7 FF
+     - 0
+     - 0 (pass)
+     - 2,661
+     - ``p7_e6_release_base.rst``
+   * - T11
+     - top on the partitions of P7, laid out against the partition's budget view
+     - sign-off, stock kit, record written
+     - +64.9 (views), +46.6 (flat)
+     - 0
+     - +12.6 FF
+     - 1 gcell edge at placement
+     - 0 (pass)
+     - 2,090 (standard cells)
+     - ``p7_e6_release_base.rst``
+   * - E5
+     - partition, kit-update ECO on P7
+     - sign-off, record written
+     - +3.7
+     - 0
+     - +11.8 FF
+     - as P7
+     - 0 (pass)
+     - 2,662
+     - ``p7_e6_release_base.rst``
+   * - E6
+     - top, kit-update ECO on T11
+     - sign-off, record written
+     - +33.9 (views), +33.1 (flat; ``rel_ready`` +33.9)
+     - 0
+     - +13.4 FF
+     - as T11
+     - 0 (pass)
+     - 2,094 (standard cells)
+     - ``p7_e6_release_base.rst``
+   * - N2
+     - top on P7 and E5, hold pads in the partition's budget view
+     - ECO and the budget check (failed)
+     - +34.7 (views, after the ECO)
+     - 0
+     - +13.5 FF
+     - not recorded
+     - not recorded
+     - 18,381 standard cells (stock)
+     - ``n2_hold_pads.rst``
+   * - M5
+     - both levels, ``make signoff`` from a clean clone of release 1.0.1 (1c35f7a)
+     - every step; the budget check after the ECO failed
+     - as P7, T11, E5 and E6
+     - 0
+     - as P7, T11, E5 and E6
+     - as T11
+     - 0 (pass, all four runs)
+     - as P7 to E6
+     - ``m5_make_signoff.rst``
+   * - C4
+     - both levels, the sign-off runs of M5
+     - the router's estimate against sign-off's extraction
+     - not a layout run
+     - not a layout run
+     - within 4.3 ps on worst setup, worst hold and the mean of the 50 worst (pass)
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - ``c4_rc_correlation.rst``
