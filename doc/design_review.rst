@@ -255,10 +255,11 @@ databases, found four more cases.
      - high
      - Every partition budget is derived from the assembled cluster (the design plan, Port
        budgets), and ``rel_ready`` takes its hold delay inside the partition, on its short
-       branches. The ECO times the routed nets on an extraction. The assembled path keeps
-       +9.4 ps after the ECO (E4), under the aim of 20 ps, and ten classes of the new layout
-       take more than their budget.
-     - ``checks/flat_timing.sh --budgets``, sign-off's sdc check, runs P6 to E4
+       branches. The ECO times the routed nets on an extraction. In release candidate 0769699 the
+       assembled path kept only +9.4 ps after the ECO (E4); with the partition's memory clocks
+       balanced and the top laid out against the budgets (DR-28) it keeps +33.9 ps with views
+       and +33.9 ps flat (E6), over the aim of 20 ps.
+     - ``checks/flat_timing.sh --budgets``, sign-off's sdc check, runs P6 to E6
    * - DR-25
      - Partition mutant #100 (bit 1 of the notice tracker's count held at 1) survived every
        run of the testbench, and no run looked at the engine's capacity of four packets.
@@ -284,9 +285,23 @@ databases, found four more cases.
        (run V4).
      - low
      - The checks keep the port coupling (``checks/spef_ports.py``), which brings the spine
-       outputs within 1.0 ps. Views without the credit agree within 0.5 ps on the release
-       inputs, and wait for the next base because they change the top's layout.
-     - ``make view-gap-eco``, ``make spef-ports-self-test``, run V4
+       outputs within 1.0 ps. The views of both levels are written without the credit
+       (``tools/timing_view.tcl``), and agree with flat timing within 3.8 ps at the partition
+       pins and 1.6 ps at the cluster's ports after the ECO (M5).
+     - ``make view-gap-eco``, ``make port-gap``, ``make spef-ports-self-test``, runs V4 and M5
+   * - DR-28
+     - Budgets derived from one layout of the top did not hold for the next. In run M4 the
+       top's new layout took up to 30 ps more than the budget on classes where the partition
+       had slack to spare (``cfg_init_done`` 640 ps against 610 ps), because the top's repair
+       sees only a path's own slack, and five classes missed.
+     - medium
+     - The maxima are fixed, and the top is laid out against them: its layout reads a budget
+       view of the partition whose late arcs carry the partition's own setup slack at each
+       port, so that a top side over budget fails in the top's repair (the design plan, Port
+       budgets). Every maximum then holds after the ECO (E6). The release ready minima at SS
+       stay 8.7 ps short, since one minimum serves every corner (``port_budgets`` in
+       ``signoff/pending``, runs N1 and N2).
+     - ``make port-budgets``, ``budget_view.py --self-test`` in CI, runs P7 to E6, N1, N2
 
 DR-1
 ----

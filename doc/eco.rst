@@ -2,7 +2,7 @@ Kit-update ECO
 ==============
 
 The kit update was closed by an ECO on the routed databases of the stock sign-off: the
-partition of run P6 and the top of run T10. The ECO (runs E3 and E4) swapped every banned cell
+partition of run P7 and the top of run T11. The ECO (runs E5 and E6) swapped every banned cell
 one for one, repaired setup and hold on the raised capacitance, and routed again only the nets
 of the cells that changed. It moved no macro, partition pin or port, and changed no RTL.
 
@@ -29,13 +29,13 @@ Banned cells found
      - Banned instances before the ECO
      - Banned types
      - After the ECO
-   * - ``mre_partition`` (P6)
-     - 306
-     - 22
+   * - ``mre_partition`` (P7)
+     - 122
+     - 14
      - 0
-   * - ``mre_cluster`` (T10)
-     - 512
-     - 21
+   * - ``mre_cluster`` (T11)
+     - 486
+     - 18
      - 0
 
 Swaps by cell type
@@ -55,108 +55,108 @@ neither design.
      - Top
    * - ``BUFx2_ASAP7_75t_SL``
      - ``BUFx2_ASAP7_75t_L``
-     - 27
-     - 326
-   * - ``AO32x1_ASAP7_75t_SL``
-     - ``AO32x1_ASAP7_75t_L``
-     - 93
-     - 1
-   * - ``OR3x1_ASAP7_75t_SL``
-     - ``OR3x1_ASAP7_75t_L``
-     - 14
-     - 41
-   * - ``OR2x2_ASAP7_75t_SL``
-     - ``OR2x2_ASAP7_75t_L``
-     - 45
-     - 1
-   * - ``XOR2xp5_ASAP7_75t_R``
-     - ``XOR2x1_ASAP7_75t_R``
-     -
-     - 39
-   * - ``AND2x2_ASAP7_75t_SL``
-     - ``AND2x2_ASAP7_75t_L``
-     - 25
-     - 11
+     - 18
+     - 325
    * - ``SDFHx1_ASAP7_75t_SL``
      - ``SDFHx1_ASAP7_75t_L``
-     - 1
-     - 33
+     - 53
+     - 20
+   * - ``XOR2xp5_ASAP7_75t_R``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 
+     - 39
    * - ``XNOR2xp5_ASAP7_75t_R``
      - ``XNOR2x1_ASAP7_75t_R``
-     -
+     - 
      - 31
+   * - ``OR3x1_ASAP7_75t_SL``
+     - ``OR3x1_ASAP7_75t_L``
+     - 2
+     - 26
+   * - ``AO32x1_ASAP7_75t_SL``
+     - ``AO32x1_ASAP7_75t_L``
+     - 21
+     - 
+   * - ``AND2x2_ASAP7_75t_SL``
+     - ``AND2x2_ASAP7_75t_L``
+     - 4
+     - 8
    * - ``FAx1_ASAP7_75t_SL``
      - ``FAx1_ASAP7_75t_L``
-     - 30
-     -
-   * - ``AO332x1_ASAP7_75t_SL``
-     - ``AO332x1_ASAP7_75t_L``
-     - 23
-     - 1
-   * - ``OR4x1_ASAP7_75t_SL``
-     - ``OR4x1_ASAP7_75t_L``
-     - 15
-     - 1
-   * - ``AND3x1_ASAP7_75t_SL``
-     - ``AND3x1_ASAP7_75t_L``
-     - 7
-     - 1
-   * - ``HB1xp67_ASAP7_75t_SL``
-     - ``HB1xp67_ASAP7_75t_L``
-     -
-     - 7
-   * - ``OA211x2_ASAP7_75t_SL``
-     - ``OA211x2_ASAP7_75t_L``
-     - 2
-     - 5
-   * - ``AO21x1_ASAP7_75t_SL``
-     - ``AO21x1_ASAP7_75t_L``
-     - 5
-     -
+     - 8
+     - 
+   * - ``BUFx4f_ASAP7_75t_SL``
+     - ``BUFx4f_ASAP7_75t_L``
+     - 
+     - 8
    * - ``NOR2xp33_ASAP7_75t_SL``
      - ``NOR2xp33_ASAP7_75t_L``
-     -
+     - 
+     - 7
+   * - ``AND3x1_ASAP7_75t_SL``
+     - ``AND3x1_ASAP7_75t_L``
+     - 1
      - 5
-   * - ``OA21x2_ASAP7_75t_SL``
-     - ``OA21x2_ASAP7_75t_L``
-     - 5
-     -
-   * - ``OA332x1_ASAP7_75t_SL``
-     - ``OA332x1_ASAP7_75t_L``
-     - 4
-     -
    * - ``OR5x1_ASAP7_75t_SL``
      - ``OR5x1_ASAP7_75t_L``
-     - 2
-     - 2
-   * - ``AND5x1_ASAP7_75t_SL``
-     - ``AND5x1_ASAP7_75t_L``
      - 1
+     - 4
+   * - ``OA211x2_ASAP7_75t_SL``
+     - ``OA211x2_ASAP7_75t_L``
+     - 
+     - 4
+   * - ``OA21x2_ASAP7_75t_SL``
+     - ``OA21x2_ASAP7_75t_L``
+     - 4
+     - 
+   * - ``OR2x2_ASAP7_75t_SL``
+     - ``OR2x2_ASAP7_75t_L``
      - 2
-   * - ``AO22x1_ASAP7_75t_SL``
-     - ``AO22x1_ASAP7_75t_L``
+     - 1
+   * - ``OA332x1_ASAP7_75t_SL``
+     - ``OA332x1_ASAP7_75t_L``
+     - 3
+     - 
+   * - ``OR4x1_ASAP7_75t_SL``
+     - ``OR4x1_ASAP7_75t_L``
      - 2
-     -
+     - 
+   * - ``AO21x1_ASAP7_75t_SL``
+     - ``AO21x1_ASAP7_75t_L``
+     - 2
+     - 
    * - ``XOR2xp5_ASAP7_75t_L``
      - ``XOR2x1_ASAP7_75t_L``
-     -
+     - 
+     - 2
+   * - ``HB1xp67_ASAP7_75t_SL``
+     - ``HB1xp67_ASAP7_75t_L``
+     - 
+     - 2
+   * - ``AO221x1_ASAP7_75t_SL``
+     - ``AO221x1_ASAP7_75t_L``
+     - 
      - 1
-   * - ``AND4x1_ASAP7_75t_SL``, ``BUFx4f_ASAP7_75t_SL``
-     - the same cells in LVT
-     - 1 each
-     - 1 each
-   * - ``DLLx1_ASAP7_75t_SL``, ``OA331x1_ASAP7_75t_SL``, ``OA33x2_ASAP7_75t_SL``
-     - the same cells in LVT
-     - 1 each
-     -
-   * - ``AO221x1_ASAP7_75t_SL``, ``INVxp33_ASAP7_75t_SL``
-     - the same cells in LVT
-     -
-     - 1 each
+   * - ``AND4x1_ASAP7_75t_SL``
+     - ``AND4x1_ASAP7_75t_L``
+     - 
+     - 1
+   * - ``NAND2xp33_ASAP7_75t_SL``
+     - ``NAND2xp33_ASAP7_75t_L``
+     - 
+     - 1
+   * - ``AND5x1_ASAP7_75t_SL``
+     - ``AND5x1_ASAP7_75t_L``
+     - 
+     - 1
+   * - ``AO332x1_ASAP7_75t_SL``
+     - ``AO332x1_ASAP7_75t_L``
+     - 1
+     - 
    * - total
      -
-     - 306
-     - 512
+     - 122
+     - 486
 
 Other changes
 -------------
@@ -174,41 +174,40 @@ states under Kit update. ``checks/eco_check.py`` counts them against the stock d
      - Moved
      - Changed
      - Share
-   * - ``mre_partition`` (E3)
-     - 23
+   * - ``mre_partition`` (E5)
+     - 25
      - 0
      - 0
      - 0
-     - 23
-     - 0.15% of 14,842
-   * - ``mre_cluster`` (E4)
-     - 2
+     - 25
+     - 0.17% of 14,998
+   * - ``mre_cluster`` (E6)
+     - 4
      - 0
      - 0
-     - 57
-     - 59
-     - 0.32% of 18,419
+     - 68
+     - 72
+     - 0.40% of 17,962
 
 The ECO times the routed nets on an extraction of the start database on the updated rules,
 taken before the swaps, and only the nets that a repair changes fall back to the estimate of a
 global route. The port budgets are resolved again on those parasitics. Setup and then hold are
 repaired, with margins of 0 ps in the partition and of 20 ps (setup) and 5 ps (hold) at the top.
 
-In the partition the ECO's own timing read -10.8 ps of setup after the swaps, at the window's
-``u_window.buffered[5][2]`` behind ``rel_ready``. Setup repair added 8 buffers there and left
--6.9 ps in that timing, where sign-off gives +6.9 ps, and hold repair added 15 hold buffers.
-At the top the ECO's own timing read +11.9 ps of setup and +11.7 ps of hold after the swaps.
-Setup repair found no change that helped the 18 endpoints under its 20 ps margin and changed
-no cell, and hold repair added 2 hold buffers. The moves are 57 of the 71 ``XOR2`` and
-``XNOR2`` cells that became two sites wider and were legalized beside their old place. The
-other 14 kept it, and no neighbour moved.
+In the partition the ECO's own timing read -2.4 ps of setup after the swaps, at the window's
+``u_window.buffered[3][2]`` behind ``rel_ready``, and +10.9 ps of hold. Setup repair found no
+change that helped and changed no cell; sign-off gives that path +3.7 ps. Hold repair added
+25 hold buffers. At the top the ECO's own timing read +26.5 ps of setup and +13.3 ps of hold
+after the swaps, so setup repair had nothing under its margin, and hold repair added 4 hold
+buffers. The moves are 68 of the 72 ``XOR2`` and ``XNOR2`` cells that became two sites wider
+and were legalized beside their old place. The other 4 kept it, and no neighbour moved.
 
 Timing before and after
 -----------------------
 
 Worst slack in ps from the sign-off runs, with the partitions as timing views at the top. The
-stock figures are those of runs P6 and T10 on the stock kit, the others those of E3 and E4 on
-the updated kit.
+stock figures are those of runs P7 and T11 on the stock kit, the others those of E5 and E6 on
+the updated kit (all four given again by run M5).
 
 .. list-table::
    :header-rows: 1
@@ -219,56 +218,58 @@ the updated kit.
      - Hold, stock
      - Hold, ECO
    * - partition func SS
-     - +34.8
-     - +6.9
-     - +35.3
-     - +35.8
+     - +33.7
+     - +3.7
+     - +38.9
+     - +44.6
    * - partition func FF
-     - +143.5
-     - +141.6
-     - +11.4
-     - +11.5
+     - +118.5
+     - +113.2
+     - +9.7
+     - +11.8
    * - partition shift SS
-     - +4,820.2
-     - +4,818.9
-     - +35.3
-     - +35.8
+     - +4,816.9
+     - +4,816.9
+     - +38.9
+     - +44.6
    * - partition shift FF
-     - +4,900.5
-     - +4,900.1
-     - +11.4
-     - +11.4
+     - +4,896.4
+     - +4,896.4
+     - +11.6
+     - +11.8
    * - top func SS
-     - +43.1
-     - +9.4
-     - +38.8
-     - +39.5
+     - +64.9
+     - +33.9
+     - +39.1
+     - +40.8
    * - top func FF
-     - +208.7
-     - +197.7
-     - +12.1
-     - +13.3
+     - +226.7
+     - +216.6
+     - +12.6
+     - +13.4
    * - top shift SS
-     - +716.7
-     - +710.5
-     - +38.8
-     - +39.5
+     - +692.7
+     - +678.1
+     - +39.1
+     - +40.8
    * - top shift FF
-     - +865.3
-     - +862.5
-     - +12.1
-     - +13.3
+     - +850.7
+     - +845.4
+     - +12.6
+     - +13.4
 
-The raised capacitance lowers the worst setup slack by 27.9 ps in the partition, where it lies
-on the release-ready inputs into the window before and after, and by 33.7 ps at the top, on
-the ``rel_ready`` inputs into the partitions (``rel_ready[8]``), which leaves 9.4 ps at SS. In
-release 1.0 the same inputs kept +3.3 ps after the ECO (E2), with 66 ps on the top's side of
-``rel_ready``. That side now carries no hold buffers and takes 24 ps at SS, because the
-partition's budget of -40 ps puts the hold delay behind its pins. Flat timing of the ECO design
-with ``checks/flat_timing.sh`` on the updated kit's Liberty gives the same +9.4 ps of setup on
-``rel_ready`` at SS, and +35.2 ps of hold on ``rel_ready`` at FF, against +3.8 ps and +14.6 ps
-in E2. Over the whole flat netlist the worst slack is +9.4 ps of setup at SS and +12.4 ps of
-hold at FF.
+The raised capacitance lowers the worst setup slack by 30.0 ps in the partition, where it
+moves from the descriptor inputs (``deal_desc[19]``) to the release-ready inputs into the
+window, and by 31.0 ps at the top, on the ``rel_ready`` inputs into the partitions
+(``rel_ready[1]``), which leaves 33.9 ps at SS. In release 1.0 the same inputs kept +3.3 ps
+after the ECO (E2), with 66 ps on the top's side of ``rel_ready``; in release candidate
+0769699 they kept +9.4 ps (E4). The top's side now carries no hold buffers, because the
+partition's budget of -40 ps puts the hold delay behind its pins, and the top was laid out
+against the partition's budgets (the design plan, Port budgets). Flat timing of the ECO design
+with ``checks/flat_timing.sh`` on the updated kit's Liberty gives the same +33.9 ps of setup
+on ``rel_ready`` at SS and +20.5 ps of hold on ``rel_ready`` at FF, against +3.8 ps and
++14.6 ps in E2. Over the whole flat netlist the worst slack is +33.1 ps of setup at SS and
++11.8 ps of hold at FF (M5).
 
 Frozen figures
 --------------
@@ -286,15 +287,15 @@ with the one-for-one swaps applied, because the updated kit has no view of a ban
      - Resized
      - Moved
      - Nets routed again
-   * - ``mre_partition`` (E3)
-     - 23
+   * - ``mre_partition`` (E5)
+     - 25
      - 0
      - 0
      - 0
-     - 47
-   * - ``mre_cluster`` (E4)
-     - 2
+     - 50
+   * - ``mre_cluster`` (E6)
+     - 4
      - 0
      - 0
-     - 57
-     - 201
+     - 68
+     - 191

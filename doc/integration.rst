@@ -10,15 +10,18 @@ and the chip instantiates only the top level. Ports and behaviour are specified 
 Andkhoy-MRE interface, and the floorplan, clocking and power budgets are derived in the
 Andkhoy-MRE design plan.
 
-The delivered design is the one after the kit-update ECO on the updated kit, from run E3 for
-the partition and run E4 for the top. Every figure below names the run that produced it. A
-figure that names P6 or T10 comes from the sign-off on the stock kit, which the ECO started
-from. The ECO moved no macro, partition pin or port, so the outline and the pin order are
+The delivered design is the one after the kit-update ECO on the updated kit, from run E5 for
+the partition and run E6 for the top. Every figure below names the run that produced it. A
+figure that names P7 or T11 comes from the sign-off on the stock kit, which the ECO started
+from. Run M5 rebuilt all four from a clean clone of the release commit, byte for byte, and
+ran the own checks whose figures are named after it. Figures that name E3 or E4 come from
+release candidate 0769699 and were not measured again; they describe ports, pins, bumps and
+structures that the new base left as they were. The ECO moved no macro, partition pin or port, so the outline and the pin order are
 those of the stock layout. What the ECO changed is summarized in Kit-update ECO.
 
-Every level gives SIGNOFF PASS. On the stock kit P6 passes 28 checks and T10 passes 29. On the
-updated kit E3 and E4 were signed off as releases, against the figures recorded for them, and
-pass 30 and 32 checks. The README gives the verdict of the latest whole run.
+Every level gives SIGNOFF PASS. On the stock kit P7 passes 28 checks and T11 passes 29. On the
+updated kit E5 and E6 pass 29 and 31 checks, and in M5 both passed again as releases, against
+the figures recorded for them (29 and 31 checks). The README gives the verdict of the latest whole run.
 
 Hand-off files
 --------------
@@ -64,44 +67,40 @@ partition's at every partition pin (``make view-gap-eco``) and the cluster's at 
 (``make port-gap``). For the cluster's model, each reference register's clock arrival in flat
 timing is added to the port delays, since the model has no register to count from. The table
 gives the largest difference in ps over the ten worst ports of each class, from the cluster's
-models as delivered (E4). The row of ``core_rst_n`` compares the arrival at the outputs that it
-gates.
+models as delivered, after the ECO (E6, checked in run M5). The row of ``core_rst_n`` compares
+the arrival at the outputs that it gates.
 
 ==============================  =========  ========  ========  ========  ========
 Ports                           Direction  SS setup  SS hold   FF setup  FF hold
 ==============================  =========  ========  ========  ========  ========
-``desc_*``                      in         0.8       0.1       0.7       0.1
-``desc_*``                      out        0.2       0.4       0.2       0.3
-``rel_*``                       in         0.3       8.3       0.4       3.4
-``rel_*``                       out        1.3       0.2       1.0       0.0
-``ahb_*``                       in         0.4       0.7       0.5       0.7
-``ahb_*``                       out        1.7       12.7      1.4       6.0
-``scan_in``, ``scan_fab_in``    in         0.8       0.7       1.0       0.7
-``scan_out``, ``scan_fab_out``  out        1.2       1.1       0.9       0.6
-``fab_rst_n``                   in         0.4       0.2       0.2       0.1
-``core_rst_n`` to outputs       in         0.5                 0.3
+``desc_*``                      in         0.4       0.3       0.3       0.1
+``desc_*``                      out        0.2       0.4       0.3       0.2
+``rel_*``                       in         0.1       0.2       0.1       0.1
+``rel_*``                       out        0.8       0.4       0.4       0.2
+``ahb_*``                       in         0.5       0.8       0.6       0.8
+``ahb_*``                       out        1.2       0.7       1.1       0.7
+``scan_in``, ``scan_fab_in``    in         1.4       1.3       1.6       1.2
+``scan_out``, ``scan_fab_out``  out        1.4       1.0       1.0       0.7
+``fab_rst_n``                   in         0.3       0.1       0.2       0.1
+``core_rst_n`` to outputs       in         0.8                 0.9
 ==============================  =========  ========  ========  ========  ========
 
-At the AHB read-data outputs the model's earliest arrival lies up to 12.7 ps before flat
-timing, which is pessimistic for hold at the neighbour. At the ``rel_ready`` inputs of the odd
-streams, which reach the partitions' ``rel1_ready`` pins, the model gives 8.3 ps less hold
-slack than flat timing at SS and 3.4 ps less at FF, which is also pessimistic. Both come from
-the router, which writes the models and shortens a gate's delay where several of its inputs
-carry the same signal and switch together. Sign-off's timer gives no such credit (run V4: the
-``OA331x1`` gate in front of ``ahb_hrdata[12]`` takes 33.6 ps against 46.0 ps at SS, and an
-``OA33x2`` gate behind ``rel1_ready`` 12.8 ps against 22.8 ps). These outputs keep at least
-95.8 ps of hold slack at SS and 40.3 ps at FF, and the ``rel_ready`` inputs at least 87.1 ps and
-35.2 ps, in flat timing (E4).
+The models of both levels are written without the router's credit for gate inputs that carry
+the same signal and switch together, which sign-off's timer does not give either
+(``tools/timing_view.tcl``). With that credit, the models of release candidate 0769699 had
+given the AHB read-data outputs up to 12.7 ps less hold slack than flat timing, and the
+``rel_ready`` inputs 8.3 ps less at SS (run V4: the ``OA331x1`` gate in front of
+``ahb_hrdata[12]`` took 33.6 ps against sign-off's 46.0 ps at SS). In flat timing after the
+ECO the AHB outputs keep at least 101.7 ps of hold slack at SS and 42.7 ps at FF, and the
+``rel_ready`` inputs 66.7 ps and 20.5 ps (M5).
 
-The partition's models agree with flat timing within 3.3 ps at every class of partition pin
-but one (E3 in E4, with the checks of commit a3eadde). At the ``rel1_ready`` pins the model
-gives 8.2 ps less hold slack at SS, the same gap and cause as at the cluster's odd
-``rel_ready`` inputs. A model written without the credit agreed within 0.5 ps there, and is
-left for the next base because it changes the top's layout. The ``cfg_rdata`` outputs of
-``u_part0`` had read 7.0 ps optimistic, because the flat reference had lost the coupling on the
-partition's port nodes; with it kept they agree within 1.0 ps. The cluster's models that were
-written on the router's own extraction differed by up to 17.6 ps, and were optimistic by up to
-11.5 ps for hold at the ``rel_ready`` inputs (V3).
+The partition's models agree with flat timing within 3.8 ps at every class of partition pin
+after the ECO, and within 3.4 ps on the stock kit; the largest gap is the setup of the scan
+inputs at SS, and every other class agrees within 0.6 ps (1.5 ps on the stock kit) (M5). The
+flat reference keeps the coupling on the partition's port nodes, without which the
+``cfg_rdata`` outputs of ``u_part0`` had read 7.0 ps optimistic (V4). The cluster's models that
+were written on the router's own extraction differed by up to 17.6 ps, and were optimistic by
+up to 11.5 ps for hold at the ``rel_ready`` inputs (V3).
 
 A timing model can't carry a bound that ignores clock latency, because its arcs into a
 register count from its clock pin. The comparison therefore leaves out the 1.0 ns bound from
@@ -133,8 +132,8 @@ three SPEF files of a level carry the same wire capacitance:
 ===============  =========================  =========================
 Level            Stock kit                  Updated kit
 ===============  =========================  =========================
-mre_partition    13.99 pF (P6)              15.00 pF (E3)
-mre_cluster      47.59 pF (T10)             51.00 pF (E4)
+mre_partition    14.09 pF (P7)              15.09 pF (E5)
+mre_cluster      47.54 pF (T11)             50.98 pF (E6)
 ===============  =========================  =========================
 
 The standalone SDC of each mode and corner contains the constraints of ``constraints/`` with
@@ -143,8 +142,8 @@ took for it at that corner (``-reference_pin``), so it can be read without the s
 helper. Sign-off chooses that register again at each corner, which is why there is a file for
 each corner. A maximum delay then counts from the latest arrival at that pin and a minimum
 delay from the earliest, with the 5% derates, exactly as in sign-off. Read in OpenSTA with
-the databases and SPEF of run M3, the files of mode ``func`` give sign-off's worst slack at
-both levels:
+the databases and SPEF of run M3 (release candidate 0769699), the files of mode ``func`` gave
+sign-off's worst slack at both levels:
 
 =================  ==================  ==================
 Level, corner      Standalone (ps)     Sign-off (ps)
@@ -155,7 +154,8 @@ cluster, SS        +9.37 / +39.54      +9.4 / +39.5
 cluster, FF        +197.70 / +13.32    +197.7 / +13.3
 =================  ==================  ==================
 
-Setup and hold are given as setup / hold. Shift mode and TT were written but not timed.
+Setup and hold are given as setup / hold. Shift mode and TT were written but not timed, and
+the files of the release's base, which the same writer made in run M5, were not timed again.
 
 Until release 1.0.1 the files carried the published mean latency in place of the pin. That
 left out the derate and the register's own distance from the mean, and read the partition's
@@ -169,10 +169,10 @@ The pin-order file has one row per pin bit with the columns ``pin``, ``direction
 the west end of the north and south edges and at the south end of the west and east edges.
 The position is the pin centre along its edge in um from the die's south-west corner.
 
-The partition's views are those of E3, which the top's ECO and its sign-off in E4 read. The
-cluster's views are written from the E4 database, on the extraction-only run of E4. The ECO
+The partition's views are those of E5, which the top's ECO and its sign-off in E6 read. The
+cluster's views are written from the E6 database, on the extraction-only run of E6. The ECO
 sign-off checks that the copies under ``views/`` equal the ones that ``make handoff-views``
-writes again, and that check passes in E4 (10 of 10 items).
+writes again, and that check passes in the clean clone's run M5.
 
 Port budgets and clock latencies
 --------------------------------
@@ -201,18 +201,19 @@ inside. ``fab_rst_n`` is timed from the mean ``fab_clk`` arrival, because it als
 ``ahb_hreadyout`` within the AHB output budget.
 
 The partition's budgets state what the assembled cluster takes outside each partition pin.
-They were measured in flat timing of runs T9 and E2 and are listed by port class in the design
-plan under Port budgets. The release-ready inputs (``rel0_ready``, ``rel1_ready``) take 590 ps
-and -40 ps, so their hold delay lies inside the partition and the top puts no hold buffer on
-the ``rel_ready`` wire. In shift mode every partition port takes 4.0 ns and 0 ns.
+They were measured in flat timing of runs T9, E2 and E4 and are listed by port class in the
+design plan under Port budgets. The release-ready inputs (``rel0_ready``, ``rel1_ready``) take
+590 ps and -40 ps, so their hold delay lies inside the partition and the top puts no hold
+buffer on the ``rel_ready`` wire. In shift mode every partition port takes 4.0 ns and 0 ns.
+The top is laid out against these budgets through a budget view of the partition
+(``flow/scripts/budget_view.py``).
 
-Checked against the assembled cluster of E4 (``checks/flat_timing.sh --budgets``), the
-release-ready budgets hold with 2.5 ps to spare on the maximum, and ten classes are kinder than
-what the top's side takes. The maxima of ``deal_desc``, ``deal_seq``, ``note_in_seq``,
-``push_dest``, ``push_valid``, ``xi_flit``, ``xo_flit`` and ``xo_valid`` are 1 to 53 ps short
-(``xo_valid`` needs 713 ps against 660 ps), and the minima of ``cfg_rdata`` and ``retire_ptr``
-are 37 and 2 ps too high. The partition's own sign-off is optimistic on these pins by that
-much, and flat timing of the cluster meets every path through them (E4).
+Checked against the assembled cluster of E6 (``checks/flat_timing.sh --budgets``, run M5),
+every maximum holds. The release-ready minima do not: at SS the top gives ``rel0_ready`` and
+``rel1_ready`` -48.7 and -48.0 ps against -40 ps, and at FF about -40 ps. One minimum serves every corner, so
+the partition's own sign-off at SS credits those inputs with up to 8.7 ps of hold that the
+assembly does not give. Flat timing of the cluster meets every path through them, with at
+least 66.7 ps of hold slack at SS and 20.5 ps at FF (E6).
 
 A neighbour launches and captures against the published latencies, the mean register
 arrival behind the clock pin at each corner:
@@ -220,52 +221,51 @@ arrival behind the clock pin at each corner:
 =============  ===============  ========  ========  ========  ====
 Clock          Level            SS        TT        FF        Run
 =============  ===============  ========  ========  ========  ====
-``core_clk``   mre_cluster      384 ps    295 ps    243 ps    E4
-``fab_clk``    mre_cluster      135 ps    96 ps     75 ps     E4
-``core_clk``   mre_partition    185 ps    134 ps    104 ps    E3
+``core_clk``   mre_cluster      374 ps    289 ps    241 ps    E6
+``fab_clk``    mre_cluster      135 ps    96 ps     75 ps     E6
+``core_clk``   mre_partition    178 ps    129 ps    102 ps    E5
 =============  ===============  ========  ========  ========  ====
 
-The release-ready inputs are the tightest ports of the top. The raised capacitance took 34 ps
-from their setup slack, and no port has slack to spare for a neighbour that misses its
-budget. Their wire inside the top holds only the port buffer (24 ps at SS in E4), because the
-partition's budget leaves their hold delay to the partition. In release 1.0 the top added two
-hold buffers on each of these wires, and E2 kept +3.3 ps of setup on them.
+The release-ready inputs are the tightest ports of the top. Their wire inside the top holds
+only the port buffer, because the partition's budget leaves their hold delay to the
+partition. In release 1.0 the top added two hold buffers on each of these wires, and E2 kept
++3.3 ps of setup on them. The kit update's capacitance takes about 31 ps of their setup slack
+(T11 to E6).
 
 =================================  ===============================  ===============================
-Run                                Setup at SS                      Hold at FF
+Run (checked in M5)                Setup at SS                      Hold at FF
 =================================  ===============================  ===============================
-T10, stock kit, partition views    +43.1 ps (``rel_ready[1]``)      +27.2 ps (``rel_ready[10]``)
-T10, stock kit, flat               +45.4 ps (``rel_ready[1]``)      +31.2 ps (``rel_ready[10]``)
-E4, updated kit, partition views   +9.4 ps (``rel_ready[8]``)       +31.9 ps (``rel_ready[11]``)
-E4, updated kit, flat              +9.4 ps (``rel_ready[8]``)       +35.2 ps (``rel_ready[11]``)
+T11, stock kit, partition views    +64.9 ps (``rel_ready[1]``)      +13.4 ps (``rel_ready[13]``)
+T11, stock kit, flat               +64.8 ps (``rel_ready[1]``)      +13.4 ps (``rel_ready[13]``)
+E6, updated kit, partition views   +33.9 ps (``rel_ready[1]``)      +20.5 ps (``rel_ready[12]``)
+E6, updated kit, flat              +33.9 ps (``rel_ready[1]``)      +20.5 ps (``rel_ready[12]``)
 =================================  ===============================  ===============================
 
-Over the whole flat netlist of T10, the worst slack is +45.4 ps of setup at SS and +12.1 ps of
-hold at FF, and that of E4 is +9.4 ps and +12.4 ps.
+Over the whole flat netlist of T11, the worst slack is +46.6 ps of setup at SS and +11.6 ps of
+hold at FF, and that of E6 is +33.1 ps and +11.8 ps.
 
 Clock entry
 -----------
 
 ``core_clk`` enters on M7 at the south-west corner, on the south edge 0.98 um from the west
-edge (E4), where the chip's clock spine ends. The cluster's own trunk climbs the west margin
-to the spine, and a balanced H-tree feeds the eight partitions. Insertion through the
-hierarchy counts from this pin and reaches 453.6 ps at SS with the late derate, with 63.8 ps
-of skew, against the limits of 595 ps and 100 ps (E4). Of that, the top's tree takes
-242.5 ps to the latest partition pin, the eight partition pins lie within 1.3 ps of each
-other, and the partition's own tree adds at most 211.1 ps with 60.8 ps of skew (E4). On the
-stock kit these figures are 452.5, 63.6, 241.9, 1.3, 210.5 and 60.5 ps (T10). The partition's
-registers lie within 18.8 ps of each other, and its skew comes from the SRAM clock pins, which
-lie up to 25 ps before the earliest register (the read clock of one reorder window) and 17 ps
-after the latest (the other window clocks and the group table). That skew is over the 50 ps
-that the design plan gives the partition's tree. The chip's own delay to the pin is outside
-the limit.
+edge (E4; the ECO and the new base moved no port), where the chip's clock spine ends. The
+cluster's own trunk climbs the west margin to the spine, and a balanced H-tree feeds the eight
+partitions. Insertion through the hierarchy counts from this pin and reaches 454.1 ps at SS
+with the late derate, with 81.3 ps of skew, against the limits of 595 ps and 100 ps (E6, M5).
+Of that, the top's tree takes 254.2 ps to the latest partition pin, the eight partition pins
+lie within 2.2 ps of each other, and the partition's own tree adds at most 199.9 ps with
+24.2 ps of skew (E6). On the stock kit these figures are 451.5, 80.7, 252.5, 2.2, 199.0 and
+24.1 ps (T11). Each SRAM clock pin of the partition hangs from a buffer near the mean register
+arrival, so the partition's skew is within the 50 ps that the design plan gives its tree; in
+release candidate 0769699 the SRAM clock pins had spread it to 60.8 ps. The chip's own delay
+to the pin is outside the limit.
 
 At the pin the chip's clock spine must deliver the following:
 
 * 1.0 GHz in functional mode and 100 MHz in shift mode.
 * An edge at least as fast as that of ``BUFx2_ASAP7_75t_L`` driving the pin, which is how
   sign-off drove it. The pin's load is one ``BUFx16f_ASAP7_75t_L`` input (2.26 fF at SS)
-  and its short wire, 2.50 fF in all in the slow timing model (E4).
+  and its short wire, 2.50 fF in all in the slow timing model (E6).
 * Jitter within the 30 ps setup and 10 ps hold uncertainty, the only clock margin that the
   constraints hold.
 * An arrival that, with the published latency added, matches the clock at the neighbours'
@@ -286,8 +286,8 @@ rows, the first at 14.52, 17.26 um) and 36 VSS bumps (nine by four, the first at
 strap that the pad covers, 288 for each rail (E4). Each cluster must be placed where the
 chip's bump array falls on these positions.
 
-The cluster draws 294.9 mW at TT on the sustained workload, 36.5 mW for each partition (E3)
-and 2.9 mW in the top's cells (E4). This is an estimate, because the SRAM power rests on
+The cluster draws 295.1 mW at TT on the sustained workload, 36.5 mW for each partition (E5)
+and 2.9 mW in the top's cells (E6). This is an estimate, because the SRAM power rests on
 the models' stated figures.
 
 The static IR limit is 3% per rail (21 mV at the typical 0.7 V), shared between the levels
@@ -296,9 +296,9 @@ chip's bumps, package and supply together may drop no more than what is left, at
 of the cluster.
 
 ======  ==============  ========  ========  ==================
-Rail    Partition (E3)  Top (E4)  Cluster   Left to the chip
+Rail    Partition (E5)  Top (E6)  Cluster   Left to the chip
 ======  ==============  ========  ========  ==================
-VDD     0.46%           1.51%     1.97%     1.03% (7.2 mV)
+VDD     0.46%           1.52%     1.97%     1.03% (7.2 mV)
 VSS     0.47%           1.46%     1.93%     1.07% (7.5 mV)
 ======  ==============  ========  ========  ==================
 
@@ -319,10 +319,10 @@ Pin                Width  Use
 =================  =====  =================================================================
 
 Core chain k runs from ``scan_in[k]`` through the four chains of ``u_part<k>`` (1,081 or
-1,082 flops each, 4,327 in all, E3), then a lockup latch and a top segment of 170 or 171
-flops to ``scan_out[k]`` (E4). The longest chain holds 4,498 flops, which take 45 us to load
-at 100 MHz. The fabric chain holds 238 flops (E4). A lockup latch stands wherever a chain
-changes clock branch, 59 in each partition (E3) and 41 in the top (E4), of which 37 are on
+1,082 flops each, 4,327 in all, P7), then a lockup latch and a top segment of 170 or 171
+flops to ``scan_out[k]`` (T11). The longest chain holds 4,498 flops, which take 45 us to load
+at 100 MHz. The fabric chain holds 238 flops (T11). A lockup latch stands wherever a chain
+changes clock branch, 59 in each partition (P7) and 41 in the top (T11), of which 37 are on
 the core chains and 4 on the fabric chain. The chains are stitched by location in layout, so
 their order and polarity come from the final netlist and not from the RTL.
 

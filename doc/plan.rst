@@ -533,7 +533,10 @@ top's own views, its sign-off and the checks read the partition's real view.
 The minima keep the rule, but one figure serves every corner. In M4 the release ready inputs
 need -48.6 ps at SS, where flat timing leaves them 66.8 ps of hold slack, and -40 ps at FF. A
 partition closed at -55 ps (run N1) missed hold at FF by 17.5 ps on the window queues behind
-``rel1_ready``, where the hold delay shares cells with the setup path, so they stay at -40 ps.
+``rel1_ready``, where the hold delay shares cells with the setup path, so they stay at -40 ps. Hold
+pads in the top's budget view, which ask the top's hold repair for the partition's minimum
+rather than its slack, moved the need by 3 ps (run N2). The miss at SS is listed in
+``signoff/pending`` as ``port_budgets``; minima for each corner would close it.
 
 .. list-table:: Partition budgets outside each port (ps)
    :header-rows: 1

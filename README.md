@@ -10,120 +10,124 @@ crossbar of the release path, and an AHB-Lite configuration slave on its own clo
 
 ![Routed top](doc/images/cluster_routed.png)
 
-The routed top of run T10 (made by `make pictures`): the eight partitions as abstracts, upper
-row R0 and lower row mirrored, the spine between them with the top's logic and wiring, and the
-release gates in the strips along the north and south edges. The routed partition of run P6 is
-in `doc/images/partition_routed.png`: the two node banks facing each other in the north-west,
-the group table at the south-west corner, the two window macros on the north edge, and the
-spine edge with its pins at the bottom.
+The routed top of run T11 (made by `make pictures` in run M5): the eight partitions as
+abstracts, upper row R0 and lower row mirrored, the spine between them with the top's logic
+and wiring, and the release gates in the strips along the north and south edges. The routed
+partition of run P7 is in `doc/images/partition_routed.png`: the two node banks facing each
+other in the north-west, the group table at the south-west corner, the two window macros on
+the north edge, and the spine edge with its pins at the bottom.
 
 ## Targets and results
 
-Release 1.0.1 is commit 0769699. RTL is frozen at commit ebe21ce; the one later change
+Release 1.0.1 is commit 1c35f7a. RTL is frozen at commit ebe21ce; the one later change
 (656add6) only arms the simulation checks later. The stock sign-off's databases, which are
-also the ECO's start, are those of the partition of run P6 and the top of run T10, and the
-ECO's are those of runs E3 and E4, all built by `make` from the layout inputs of the release
-commit; run M3 rebuilt them from a clean clone of it and gave every recorded figure again. Slack is at SS (0.63 V, 100 C) or FF as named, with 5% derates and 30 ps setup
-uncertainty. Paths into and out of the SRAMs rest on their typical-only timing views, so those
-figures are estimates. Release 1.0 (commit ee2d478, runs P5, T9, E1 and E2) is described in
-`runs/m1_make_signoff.rst`.
+also the ECO's start, are those of the partition of run P7 and the top of run T11, and the
+ECO's are those of runs E5 and E6 (`runs/p7_e6_release_base.rst`). Run M5, `make signoff`
+from a clean clone of the release commit, rebuilt them byte for byte, passed all four
+sign-off runs with every recorded figure again, and ran the own checks whose figures are given
+below (`runs/m5_make_signoff.rst`). Slack is at SS (0.63 V, 100 C) or FF as named, with 5%
+derates and 30 ps setup uncertainty. Paths into and out of the SRAMs rest on their
+typical-only timing views, so those figures are estimates. Release 1.0 (commit ee2d478, runs
+P5, T9, E1 and E2) is described in `runs/m1_make_signoff.rst`.
 
-| Target | Limit | Stock sign-off (P6, T10) | ECO sign-off on the updated kit (E3, E4) | Source |
+| Target | Limit | Stock sign-off (P7, T11) | ECO sign-off on the updated kit (E5, E6) | Source |
 |---|---|---|---|---|
 | Sustained copies per cycle (groups of 8 to 32 ports) | at least 6.0 | 6.67 | 6.67 | testbench run `workload` |
-| Partition sign-off, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS (28 checks, record written) | SIGNOFF PASS at the release bars (30 checks, record compared); 29 checks in the run that wrote the record | `make partition-signoff`, `make partition-eco-signoff` |
-| Top sign-off, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS (29 checks, levels included, record written) | SIGNOFF PASS at the release bars (32 checks, rebuilt, frozen, levels and record included) | `make cluster-signoff`, `make cluster-eco-signoff` |
-| Banned cells (kit update) | none | 306 a partition, 512 at the top (allowed on the stock kit) | 0 and 0 | `checks/eco_check.py` |
-| Instances changed beyond the one-for-one swaps | at most 10% | | 0.15% partition (23 added: 8 setup and 15 hold buffers), 0.32% top (2 added, 57 moved) | `checks/eco_check.py` |
+| Partition sign-off, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS (28 checks, record written) | SIGNOFF PASS at the release bars (29 checks, record compared, M5); 29 checks in the run that wrote the record | `make partition-signoff`, `make partition-eco-signoff` |
+| Top sign-off, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS (29 checks, levels included, record written) | SIGNOFF PASS at the release bars (31 checks, rebuilt, frozen, levels and record included, M5); 31 checks in the run that wrote the record | `make cluster-signoff`, `make cluster-eco-signoff` |
+| Banned cells (kit update) | none | 122 a partition, 486 at the top (allowed on the stock kit) | 0 and 0 | `checks/eco_check.py` (M5) |
+| Instances changed beyond the one-for-one swaps | at most 10% | | 0.17% partition (25 hold buffers added), 0.40% top (4 added, 68 moved) | `checks/eco_check.py` (M5) |
 | Macros, partition pins, ports moved | none | | none | `checks/eco_check.py`, sign-off frozen |
-| Partition setup and hold, func SS / FF, shift SS / FF | not negative | setup +34.8 / +143.5 / +4,820 / +4,901 ps, hold +35.3 / +11.4 / +35.3 / +11.4 ps | setup +6.9 / +141.6 / +4,819 / +4,900 ps, hold +35.8 / +11.5 / +35.8 / +11.4 ps | sign-off |
-| Top setup and hold, partitions as timing views, func SS / FF, shift SS / FF | not negative | setup +43.1 / +208.7 / +716.7 / +865.3 ps, hold +38.8 / +12.1 / +38.8 / +12.1 ps | setup +9.4 / +197.7 / +710.5 / +862.5 ps, hold +39.5 / +13.3 / +39.5 / +13.3 ps | sign-off |
-| Flat setup, func SS / FF, shift SS / FF | not negative | +45.4 / +208.4 / +716.7 / +865.3 ps | +9.4 / +197.6 / +710.5 / +862.5 ps | `checks/flat_timing.sh` |
-| Flat hold, func SS / FF, shift SS / FF | not negative | +35.5 / +12.1 / +35.5 / +12.1 ps | +35.8 / +12.4 / +35.8 / +12.4 ps | `checks/flat_timing.sh` |
-| Assembled `rel_ready` setup at func SS, views / flat | aim 20 ps after the ECO | +43.1 / +45.4 ps (release 1.0: +30.5 / +33.5 ps) | +9.4 / +9.4 ps, under the aim (release 1.0: +3.3 / +3.8 ps) | sign-off, `checks/flat_timing.sh` |
-| Partition budgets against the assembled cluster | each covers the top's side | | FAIL on 10 of 33 timed classes: the maxima of 8 spine classes are 1 to 53 ps under what T10 and E4 take (`xo_valid` 713 ps against 660 ps), and the minima of `cfg_rdata` and `retire_ptr` lie above what the top gives at SS; `rel_ready` takes 588 ps and -21 ps against 590 ps and -40 ps | `checks/flat_timing.sh --budgets` |
-| Views against flat timing at the partition pins | aim 5 ps | within 4.0 ps at FF and 2.4 ps elsewhere at SS but hold at SS on the release inputs, 7.8 ps (spine outputs 0.8 ps, 6.9 ps before the flat reference kept the ports' coupling) | within 3.3 ps at FF and 1.5 ps elsewhere at SS but hold at SS on the release inputs, 8.2 ps (spine outputs 1.0 ps, 7.0 ps before); the cause is the router's credit for inputs that switch together (run V4) | `checks/view_gap.sh` at a3eadde |
-| The top's views against flat timing at its own ports | aim 5 ps | | within 3.4 ps but hold at SS on the release inputs (8.3 ps) and hold on the AHB outputs (12.7 ps at SS, 6.0 ps at FF, the view pessimistic), the same cause (V4) | `checks/port_gap.sh` at a3eadde |
-| Clock insertion and skew through the hierarchy (SS, late derate) | at most 595 ps and 100 ps | 452.5 ps, 63.6 ps; top share 241.9 ps, pin spread 1.3 ps, partition share 210.5 ps with 60.5 ps of skew, over the plan's 50 ps | 453.6 ps, 63.8 ps; partition share 211.1 ps with 60.8 ps of skew | `checks/flat_timing.sh --clock-tree` |
-| Static IR drop: partition, top, sum | 1%, 2%, 3% | 0.46% and 0.47% partition, 1.52% and 1.46% top, 1.97% in all (VDD and VSS) | the same, 1.97% in all | sign-off, `checks/ir_split.py` |
-| SLVT share of standard cells | at most 32% | 4.0% partition, 11.6% top | 2.0% partition, 9.2% top | `checks/slvt_share.py` |
-| Partition utilization | 53% | 53.6% over the outline in the placed design (sign-off counts 62.1% over its own core, which leaves out the column of macros on the west edge) | the same | `checks/check_floorplan.py`, sign-off |
-| Channels between partitions | at most 12 um | 8.208 um | 8.208 um | `checks/channels.py` |
+| Partition setup and hold, func SS / FF, shift SS / FF | not negative | setup +33.7 / +118.5 / +4,816.9 / +4,896.4 ps, hold +38.9 / +9.7 / +38.9 / +11.6 ps | setup +3.7 / +113.2 / +4,816.9 / +4,896.4 ps, hold +44.6 / +11.8 / +44.6 / +11.8 ps | sign-off |
+| Top setup and hold, partitions as timing views, func SS / FF, shift SS / FF | not negative | setup +64.9 / +226.7 / +692.7 / +850.7 ps, hold +39.1 / +12.6 / +39.1 / +12.6 ps | setup +33.9 / +216.6 / +678.1 / +845.4 ps, hold +40.8 / +13.4 / +40.8 / +13.4 ps | sign-off |
+| Flat setup, func SS / FF, shift SS / FF | not negative | +46.6 / +226.6 / +692.7 / +850.7 ps | +33.1 / +216.5 / +678.1 / +845.4 ps | `checks/flat_timing.sh` (M5) |
+| Flat hold, func SS / FF, shift SS / FF | not negative | +38.9 / +11.6 / +45.2 / +11.6 ps | +40.8 / +11.8 / +45.4 / +11.8 ps | `checks/flat_timing.sh` (M5) |
+| Assembled `rel_ready` setup at func SS, views / flat | aim 20 ps after the ECO | +64.9 / +64.8 ps (release 1.0: +30.5 / +33.5 ps) | +33.9 / +33.9 ps, over the aim (release 1.0: +3.3 / +3.8 ps) | sign-off, `checks/flat_timing.sh` (M5) |
+| Partition budgets against the assembled cluster | each covers the top's side | | every maximum holds; FAIL on the minima of `rel0_ready` and `rel1_ready`, which the top gives -48.7 and -48.0 ps at SS against -40 ps (`port_budgets` in `signoff/pending`) | `checks/flat_timing.sh --budgets` (M5) |
+| Views against flat timing at the partition pins, 10 worst pins of each class | aim 5 ps | within 3.4 ps (scan inputs' setup), 1.5 ps on every other class | within 3.8 ps (scan inputs' setup), 0.6 ps on every other class | `checks/view_gap.sh` (M5) |
+| The top's views against flat timing at its own ports, 10 worst of each class | aim 5 ps | | within 1.6 ps on every class, direction, setup and hold at SS and FF | `checks/port_gap.sh` (M5) |
+| Clock insertion and skew through the hierarchy (SS, late derate) | at most 595 ps and 100 ps | 451.5 ps, 80.7 ps; top share 252.5 ps, pin spread 2.2 ps, partition share 199.0 ps with 24.1 ps of skew (plan: 50 ps) | 454.1 ps, 81.3 ps; top share 254.2 ps, partition share 199.9 ps with 24.2 ps of skew | `checks/flat_timing.sh --clock-tree` (M5) |
+| Static IR drop through both levels | 1%, 2%, 3% | 1.971% worst rail in all | 1.971% | sign-off, `checks/ir_split.py` (M5) |
+| SLVT share of standard cells | at most 32% | 1.4% partition, 13.6% top | 0.6% partition, 11.3% top | `checks/slvt_share.py` (M5) |
+| Partition utilization | 53% | 53.6% over the outline in the placed design (sign-off counts 62.1% over its own core, which leaves out the column of macros on the west edge) | the same | `checks/check_floorplan.py` (M5), sign-off |
+| Channels between partitions | at most 12 um | 8.208 um | 8.208 um | `checks/channels.py` (M5) |
 | Die outline | near 2.2:1; partition at most 9,100 um2, die at most 97,500 um2 | 454.03 x 209.52 um (2.17:1, 95,129 um2); partition 106.27 x 84.24 um (8,952 um2), as in release 1.0 | the same | sign-off goals `die_area_um2`, `doc/plan.rst` |
-| Spine at global route | no overflow | 66.9% of M4 and 61.7% of M6 at the busiest cut, no overflowed gcell edge (T10) | the same routing | `make cluster-grt` |
-| Routed standard cells | at most 23,000 and 16,000 at synthesis | 14,842 a partition, 18,419 at the top (11,497 and 7,814 at synthesis) | 14,865 and 18,421 | sign-off |
+| Spine at global route | no overflow | 66.4% of M4 and 61.0% of M6 at the busiest cut; 1 gcell edge over at the placement-stage global route (T11), detailed route clean | the same routing | `make cluster-grt`, `spine_usage` in `signoff/pending` |
+| The router's wire estimate against sign-off's extraction | within 5 ps | within 2.4 ps on worst and mean at every level and corner | within 4.3 ps | `make rc-correlation` (run C4) |
+| Routed standard cells | at most 23,000 and 16,000 at synthesis | 14,998 a partition, 17,962 at the top (11,481 and 7,814 at synthesis) | 15,023 and 17,966 | sign-off |
 
-Sign-off excerpts (lines of the other passing checks left out):
+Sign-off excerpts from the clean clone's run M5 at the release commit (lines of the other
+passing checks left out):
 
 ```
-partition, stock kit (run P6, whole run with --record)
-PASS  slack        36 of 36 items passed, 180 s
-PASS  drc          3 of 3 items passed, 1050 s
-SIGNOFF PASS mre_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-top, stock kit (run T10, whole run with --record)
-PASS  slack        36 of 36 items passed, 174 s
-PASS  power        4 of 4 items passed, 415 s
-PASS  drc          3 of 3 items passed, 3531 s
-PASS  levels       1 of 1 items passed, 0 s
-SIGNOFF PASS mre_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-
-partition after the ECO (run E3, --release)
-PASS  frozen       6 of 6 items passed, 166 s
+partition, stock kit (whole run; the record of P7 compared)
+PASS  slack        36 of 36 items passed, 198 s
 PASS  record       15 of 15 items passed, 0 s
-SIGNOFF PASS mre_partition_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS mre_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-top after the ECO (run E4, --release)
-PASS  rebuilt      10 of 10 items passed, 20 s
-PASS  frozen       6 of 6 items passed, 225 s
-PASS  drc          3 of 3 items passed, 3568 s
+top, stock kit (whole run; the record of T11 compared)
+SIGNOFF PASS mre_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+partition after the ECO (--release; the record of E5 compared)
+PASS  record       15 of 15 items passed, 0 s
+SIGNOFF PASS mre_partition_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+top after the ECO (--release; the record of E6 and the committed views compared)
+PASS  drc          3 of 3 items passed, 2675 s
+PASS  levels       1 of 1 items passed, 0 s
 PASS  record       16 of 16 items passed, 0 s
-SIGNOFF PASS mre_cluster_eco: 32 passed; not applicable: antenna, faults
+SIGNOFF PASS mre_cluster_eco: 31 passed; not applicable: lock, antenna, faults
 ```
+
+The lock check has nothing to judge in a clone outside the project's own folder; it passed in
+the runs of the working folder that wrote the records (P7 to E6).
 
 ## Release 1.0.1
 
 Changes since release 1.0:
-- The partition's port budgets are derived from what the assembled cluster takes outside each
-  port in runs T9 and E2, with 20 ps of allowance on the maximum and 5 ps on the minimum
-  (`doc/plan.rst`, Port budgets; DR-24). `rel_ready` takes 590 ps and -40 ps, so its hold
-  delay is inside the partition on the short branches, and the top no longer puts two hold
-  buffers on the wire from the port. Sign-off's sdc check holds the partition's constraints
-  to the derived budgets.
-- The router's wire estimate was correlated with sign-off's extraction (run C1). The partition
-  and both ECOs estimate on fitted layer values, and the ECO times the routed nets on an
-  extraction of the start on the updated rules.
 - The cluster's timing views are written on an extraction-only sign-off run of each corner, as
   the partition's are, and `checks/port_gap.sh` compares them with flat timing at the cluster's
-  ports (DR-23, run V3). The standalone constraints are written for each corner.
+  ports (DR-23, run V3). The standalone constraints are written for each corner, with every
+  delay counted from the register pin that sign-off resolved (DR-26).
+- The timing views of both levels are written without the router's credit for gate inputs
+  that switch together, which sign-off's timer does not give (DR-27, run V4). The views now
+  agree with flat timing within 3.8 ps at the partition pins and 1.6 ps at the cluster's ports.
+- The partition's port budgets are derived from what the assembled cluster takes outside each
+  port in runs T9, E2 and E4 (`doc/plan.rst`, Port budgets; DR-24). `rel_ready` takes 590 ps
+  and -40 ps, so its hold delay is inside the partition on the short branches, and the top
+  puts no hold buffer on the wire from the port. Sign-off's sdc check holds the partition's
+  constraints to the derived budgets.
+- The maxima are fixed, and the top is laid out against them: its layout reads a budget view
+  of the partition whose late arcs carry the partition's own setup slack at each port
+  (`flow/scripts/budget_view.py`, DR-28). Every maximum then holds after the ECO.
+- Each memory clock pin of the partition hangs from a buffer near the mean register arrival,
+  which brings the partition's internal skew from 60.5 to 24.1 ps.
+- The assembled `rel_ready` setup slack after the ECO is +33.9 ps with views and flat, from
+  +3.3 ps in release 1.0.
+- The router's wire estimate was correlated with sign-off's extraction (runs C1 to C4). The
+  partition and both ECOs estimate on fitted layer values, and the ECO times the routed nets on
+  an extraction of the start on the updated rules.
 - `release_order` opens with a four-packet burst on one engine (DR-25).
-- The partition holds the outline of release 1.0; the die, spine, channels and pins stay.
+- The partition holds the outline of release 1.0; the die, spine and channels stay.
 
-Changes after the release commit, none of which changes the layout or the views:
-- The standalone constraints of the hand-off are written again (`flow/handoff/standalone_sdc.py`).
-  At the release commit the writer stopped on the partition's `port_budget` procedure, so
-  `make handoff` failed there (run M3). It now writes each call out as plain port delays, and
-  counts every delay from the register pin that sign-off resolved at the corner, which gives
-  sign-off's own slack (`doc/integration.rst`).
-- The flat timing of the own checks keeps the coupling on the partitions' port nodes, which
-  `read_spef -path` drops (`checks/spef_ports.py`, run V4).
-- Runs C2 (the router's estimate on release 1.0.1), M3 and V4 are recorded.
+An earlier commit, 0769699, was first named release 1.0.1 (run M3). It was signed off four
+times but failed the own checks across the hierarchy (10 budget classes, the partition's
+internal skew, the views against flat timing) and kept only +9.4 ps on `rel_ready`. The base of
+commit 1c35f7a replaces it.
 
 ## Status
 
 Both levels are signed off on the stock kit and, through the kit-update ECO, on the updated
-kit at the release bars. The four whole runs were made on the working build of commit
-0769699, and run M3, `make signoff` from a clean clone of that commit, rebuilt every layout
-byte for byte and passed the same four sign-off runs with every recorded figure again
-(`runs/m3_make_signoff.rst`). M3 ended on two kinds of failure: the hand-off's constraints
-writer, fixed after the release commit, and the own checks across the hierarchy that are
-listed below (the partition's budgets against the assembled cluster, the partition's internal
-clock skew, and the views against flat timing at both levels). The own checks' figures in the
-table come from the checks of commit a3eadde on the release's databases.
+kit at the release bars. The four whole runs with `--record` (P7, T11, E5, E6) were made in
+the working build, and run M5, `make signoff` from a clean clone of commit 1c35f7a, rebuilt
+every layout and view byte for byte and passed the four sign-off runs with every recorded
+figure again. Every own check passed in M5 on the stock and on the ECO databases but the
+partition budgets' release ready minima (Open). The figures of this README come from M5 and C4
+at commit 1c35f7a unless a run is named.
 
 Closed:
 - the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
-  (`doc/design_review.rst`, DR-1 to DR-27, each with its run), the ECO summary (`doc/eco.rst`)
+  (`doc/design_review.rst`, DR-1 to DR-28, each with its run), the ECO summary (`doc/eco.rst`)
   and the integration notes (`doc/integration.rst`);
 - the Python reference and throughput model, and the ordering-protocol models in
   `model/murphi/`, run by `make model` outside CI;
@@ -136,51 +140,27 @@ Closed:
 - the hand-off (`make handoff`: GDS, LEF, Liberty at three corners, netlists with and without
   supply pins, SPEF at three corners, standalone constraints for each mode and corner and the
   pin order of each level; the abstracts, timing views and pin orders are committed in
-  `views/`, the timing views of both levels written on sign-off's extraction). The standalone
-  constraints of release 1.0.1 come from the writer of commit 545996d, which was run on M3's
-  sign-off runs and read in OpenSTA against both levels (sign-off's slack at SS and FF);
-  `make handoff` as a whole was not run again after that fix.
+  `views/`, the timing views of both levels written on sign-off's extraction). M5 ran
+  `make handoff` in full;
+- the router's wire estimate against sign-off's extraction, at both levels and every corner,
+  stock and after the ECO (run C4).
 
 Open:
-- the assembled `rel_ready` setup slack after the ECO is +9.4 ps with views and flat, under the
-  aim of 20 ps. Five attempts were made (`runs/p6_e4_port_budgets.rst`). The best, A4 (+27.4 ps),
-  was on an outline one step narrower than released; on the released outline the partition's
-  hold repair needed 30 ps of setup in hand, and the top's own clock now reaches the partitions
-  about 24 ps earlier against its mean register than in E2. The limit is the partition's window
-  logic behind `rel_ready`: the setup and the hold paths end on the same registers
-  (`u_window.buffered[*][2]`, `u_window.g_queue[*].queue_port`), so hold delay for the
-  partition's later clock cannot go on a branch that the setup path avoids. Registering
-  `rel_ready` at the pin would remove it, and is an RTL change that was not made;
-- the partition budgets cover the top's side of T9 and E2, but 10 of 33 classes fail against T10
-  and E4 (`checks/flat_timing.sh --budgets`): a crossing between partitions counts the other
-  partition's inside and the top's clock offset as outside, and both moved with the new layout.
-  The budgets were not iterated, since each change rebuilds both levels;
-- the partition's internal clock skew is 60.5 ps (60.8 ps after the ECO) against the plan's
-  50 ps, set by the window macros' read clocks (one hung 23 ps early, one 21 ps late); the
-  insertion and skew through the hierarchy (452.5 ps and 63.6 ps) meet their limits;
-- the views against flat timing exceed 5 ps for hold at SS on the release inputs (7.8 ps stock
-  and 8.2 ps after the ECO at the partition pins, 8.3 ps at the cluster's ports) and on the AHB
-  outputs' hold (12.7 ps at SS, 6.0 ps at FF, the view pessimistic; the `port_gap` row in
-  `signoff/pending`), with over 85 ps of slack there. The router, which writes the views,
-  credits gate inputs that switch together, and sign-off does not (run V4). Views written
-  without the credit agreed within 0.5 ps on the release inputs, but they change the top's
-  layout, so they wait for the next base (branch `view-credit`);
-- a candidate next base (run M4, branch `next-base`) balances the partition's memory clocks
-  (internal skew 24.2 ps) and iterates the budgets once. It reached +29.8 ps on `rel_ready` after
-  the ECO, but five budget classes still miss, so the budgets need another round. The
-  candidate was not released, and its layout, records and views are not committed;
-- `spine_usage` in `signoff/pending`: the placement-stage global route of T9 left 4 gcell
-  edges on M6 over the adjusted capacity; T10 has none (66.9% of M4 and 61.7% of M6), and the
-  row stays until another placement confirms it;
-- the router's estimate at the top fails `make rc-correlation` on release 1.0.1 (run C2): at
-  SS the mean of sign-off's 50 worst setup endpoints reads 11.9 ps (stock) and 13.5 ps (ECO)
-  optimistic, because the crossbar's nets along the spine read fast while the `rel_ready`
-  wires read slow, and no set of layer values fits both. The partition passes at every corner
-  on both kits, and the top's FF hold, which failed in C1, now agrees within 1.0 ps. The ECO
-  therefore times routed nets on an extraction;
+- the partition budgets' release ready minima (`port_budgets` in `signoff/pending`): after the
+  ECO the top gives `rel0_ready` and `rel1_ready` -48.7 and -48.0 ps at SS against the
+  partition's -40 ps, and about -40 ps at FF. One minimum serves every corner, and the top's
+  clock reaches the partitions earlier against the launch at SS than at FF. Three attempts
+  missed: the plan's rule at -40 ps, -55 ps (run N1, the partition then missed hold at FF by
+  17.5 ps) and hold pads in the top's budget view (run N2, -45.7 and -45.2 ps). The assembled
+  inputs keep 66.7 ps of hold slack at SS and 20.5 ps at FF in flat timing (M5). Budgets for
+  each corner would remove the miss, and need constraints per corner in the partition's flow;
+- `spine_usage` in `signoff/pending`: the placement-stage global route of T11 left one gcell
+  edge over the adjusted capacity, as T9 left four and T10 none; detailed routing is clean;
 - four surviving mutants, with reasons in `tb/survivors.rst`: three at the top and the
   partition's notice tracker held short of four (#100), none of which can act under the
-  specification's input rules; `release_order` now catches a tracker of two or three packets.
+  specification's input rules; `release_order` catches a tracker of two or three packets;
+- the router's estimate still reads single crossbar endpoints at the top up to 30.1 ps away
+  from sign-off after the ECO; they are no longer among the 50 worst, so the check passes (C4).
 
 Known weaknesses of the tests:
 - `wrap_jump` reaches its case only through the dispatcher's tie rule and a 14-cycle notice
@@ -191,7 +171,7 @@ Known weaknesses of the tests:
 - sign-off takes at most twelve run entries, so four of the cases share two entries;
 - the standalone constraints were timed against sign-off in mode `func` at SS and FF on both
   levels of M3, and gave sign-off's worst setup and hold slack to 0.1 ps; shift mode and TT
-  were written but not timed;
+  were written but not timed, and M5's files were not timed again;
 - the ECO's frozen start and reference netlist are the stock ones with the same one-for-one
   swaps applied (`kit/swap_cells.py`), because the updated kit has no view of a banned cell;
   `checks/eco_check.py` compares the ECO with the unswapped stock database.
@@ -205,11 +185,11 @@ their versions and steps.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command (27.6 minutes on this machine from a clean clone at commit c5471ff with an empty HOME, beside one other full run, 12 of 12 steps passed; 24.0 minutes alone at 7353c83 with 11 steps): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan, ECO-check and kit-update self-tests, the bad inputs of flat timing, of the SPEF port step and of both views-against-flat checks, and the standalone constraints' writer |
-| `make signoff` | the partition from the netlist to GDS and its timing views on an extraction-only run, then its stock sign-off beside the top's layout, then the top's stock sign-off and own checks beside the kit-update ECO of both levels with its sign-off at the release bars, the hand-off and the own checks after the ECO. Run M1 at ee2d478 passed every step in 125 minutes; run M3 at 0769699 (release 1.0.1) passed the four sign-off runs and failed the hand-off and the own checks listed under Open, in 2 hours 56 minutes beside two other full runs (`runs/m3_make_signoff.rst`) |
+| `bash .ci/run` | the test command (36.4 minutes from a clean clone of commit 1c35f7a with an empty HOME, beside run M5, 12 of 12 steps passed; 24.0 minutes alone at 7353c83 with 11 steps): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan, ECO-check and kit-update self-tests, the bad inputs of flat timing, of the SPEF port step and of both views-against-flat checks, and the standalone constraints' writer |
+| `make signoff` | the partition from the netlist to GDS and its timing views on an extraction-only run, then its stock sign-off beside the top's layout, then the top's stock sign-off and own checks beside the kit-update ECO of both levels with its sign-off at the release bars, the hand-off and the own checks after the ECO. Run M5 at 1c35f7a (release 1.0.1) passed every step but the budget check after the ECO (listed under Open) in 2 hours 16 minutes, beside the test command for its first 36 minutes (`runs/m5_make_signoff.rst`); run M1 at ee2d478 passed every step in 125 minutes |
 | `make hierarchy-checks`, `make eco-hierarchy-checks` | the own checks across the hierarchy on the stock and on the ECO sign-off runs: flat timing, clock arrival, the views against flat timing, the IR split, channels, SLVT share, and after the ECO the partition's budgets against the assembled cluster |
 | `make handoff-self-test` | the standalone constraints' writer on a small block, one good and three bad inputs |
-| `make rc-correlation` | the router's wire estimate against sign-off's extraction, each level on both kits (runs C1 and C2) |
+| `make rc-correlation` | the router's wire estimate against sign-off's extraction, each level on both kits (runs C1 to C4) |
 | `make kit` | the updated kit, a changed copy of the platform in `build/kit` |
 | `make partition-eco cluster-eco` | the ECO of each level on its routed stock database |
 | `make handoff` | the hand-off views of both levels after the ECO, in `build/handoff` |
