@@ -185,7 +185,7 @@ their versions and steps.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command (36.4 minutes from a clean clone of commit 1c35f7a with an empty HOME, beside run M5, 12 of 12 steps passed; 24.0 minutes alone at 7353c83 with 11 steps): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan, ECO-check and kit-update self-tests, the bad inputs of flat timing, of the SPEF port step and of both views-against-flat checks, and the standalone constraints' writer |
+| `bash .ci/run` | the test command (27.2 minutes alone from a clean clone of commit 6b36735 with an empty HOME, 12 of 12 steps passed; 36.4 minutes at 1c35f7a beside run M5): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan, ECO-check and kit-update self-tests, the bad inputs of flat timing, of the SPEF port step and of both views-against-flat checks, and the standalone constraints' writer |
 | `make signoff` | the partition from the netlist to GDS and its timing views on an extraction-only run, then its stock sign-off beside the top's layout, then the top's stock sign-off and own checks beside the kit-update ECO of both levels with its sign-off at the release bars, the hand-off and the own checks after the ECO. Run M5 at 1c35f7a (release 1.0.1) passed every step but the budget check after the ECO (listed under Open) in 2 hours 16 minutes, beside the test command for its first 36 minutes (`runs/m5_make_signoff.rst`); run M1 at ee2d478 passed every step in 125 minutes |
 | `make hierarchy-checks`, `make eco-hierarchy-checks` | the own checks across the hierarchy on the stock and on the ECO sign-off runs: flat timing, clock arrival, the views against flat timing, the IR split, channels, SLVT share, and after the ECO the partition's budgets against the assembled cluster |
 | `make handoff-self-test` | the standalone constraints' writer on a small block, one good and three bad inputs |
