@@ -61,7 +61,7 @@ self_test() {
         local code=$1 phrase=$2 output result
         shift 2
         total=$((total + 1))
-        output=$("$root/checks/flat_timing.sh" "$@" --modes func --corners SS --out $scratch/$total 2>&1)
+        output=$("$root/checks/flat_timing.sh" --modes func --corners SS "$@" --out $scratch/$total 2>&1)
         result=$?
         if [ $result != $code ] || ! grep -qF -- "$phrase" <<< "$output"; then
             failed=$((failed + 1))
@@ -90,6 +90,11 @@ self_test() {
     expect 1 "FAIL port_budgets: the partition's budgets are kinder than the top: func d max" --budgets $good \
         --constraints $cases/budgets_kind
     expect 1 "FAIL port_budgets: cannot run" --budgets $good --constraints $cases/constraints
+    expect 0 "PASS port_budgets" --budgets $good --constraints $cases/budgets_true --corners "SS FF"
+    expect 1 "FAIL port_budgets: the partition's budgets are kinder than the top: func d min 300 > 27.0 at FF" \
+        --budgets $good --constraints $cases/budgets_corner --corners "SS FF"
+    expect 1 "FAIL port_budgets: cannot run: the maxima are judged at SS" --budgets $good \
+        --constraints $cases/budgets_true --corners FF
     echo "self-test $([ $failed = 0 ] && echo PASS || echo FAIL): $((total - failed)) of $total cases"
     [ $failed = 0 ]
     exit
@@ -210,6 +215,7 @@ for mode in $modes; do
         cat > "$session.tcl" <<EOF
 set mode $mode
 set corner $corner
+set ::env(SIGNOFF_CORNER) $corner
 set clocks $clocks
 set top_module $top_module
 set partition_module $partition_module
@@ -283,15 +289,21 @@ EOF
             # the budgets are read from a copy, because a later sign-off run replaces the resolved constraints
             cp "$partition_sdc" "${session}_partition.sdc" || fail "can't copy $partition_sdc"
             partition_sdc=${session}_partition.sdc
-            read_partition_sdc="source $partition_sdc"
-            [ $resolved = 1 ] && read_partition_sdc="set_cmd_units -time ns; read_sdc $partition_sdc; set_cmd_units -time ps"
+            # own constraints are read back as the timer resolved them, since a budget can depend on the corner
+            budgets_sdc=${session}_partition_resolved.sdc
+            read_partition_sdc="source $partition_sdc; write_sdc -no_timestamp $budgets_sdc"
+            if [ $resolved = 1 ]; then
+                budgets_sdc=$partition_sdc
+                read_partition_sdc="set_cmd_units -time ns; read_sdc $partition_sdc; set_cmd_units -time ps"
+            fi
             cat > "${session}_partition.tcl" <<EOF
 set mode $mode
 set corner $corner
+set ::env(SIGNOFF_CORNER) $corner
 set partition_module $partition_module
 set level partition
 set table_file ${session}_partition.pins.tsv
-set budgets_sdc $partition_sdc
+set budgets_sdc $budgets_sdc
 set budgets_unit $([ $resolved = 1 ] && echo ns || echo ps)
 foreach library {$libraries} { read_liberty \$library }
 read_verilog $partition_views/layout/final.v
@@ -328,7 +340,8 @@ if [ $check = port_budgets ]; then
         $(for log in "${results[@]}"; do echo "${log%.log}.pins.tsv ${log%.log}_partition.pins.tsv"; done)
     status=$?
     [ $status = 1 ] && [ $report_only = 1 ] && { echo "(report only, exit 0)"; exit 0; }
-    exit $status
+    [ $status = 0 ] || exit 1
+    exit 0
 fi
 
 # slack table

@@ -67,9 +67,11 @@ def main():
     if len(args.tables) % 2:
         fail("the pin tables must come in pairs")
 
-    # needed budget of each pin: the present one moved by the slack that the partition alone over-counts
-    needed = collections.defaultdict(lambda: {"max": None, "min": None, "pins": 0})
+    # needed budget of each pin: the present one moved by the slack that the partition alone over-counts. Each
+    # corner's minimum is judged against that corner's own figure, and the maxima at SS.
+    needed = collections.defaultdict(lambda: {"max": None, "min": None})
     present = {}
+    corners = []
     for flat_path, partition_path in zip(args.tables[0::2], args.tables[1::2]):
         flat, _ = read_table(flat_path)
         alone, budgets = read_table(partition_path)
@@ -79,43 +81,57 @@ def main():
         for mode, corner, instance, port, direction, setup, hold in flat:
             if port not in own:
                 fail(f"{partition_path}: no port {port}")
+            if corner not in corners:
+                corners.append(corner)
             name = (mode, port_class(port))
             budget = budgets.get(port, {})
-            present.setdefault(name, [direction, budget.get("max"), budget.get("min")])
-            entry = needed[name]
+            present.setdefault(name, {"direction": direction})
+            present[name].setdefault(("max", corner), budget.get("max"))
+            present[name].setdefault(("min", corner), budget.get("min"))
             _, _, _, _, _, own_setup, own_hold = own[port]
-            if setup is not None and own_setup is not None and "max" in budget:
+            if corner == "SS" and setup is not None and own_setup is not None and "max" in budget:
                 value = budget["max"] + own_setup - setup
+                entry = needed[name + ("SS",)]
                 if entry["max"] is None or value > entry["max"][0]:
-                    entry["max"] = (value, f"{instance}/{port} {mode} {corner}")
-                entry["pins"] += 1
+                    entry["max"] = (value, f"{instance}/{port}")
             if hold is not None and own_hold is not None and "min" in budget:
                 value = budget["min"] + hold - own_hold
+                entry = needed[name + (corner,)]
                 if entry["min"] is None or value < entry["min"][0]:
-                    entry["min"] = (value, f"{instance}/{port} {mode} {corner}")
-                entry["pins"] += 1
+                    entry["min"] = (value, f"{instance}/{port}")
+    if "SS" not in corners:
+        fail("the maxima are judged at SS, and no SS table was given")
 
-    # table by port class
-    header = f"{'mode':<6} {'port':<16} {'dir':<6} {'max now':>8} {'needed':>8} {'min now':>8} {'needed':>8}  worst pins (max, min)"
-    lines = [header]
+    # table by port class, the maximum at SS and the minimum at each corner
+    text = lambda value: "-" if value is None else f"{value:.1f}"
+    header = f"{'mode':<6} {'port':<16} {'dir':<6} {'max now':>8} {'needed':>8}"
+    for corner in corners:
+        header += f" {'min ' + corner:>8} {'needed':>8}"
+    lines = [header + "  worst pin (max; min by corner)"]
     misses, unchecked = [], []
-    for name in sorted(needed):
-        direction, budget_max, budget_min = present[name]
-        entry = needed[name]
-        text = lambda value: "-" if value is None else f"{value:8.1f}"
+    for name in sorted(present):
+        row = present[name]
+        entry = needed[name + ("SS",)]
+        budget_max = row[("max", "SS")]
         need_max = entry["max"][0] if entry["max"] else None
-        need_min = entry["min"][0] if entry["min"] else None
-        where = ", ".join(item[1] for item in (entry["max"], entry["min"]) if item)
-        lines.append(f"{name[0]:<6} {name[1]:<16} {direction:<6} {text(budget_max):>8} {text(need_max):>8} {text(budget_min):>8} "
-                     f"{text(need_min):>8}  {where}")
-        if need_max is None and need_min is None:
-            unchecked.append(" ".join(name))
-            continue
+        line = f"{name[0]:<6} {name[1]:<16} {row['direction']:<6} {text(budget_max):>8} {text(need_max):>8}"
+        where = [entry["max"][1] if entry["max"] else "-"]
+        timed = need_max is not None
         if need_max is not None and budget_max is not None and need_max > budget_max + 0.5:
             misses.append(f"{' '.join(name)} max {budget_max:.0f} < {need_max:.1f}")
-        if need_min is not None and budget_min is not None and need_min < budget_min - 0.5:
-            misses.append(f"{' '.join(name)} min {budget_min:.0f} > {need_min:.1f}")
-    lines.append("(ps; needed is the budget at which the partition alone sees the flat top's slack)")
+        for corner in corners:
+            budget_min = row.get(("min", corner))
+            entry = needed[name + (corner,)]
+            need_min = entry["min"][0] if entry["min"] else None
+            line += f" {text(budget_min):>8} {text(need_min):>8}"
+            where.append(entry["min"][1] if entry["min"] else "-")
+            timed = timed or need_min is not None
+            if need_min is not None and budget_min is not None and need_min < budget_min - 0.5:
+                misses.append(f"{' '.join(name)} min {budget_min:.0f} > {need_min:.1f} at {corner}")
+        lines.append(f"{line}  {'; '.join(where)}")
+        if not timed:
+            unchecked.append(" ".join(name))
+    lines.append("(ps; needed is the budget at which the partition alone sees the flat top's slack, maxima at SS)")
     report = "\n".join(lines)
     print(report)
     with open(f"{args.out}/port_budgets.rpt", "w") as handle:
@@ -125,7 +141,7 @@ def main():
     if misses:
         print(f"FAIL port_budgets: the partition's budgets are kinder than the top: {'; '.join(misses)}")
         return 1
-    print("PASS port_budgets: every partition budget covers what the top takes")
+    print(f"PASS port_budgets: every partition budget covers what the top takes, maxima at SS, minima at {' '.join(corners)}")
     return 0
 
 
