@@ -106,7 +106,8 @@ $(eval $(call layout_view,placed_def,3_3_place_gp,flow/scripts/write_def.tcl))
 $(eval $(call layout_view,placed_timing,3_3_place_gp,flow/scripts/placed_timing.tcl))
 $(eval $(call layout_view,picture,placed_def,flow/scripts/picture.tcl))
 $(eval $(call layout_view,abstract,3_3_place_gp,flow/scripts/abstract.tcl))
-$(eval $(call layout_view,timing_view,3_3_place_gp,flow/scripts/timing_view.tcl $(PARTITION_SDC)))
+$(eval $(call layout_view,timing_view,3_3_place_gp,flow/scripts/timing_view.tcl flow/scripts/corner_constraints.tcl \
+  $(PARTITION_SDC)))
 
 partition-place: $(PARTITION)/placed.def $(PARTITION)/placed_timing.rpt $(PARTITION)/placed.png $(PARTITION)/placed_checks.log
 
@@ -177,8 +178,9 @@ endef
 
 $(eval $(call scan_stage,3_place,3_3_place_gp,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call scan_stage,4_cts,3_place,flow/scripts/cts_memories.tcl flow/scripts/cts_repair.tcl \
-  flow/scripts/stage_timing.tcl tools/tools.mk,do-4_1_cts do-4_cts))
-$(eval $(call scan_stage,5_1_grt,4_cts,flow/scripts/stage_timing.tcl,do-5_1_grt))
+  flow/scripts/corner_constraints.tcl flow/scripts/stage_timing.tcl tools/tools.mk,do-4_1_cts do-4_cts))
+$(eval $(call scan_stage,5_1_grt,4_cts,flow/scripts/global_route_corners.tcl flow/scripts/corner_constraints.tcl \
+  flow/scripts/stage_timing.tcl,do-5_1_grt))
 $(eval $(call scan_stage,5_2_route,5_1_grt,,do-5_2_route))
 $(eval $(call scan_stage,5_route,5_2_route,,do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call scan_stage,6_final,5_route,flow/scripts/stage_timing.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
@@ -203,7 +205,8 @@ $(PARTITION)/final.spef: $(SCAN)/6_final.odb
 
 $(eval $(call layout_view,final_abstract,scan_6_final,flow/scripts/final_abstract.tcl))
 $(eval $(call layout_view,final_timing_view,scan_6_final,flow/scripts/final_timing_view.tcl \
-  flow/scripts/port_slack.tcl flow/scripts/parasitic_annotation.tcl $(TIMING_VIEW_TCL) $(PARTITION_SDC)))
+  flow/scripts/port_slack.tcl flow/scripts/parasitic_annotation.tcl flow/scripts/corner_constraints.tcl \
+  $(TIMING_VIEW_TCL) $(PARTITION_SDC)))
 
 $(PARTITION)/final.lef: $(STAMPS)/final_abstract.hash | $(SCAN)/6_final.odb
 	$(call layout_script,partition,flow/scripts/final_abstract.tcl,$(PARTITION_SDC),FLOW_VARIANT=scan)
@@ -266,7 +269,7 @@ partition-eco: $(ECO_OUT)/final.def $(ECO_OUT)/final.gds $(ECO_OUT)/final.v $(EC
 partition-eco-views: $(ECO_OUT)/final.lef $(ECO_OUT)/final_slow.lib $(ECO_OUT)/final_fast.lib $(ECO_OUT)/final_typical.lib \
   $(ECO_OUT)/final_slow_slack.tsv
 
-$(STAMPS)/eco.hash: $(STAMPS)/scan_6_final.hash $(KIT_STAMP) flow/scripts/eco.tcl FORCE
+$(STAMPS)/eco.hash: $(STAMPS)/scan_6_final.hash $(KIT_STAMP) flow/scripts/eco.tcl flow/scripts/corner_constraints.tcl FORCE
 	$(call content_stamp,$(PARTITION_ECO_MARGINS))
 
 $(PARTITION_ECO)/6_1_fill.odb $(PARTITION_ECO)/6_final.odb $(PARTITION_ECO)/6_final.gds: \
@@ -323,7 +326,7 @@ $(PARTITION_ECO_EXTRACTION)/parasitics.done: $(ECO_OUT)/final.def $(ECO_OUT)/fin
 	$(call extraction,signoff/mre_partition_eco.toml,$(PARTITION_ECO_EXTRACTION))
 
 $(ECO_OUT)/final_%.lib: $(PARTITION_ECO)/6_final.odb flow/scripts/final_timing_view.tcl flow/scripts/parasitic_annotation.tcl \
-  $(TIMING_VIEW_TCL) $(PARTITION_SDC) $(PARTITION_ECO_EXTRACTION)/parasitics.done
+  flow/scripts/corner_constraints.tcl $(TIMING_VIEW_TCL) $(PARTITION_SDC) $(PARTITION_ECO_EXTRACTION)/parasitics.done
 	@mkdir -p $(ECO_OUT)
 	$(call layout_script,partition,flow/scripts/final_timing_view.tcl,$(PARTITION_SDC),$(ECO_SETTINGS) CORNERS=$* \
 	  RUN_LOG_NAME_STEM=final_timing_view_$* TIMING_VIEW_TCL=$(abspath $(TIMING_VIEW_TCL)) \
@@ -331,6 +334,7 @@ $(ECO_OUT)/final_%.lib: $(PARTITION_ECO)/6_final.odb flow/scripts/final_timing_v
 	cp $(PARTITION_ECO)/mre_partition_$*.lib $@
 
 $(ECO_OUT)/final_%_slack.tsv: $(PARTITION_ECO)/6_final.odb flow/scripts/port_slack.tcl flow/scripts/parasitic_annotation.tcl \
+  flow/scripts/corner_constraints.tcl \
   $(TIMING_VIEW_TCL) $(PARTITION_SDC) $(PARTITION_ECO_EXTRACTION)/parasitics.done
 	@mkdir -p $(ECO_OUT)
 	$(call layout_script,partition,flow/scripts/port_slack.tcl,$(PARTITION_SDC),$(ECO_SETTINGS) CORNERS=$* \
@@ -476,7 +480,7 @@ slvt-share-eco:
 	python3 checks/slvt_share.py $(CLUSTER)/eco/final.def
 
 port-budgets:
-	checks/flat_timing.sh --budgets --modes func $(ECO_RUNS) --out $(BUILD)/checks/port_budgets
+	checks/flat_timing.sh --budgets --modes func --corners "SS TT FF" $(ECO_RUNS) --out $(BUILD)/checks/port_budgets
 
 # the partition's timing views against flat timing at every partition pin, on sign-off's netlists and parasitics,
 # of the stock design and after the ECO

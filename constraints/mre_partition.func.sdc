@@ -31,9 +31,20 @@ set outside [at_mean_arrival core_clk]
 # port budgets outside the partition, max and min, from what the top's side of each port takes in the
 # assembled cluster (wire, port buffer, the top's logic and the clock offset between the levels) plus an
 # allowance of 20 ps on the maximum and 5 ps on the minimum. A maximum never falls below half the cycle, and a
-# minimum never rises above zero.
-proc port_budget {ports max min} {
-    upvar outside outside
+# minimum never rises above zero. The top's clock reaches the partitions earlier against its launch at SS than
+# at FF, so each corner that sign-off times has its own minimum. Without a corner (synthesis, the router's early
+# stages) the minima are those of FF, where hold binds.
+set budget_corner FF
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+    set budget_corner $::env(SIGNOFF_CORNER)
+}
+proc port_budget {ports max minima} {
+    upvar outside outside budget_corner corner
+    if {[llength $minima] == 1} {
+        set min $minima
+    } else {
+        set min [dict get $minima $corner]
+    }
     foreach port [get_ports $ports] {
         if {[get_property $port direction] eq "input"} {
             set_input_delay {*}$outside -max $max $port
@@ -87,6 +98,6 @@ port_budget {scan_out[*]} 500 0
 # release streams
 # the top's two hold buffers on rel_ready (56 ps at SS, 22 ps at FF in runs T9 and E2) are left out of its
 # budget, because its minimum now asks for that hold delay on the short branches inside the partition
-port_budget {rel0_ready rel1_ready} 590 -40
+port_budget {rel0_ready rel1_ready} 590 {SS -60 TT -50 FF -45}
 port_budget {rel0_data[*] rel1_data[*]} 650 0
 port_budget {rel0_valid rel1_valid} 680 0

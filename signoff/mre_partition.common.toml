@@ -122,12 +122,12 @@ input_ns = [0.000, 0.750]
 [[timing.port]]
 name = "rel0_ready"
 modes = ["func"]
-input_ns = [-0.040, 0.590]
+input_ns = [-0.045, 0.590]
 
 [[timing.port]]
 name = "rel1_ready"
 modes = ["func"]
-input_ns = [-0.040, 0.590]
+input_ns = [-0.045, 0.590]
 
 [[timing.port]]
 name = "rel0_data*"

@@ -62,6 +62,7 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 30
 
 # routing and finishing
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route_corners.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/stage_timing.tcl
 export POST_FINAL_REPORT_TCL = $(HOOKS)/stage_timing.tcl
 export SKIP_ANTENNA_REPAIR = 1

@@ -188,10 +188,11 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
   }
 }
 
-# the constraints again, now that port budgets can count from the mean clock arrival
+# the constraints again, now that port budgets can count from the mean clock arrival, with each corner's own
+# hold minima
 set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_FILE)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] corner_constraints.tcl]
+read_corner_constraints $::env(CONSTRAINTS_FILE) 1
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -76,10 +76,14 @@ read_spef $::env(RESULTS_DIR)/6_0_start.spef
 set ::clock_tree_built 1
 if { [info exists ::env(CLUSTER_CONSTRAINTS)] } {
   source $::env(CLUSTER_CONSTRAINTS)
+  set_propagated_clock [all_clocks]
 } else {
-  source $::env(CONSTRAINTS_FILE)
+  # the partition's hold minima differ by corner, and the slow corner's new scene takes the same parasitics
+  source [file join [file dirname [info script]] corner_constraints.tcl]
+  read_corner_constraints $::env(CONSTRAINTS_FILE) 1
+  estimate_parasitics -global_routing
+  read_spef $::env(RESULTS_DIR)/6_0_start.spef
 }
-set_propagated_clock [all_clocks]
 puts "eco timing after the swaps"
 report_worst_slack -max
 report_worst_slack -min

@@ -6,6 +6,8 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 # built tree
 set ::timing_view 1
 set ::clock_tree_built 1
+source [file dirname [info script]]/corner_constraints.tcl
+set ::env(SIGNOFF_CORNER) [signoff_corner $::env(CORNERS)]
 read_sdc $::env(SDC_FILE)
 # the view keeps the scan arcs, so that the top can time its chains through the partition in shift mode; the top
 # holds scan_en and scan_mode by case analysis in each of its modes

@@ -4,6 +4,8 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 
 # the level's constraints as its sign-off reads them, on sign-off's extraction of one corner
 set ::clock_tree_built 1
+source [file dirname [info script]]/corner_constraints.tcl
+set ::env(SIGNOFF_CORNER) [signoff_corner $::env(CORNERS)]
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(TIMING_VIEW_SPEF)

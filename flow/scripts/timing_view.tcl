@@ -4,6 +4,8 @@ read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
 
 # the constraints leave out the clock port's driving cell for a timing view
 set ::timing_view 1
+source [file dirname [info script]]/corner_constraints.tcl
+set ::env(SIGNOFF_CORNER) [signoff_corner $::env(CORNERS)]
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
