@@ -265,6 +265,26 @@ set ::scan_lockup_master $lockup_master
 set ::scan_report {}
 set ::scan_lockups 0
 
+# a chain's last flop can hold data without reset, so every scan output is held low outside shift to keep an
+# unknown off the port after reset. The gates take scan_en through a buffer of their own, so the flops' enable
+# tree keeps its loads.
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [odb::dbNet_create $block scan_out_enable]
+proc gated_output {name output buffer} {
+    set block [ord::get_db_block]
+    set gate [odb::dbInst_create $block $::scan_gate_master $name]
+    set box [$buffer getBBox]
+    $gate setLocation [$box xMin] [$box yMin]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $output
+    [$gate findITerm B] connect $::scan_enable
+    set gated [odb::dbNet_create $block ${name}_y]
+    [$gate findITerm Y] connect $gated
+    [$buffer findITerm A] connect $gated
+}
+set ::scan_gate_master $gate_master
+set ::scan_enable $scan_enable
+
 # the port buffer and any repeaters between a partition's last chain and its scan output make way for the top segment
 proc detach_output {port partition_pin} {
     set block [ord::get_db_block]
@@ -300,7 +320,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set order [segment_order [dict get $segments $chain] [centre [$partition_output getBBox]]]
     lassign [stitch $chain $order $head 0] output length lockups inverted
     set buffer [port_buffer scan_out_buffer_$chain $port]
-    [$buffer findITerm A] connect $output
+    gated_output scan_out_gate_$chain $output $buffer
     lappend summary [format "chain %d: u_part%d, then a top segment of %d flops and %d lockup latches" \
         $chain $chain $length [expr {$lockups + 1}]]
 }
@@ -310,12 +330,21 @@ set buffer [port_buffer scan_fab_in_buffer scan_fab_in]
 set order [segment_order [dict get $units fab_clk] [port_centre scan_fab_in]]
 lassign [stitch fab $order [[$buffer findITerm Y] getNet] 0] output length lockups inverted
 set buffer [port_buffer scan_fab_out_buffer scan_fab_out]
-[$buffer findITerm A] connect $output
+gated_output scan_fab_out_gate $output $buffer
 lappend summary [format "fabric chain: %d flops and %d lockup latches, %s" $length $lockups \
     [expr {$inverted ? "inverting" : "not inverting"}]]
 
 # scan enable leaves its pin through a buffer, and timing repair builds the tree behind it
 port_buffer scan_en_buffer scan_en
+set enable_port [$block findBTerm scan_en]
+set enable_buffer [odb::dbInst_create $block $buffer_master scan_out_enable_buffer]
+lassign [port_centre scan_en] x y
+set core [$block getCoreArea]
+$enable_buffer setLocation [expr {max($x, [$core xMin])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+$enable_buffer setPlacementStatus PLACED
+[$enable_buffer findITerm A] connect [$enable_port getNet]
+[$enable_buffer findITerm Y] connect $scan_enable
 
 set handle [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $handle "chain\tposition\tinstance\tclock_net\tinverted"
