@@ -604,13 +604,14 @@ ci-bench-cluster:
 	signoff run signoff/mre_cluster.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/signoff-cluster
 
 ci-bench-partition:
-	signoff run signoff/mre_partition.toml --only lock,design,bench,coverage --out $(CI)/signoff-partition
+	signoff run signoff/mre_partition.toml --only lock,design,bench,coverage -j 3 --out $(CI)/signoff-partition
 
 ci-early-partition: $(PARTITION)/placed.def
-	signoff run signoff/mre_partition.toml --early $(PARTITION)/placed.def --out $(CI)/early-partition
+	signoff run signoff/mre_partition.toml --early $(PARTITION)/placed.def -j 3 --out $(CI)/early-partition
 
 ci-early-cluster: $(CLUSTER)/synth.v partition-abstract
-	signoff run signoff/mre_cluster.toml --early $(CLUSTER)/synth.v -D partition_views=$(PARTITION) --out $(CI)/early-cluster
+	signoff run signoff/mre_cluster.toml --early $(CLUSTER)/synth.v -D partition_views=$(PARTITION) -j $(THREADS) \
+	  --out $(CI)/early-cluster
 
 ci-floorplan: $(PARTITION)/placed.def
 	python3 checks/check_floorplan.py --self-test
