@@ -5,40 +5,50 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
-stdcell=$flow_home/platforms/asap7/verilog/stdcell
+stock_cells=$flow_home/platforms/asap7/verilog/stdcell
+kit_dir=${KIT_DIR:-build/kit}
 work=${SIM_CHECKS_DIR:-build/sim_checks}
 time_limit=${SIM_CHECKS_TIMEOUT:-600}
 partition_synth=${PARTITION_SYNTH:-build/partition/synth.v}
 partition_netlist=${PARTITION_NETLIST:-build/partition/final.v}
 cluster_synth=${CLUSTER_SYNTH:-build/cluster/synth.v}
 cluster_netlist=${CLUSTER_NETLIST:-build/cluster/final.v}
+handoff=${HANDOFF_DIR:-build/handoff}
 
 usage() {
-  echo "usage: $0 xcheck rtl|partition-synth|partition-final|cluster-synth|cluster-final ..."
+  echo "usage: $0 xcheck rtl|partition-synth|partition-final|cluster-synth|cluster-final|partition-handoff|cluster-handoff ..."
   echo "       $0 scan partition [NETLIST]"
   echo "       $0 scan cluster [NETLIST [PARTITION_NETLIST]]"
+  echo "       $0 scan partition-handoff|cluster-handoff"
   echo "       $0 self-test"
   exit 2
 }
 
-# the kit has models of its RVT cells only; the LVT and SLVT names get copies of them outside the repository
-cell_models() {
-  local folder=$work/cells
+# the kit has models of its RVT cells only; the LVT and SLVT names get copies of them outside the repository.
+# use_models stock|kit: the stock platform's models, or those of the updated kit that the ECO netlists were made
+# with. Each run keeps its copies and list under its own process number, so that runs side by side never share them.
+use_models() {
+  local kind=$1
+  local folder=$work/cells_${kind}_$$
   local file
   local flavour
   local name
+  stdcell=$stock_cells
+  [ "$kind" = kit ] && stdcell=$kit_dir/verilog/stdcell
+  models=$folder.f
+  [ -s "$models" ] && return 0
   if [ ! -f "$stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v" ] || [ ! -f "$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" ]; then
-    echo "cell models missing in $stdcell"
+    model_error="cell models missing in $stdcell"
     return 1
   fi
   mkdir -p "$folder"
-  : > "$work/cells.f"
+  : > "$models"
   for file in "$stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v" $(ls "$stdcell"/asap7sc7p5t_*_RVT_*.v | grep -v INVBUF); do
-    echo "-v $file" >> "$work/cells.f"
+    echo "-v $file" >> "$models"
     for flavour in L SL; do
       name=$(basename "$file")
       sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$file" > "$folder/${name/_RVT_/_${flavour}VT_}"
-      echo "-v $folder/${name/_RVT_/_${flavour}VT_}" >> "$work/cells.f"
+      echo "-v $folder/${name/_RVT_/_${flavour}VT_}" >> "$models"
     done
   done
 }
@@ -52,7 +62,7 @@ simulate() {
     return 1
   fi
   timeout "$time_limit" poppy sim --threads 1 --seed 1 -nospecify --timescale 1ns/1ps \
-    tb/macros/fakeram7_256x32.v tb/macros/fakeram_256x64.v tb/macros/fakeregfile_128x64.v -f "$work/cells.f" "$@" \
+    tb/macros/fakeram7_256x32.v tb/macros/fakeram_256x64.v tb/macros/fakeregfile_128x64.v -f "$models" "$@" \
     > "$log" 2>&1
   local status=$?
   if [ $status -eq 124 ]; then
@@ -62,8 +72,9 @@ simulate() {
 }
 
 rtl_lists() {
-  python3 -c 'import json; print("\n".join(json.load(open("designs/mre_cluster.json"))["files"]))' > "$work/rtl.f" || return 1
-  grep -v "/mre_partition\.sv$" "$work/rtl.f" > "$work/top_rtl.f"
+  python3 -c 'import json; print("\n".join(json.load(open("designs/mre_cluster.json"))["files"]))' > "$work/rtl.f.$$" || return 1
+  grep -v "/mre_partition\.sv$" "$work/rtl.f.$$" > "$work/top_rtl.f.$$"
+  mv "$work/rtl.f.$$" "$work/rtl.f" && mv "$work/top_rtl.f.$$" "$work/top_rtl.f"
 }
 
 missing() {
@@ -91,6 +102,8 @@ xcheck() {
     partition-final) netlists=("$partition_netlist") ;;
     cluster-synth) netlists=("$cluster_synth" "$partition_synth") ;;
     cluster-final) netlists=("$cluster_netlist" "$partition_netlist") ;;
+    partition-handoff) netlists=("$handoff/mre_partition.v") ;;
+    cluster-handoff) netlists=("$handoff/mre_cluster.v" "$handoff/mre_partition.v") ;;
     *) usage ;;
   esac
   case $config in
@@ -100,6 +113,12 @@ xcheck() {
   esac
   if absent=$(missing "$list" "${netlists[@]}"); then
     echo "xcheck $label: FAIL, $absent"
+    return 1
+  fi
+  local kind=stock
+  [[ $config == *-handoff ]] && kind=kit
+  if ! use_models $kind; then
+    echo "xcheck $label: FAIL, $model_error"
     return 1
   fi
 
@@ -117,15 +136,20 @@ xcheck() {
   return 1
 }
 
-# scan shift through every chain: scan partition|cluster NAME NETLIST [PARTITION_NETLIST]
+# scan shift through every chain: scan partition|cluster NAME NETLIST [PARTITION_NETLIST [stock|kit]]
 scan() {
   local level=$1
   local name=$2
   local netlist=$3
   local partition=${4:-}
+  local kind=${5:-stock}
   local absent
   if absent=$(missing "$netlist" ${partition:+"$partition"}); then
     echo "scan $name: FAIL, $absent"
+    return 1
+  fi
+  if ! use_models "$kind"; then
+    echo "scan $name: FAIL, $model_error"
     return 1
   fi
 
@@ -191,6 +215,16 @@ patched() {
   echo "$target"
 }
 
+no_kit_models() (
+  kit_dir=$work/cases/no_kit
+  scan partition partition-handoff tests/cases/scan/partition.v "" kit
+)
+
+absent_handoff() (
+  handoff=$work/cases/no_handoff
+  xcheck cluster-handoff
+)
+
 self_test() {
   local cases=tests/cases/scan
   local failed=0
@@ -230,6 +264,10 @@ self_test() {
   expect fail "could not be traced" garbled scan partition case "$cases/garbled.v" || failed=1
   expect fail "is missing" absent_netlist scan partition case "$work/cases/absent.v" || failed=1
 
+  # the hand-off's netlists are read only with the models of the updated kit
+  expect fail "cell models missing in $work/cases/no_kit" no_kit_models no_kit_models || failed=1
+  expect fail "mre_cluster.v is missing" absent_handoff absent_handoff || failed=1
+
   # a register without reset behind desc_ready
   mkdir -p "$work/cases/rtl"
   if target=$(patched rtl/mre_dispatch.sv tests/cases/xcheck/sequence_without_reset.patch); then
@@ -246,7 +284,7 @@ self_test() {
 
 [ $# -ge 1 ] || usage
 mkdir -p "$work"
-cell_models || exit 1
+trap 'rm -rf "$work"/cells_*_$$ "$work"/cells_*_$$.f' EXIT
 rtl_lists || { echo "designs/mre_cluster.json could not be read"; exit 1; }
 
 command=$1
@@ -264,6 +302,8 @@ case $command in
     case $1 in
       partition) scan partition partition "${2:-$partition_netlist}" || failed=1 ;;
       cluster) scan cluster cluster "${2:-$cluster_netlist}" "${3:-$partition_netlist}" || failed=1 ;;
+      partition-handoff) scan partition partition-handoff "$handoff/mre_partition.v" "" kit || failed=1 ;;
+      cluster-handoff) scan cluster cluster-handoff "$handoff/mre_cluster.v" "$handoff/mre_partition.v" kit || failed=1 ;;
       *) usage ;;
     esac
     ;;
