@@ -4,14 +4,20 @@ import csv
 import os
 import pathlib
 import re
+import subprocess
 import sys
 
 ARRIVAL = re.compile(r"^set (\w+) \[at_mean_arrival (\w+)\]\s*$")
-DELAY = re.compile(r"^(set_(?:input|output)_delay) \{\*\}\$(\w+) -(max|min) (\d+(?:\.\d+)?)(.*)$")
+VALUE = r"(-?\d+(?:\.\d+)?|\$\{?\w+\}?)"
+DELAY = re.compile(r"^(\s*)(set_(?:input|output)_delay) \{\*\}\$(\w+) -(max|min) " + VALUE + r"(.*)$")
 BUDGET_PROC = re.compile(r"^proc port_budget \{ports max min\} \{\s*$")
 BUDGET_CLOCK = re.compile(r"^\s*set_(?:input|output)_delay \{\*\}\$(\w+) -(?:max|min) \$(?:max|min) \$port\s*$")
+BUDGET_BODY = re.compile(r"^\s*(upvar \w+ \w+|foreach port \[get_ports \$ports\] \{|"
+                         r"if \{\[get_property \$port direction\] eq \"input\"\} \{|\} else \{|\}|#.*|)\s*$")
 REFERENCE = re.compile(r"-clock \[get_clocks \{(\w+)\}\].*?-reference_pin \[get_pins \{([^}]*)\}\]")
-BUDGET = re.compile(r"^port_budget (\{[^}]*\}|\S+) (-?\d+(?:\.\d+)?) (-?\d+(?:\.\d+)?)\s*$")
+BUDGET = re.compile(r"^(\s*)port_budget (\{[^}]*\}|\S+) " + VALUE + " " + VALUE + r"\s*$")
+SIGNOFF_VARIABLE = re.compile(r"\bSIGNOFF_\w+")
+ROLES = {"SS": "slow", "TT": "typical", "FF": "fast"}
 
 
 def pattern_regex(pattern):
@@ -32,19 +38,39 @@ def self_test():
     scratch.mkdir(parents=True, exist_ok=True)
     failed = 0
     cases_folder = cases.relative_to(root)
-    for name, sdc, effective, passes in (("block", "block", "effective", True),
-                                         ("bad_pin", "bad_pin", "effective", False),
-                                         ("bad_proc", "bad_proc", "effective", False),
-                                         ("bad_reference", "block", "bad_reference.effective", False)):
-        out = scratch / f"{name}.func.SS.sdc"
-        status = main([str(cases_folder / f"{sdc}.func.sdc"), "--mode", "func", "--corner", "SS",
+    for name, sdc, effective, corner, expected in (("block", "block", "effective", "SS", "block.func.SS"),
+                                                   ("corner", "corner", "effective", "FF", "corner.func.FF"),
+                                                   ("bad_pin", "bad_pin", "effective", "SS", None),
+                                                   ("bad_proc", "bad_proc", "effective", "SS", None),
+                                                   ("bad_variable", "bad_variable", "effective", "SS", None),
+                                                   ("bad_reference", "block", "bad_reference.effective", "SS", None)):
+        out = scratch / f"{name}.func.{corner}.sdc"
+        status = main([str(cases_folder / f"{sdc}.func.sdc"), "--mode", "func", "--corner", corner,
                        "--effective", str(cases_folder / f"{effective}.sdc"),
                        "--pins", str(cases_folder / "block.pins.csv"), "--out", str(out)])
-        if passes:
-            good = status == 0 and out.read_text() == (cases / "block.func.SS.expected.sdc").read_text()
+        if expected:
+            good = status == 0 and out.read_text() == (cases / f"{expected}.expected.sdc").read_text()
         else:
             good = status != 0
         print(f"self-test {'pass' if good else 'FAIL'}: {name}")
+        failed += not good
+
+    # each corner's file, read by Tcl with the timer's commands only printing, must give that corner's minimum
+    for corner, minimum in (("SS", "-40"), ("TT", "-45"), ("FF", "-30")):
+        out = scratch / f"corner.func.{corner}.sdc"
+        status = main([str(cases_folder / "corner.func.sdc"), "--mode", "func", "--corner", corner,
+                       "--effective", str(cases_folder / "effective.sdc"),
+                       "--pins", str(cases_folder / "block.pins.csv"), "--out", str(out)])
+        stubs = "".join(f"proc {command} {{args}} {{ puts [list {command} {{*}}$args] }}\n"
+                        for command in ("create_clock", "set_input_delay", "set_output_delay"))
+        stubs += "".join(f"proc {command} {{args}} {{ list {command} {{*}}$args }}\n" for command in ("get_ports", "get_pins"))
+        try:
+            printed = subprocess.run(["tclsh"], input=f"{stubs}unset -nocomplain ::env(SIGNOFF_CORNER)\nsource {out}\n",
+                                     capture_output=True, text=True, timeout=60).stdout
+        except (OSError, subprocess.TimeoutExpired) as error:
+            printed = str(error)
+        good = status == 0 and f"-min {minimum} {{get_ports -filter {{direction == input}} ready}}" in printed
+        print(f"self-test {'pass' if good else 'FAIL'}: corner {corner} reads its own minimum")
         failed += not good
     return 1 if failed else 0
 
@@ -91,6 +117,22 @@ def main(argv=None):
     directions = None
     written = [f"# written by flow/handoff/standalone_sdc.py from {arguments.sdc} and the sign-off run's resolved",
                f"# constraints of mode {arguments.mode}; for corner {arguments.corner} only, whose reference register each port delay counts from"]
+
+    # sign-off sets these for each mode and corner before it reads the constraints, which may choose values by
+    # them, so each file sets its own
+    settings = {"SIGNOFF_CORNER": arguments.corner, "SIGNOFF_MODE": arguments.mode,
+                "SIGNOFF_ROLE": ROLES.get(arguments.corner)}
+    referenced = sorted(set(SIGNOFF_VARIABLE.findall("\n".join(lines))))
+    unknown = [name for name in referenced if settings.get(name) is None]
+    if unknown:
+        print(f"FAIL standalone_sdc: cannot run: {arguments.sdc} reads {', '.join(unknown)}, which is not set for "
+              f"corner {arguments.corner}")
+        return 1
+    if referenced:
+        written.append("# the values that sign-off sets for this mode and corner, which these constraints read")
+    for name in referenced:
+        written.append(f"set ::env({name}) {settings[name]}")
+        written.append(f"set ::{name} {settings[name]}")
     try:
         for number, line in enumerate(lines, 1):
             if line.strip() == "source /opt/signoff/sdc.tcl":
@@ -105,6 +147,9 @@ def main(argv=None):
                 found = BUDGET_CLOCK.match(line)
                 if found:
                     budget_clock = found.group(1)
+                elif not BUDGET_BODY.match(line):
+                    raise KeyError(f"{arguments.sdc}:{number}: port_budget does more than the writer expands: "
+                                   f"{line.strip()}")
                 if line.rstrip() == "}":
                     in_budget_proc = False
                 continue
@@ -116,7 +161,7 @@ def main(argv=None):
                     if not arguments.pins:
                         raise KeyError(f"{arguments.sdc}:{number}: port_budget needs --pins")
                     directions = read_directions(arguments.pins)
-                group, maximum, minimum = found.groups()
+                indent, group, maximum, minimum = found.groups()
                 patterns = group.strip("{}").split()
                 by_direction = {}
                 for pattern in patterns:
@@ -132,7 +177,7 @@ def main(argv=None):
                     ports = " ".join(pattern for pattern in patterns if pattern in by_direction[direction])
                     selection = f'[get_ports -filter "direction == {direction}" {{{ports}}}]'
                     for bound, value in (("max", maximum), ("min", minimum)):
-                        written.append(f"{command} {origin(clocks[budget_clock])} -{bound} {value} {selection}")
+                        written.append(f"{indent}{command} {origin(clocks[budget_clock])} -{bound} {value} {selection}")
                 unknown = set(by_direction) - {"input", "output"}
                 if unknown:
                     raise KeyError(f"{arguments.sdc}:{number}: ports of direction {', '.join(sorted(unknown))}")
@@ -146,12 +191,15 @@ def main(argv=None):
                 continue
             found = DELAY.match(line)
             if found:
-                command, name, bound, value, rest = found.groups()
+                indent, command, name, bound, value, rest = found.groups()
                 if name not in clocks:
                     raise KeyError(f"{arguments.sdc}:{number}: ${name} is set by no at_mean_arrival line")
-                written.append(f"{command} {origin(clocks[name])} -{bound} {value}{rest}")
+                written.append(f"{indent}{command} {origin(clocks[name])} -{bound} {value}{rest}")
                 continue
-            if "at_mean_arrival" in line or "mean_clock_arrival" in line:
+            # a call or a clock origin that is left as it stands would name what the file no longer defines
+            code = "" if line.lstrip().startswith("#") else line
+            if "at_mean_arrival" in code or "mean_clock_arrival" in code or re.search(r"\bport_budget\b", code) \
+                    or any(re.search(rf"\${{?{name}\b", code) for name in clocks):
                 raise KeyError(f"{arguments.sdc}:{number}: unresolved line: {line.strip()}")
             written.append(line)
     except KeyError as error:
