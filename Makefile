@@ -390,11 +390,21 @@ handoff: handoff-views
 	  done; done; \
 	done
 	@ls $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-timing
 
-# the standalone constraints' writer on a small block, a good case and two bad ones
+# every standalone SDC of the hand-off timed on the hand-off's own netlist, SPEF and partition views, against the
+# worst setup and hold slack of the ECO sign-off at the same mode and corner
+.PHONY: handoff-timing
+handoff-timing:
+	python3 flow/handoff/standalone_timing.py --handoff $(HANDOFF) --signoff $(BUILD)/signoff --platform $(KIT_OUT) \
+	  --threads $(THREADS) --out $(BUILD)/handoff_timing
+
+# the standalone constraints' writer on a small block, and their timing against sign-off's figures on another,
+# each with a good case and bad ones
 .PHONY: handoff-self-test
 handoff-self-test:
 	python3 flow/handoff/standalone_sdc.py --self-test
+	python3 flow/handoff/standalone_timing.py --self-test
 
 # the committed copies of the abstracts, timing views and pin orders
 views: handoff-views
