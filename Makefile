@@ -28,7 +28,8 @@ REPORTS := $(PARTITION)/flow/reports/asap7/mre_partition/base
   partition-scan partition-cts partition-grt partition-route partition-final partition-views partition-signoff \
   model bench clean signoff cluster-signoff hierarchy-checks eco-hierarchy-checks view-gap view-gap-eco view-gap-self-test \
   port-gap port-gap-self-test rc-correlation rc-correlation-self-test pictures x-check scan-sim scan-sim-partition \
-  scan-sim-cluster sim-checks-self-test docs ci-bench-cluster ci-bench-partition ci-early-partition ci-early-cluster \
+  scan-sim-cluster sim-checks-self-test x-check-handoff scan-sim-handoff scan-sim-handoff-partition \
+  scan-sim-handoff-cluster docs ci-bench-cluster ci-bench-partition ci-early-partition ci-early-cluster \
   ci-floorplan FORCE
 all: synth partition-place partition-abstract
 
@@ -423,7 +424,7 @@ bench: synth
 
 # own simulations: no unknown control output after reset, and a shift through every scan chain
 x-check: $(PARTITION)/synth.v $(CLUSTER)/synth.v $(PARTITION)/final.v
-	tools/sim_checks.sh xcheck rtl partition-synth cluster-synth partition-final
+	tools/sim_checks.sh xcheck rtl partition-synth cluster-synth partition-final cluster-final
 
 scan-sim: scan-sim-partition scan-sim-cluster
 
@@ -436,6 +437,22 @@ scan-sim-cluster: $(PARTITION)/final.v
 sim-checks-self-test:
 	tools/sim_checks.sh self-test
 
+# the same simulations on the ECO's netlists as make handoff writes them, without supply pins, with the cell models
+# of the updated kit; they have a folder of their own, since make signoff runs them beside the stock ones
+HANDOFF_SIM := SIM_CHECKS_DIR=$(BUILD)/sim_checks_handoff HANDOFF_DIR=$(HANDOFF) KIT_DIR=$(KIT_OUT)
+
+x-check-handoff:
+	$(HANDOFF_SIM) tools/sim_checks.sh xcheck partition-handoff cluster-handoff
+
+scan-sim-handoff:
+	$(call run_checks,scan-sim-handoff-partition scan-sim-handoff-cluster)
+
+scan-sim-handoff-partition:
+	$(HANDOFF_SIM) tools/sim_checks.sh scan partition-handoff
+
+scan-sim-handoff-cluster:
+	$(HANDOFF_SIM) tools/sim_checks.sh scan cluster-handoff
+
 # the project's own checks across the hierarchy, on sign-off's final netlists and parasitics
 # every check of a list runs, and the target fails after the last one if any failed
 define run_checks
@@ -444,7 +461,7 @@ define run_checks
 endef
 
 .PHONY: flat-timing clock-tree ir-split channels flat-timing-eco clock-tree-eco ir-split-eco channels-eco slvt-share-eco \
-  port-budgets
+  port-budgets slvt-share
 hierarchy-checks:
 	$(call run_checks,flat-timing clock-tree view-gap ir-split channels)
 
@@ -484,6 +501,11 @@ channels-eco:
 slvt-share-eco:
 	python3 checks/slvt_share.py $(ECO_OUT)/final.def
 	python3 checks/slvt_share.py $(CLUSTER)/eco/final.def
+
+# the share of the stock databases, which the ECO started from; both are taken before the target fails
+slvt-share:
+	@status=0; for design in $(PARTITION)/final.def $(CLUSTER)/final.def; do \
+	  echo "$$design"; python3 checks/slvt_share.py $$design || status=1; done; exit $$status
 
 port-budgets:
 	checks/flat_timing.sh --budgets --modes func $(ECO_RUNS) --out $(BUILD)/checks/port_budgets
@@ -538,10 +560,10 @@ flat-timing-self-test:
 # make signoff: the partition from its netlist to GDS and its timing views, which wait only for an extraction-only
 # run. Then two lanes side by side: the partition's whole sign-off, and the top's layout. Then two more: the top's
 # sign-off with the own checks of the stock design, and the kit-update ECO with its sign-off at the release bars, the
-# hand-off and the own checks after the ECO. Inside the ECO lane the partition's whole sign-off runs beside the top's
-# ECO and views, and the top's sign-off waits for both, since its levels check reads the partition's run. Each lane
-# calls only targets whose files no other lane writes at that time. A lane goes on past a failing step so that it
-# reports every miss, and make signoff fails if any step failed.
+# hand-off, the simulations of the hand-off's netlists and the own checks after the ECO. Inside the ECO lane the
+# partition's whole sign-off runs beside the top's ECO and views, and the top's sign-off waits for both, since its
+# levels check reads the partition's run. Each lane calls only targets whose files no other lane writes at that time.
+# A lane goes on past a failing step so that it reports every miss, and make signoff fails if any step failed.
 ECO_SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/make_signoff
 define signoff_lane
@@ -576,12 +598,13 @@ signoff-top:
 	$(call signoff_lane,top,cluster-gds)
 
 signoff-stock:
-	$(call signoff_lane,stock,cluster-signoff x-check scan-sim hierarchy-checks)
+	$(call signoff_lane,stock,cluster-signoff x-check scan-sim slvt-share hierarchy-checks)
 
 signoff-eco:
 	$(call signoff_lane,eco,partition-eco-views)
 	$(call side_by_side,signoff-eco-partition,signoff-eco-top)
-	$(call signoff_lane,eco-release,"cluster-eco-signoff ECO_SIGNOFF_FLAGS=--release" handoff eco-hierarchy-checks)
+	$(call signoff_lane,eco-release,"cluster-eco-signoff ECO_SIGNOFF_FLAGS=--release" handoff x-check-handoff \
+	  scan-sim-handoff eco-hierarchy-checks)
 
 signoff-eco-partition:
 	$(call signoff_lane,eco-partition,"partition-eco-signoff ECO_SIGNOFF_FLAGS=--release")
