@@ -124,6 +124,10 @@ The netlist without supply pins leaves out taps, decaps and fillers and is meant
 simulation and timing. The netlist with supply pins holds every cell and is meant for LVS
 and power analysis. No netlist or view holds any of the 108 cells that the updated kit bans
 (the weakest-drive SLVT cells, and the weakest XOR2, XNOR2 and ``HAxp5`` cells of every Vt).
+The netlists without supply pins are simulated with the updated kit's cell models after
+``make handoff`` (``make scan-sim-handoff`` and ``make x-check-handoff``). In run H1 both
+passed the scan shift through every chain. In the four-state check after reset the
+partition passed and the cluster failed on ``scan_out`` (see Scan).
 
 The SPEF files are the ECO sign-off's own extraction on the updated kit, in which M1 to M4
 carry 10% more capacitance than on the stock kit. The kit has one set of RC rules, so the
@@ -141,21 +145,52 @@ the reference to the mean register arrival replaced by the register clock pin th
 took for it at that corner (``-reference_pin``), so it can be read without the sign-off
 helper. Sign-off chooses that register again at each corner, which is why there is a file for
 each corner. A maximum delay then counts from the latest arrival at that pin and a minimum
-delay from the earliest, with the 5% derates, exactly as in sign-off. Read in OpenSTA with
-the databases and SPEF of run M3 (release candidate 0769699), the files of mode ``func`` gave
-sign-off's worst slack at both levels:
+delay from the earliest, with the 5% derates, exactly as in sign-off. Sign-off sets
+``SIGNOFF_CORNER``, ``SIGNOFF_MODE`` and ``SIGNOFF_ROLE`` before it reads the constraints of
+each mode and corner. Where the constraints read one of them, the file sets it to its own
+corner and mode ahead of the first constraint, so that a value chosen by corner is that
+corner's own. The writer fails on a line that still calls the sign-off helper or
+``port_budget``, and on any other ``SIGNOFF_`` variable.
 
-=================  ==================  ==================
-Level, corner      Standalone (ps)     Sign-off (ps)
-=================  ==================  ==================
-partition, SS      +6.86 / +35.77      +6.9 / +35.8
-partition, FF      +141.56 / +11.51    +141.6 / +11.5
-cluster, SS        +9.37 / +39.54      +9.4 / +39.5
-cluster, FF        +197.70 / +13.32    +197.7 / +13.3
-=================  ==================  ==================
+The files leave the clocks ideal. A reader of the routed netlist must propagate them
+(``set_propagated_clock [all_clocks]``), time on-chip variation and enable the recovery,
+removal and clock gating checks, as sign-off does.
 
-Setup and hold are given as setup / hold. Shift mode and TT were written but not timed, and
-the files of the release's base, which the same writer made in run M5, were not timed again.
+``make handoff`` ends by timing every file in OpenSTA (``make handoff-timing``), each in a
+session of its own with four threads. Each level is read as the hand-off ships it: its netlist
+without supply pins, its SPEF of the corner and the updated kit's Liberty of the corner. The
+cluster is read with the partition's timing model of the corner from ``build/handoff``, which
+is how sign-off times the top, and not flat. The worst setup and hold slack of each file must
+be within 0.5 ps of the ECO sign-off's figure of the same mode and corner (its
+``report.json``). A file that can't be timed, a constraint that matches nothing, a loaded net
+without parasitics or a missing figure fails the step. In run H1 on the databases of release
+1.0.1 every file met that, with slack in ps:
+
+=========  =====  ======  ==============================  ===========  ==============  ==========  =============  ==========
+Level      Mode   Corner  File                            Setup alone  Setup sign-off  Hold alone  Hold sign-off  Difference
+=========  =====  ======  ==============================  ===========  ==============  ==========  =============  ==========
+partition  func   SS      ``mre_partition.func.SS.sdc``   +3.667       +3.667          +44.564     +44.564        0.000
+partition  func   TT      ``mre_partition.func.TT.sdc``   +92.744      +92.744         +23.717     +23.717        0.000
+partition  func   FF      ``mre_partition.func.FF.sdc``   +113.211     +113.211        +11.813     +11.813        0.000
+partition  shift  SS      ``mre_partition.shift.SS.sdc``  +4816.854    +4816.854       +44.564     +44.564        0.000
+partition  shift  TT      ``mre_partition.shift.TT.sdc``  +4870.170    +4870.170       +23.717     +23.717        0.000
+partition  shift  FF      ``mre_partition.shift.FF.sdc``  +4896.367    +4896.367       +11.813     +11.813        0.000
+cluster    func   SS      ``mre_cluster.func.SS.sdc``     +33.943      +33.943         +40.783     +40.784        0.001
+cluster    func   TT      ``mre_cluster.func.TT.sdc``     +156.860     +156.860        +21.435     +21.435        0.000
+cluster    func   FF      ``mre_cluster.func.FF.sdc``     +216.590     +216.590        +13.435     +13.435        0.000
+cluster    shift  SS      ``mre_cluster.shift.SS.sdc``    +678.146     +678.146        +40.783     +40.784        0.001
+cluster    shift  TT      ``mre_cluster.shift.TT.sdc``    +787.294     +787.294        +21.435     +21.435        0.000
+cluster    shift  FF      ``mre_cluster.shift.FF.sdc``    +845.409     +845.409        +13.435     +13.435        0.000
+=========  =====  ======  ==============================  ===========  ==============  ==========  =============  ==========
+
+The kit's clock gates (``ICGx*``) make their CLK to GCLK fall arc conditional on
+``(ENA) + (!ENA * SE)``. With ``scan_en`` held at 1, OpenSTA then propagates only the falling
+clock edge through each gate, so in shift mode every flop behind a clock gate is unclocked and
+its checks drop out. Sign-off's timer reads the gates without that condition, and the check
+reads copies of the kit's Liberty that leave it out. With the kit's Liberty as it is, the files
+of mode ``shift`` read up to 14.9 ps more setup slack (partition, SS) and 6.2 ps more hold
+slack (cluster, TT) than sign-off, while those of mode ``func`` were unchanged (H1). Shift mode
+timed in OpenSTA must therefore read the clock gates without that condition.
 
 Until release 1.0.1 the files carried the published mean latency in place of the pin. That
 left out the derate and the register's own distance from the mean, and read the partition's
@@ -335,6 +370,16 @@ so the neighbours see no transfer during test. A capture cycle (``scan_en`` low 
 ``scan_mode`` high) is covered by neither mode's constraints and is not timed. After test,
 both domains are reset as at power-up, and in functional mode ``scan_en`` and ``scan_mode``
 are held at 0.
+
+In functional mode each partition holds its ``scan_out`` pins low with an AND gate on
+``scan_en``, but the cluster drives ``scan_out[k]`` from the last flop of top segment k through
+a port buffer only. Six of the eight segments end on flops without reset
+(``u_dispatch.packet_desc[25]`` for ``scan_out[0]``, crossbar flit stages for ``scan_out[1]``
+and ``scan_out[4]`` to ``scan_out[7]``), so the four-state check after reset finds
+``scan_out`` unknown in all 780 core cycles, on the stock top (T11) and after the ECO (E6, run
+H1). The chip must ignore ``scan_out`` outside shift. ``scan_fab_out`` and the other
+outputs that the check watches (``desc_ready``, ``rel_valid``, ``ahb_hreadyout`` and
+``ahb_hresp``) are known after reset.
 
 Resets
 ------

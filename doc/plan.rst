@@ -1028,6 +1028,9 @@ Short scripts of the project cover the rest: a scan shift simulation through eve
 four-state simulation in which no control output is unknown after reset, the flat
 clock-arrival and timing script across the hierarchy (DR-9), the top-level global route
 with abstract partitions (DR-8), and the floorplan and scan targets of the placed design.
+Both simulations run on the final netlists of the stock kit and again on the netlists that
+the hand-off ships after the ECO, with the updated kit's cell models, and the hand-off's
+standalone constraints are timed against sign-off's worst slack at every mode and corner.
 
 Kit update
 ----------

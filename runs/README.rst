@@ -410,3 +410,13 @@ A record of each run follows the table in its own file.
      - not a layout run
      - not a layout run
      - ``c4_rc_correlation.rst``
+   * - H1
+     - both levels, the hand-off and stock databases of release 1.0.1
+     - own checks: simulations of the hand-off netlists, standalone constraints against sign-off, stock SLVT share
+     - not a layout run
+     - not a layout run
+     - 12 of 12 standalone files within 0.001 ps of sign-off; the top's four-state check fails on ``scan_out``
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - ``h1_handoff_checks.rst``
