@@ -10,12 +10,15 @@ import sys
 ARRIVAL = re.compile(r"^set (\w+) \[at_mean_arrival (\w+)\]\s*$")
 VALUE = r"(-?\d+(?:\.\d+)?|\$\{?\w+\}?)"
 DELAY = re.compile(r"^(\s*)(set_(?:input|output)_delay) \{\*\}\$(\w+) -(max|min) " + VALUE + r"(.*)$")
-BUDGET_PROC = re.compile(r"^proc port_budget \{ports max min\} \{\s*$")
+BUDGET_PROC = re.compile(r"^proc port_budget \{ports max min(?:ima)?\} \{\s*$")
 BUDGET_CLOCK = re.compile(r"^\s*set_(?:input|output)_delay \{\*\}\$(\w+) -(?:max|min) \$(?:max|min) \$port\s*$")
-BUDGET_BODY = re.compile(r"^\s*(upvar \w+ \w+|foreach port \[get_ports \$ports\] \{|"
-                         r"if \{\[get_property \$port direction\] eq \"input\"\} \{|\} else \{|\}|#.*|)\s*$")
+BUDGET_BODY = re.compile(r"^\s*(upvar \w+ \w+(?: \w+ \w+)*|foreach port \[get_ports \$ports\] \{|"
+                         r"if \{\[get_property \$port direction\] eq \"input\"\} \{|\} else \{|\}|#.*|"
+                         r"if \{\[llength \$minima\] == 1\} \{|set min \$minima|set min \[dict get \$minima \$corner\]|)\s*$")
 REFERENCE = re.compile(r"-clock \[get_clocks \{(\w+)\}\].*?-reference_pin \[get_pins \{([^}]*)\}\]")
-BUDGET = re.compile(r"^(\s*)port_budget (\{[^}]*\}|\S+) " + VALUE + " " + VALUE + r"\s*$")
+# a minimum is one value, or one for each corner ({SS -60 TT -50 FF -45})
+MINIMA = r"(\{(?:\s*[A-Z]{2}\s+-?\d+(?:\.\d+)?)+\s*\})"
+BUDGET = re.compile(r"^(\s*)port_budget (\{[^}]*\}|\S+) " + VALUE + " (?:" + VALUE + "|" + MINIMA + r")\s*$")
 SIGNOFF_VARIABLE = re.compile(r"\bSIGNOFF_\w+")
 ROLES = {"SS": "slow", "TT": "typical", "FF": "fast"}
 
@@ -55,10 +58,13 @@ def self_test():
         print(f"self-test {'pass' if good else 'FAIL'}: {name}")
         failed += not good
 
-    # each corner's file, read by Tcl with the timer's commands only printing, must give that corner's minimum
-    for corner, minimum in (("SS", "-40"), ("TT", "-45"), ("FF", "-30")):
-        out = scratch / f"corner.func.{corner}.sdc"
-        status = main([str(cases_folder / "corner.func.sdc"), "--mode", "func", "--corner", corner,
+    # each corner's file, read by Tcl with the timer's commands only printing, must give that corner's minimum,
+    # from a minimum set by a variable and from one given for each corner in the call
+    for case, corner, minimum in (("corner", "SS", "-40"), ("corner", "TT", "-45"), ("corner", "FF", "-30"),
+                                  ("corner_minima", "SS", "-60"), ("corner_minima", "TT", "-50"),
+                                  ("corner_minima", "FF", "-45")):
+        out = scratch / f"{case}.func.{corner}.sdc"
+        status = main([str(cases_folder / f"{case}.func.sdc"), "--mode", "func", "--corner", corner,
                        "--effective", str(cases_folder / "effective.sdc"),
                        "--pins", str(cases_folder / "block.pins.csv"), "--out", str(out)])
         stubs = "".join(f"proc {command} {{args}} {{ puts [list {command} {{*}}$args] }}\n"
@@ -70,7 +76,7 @@ def self_test():
         except (OSError, subprocess.TimeoutExpired) as error:
             printed = str(error)
         good = status == 0 and f"-min {minimum} {{get_ports -filter {{direction == input}} ready}}" in printed
-        print(f"self-test {'pass' if good else 'FAIL'}: corner {corner} reads its own minimum")
+        print(f"self-test {'pass' if good else 'FAIL'}: {case} {corner} reads its own minimum")
         failed += not good
     return 1 if failed else 0
 
@@ -161,7 +167,12 @@ def main(argv=None):
                     if not arguments.pins:
                         raise KeyError(f"{arguments.sdc}:{number}: port_budget needs --pins")
                     directions = read_directions(arguments.pins)
-                indent, group, maximum, minimum = found.groups()
+                indent, group, maximum, minimum, minima = found.groups()
+                if minima:
+                    by_corner = dict(zip(*[iter(minima.strip("{}").split())] * 2))
+                    if arguments.corner not in by_corner:
+                        raise KeyError(f"{arguments.sdc}:{number}: port_budget gives no minimum for {arguments.corner}")
+                    minimum = by_corner[arguments.corner]
                 patterns = group.strip("{}").split()
                 by_direction = {}
                 for pattern in patterns:
