@@ -125,9 +125,9 @@ simulation and timing. The netlist with supply pins holds every cell and is mean
 and power analysis. No netlist or view holds any of the 108 cells that the updated kit bans
 (the weakest-drive SLVT cells, and the weakest XOR2, XNOR2 and ``HAxp5`` cells of every Vt).
 The netlists without supply pins are simulated with the updated kit's cell models after
-``make handoff`` (``make scan-sim-handoff`` and ``make x-check-handoff``). In run H1 both
-passed the scan shift through every chain. In the four-state check after reset the
-partition passed and the cluster failed on ``scan_out`` (see Scan).
+``make handoff`` (``make scan-sim-handoff`` and ``make x-check-handoff``). Both pass the scan shift through every chain and the four-state check after reset
+(run M6). In run H1, on the databases of release 1.0.1, the cluster's netlist failed the
+four-state check on ``scan_out`` (see Scan).
 
 The SPEF files are the ECO sign-off's own extraction on the updated kit, in which M1 to M4
 carry 10% more capacitance than on the stock kit. The kit has one set of RC rules, so the
@@ -371,15 +371,12 @@ so the neighbours see no transfer during test. A capture cycle (``scan_en`` low 
 both domains are reset as at power-up, and in functional mode ``scan_en`` and ``scan_mode``
 are held at 0.
 
-In functional mode each partition holds its ``scan_out`` pins low with an AND gate on
-``scan_en``, but the cluster drives ``scan_out[k]`` from the last flop of top segment k through
-a port buffer only. Six of the eight segments end on flops without reset
-(``u_dispatch.packet_desc[25]`` for ``scan_out[0]``, crossbar flit stages for ``scan_out[1]``
-and ``scan_out[4]`` to ``scan_out[7]``), so the four-state check after reset finds
-``scan_out`` unknown in all 780 core cycles, on the stock top (T11) and after the ECO (E6, run
-H1). The chip must ignore ``scan_out`` outside shift. ``scan_fab_out`` and the other
-outputs that the check watches (``desc_ready``, ``rel_valid``, ``ahb_hreadyout`` and
-``ahb_hresp``) are known after reset.
+In functional mode every scan output of both levels is held low by an AND gate on
+``scan_en`` in front of its port buffer, because a chain's last flop can hold data without
+reset. The top's stitch had no such gate until release 1.0.2, and its ``scan_out`` was unknown
+after reset on the six chains whose top segment ends on a flop without reset (run H1). With
+the gate the four-state check after reset passes on the top's final netlist (T12) and on the
+hand-off's netlists (run M6).
 
 Resets
 ------

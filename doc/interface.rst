@@ -741,7 +741,9 @@ Each partition has four core chains, from ``scan_in[i]`` to ``scan_out[i]``. Top
 runs from ``scan_in[k]`` through partition k's chains 0 to 3 in turn and then a top
 segment to ``scan_out[k]``, so every partition input is wired as in the RTL. The fabric domain has its own chain from ``scan_fab_in`` to
 ``scan_fab_out``. The chains are stitched in layout, so in the RTL every ``scan_out`` of
-a partition and ``scan_fab_out`` are tied to 0. Scan shift is checked on the netlists.
+a partition and ``scan_fab_out`` are tied to 0. In the laid-out netlists of both levels every
+``scan_out`` and ``scan_fab_out`` is low while ``scan_en`` is low. Scan shift is checked on
+the netlists.
 
 Partition ports
 ---------------
