@@ -4,8 +4,9 @@ import fnmatch
 import re
 import sys
 
-CLASSES = ("descriptor=desc_* release=rel_* ahb=ahb_* scan=scan_in*,scan_out*,scan_fab_* reset=core_rst_n,fab_rst_n "
-           "skip=core_clk,fab_clk,scan_en,scan_mode")
+# the scan outputs are held low by scan_en outside shift, so in the functional mode they must have no timed path
+CLASSES = ("descriptor=desc_* release=rel_* ahb=ahb_* scan=scan_in*,scan_fab_in held=scan_out*,scan_fab_out "
+           "reset=core_rst_n,fab_rst_n skip=core_clk,fab_clk,scan_en,scan_mode")
 INSTANCE = "u_cluster"
 UNTIMED = 1e29
 
@@ -202,6 +203,7 @@ def compare(arguments):
         name, _, patterns = entry.partition("=")
         classes.append((name, patterns.split(",")))
     rows, failures, missing, notes = [], [], [], []
+    held, held_timed, held_in_view = set(), [], set()
     for corner in arguments.corners.split():
         flat = read_slacks(f"{arguments.out}/{corner}.flat.tsv")
         view = read_slacks(f"{arguments.out}/{corner}.view.tsv")
@@ -214,6 +216,15 @@ def compare(arguments):
             if name is None:
                 raise CannotRun(f"port {port} is in no class")
             if name == "skip":
+                continue
+            if name == "held":
+                timed = [kind for kind, column in (("setup", 1), ("hold", 2)) if flat[port][column] < UNTIMED]
+                if timed:
+                    held_timed.append(f"{port} {timed[0]} at {corner}")
+                else:
+                    held.add(port)
+                if any(view[port][column] < UNTIMED for column in (1, 2)):
+                    held_in_view.add(port)
                 continue
             side = {"input": "in", "output": "out"}.get(direction)
             if side is None:
@@ -272,12 +283,19 @@ def compare(arguments):
           f"flat at the worst port, max |d| the largest difference over the {arguments.count} worst ports)")
     for note in notes:
         print(f"note: {note}")
+    if held:
+        print(f"held outputs: {len(held)} ports with no timed path in flat timing, first {sorted(held)[0]}")
+    if held_in_view:
+        # a timing model's clock-to-output arc does not see the constant on the gate's other input
+        print(f"note: {len(held_in_view)} held outputs keep a timed path in the view, first {sorted(held_in_view)[0]}")
     print()
+    if held_timed:
+        print(f"FAIL port_gap: held outputs with a timed path: {', '.join(held_timed)}")
     if failures:
         print(f"FAIL port_gap: difference over {arguments.limit:g} ps: {', '.join(failures)}")
     if missing:
         print(f"FAIL port_gap: timed flat and not in the view: {', '.join(missing)}")
-    if failures or missing:
+    if failures or missing or held_timed:
         if arguments.report_only:
             print("(report only, exit 0)")
             return 0

@@ -139,6 +139,8 @@ EOF
     expect 1 "FAIL port_gap: cannot run: " $good --views $cases/missing
     expect 1 "unparsed line" --top $scratch/unparsed --partition $flat/good/$partition_module --views $scratch/views/clean
     expect 1 "is in no class" $good --views $scratch/views/clean --classes "data=din skip=core_clk"
+    expect 1 "FAIL port_gap: held outputs with a timed path: dout" $good --views $scratch/views/clean --limit 8 \
+        --classes "data=din held=dout skip=core_clk"
     expect 1 "class data in has no hold path" --top $scratch/unconstrained --partition $flat/good/$partition_module \
         --views $scratch/views/clean
     expect 1 "loaded nets carry no parasitics" --top $scratch/good --partition $flat/unannotated/$partition_module \
