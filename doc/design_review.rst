@@ -302,6 +302,38 @@ databases, found four more cases.
        stay 8.7 ps short, since one minimum serves every corner (``port_budgets`` in
        ``signoff/pending``, runs N1 and N2).
      - ``make port-budgets``, ``budget_view.py --self-test`` in CI, runs P7 to E6, N1, N2
+   * - DR-29
+     - One hold minimum served every corner. At SS the top gave the release ready inputs
+       -50.3 ps (T11) against the partition's -40 ps, and -42.4 ps at TT, so the partition's
+       own sign-off at those corners counted hold delay that the assembled cluster does not
+       have (run N4).
+     - medium
+     - Each corner that sign-off times has its own minimum by the plan's rule over that
+       corner's figures: -60, -50 and -45 ps for ``rel_ready`` at SS, TT and FF. The router's
+       hold repair times each corner under its own constraints, and the budget check judges
+       each corner's minimum against that corner's figure.
+     - ``make port-budgets`` at SS, TT and FF, ``checks/flat_timing.sh --self-test``, runs N4,
+       P8 to E8 and M6
+   * - DR-30
+     - The hand-off's netlists and standalone constraints were not checked as handed off. The
+       four-state check had not run on the top's final netlist, where ``scan_out`` is unknown
+       after reset because the top's stitch had no gate on ``scan_en``, and the standalone
+       files of mode ``shift`` read up to 14.9 ps optimistic in OpenSTA (run H1).
+     - medium
+     - Every scan output of the top passes an AND gate on ``scan_en``. ``make signoff`` runs
+       the four-state check and the scan shift on the hand-off's netlists after the ECO, and
+       ``make handoff`` times every standalone file against sign-off's figure of its mode and
+       corner and fails beyond 0.5 ps. The clock gates are read as sign-off reads them, without
+       the kit's conditional fall arc, which drops every flop behind a gate in shift mode.
+     - ``make x-check-handoff``, ``make scan-sim-handoff``, ``make handoff-timing``,
+       ``make handoff-self-test``, runs H1, T12 and M6
+   * - DR-31
+     - The test command took 27.2 minutes from a clean clone, where the requirements aim at
+       20, because its twelve steps ran one after another.
+     - low
+     - The steps run side by side within 15 cores, each at a pinned thread count, and a step
+       waits only for the steps whose outputs it reads.
+     - ``bash .ci/run``, measured alone from a clean clone
 
 DR-1
 ----

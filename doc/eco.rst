@@ -2,7 +2,7 @@ Kit-update ECO
 ==============
 
 The kit update was closed by an ECO on the routed databases of the stock sign-off: the
-partition of run P7 and the top of run T11. The ECO (runs E5 and E6) swapped every banned cell
+partition of run P8 and the top of run T12 (release 1.0.2). The ECO (runs E7 and E8) swapped every banned cell
 one for one, repaired setup and hold on the raised capacitance, and routed again only the nets
 of the cells that changed. It moved no macro, partition pin or port, and changed no RTL.
 
@@ -29,13 +29,13 @@ Banned cells found
      - Banned instances before the ECO
      - Banned types
      - After the ECO
-   * - ``mre_partition`` (P7)
-     - 122
-     - 14
+   * - ``mre_partition`` (P8)
+     - 106
+     - 17
      - 0
-   * - ``mre_cluster`` (T11)
-     - 486
-     - 18
+   * - ``mre_cluster`` (T12)
+     - 494
+     - 15
      - 0
 
 Swaps by cell type
@@ -55,108 +55,104 @@ neither design.
      - Top
    * - ``BUFx2_ASAP7_75t_SL``
      - ``BUFx2_ASAP7_75t_L``
-     - 18
-     - 325
-   * - ``SDFHx1_ASAP7_75t_SL``
-     - ``SDFHx1_ASAP7_75t_L``
-     - 53
-     - 20
-   * - ``XOR2xp5_ASAP7_75t_R``
-     - ``XOR2x1_ASAP7_75t_R``
-     - 
-     - 39
-   * - ``XNOR2xp5_ASAP7_75t_R``
-     - ``XNOR2x1_ASAP7_75t_R``
-     - 
-     - 31
+     - 6
+     - 328
    * - ``OR3x1_ASAP7_75t_SL``
      - ``OR3x1_ASAP7_75t_L``
-     - 2
-     - 26
-   * - ``AO32x1_ASAP7_75t_SL``
-     - ``AO32x1_ASAP7_75t_L``
+     - 4
+     - 38
+   * - ``XOR2xp5_ASAP7_75t_R``
+     - ``XOR2x1_ASAP7_75t_R``
+     -
+     - 38
+   * - ``SDFHx1_ASAP7_75t_SL``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 11
      - 21
-     - 
+   * - ``XNOR2xp5_ASAP7_75t_R``
+     - ``XNOR2x1_ASAP7_75t_R``
+     -
+     - 31
    * - ``AND2x2_ASAP7_75t_SL``
      - ``AND2x2_ASAP7_75t_L``
-     - 4
      - 8
-   * - ``FAx1_ASAP7_75t_SL``
-     - ``FAx1_ASAP7_75t_L``
-     - 8
-     - 
-   * - ``BUFx4f_ASAP7_75t_SL``
-     - ``BUFx4f_ASAP7_75t_L``
-     - 
-     - 8
-   * - ``NOR2xp33_ASAP7_75t_SL``
-     - ``NOR2xp33_ASAP7_75t_L``
-     - 
-     - 7
-   * - ``AND3x1_ASAP7_75t_SL``
-     - ``AND3x1_ASAP7_75t_L``
+     - 11
+   * - ``AO32x1_ASAP7_75t_SL``
+     - ``AO32x1_ASAP7_75t_L``
+     - 18
      - 1
-     - 5
-   * - ``OR5x1_ASAP7_75t_SL``
-     - ``OR5x1_ASAP7_75t_L``
-     - 1
-     - 4
-   * - ``OA211x2_ASAP7_75t_SL``
-     - ``OA211x2_ASAP7_75t_L``
-     - 
-     - 4
-   * - ``OA21x2_ASAP7_75t_SL``
-     - ``OA21x2_ASAP7_75t_L``
-     - 4
-     - 
    * - ``OR2x2_ASAP7_75t_SL``
      - ``OR2x2_ASAP7_75t_L``
-     - 2
-     - 1
+     - 14
+     -
+   * - ``FAx1_ASAP7_75t_SL``
+     - ``FAx1_ASAP7_75t_L``
+     - 12
+     -
+   * - ``AO332x1_ASAP7_75t_SL``
+     - ``AO332x1_ASAP7_75t_L``
+     - 10
+     -
    * - ``OA332x1_ASAP7_75t_SL``
      - ``OA332x1_ASAP7_75t_L``
-     - 3
-     - 
-   * - ``OR4x1_ASAP7_75t_SL``
-     - ``OR4x1_ASAP7_75t_L``
+     - 6
+     - 1
+   * - ``AND3x1_ASAP7_75t_SL``
+     - ``AND3x1_ASAP7_75t_L``
      - 2
-     - 
-   * - ``AO21x1_ASAP7_75t_SL``
-     - ``AO21x1_ASAP7_75t_L``
-     - 2
-     - 
-   * - ``XOR2xp5_ASAP7_75t_L``
-     - ``XOR2x1_ASAP7_75t_L``
-     - 
-     - 2
+     - 4
    * - ``HB1xp67_ASAP7_75t_SL``
      - ``HB1xp67_ASAP7_75t_L``
-     - 
-     - 2
-   * - ``AO221x1_ASAP7_75t_SL``
-     - ``AO221x1_ASAP7_75t_L``
-     - 
-     - 1
-   * - ``AND4x1_ASAP7_75t_SL``
-     - ``AND4x1_ASAP7_75t_L``
-     - 
-     - 1
-   * - ``NAND2xp33_ASAP7_75t_SL``
-     - ``NAND2xp33_ASAP7_75t_L``
-     - 
+     -
+     - 6
+   * - ``NOR2xp33_ASAP7_75t_SL``
+     - ``NOR2xp33_ASAP7_75t_L``
+     -
+     - 6
+   * - ``OA21x2_ASAP7_75t_SL``
+     - ``OA21x2_ASAP7_75t_L``
+     - 6
+     -
+   * - ``OA211x2_ASAP7_75t_SL``
+     - ``OA211x2_ASAP7_75t_L``
+     -
+     - 5
+   * - ``AO21x1_ASAP7_75t_SL``
+     - ``AO21x1_ASAP7_75t_L``
+     - 3
      - 1
    * - ``AND5x1_ASAP7_75t_SL``
      - ``AND5x1_ASAP7_75t_L``
-     - 
+     -
+     - 2
+   * - ``OR4x1_ASAP7_75t_SL``
+     - ``OR4x1_ASAP7_75t_L``
+     - 2
+     -
+   * - ``AND4x1_ASAP7_75t_SL``
+     - ``AND4x1_ASAP7_75t_L``
      - 1
-   * - ``AO332x1_ASAP7_75t_SL``
-     - ``AO332x1_ASAP7_75t_L``
+     -
+   * - ``AO331x1_ASAP7_75t_SL``
+     - ``AO331x1_ASAP7_75t_L``
      - 1
-     - 
+     -
+   * - ``BUFx4f_ASAP7_75t_SL``
+     - ``BUFx4f_ASAP7_75t_L``
+     -
+     - 1
+   * - ``OA22x2_ASAP7_75t_SL``
+     - ``OA22x2_ASAP7_75t_L``
+     - 1
+     -
+   * - ``OR5x1_ASAP7_75t_SL``
+     - ``OR5x1_ASAP7_75t_L``
+     - 1
+     -
    * - total
      -
-     - 122
-     - 486
+     - 106
+     - 494
 
 Other changes
 -------------
@@ -174,40 +170,41 @@ states under Kit update. ``checks/eco_check.py`` counts them against the stock d
      - Moved
      - Changed
      - Share
-   * - ``mre_partition`` (E5)
-     - 25
+   * - ``mre_partition`` (E7)
+     - 10
      - 0
      - 0
      - 0
-     - 25
-     - 0.17% of 14,998
-   * - ``mre_cluster`` (E6)
-     - 4
+     - 10
+     - 0.07% of 14,876
+   * - ``mre_cluster`` (E8)
+     - 7
      - 0
      - 0
-     - 68
-     - 72
-     - 0.40% of 17,962
+     - 54
+     - 61
+     - 0.33% of 18,461
 
 The ECO times the routed nets on an extraction of the start database on the updated rules,
 taken before the swaps, and only the nets that a repair changes fall back to the estimate of a
 global route. The port budgets are resolved again on those parasitics. Setup and then hold are
 repaired, with margins of 0 ps in the partition and of 20 ps (setup) and 5 ps (hold) at the top.
 
-In the partition the ECO's own timing read -2.4 ps of setup after the swaps, at the window's
-``u_window.buffered[3][2]`` behind ``rel_ready``, and +10.9 ps of hold. Setup repair found no
-change that helped and changed no cell; sign-off gives that path +3.7 ps. Hold repair added
-25 hold buffers. At the top the ECO's own timing read +26.5 ps of setup and +13.3 ps of hold
-after the swaps, so setup repair had nothing under its margin, and hold repair added 4 hold
-buffers. The moves are 68 of the 72 ``XOR2`` and ``XNOR2`` cells that became two sites wider
-and were legalized beside their old place. The other 4 kept it, and no neighbour moved.
+In the partition the ECO's own timing read +5.7 ps of setup and +7.4 ps of hold after the
+swaps, so setup repair had nothing under its margin of 0 ps, and hold repair added 10 hold
+buffers, which left +7.4 ps at ``u_window.buffered[1][2]`` behind ``rel1_ready``. At the top
+the ECO's own timing read +2.6 ps of setup and +13.2 ps of hold after the swaps. Setup repair
+found 24 endpoints under its 20 ps margin, the worst on ``rel1_ready`` into ``u_part3``, and
+no change that helped, so it changed no cell; sign-off gives the worst of them +20.9 ps. Hold repair added 7
+hold buffers. The moves are 54 of the 69 ``XOR2`` and ``XNOR2`` cells that became two sites
+wider and were legalized beside their old place. The other 15 kept it, and no neighbour moved.
 
 Timing before and after
 -----------------------
 
 Worst slack in ps from the sign-off runs, with the partitions as timing views at the top. The
-stock figures are those of runs P7 and T11 on the stock kit, the others those of E5 and E6 on
-the updated kit (all four given again by run M5).
+stock figures are those of runs P8 and T12 on the stock kit, the others those of E7 and E8 on
+the updated kit (all four given again by run M6).
 
 .. list-table::
    :header-rows: 1
@@ -218,58 +215,57 @@ the updated kit (all four given again by run M5).
      - Hold, stock
      - Hold, ECO
    * - partition func SS
-     - +33.7
-     - +3.7
-     - +38.9
-     - +44.6
+     - +30.8
+     - +12.1
+     - +30.6
+     - +39.1
    * - partition func FF
-     - +118.5
-     - +113.2
-     - +9.7
-     - +11.8
+     - +119.9
+     - +115.2
+     - +2.2
+     - +5.1
    * - partition shift SS
-     - +4,816.9
-     - +4,816.9
-     - +38.9
-     - +44.6
+     - +4,795.4
+     - +4,795.3
+     - +42.9
+     - +42.2
    * - partition shift FF
-     - +4,896.4
-     - +4,896.4
-     - +11.6
-     - +11.8
+     - +4,882.3
+     - +4,882.2
+     - +10.9
+     - +13.2
    * - top func SS
-     - +64.9
-     - +33.9
-     - +39.1
-     - +40.8
+     - +40.7
+     - +20.9
+     - +35.3
+     - +37.7
    * - top func FF
-     - +226.7
-     - +216.6
-     - +12.6
-     - +13.4
+     - +213.6
+     - +203.0
+     - +12.0
+     - +12.9
    * - top shift SS
-     - +692.7
-     - +678.1
-     - +39.1
-     - +40.8
+     - +704.5
+     - +690.1
+     - +35.3
+     - +37.7
    * - top shift FF
-     - +850.7
-     - +845.4
-     - +12.6
-     - +13.4
+     - +854.6
+     - +849.0
+     - +12.0
+     - +12.9
 
-The raised capacitance lowers the worst setup slack by 30.0 ps in the partition, where it
-moves from the descriptor inputs (``deal_desc[19]``) to the release-ready inputs into the
-window, and by 31.0 ps at the top, on the ``rel_ready`` inputs into the partitions
-(``rel_ready[1]``), which leaves 33.9 ps at SS. In release 1.0 the same inputs kept +3.3 ps
-after the ECO (E2), with 66 ps on the top's side of ``rel_ready``; in release candidate
-0769699 they kept +9.4 ps (E4). The top's side now carries no hold buffers, because the
-partition's budget of -40 ps puts the hold delay behind its pins, and the top was laid out
+The raised capacitance lowers the worst setup slack by 18.7 ps in the partition, on the
+release-ready inputs into the window, and by 19.8 ps at the top, on the ``rel_ready`` inputs
+into the partitions (``rel_ready[7]``), which leaves 20.9 ps at SS. Release 1.0.1 kept
++33.9 ps there (E6), release 1.0 +3.3 ps (E2). The hold minima for each corner of release
+1.0.2 put hold delay on the partition's path from these inputs, which is why the top's stock
+figure fell from +64.9 ps (T11) to +40.7 ps (T12). The top's side carries no hold buffers,
+because the partition's minima put the hold delay behind its pins, and the top was laid out
 against the partition's budgets (the design plan, Port budgets). Flat timing of the ECO design
-with ``checks/flat_timing.sh`` on the updated kit's Liberty gives the same +33.9 ps of setup
-on ``rel_ready`` at SS and +20.5 ps of hold on ``rel_ready`` at FF, against +3.8 ps and
-+14.6 ps in E2. Over the whole flat netlist the worst slack is +33.1 ps of setup at SS and
-+11.8 ps of hold at FF (M5).
+with ``checks/flat_timing.sh`` on the updated kit's Liberty gives +20.6 ps of setup on
+``rel_ready`` at SS and +25.7 ps of hold on ``rel_ready`` at FF. Over the whole flat netlist
+the worst slack is +20.6 ps of setup at SS and +12.9 ps of hold at FF (M6).
 
 Frozen figures
 --------------
@@ -287,15 +283,15 @@ with the one-for-one swaps applied, because the updated kit has no view of a ban
      - Resized
      - Moved
      - Nets routed again
-   * - ``mre_partition`` (E5)
-     - 25
+   * - ``mre_partition`` (E7)
+     - 10
      - 0
      - 0
      - 0
-     - 50
-   * - ``mre_cluster`` (E6)
-     - 4
+     - 20
+   * - ``mre_cluster`` (E8)
+     - 7
      - 0
      - 0
-     - 68
-     - 191
+     - 54
+     - 190

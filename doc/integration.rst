@@ -10,18 +10,18 @@ and the chip instantiates only the top level. Ports and behaviour are specified 
 Andkhoy-MRE interface, and the floorplan, clocking and power budgets are derived in the
 Andkhoy-MRE design plan.
 
-The delivered design is the one after the kit-update ECO on the updated kit, from run E5 for
-the partition and run E6 for the top. Every figure below names the run that produced it. A
-figure that names P7 or T11 comes from the sign-off on the stock kit, which the ECO started
-from. Run M5 rebuilt all four from a clean clone of the release commit, byte for byte, and
-ran the own checks whose figures are named after it. Figures that name E3 or E4 come from
+The delivered design is the one after the kit-update ECO on the updated kit, from run E7 for
+the partition and run E8 for the top (release 1.0.2). Every figure below names the run that
+produced it. A figure that names P8 or T12 comes from the sign-off on the stock kit, which the
+ECO started from. Run M6 rebuilt all four from a clean clone of the release commit and ran the
+own checks whose figures are named after it. Figures that name E3 or E4 come from
 release candidate 0769699 and were not measured again; they describe ports, pins, bumps and
 structures that the new base left as they were. The ECO moved no macro, partition pin or port, so the outline and the pin order are
 those of the stock layout. What the ECO changed is summarized in Kit-update ECO.
 
-Every level gives SIGNOFF PASS. On the stock kit P7 passes 28 checks and T11 passes 29. On the
-updated kit E5 and E6 pass 29 and 31 checks, and in M5 both passed again as releases, against
-the figures recorded for them (29 and 31 checks). The README gives the verdict of the latest whole run.
+Every level gives SIGNOFF PASS. On the stock kit P8 passes 28 checks and T12 passes 29. On the
+updated kit E7 and E8 pass 29 and 31 checks, and in M6 both passed again as releases, against
+the figures recorded for them. The README gives the verdict of the latest whole run.
 
 Hand-off files
 --------------
@@ -67,22 +67,23 @@ partition's at every partition pin (``make view-gap-eco``) and the cluster's at 
 (``make port-gap``). For the cluster's model, each reference register's clock arrival in flat
 timing is added to the port delays, since the model has no register to count from. The table
 gives the largest difference in ps over the ten worst ports of each class, from the cluster's
-models as delivered, after the ECO (E6, checked in run M5). The row of ``core_rst_n`` compares
-the arrival at the outputs that it gates.
+models as delivered, after the ECO (E8, checked in run M6). The row of ``core_rst_n`` compares
+the arrival at the outputs that it gates. The scan outputs are held low by ``scan_en`` in the
+functional mode and have no timed path in flat timing. The model's clock-to-output arcs to them
+do not see that gate, so the model still gives them a path.
 
 ==============================  =========  ========  ========  ========  ========
 Ports                           Direction  SS setup  SS hold   FF setup  FF hold
 ==============================  =========  ========  ========  ========  ========
-``desc_*``                      in         0.4       0.3       0.3       0.1
-``desc_*``                      out        0.2       0.4       0.3       0.2
-``rel_*``                       in         0.1       0.2       0.1       0.1
-``rel_*``                       out        0.8       0.4       0.4       0.2
-``ahb_*``                       in         0.5       0.8       0.6       0.8
-``ahb_*``                       out        1.2       0.7       1.1       0.7
-``scan_in``, ``scan_fab_in``    in         1.4       1.3       1.6       1.2
-``scan_out``, ``scan_fab_out``  out        1.4       1.0       1.0       0.7
+``desc_*``                      in         0.1       0.1       0.2       0.1
+``desc_*``                      out        0.3       0.5       0.1       0.4
+``rel_*``                       in         0.3       0.3       0.2       0.4
+``rel_*``                       out        1.1       0.2       0.9       0.1
+``ahb_*``                       in         0.3       0.4       0.4       0.5
+``ahb_*``                       out        0.7       0.4       0.9       0.4
+``scan_in``, ``scan_fab_in``    in         0.5       0.5       0.5       0.5
 ``fab_rst_n``                   in         0.3       0.1       0.2       0.1
-``core_rst_n`` to outputs       in         0.8                 0.9
+``core_rst_n`` to outputs       in         0.6                 0.2
 ==============================  =========  ========  ========  ========  ========
 
 The models of both levels are written without the router's credit for gate inputs that carry
@@ -91,12 +92,14 @@ the same signal and switch together, which sign-off's timer does not give either
 given the AHB read-data outputs up to 12.7 ps less hold slack than flat timing, and the
 ``rel_ready`` inputs 8.3 ps less at SS (run V4: the ``OA331x1`` gate in front of
 ``ahb_hrdata[12]`` took 33.6 ps against sign-off's 46.0 ps at SS). In flat timing after the
-ECO the AHB outputs keep at least 101.7 ps of hold slack at SS and 42.7 ps at FF, and the
-``rel_ready`` inputs 66.7 ps and 20.5 ps (M5).
+ECO of release 1.0.1 the AHB outputs kept at least 101.7 ps of hold slack at SS and 42.7 ps at
+FF (M5). In release 1.0.2 the ``rel_ready`` inputs keep 69.5 ps and 25.7 ps into the
+partitions (E8, M6).
 
-The partition's models agree with flat timing within 3.8 ps at every class of partition pin
-after the ECO, and within 3.4 ps on the stock kit; the largest gap is the setup of the scan
-inputs at SS, and every other class agrees within 0.6 ps (1.5 ps on the stock kit) (M5). The
+The partition's models agree with flat timing within 3.5 ps at every class of partition pin
+after the ECO, and within 3.4 ps on the stock kit; the largest gap is the hold of the
+configuration write data (``cfg_wdata``) at SS, and every other class agrees within 0.7 ps
+(1.3 ps on the stock kit) (M6). The
 flat reference keeps the coupling on the partition's port nodes, without which the
 ``cfg_rdata`` outputs of ``u_part0`` had read 7.0 ps optimistic (V4). The cluster's models that
 were written on the router's own extraction differed by up to 17.6 ps, and were optimistic by
@@ -136,8 +139,8 @@ three SPEF files of a level carry the same wire capacitance:
 ===============  =========================  =========================
 Level            Stock kit                  Updated kit
 ===============  =========================  =========================
-mre_partition    14.09 pF (P7)              15.09 pF (E5)
-mre_cluster      47.54 pF (T11)             50.98 pF (E6)
+mre_partition    14.49 pF (P8)              15.51 pF (E7)
+mre_cluster      47.77 pF (T12)             51.25 pF (E8)
 ===============  =========================  =========================
 
 The standalone SDC of each mode and corner contains the constraints of ``constraints/`` with
@@ -163,25 +166,27 @@ cluster is read with the partition's timing model of the corner from ``build/han
 is how sign-off times the top, and not flat. The worst setup and hold slack of each file must
 be within 0.5 ps of the ECO sign-off's figure of the same mode and corner (its
 ``report.json``). A file that can't be timed, a constraint that matches nothing, a loaded net
-without parasitics or a missing figure fails the step. In run H1 on the databases of release
-1.0.1 every file met that, with slack in ps:
+without parasitics or a missing figure fails the step. In run M6, on the databases of release
+1.0.2, every file met that, with slack in ps:
 
 =========  =====  ======  ==============================  ===========  ==============  ==========  =============  ==========
 Level      Mode   Corner  File                            Setup alone  Setup sign-off  Hold alone  Hold sign-off  Difference
 =========  =====  ======  ==============================  ===========  ==============  ==========  =============  ==========
-partition  func   SS      ``mre_partition.func.SS.sdc``   +3.667       +3.667          +44.564     +44.564        0.000
-partition  func   TT      ``mre_partition.func.TT.sdc``   +92.744      +92.744         +23.717     +23.717        0.000
-partition  func   FF      ``mre_partition.func.FF.sdc``   +113.211     +113.211        +11.813     +11.813        0.000
-partition  shift  SS      ``mre_partition.shift.SS.sdc``  +4816.854    +4816.854       +44.564     +44.564        0.000
-partition  shift  TT      ``mre_partition.shift.TT.sdc``  +4870.170    +4870.170       +23.717     +23.717        0.000
-partition  shift  FF      ``mre_partition.shift.FF.sdc``  +4896.367    +4896.367       +11.813     +11.813        0.000
-cluster    func   SS      ``mre_cluster.func.SS.sdc``     +33.943      +33.943         +40.783     +40.784        0.001
-cluster    func   TT      ``mre_cluster.func.TT.sdc``     +156.860     +156.860        +21.435     +21.435        0.000
-cluster    func   FF      ``mre_cluster.func.FF.sdc``     +216.590     +216.590        +13.435     +13.435        0.000
-cluster    shift  SS      ``mre_cluster.shift.SS.sdc``    +678.146     +678.146        +40.783     +40.784        0.001
-cluster    shift  TT      ``mre_cluster.shift.TT.sdc``    +787.294     +787.294        +21.435     +21.435        0.000
-cluster    shift  FF      ``mre_cluster.shift.FF.sdc``    +845.409     +845.409        +13.435     +13.435        0.000
+partition  func   SS      ``mre_partition.func.SS.sdc``   +12.056      +12.056         +39.121     +39.121        0.000
+partition  func   TT      ``mre_partition.func.TT.sdc``   +85.992      +85.992         +17.771     +17.771        0.000
+partition  func   FF      ``mre_partition.func.FF.sdc``   +115.189     +115.189        +5.059      +5.059         0.001
+partition  shift  SS      ``mre_partition.shift.SS.sdc``  +4795.276    +4795.276       +42.205     +42.204        0.001
+partition  shift  TT      ``mre_partition.shift.TT.sdc``  +4850.935    +4850.935       +24.998     +24.998        0.000
+partition  shift  FF      ``mre_partition.shift.FF.sdc``  +4882.174    +4882.174       +13.179     +13.179        0.000
+cluster    func   SS      ``mre_cluster.func.SS.sdc``     +20.914      +20.914         +37.690     +37.690        0.000
+cluster    func   TT      ``mre_cluster.func.TT.sdc``     +140.878     +140.878        +20.306     +20.306        0.000
+cluster    func   FF      ``mre_cluster.func.FF.sdc``     +202.977     +202.977        +12.864     +12.864        0.000
+cluster    shift  SS      ``mre_cluster.shift.SS.sdc``    +690.077     +690.077        +37.690     +37.690        0.000
+cluster    shift  TT      ``mre_cluster.shift.TT.sdc``    +794.165     +794.165        +20.306     +20.306        0.000
+cluster    shift  FF      ``mre_cluster.shift.FF.sdc``    +849.033     +849.033        +12.864     +12.864        0.000
 =========  =====  ======  ==============================  ===========  ==============  ==========  =============  ==========
+
+In run H1, on the databases of release 1.0.1, every file also came within 0.001 ps.
 
 The kit's clock gates (``ICGx*``) make their CLK to GCLK fall arc conditional on
 ``(ENA) + (!ENA * SE)``. With ``scan_en`` held at 1, OpenSTA then propagates only the falling
@@ -204,10 +209,10 @@ The pin-order file has one row per pin bit with the columns ``pin``, ``direction
 the west end of the north and south edges and at the south end of the west and east edges.
 The position is the pin centre along its edge in um from the die's south-west corner.
 
-The partition's views are those of E5, which the top's ECO and its sign-off in E6 read. The
-cluster's views are written from the E6 database, on the extraction-only run of E6. The ECO
+The partition's views are those of E7, which the top's ECO and its sign-off in E8 read. The
+cluster's views are written from the E8 database, on the extraction-only run of E8. The ECO
 sign-off checks that the copies under ``views/`` equal the ones that ``make handoff-views``
-writes again, and that check passes in the clean clone's run M5.
+writes again, and that check passes in the clean clone's run M6.
 
 Port budgets and clock latencies
 --------------------------------
@@ -236,19 +241,28 @@ inside. ``fab_rst_n`` is timed from the mean ``fab_clk`` arrival, because it als
 ``ahb_hreadyout`` within the AHB output budget.
 
 The partition's budgets state what the assembled cluster takes outside each partition pin.
-They were measured in flat timing of runs T9, E2 and E4 and are listed by port class in the
-design plan under Port budgets. The release-ready inputs (``rel0_ready``, ``rel1_ready``) take
-590 ps and -40 ps, so their hold delay lies inside the partition and the top puts no hold
-buffer on the ``rel_ready`` wire. In shift mode every partition port takes 4.0 ns and 0 ns.
-The top is laid out against these budgets through a budget view of the partition
-(``flow/scripts/budget_view.py``).
+They were measured in flat timing of runs T9, E2, E4, T11 and E6 and are listed by port class
+in the design plan under Port budgets. Each corner that sign-off times has its own hold
+minimum, because the top's clock reaches the partitions earlier against its own launch at SS
+than at FF. The partition's constraints choose the minimum by ``SIGNOFF_CORNER``, which
+sign-off sets each time it reads them, and give the FF figures when it is unset. The
+release-ready inputs (``rel0_ready``, ``rel1_ready``) take 590 ps, and -60, -50 and -45 ps at
+SS, TT and FF, so their hold delay lies inside the partition and the top puts no hold buffer
+on the ``rel_ready`` wire. Every other class has one minimum at every corner. In shift mode
+every partition port takes 4.0 ns and 0 ns. The top is laid out against these budgets through
+a budget view of the partition (``flow/scripts/budget_view.py``).
 
-Checked against the assembled cluster of E6 (``checks/flat_timing.sh --budgets``, run M5),
-every maximum holds. The release-ready minima do not: at SS the top gives ``rel0_ready`` and
-``rel1_ready`` -48.7 and -48.0 ps against -40 ps, and at FF about -40 ps. One minimum serves every corner, so
-the partition's own sign-off at SS credits those inputs with up to 8.7 ps of hold that the
-assembly does not give. Flat timing of the cluster meets every path through them, with at
-least 66.7 ps of hold slack at SS and 20.5 ps at FF (E6).
+The partition's timing views carry no port budget, since a view's arcs start and end at the
+pins. The budgets reach the next level through the standalone constraints, whose file for each
+corner holds that corner's minima as plain delays, and through the sign-off port entries of
+``signoff/mre_partition.common.toml``, which bound each minimum by its highest corner figure
+(-45 ps for ``rel_ready``). The router's hold repair inside the partition times each of its
+corners under that corner's constraints (``flow/scripts/corner_constraints.tcl``).
+
+Checked against the assembled cluster of E8 at each corner (``checks/flat_timing.sh --budgets``,
+run M6), every maximum at SS and every minimum at SS, TT and FF holds. The top now gives the
+release-ready inputs -29.6, -26.9 and -24.3 ps at SS, TT and FF, and ``cfg_rdata``, whose
+minimum of -55 ps is the tightest of the other classes, -36.9 ps at SS.
 
 A neighbour launches and captures against the published latencies, the mean register
 arrival behind the clock pin at each corner:
@@ -256,28 +270,31 @@ arrival behind the clock pin at each corner:
 =============  ===============  ========  ========  ========  ====
 Clock          Level            SS        TT        FF        Run
 =============  ===============  ========  ========  ========  ====
-``core_clk``   mre_cluster      374 ps    289 ps    241 ps    E6
-``fab_clk``    mre_cluster      135 ps    96 ps     75 ps     E6
-``core_clk``   mre_partition    178 ps    129 ps    102 ps    E5
+``core_clk``   mre_cluster      389 ps    299 ps    246 ps    E8
+``fab_clk``    mre_cluster      130 ps    94 ps     73 ps     E8
+``core_clk``   mre_partition    188 ps    136 ps    106 ps    E7
 =============  ===============  ========  ========  ========  ====
 
 The release-ready inputs are the tightest ports of the top. Their wire inside the top holds
 only the port buffer, because the partition's budget leaves their hold delay to the
 partition. In release 1.0 the top added two hold buffers on each of these wires, and E2 kept
-+3.3 ps of setup on them. The kit update's capacitance takes about 31 ps of their setup slack
-(T11 to E6).
++3.3 ps of setup on them. The kit update's capacitance takes about 20 ps of their setup slack
+(T12 to E8). Release 1.0.1 kept +33.9 ps after the ECO (E6). The hold minima for each corner
+cost the partition's path from these pins about 24 ps, since its hold repair at the new
+minima put delay on that path, and 1.0.2 keeps +20.9 ps.
 
 =================================  ===============================  ===============================
-Run (checked in M5)                Setup at SS                      Hold at FF
+Run                                Setup at SS                      Hold at FF
 =================================  ===============================  ===============================
-T11, stock kit, partition views    +64.9 ps (``rel_ready[1]``)      +13.4 ps (``rel_ready[13]``)
-T11, stock kit, flat               +64.8 ps (``rel_ready[1]``)      +13.4 ps (``rel_ready[13]``)
-E6, updated kit, partition views   +33.9 ps (``rel_ready[1]``)      +20.5 ps (``rel_ready[12]``)
-E6, updated kit, flat              +33.9 ps (``rel_ready[1]``)      +20.5 ps (``rel_ready[12]``)
+T12, stock kit, partition views    +40.7 ps (``rel_ready[6]``)      not among sign-off's ten worst
+T12, stock kit, flat               +40.4 ps (``rel_ready[6]``)      +23.0 ps (``rel_ready[10]``)
+E8, updated kit, partition views   +20.9 ps (``rel_ready[7]``)      not among sign-off's ten worst
+E8, updated kit, flat              +20.6 ps (``rel_ready[7]``)      +25.7 ps (``rel_ready[8]``)
 =================================  ===============================  ===============================
 
-Over the whole flat netlist of T11, the worst slack is +46.6 ps of setup at SS and +11.6 ps of
-hold at FF, and that of E6 is +33.1 ps and +11.8 ps.
+Over the whole flat netlist of T12, the worst slack is +40.4 ps of setup at SS and +12.0 ps of
+hold at FF, and that of E8 is +20.6 ps and +12.9 ps. The flat figures come from
+``checks/flat_timing.sh`` on the sign-off runs' netlists and parasitics.
 
 Clock entry
 -----------
@@ -285,12 +302,12 @@ Clock entry
 ``core_clk`` enters on M7 at the south-west corner, on the south edge 0.98 um from the west
 edge (E4; the ECO and the new base moved no port), where the chip's clock spine ends. The
 cluster's own trunk climbs the west margin to the spine, and a balanced H-tree feeds the eight
-partitions. Insertion through the hierarchy counts from this pin and reaches 454.1 ps at SS
-with the late derate, with 81.3 ps of skew, against the limits of 595 ps and 100 ps (E6, M5).
-Of that, the top's tree takes 254.2 ps to the latest partition pin, the eight partition pins
-lie within 2.2 ps of each other, and the partition's own tree adds at most 199.9 ps with
-24.2 ps of skew (E6). On the stock kit these figures are 451.5, 80.7, 252.5, 2.2, 199.0 and
-24.1 ps (T11). Each SRAM clock pin of the partition hangs from a buffer near the mean register
+partitions. Insertion through the hierarchy counts from this pin and reaches 444.8 ps at SS
+with the late derate, with 49.3 ps of skew, against the limits of 595 ps and 100 ps (E8).
+Of that, the top's tree takes 245.5 ps to the latest partition pin, the eight partition pins
+lie within 3.7 ps of each other, and the partition's own tree adds at most 199.3 ps with
+21.6 ps of skew (E8). On the stock kit these figures are 443.0, 48.7, 244.4, 3.5, 198.6 and
+21.6 ps (T12). They come from ``checks/flat_timing.sh --clock-tree``. Each SRAM clock pin of the partition hangs from a buffer near the mean register
 arrival, so the partition's skew is within the 50 ps that the design plan gives its tree; in
 release candidate 0769699 the SRAM clock pins had spread it to 60.8 ps. The chip's own delay
 to the pin is outside the limit.
@@ -300,7 +317,7 @@ At the pin the chip's clock spine must deliver the following:
 * 1.0 GHz in functional mode and 100 MHz in shift mode.
 * An edge at least as fast as that of ``BUFx2_ASAP7_75t_L`` driving the pin, which is how
   sign-off drove it. The pin's load is one ``BUFx16f_ASAP7_75t_L`` input (2.26 fF at SS)
-  and its short wire, 2.50 fF in all in the slow timing model (E6).
+  and its short wire, 2.50 fF in all in the slow timing model (E8).
 * Jitter within the 30 ps setup and 10 ps hold uncertainty, the only clock margin that the
   constraints hold.
 * An arrival that, with the published latency added, matches the clock at the neighbours'
@@ -321,8 +338,8 @@ rows, the first at 14.52, 17.26 um) and 36 VSS bumps (nine by four, the first at
 strap that the pad covers, 288 for each rail (E4). Each cluster must be placed where the
 chip's bump array falls on these positions.
 
-The cluster draws 295.1 mW at TT on the sustained workload, 36.5 mW for each partition (E5)
-and 2.9 mW in the top's cells (E6). This is an estimate, because the SRAM power rests on
+The cluster draws 295.8 mW at TT on the sustained workload, 36.6 mW for each partition (E7)
+and 2.9 mW in the top's cells (E8). This is an estimate, because the SRAM power rests on
 the models' stated figures.
 
 The static IR limit is 3% per rail (21 mV at the typical 0.7 V), shared between the levels
@@ -331,10 +348,10 @@ chip's bumps, package and supply together may drop no more than what is left, at
 of the cluster.
 
 ======  ==============  ========  ========  ==================
-Rail    Partition (E5)  Top (E6)  Cluster   Left to the chip
+Rail    Partition (E7)  Top (E8)  Cluster   Left to the chip
 ======  ==============  ========  ========  ==================
-VDD     0.46%           1.52%     1.97%     1.03% (7.2 mV)
-VSS     0.47%           1.46%     1.93%     1.07% (7.5 mV)
+VDD     0.46%           1.52%     1.98%     1.02% (7.2 mV)
+VSS     0.47%           1.46%     1.93%     1.07% (7.4 mV)
 ======  ==============  ========  ========  ==================
 
 Scan
@@ -354,10 +371,10 @@ Pin                Width  Use
 =================  =====  =================================================================
 
 Core chain k runs from ``scan_in[k]`` through the four chains of ``u_part<k>`` (1,081 or
-1,082 flops each, 4,327 in all, P7), then a lockup latch and a top segment of 170 or 171
-flops to ``scan_out[k]`` (T11). The longest chain holds 4,498 flops, which take 45 us to load
-at 100 MHz. The fabric chain holds 238 flops (T11). A lockup latch stands wherever a chain
-changes clock branch, 59 in each partition (P7) and 41 in the top (T11), of which 37 are on
+1,082 flops each, 4,327 in all, P8), then a lockup latch and a top segment of 170 or 171
+flops to ``scan_out[k]`` (T12). The longest chain holds 4,498 flops, which take 45 us to load
+at 100 MHz. The fabric chain holds 238 flops (T12). A lockup latch stands wherever a chain
+changes clock branch, 59 in each partition (P8) and 41 in the top (T12), of which 37 are on
 the core chains and 4 on the fabric chain. The chains are stitched by location in layout, so
 their order and polarity come from the final netlist and not from the RTL.
 

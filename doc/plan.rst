@@ -530,13 +530,87 @@ slack that the partition alone has there under its budgets at SS. A path whose t
 more than the budget then has negative slack in the top's layout and is repaired there. The
 top's own views, its sign-off and the checks read the partition's real view.
 
-The minima keep the rule, but one figure serves every corner. In M4 the release ready inputs
-need -48.6 ps at SS, where flat timing leaves them 66.8 ps of hold slack, and -40 ps at FF. A
-partition closed at -55 ps (run N1) missed hold at FF by 17.5 ps on the window queues behind
-``rel1_ready``, where the hold delay shares cells with the setup path, so they stay at -40 ps. Hold
-pads in the top's budget view, which ask the top's hold repair for the partition's minimum
-rather than its slack, moved the need by 3 ps (run N2). The miss at SS is listed in
-``signoff/pending`` as ``port_budgets``; minima for each corner would close it.
+The top's clock reaches the partitions earlier against its own launch at SS than at FF, so
+the top's side of a hold path differs by corner, and one minimum can't serve every corner. In
+release 1.0.1 the release ready inputs needed -50.3 ps at SS and -36.7 ps at FF under one
+minimum of -40 ps, and a partition closed at -55 ps at every corner (run N1) missed hold at FF
+by 17.5 ps on the window queues behind ``rel1_ready``. Each corner that sign-off times (SS, TT
+and FF) therefore has its own minimum for every class, by the rule above, from that corner's
+own figures. The partition's constraints take the corner from ``SIGNOFF_CORNER``, which
+sign-off sets each time it reads them. Without it (synthesis and the router's stages before
+the clock tree) they give the FF figures, where hold binds. The router's hold repair times
+each of its corners under that corner's constraints.
+
+SS and TT rest on runs T11 and E6, the stock top and the top after the ECO of release 1.0.1,
+timed flat at each corner (``checks/flat_timing.sh --budgets --corners "SS TT FF"``). FF rests
+on T11 and E6 at FF and on T9, E2 and E4. The figures of those three were taken over SS and FF
+together and their databases are no longer built, so they can't be split by corner. They stand
+at every corner, so that no minimum rises.
+
+.. list-table:: Hold minima by corner (ps): the top's side in T11 / E6 and the minimum
+   :header-rows: 1
+   :widths: 26 16 8 16 8 16 10
+
+   * - Ports
+     - SS
+     - min
+     - TT
+     - min
+     - FF
+     - min
+   * - ``rel0_ready`` ``rel1_ready``
+     - -50.3 / -48.7
+     - -60
+     - -42.4 / -41.6
+     - -50
+     - -36.7 / -36.6
+     - -45
+   * - ``cfg_rdata``
+     - -3.9 / -4.7
+     - -55
+     - -0.3 / -0.4
+     - -55
+     - 2.9 / 3.3
+     - -55
+   * - ``note_out_seq``
+     - -18.8 / -15.7
+     - -25
+     - -14.0 / -12.4
+     - -25
+     - -11.9 / -13.3
+     - -25
+   * - ``retire_ptr``
+     - 3.2 / 2.7
+     - -15
+     - 6.2 / 6.1
+     - -15
+     - 7.2 / 7.6
+     - -15
+   * - ``cfg_wdata``
+     - 29.4 / 41.9
+     - -5
+     - 19.5 / 26.8
+     - -5
+     - 14.5 / 18.3
+     - -5
+   * - ``note_out_valid``
+     - 22.2 / 21.3
+     - -5
+     - 17.9 / 17.8
+     - -5
+     - 16.0 / 16.4
+     - -5
+
+Only ``rel_ready`` takes a new minimum at any corner. The other classes keep the minima of
+T9, E2 and E4 (the table below) at every corner, since their own figures in T11 and E6 give 0
+or a higher figure, and every class not listed stays at 0 ps with a top side of at least
+15 ps at every corner. The sign-off port entries bound each minimum by its highest corner
+figure (-45 ps for ``rel_ready``).
+
+On the base of release 1.0.2 the partition meets hold at FF by 2.2 ps (P8) at the new -45 ps,
+and the assembled cluster after the ECO gives the release ready inputs -29.6, -26.9 and
+-24.3 ps at SS, TT and FF (E8, run M6), so every minimum holds at every corner. Those figures
+join the set for a later release.
 
 .. list-table:: Partition budgets outside each port (ps)
    :header-rows: 1
@@ -686,7 +760,7 @@ rather than its slack, moved the need by 3 ps (run N2). The miss at SS is listed
      - 621 / 624 / 588
      - 590
      - -11 / -11 / -26 (-49 at SS in M4)
-     - -40
+     - by corner
    * - ``rel0_data`` ``rel1_data``
      - 622 / 622 / 592
      - 650
@@ -810,7 +884,9 @@ equivalence checks compare. The fabric
 domain has its own chain from ``scan_fab_in`` to ``scan_fab_out``. A lockup element is
 placed wherever a chain changes clock tree branch. The chains are stitched in layout by
 location. Every clock gate sits behind ``mre_clock_gate``, whose test enable is driven by
-``scan_en``, and ``scan_mode`` holds the macro enables low.
+``scan_en``, and ``scan_mode`` holds the macro enables low. Every scan output of both levels
+passes an AND gate on ``scan_en``, so it stays low outside shift, whatever its chain's last
+flop holds after reset.
 
 Queue depth and allocator
 -------------------------

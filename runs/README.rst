@@ -420,3 +420,63 @@ A record of each run follows the table in its own file.
      - not a layout run
      - not a layout run
      - ``h1_handoff_checks.rst``
+   * - N4
+     - both levels, the databases of release 1.0.1 (T11 with P7, E6 with E5)
+     - the budget check at SS, TT and FF, each corner's minimum against its own figure
+     - not a layout run
+     - not a layout run
+     - ``rel_ready`` needs -50.3 ps at SS and -42.4 ps at TT against -40 ps (fail); -36.7 ps at FF
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - ``n4_minima_by_corner.rst``
+   * - P8
+     - partition on hold minima for each corner, base of release 1.0.2
+     - sign-off, stock kit, record written
+     - +30.8
+     - 0
+     - +2.2 FF
+     - 0
+     - 0 (pass)
+     - 2,671
+     - ``p8_e8_release_base.rst``
+   * - T12
+     - top on P8, scan outputs gated by ``scan_en``
+     - sign-off, stock kit, record written
+     - +40.7 (views), +40.4 (flat)
+     - 0
+     - +12.0 FF
+     - 0 gcell edges at placement
+     - 0 (pass)
+     - 2,127 (standard cells)
+     - ``p8_e8_release_base.rst``
+   * - E7
+     - partition, kit-update ECO on P8
+     - sign-off, record written
+     - +12.1
+     - 0
+     - +5.1 FF
+     - as P8
+     - 0 (pass)
+     - 2,671
+     - ``p8_e8_release_base.rst``
+   * - E8
+     - top, kit-update ECO on T12
+     - sign-off, record written
+     - +20.9 (views), +20.6 (flat; ``rel_ready``)
+     - 0
+     - +12.9 FF
+     - as T12
+     - 0 (pass)
+     - 2,130 (standard cells)
+     - ``p8_e8_release_base.rst``
+   * - K1
+     - the test command, steps side by side
+     - CI from a clean clone
+     - not a layout run
+     - not a layout run
+     - 12 of 12 steps passed in 1009 s beside other runs; a failing step fails the run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - ``k1_ci_side_by_side.rst``

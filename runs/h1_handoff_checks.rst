@@ -125,6 +125,13 @@ The top's figure counts the top's own cells. Both are within the 32% limit.
 Not run
 -------
 
-``make signoff`` and ``make handoff`` as a whole were not run, so the new lanes have not yet
-run inside one. The self-test of the simulation script passed (22 s). The layouts and the
-top's scan stitch are unchanged, so the four-state check of the top still fails.
+``make signoff`` and ``make handoff`` as a whole were not run in H1. The self-test of the
+simulation script passed (22 s).
+
+Fix
+---
+
+The top's stitch now puts an AND gate on ``scan_en`` in front of every scan output's port
+buffer, as the partition's does. On the top of run T12 the four-state check of the final
+netlist passes (780 core and 195 fab cycles, 32 copies released) and the scan shift passes on
+all nine chains, and run M6 ran both on the hand-off's netlists inside ``make signoff``.

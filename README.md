@@ -10,51 +10,51 @@ crossbar of the release path, and an AHB-Lite configuration slave on its own clo
 
 ![Routed top](doc/images/cluster_routed.png)
 
-The routed top of run T11 (made by `make pictures` in run M5): the eight partitions as
-abstracts, upper row R0 and lower row mirrored, the spine between them with the top's logic
-and wiring, and the release gates in the strips along the north and south edges. The routed
-partition of run P7 is in `doc/images/partition_routed.png`: the two node banks facing each
-other in the north-west, the group table at the south-west corner, the two window macros on
-the north edge, and the spine edge with its pins at the bottom.
+The routed top of run T12 (made by `make pictures` from the working build of release 1.0.2):
+the eight partitions as abstracts, upper row R0 and lower row mirrored, the spine between them
+with the top's logic and wiring, and the release gates in the strips along the north and south
+edges. The routed partition of run P8 is in `doc/images/partition_routed.png`: the two node
+banks facing each other in the north-west, the group table at the south-west corner, the two
+window macros on the north edge, and the spine edge with its pins at the bottom.
 
 ## Targets and results
 
-Release 1.0.1 is commit 1c35f7a. RTL is frozen at commit ebe21ce; the one later change
+Release 1.0.2 is commit de635c9. RTL is frozen at commit ebe21ce; the one later change
 (656add6) only arms the simulation checks later. The stock sign-off's databases, which are
-also the ECO's start, are those of the partition of run P7 and the top of run T11, and the
-ECO's are those of runs E5 and E6 (`runs/p7_e6_release_base.rst`). Run M5, `make signoff`
-from a clean clone of the release commit, rebuilt them byte for byte, passed all four
-sign-off runs with every recorded figure again, and ran the own checks whose figures are given
-below (`runs/m5_make_signoff.rst`). Slack is at SS (0.63 V, 100 C) or FF as named, with 5%
-derates and 30 ps setup uncertainty. Paths into and out of the SRAMs rest on their
-typical-only timing views, so those figures are estimates. Release 1.0 (commit ee2d478, runs
-P5, T9, E1 and E2) is described in `runs/m1_make_signoff.rst`.
+also the ECO's start, are those of the partition of run P8 and the top of run T12, and the
+ECO's are those of runs E7 and E8 (`runs/p8_e8_release_base.rst`). Run M6, `make signoff`
+from a clean clone of the release commit, rebuilt them, passed all four sign-off runs against
+the recorded figures, and ran the own checks (`runs/m6_make_signoff.rst`). Slack is at SS
+(0.63 V, 100 C) or FF as named, with 5% derates and 30 ps setup uncertainty. Paths into and
+out of the SRAMs rest on their typical-only timing views, so those figures are estimates.
+Release 1.0.1 (commit 1c35f7a, runs P7, T11, E5 and E6) is described in
+`runs/m5_make_signoff.rst`, and release 1.0 (commit ee2d478) in `runs/m1_make_signoff.rst`.
 
-| Target | Limit | Stock sign-off (P7, T11) | ECO sign-off on the updated kit (E5, E6) | Source |
+| Target | Limit | Stock sign-off (P8, T12) | ECO sign-off on the updated kit (E7, E8) | Source |
 |---|---|---|---|---|
 | Sustained copies per cycle (groups of 8 to 32 ports) | at least 6.0 | 6.67 | 6.67 | testbench run `workload` |
-| Partition sign-off, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS (28 checks, record written) | SIGNOFF PASS at the release bars (29 checks, record compared, M5); 29 checks in the run that wrote the record | `make partition-signoff`, `make partition-eco-signoff` |
-| Top sign-off, func and shift, SS and FF | SIGNOFF PASS | SIGNOFF PASS (29 checks, levels included, record written) | SIGNOFF PASS at the release bars (31 checks, rebuilt, frozen, levels and record included, M5); 31 checks in the run that wrote the record | `make cluster-signoff`, `make cluster-eco-signoff` |
-| Banned cells (kit update) | none | 122 a partition, 486 at the top (allowed on the stock kit) | 0 and 0 | `checks/eco_check.py` (M5) |
-| Instances changed beyond the one-for-one swaps | at most 10% | | 0.17% partition (25 hold buffers added), 0.40% top (4 added, 68 moved) | `checks/eco_check.py` (M5) |
-| Macros, partition pins, ports moved | none | | none | `checks/eco_check.py`, sign-off frozen |
-| Partition setup and hold, func SS / FF, shift SS / FF | not negative | setup +33.7 / +118.5 / +4,816.9 / +4,896.4 ps, hold +38.9 / +9.7 / +38.9 / +11.6 ps | setup +3.7 / +113.2 / +4,816.9 / +4,896.4 ps, hold +44.6 / +11.8 / +44.6 / +11.8 ps | sign-off |
-| Top setup and hold, partitions as timing views, func SS / FF, shift SS / FF | not negative | setup +64.9 / +226.7 / +692.7 / +850.7 ps, hold +39.1 / +12.6 / +39.1 / +12.6 ps | setup +33.9 / +216.6 / +678.1 / +845.4 ps, hold +40.8 / +13.4 / +40.8 / +13.4 ps | sign-off |
-| Flat setup, func SS / FF, shift SS / FF | not negative | +46.6 / +226.6 / +692.7 / +850.7 ps | +33.1 / +216.5 / +678.1 / +845.4 ps | `checks/flat_timing.sh` (M5) |
-| Flat hold, func SS / FF, shift SS / FF | not negative | +38.9 / +11.6 / +45.2 / +11.6 ps | +40.8 / +11.8 / +45.4 / +11.8 ps | `checks/flat_timing.sh` (M5) |
-| Assembled `rel_ready` setup at func SS, views / flat | aim 20 ps after the ECO | +64.9 / +64.8 ps (release 1.0: +30.5 / +33.5 ps) | +33.9 / +33.9 ps, over the aim (release 1.0: +3.3 / +3.8 ps) | sign-off, `checks/flat_timing.sh` (M5) |
-| Partition budgets against the assembled cluster | each covers the top's side | | every maximum holds; FAIL on the minima of `rel0_ready` and `rel1_ready`, which the top gives -48.7 and -48.0 ps at SS against -40 ps (`port_budgets` in `signoff/pending`) | `checks/flat_timing.sh --budgets` (M5) |
-| Views against flat timing at the partition pins, 10 worst pins of each class | aim 5 ps | within 3.4 ps (scan inputs' setup), 1.5 ps on every other class | within 3.8 ps (scan inputs' setup), 0.6 ps on every other class | `checks/view_gap.sh` (M5) |
-| The top's views against flat timing at its own ports, 10 worst of each class | aim 5 ps | | within 1.6 ps on every class, direction, setup and hold at SS and FF | `checks/port_gap.sh` (M5) |
-| Clock insertion and skew through the hierarchy (SS, late derate) | at most 595 ps and 100 ps | 451.5 ps, 80.7 ps; top share 252.5 ps, pin spread 2.2 ps, partition share 199.0 ps with 24.1 ps of skew (plan: 50 ps) | 454.1 ps, 81.3 ps; top share 254.2 ps, partition share 199.9 ps with 24.2 ps of skew | `checks/flat_timing.sh --clock-tree` (M5) |
-| Static IR drop through both levels | 1%, 2%, 3% | 1.971% worst rail in all | 1.971% | sign-off, `checks/ir_split.py` (M5) |
-| SLVT share of standard cells | at most 32% | 1.4% partition, 13.6% top | 0.6% partition, 11.3% top | `checks/slvt_share.py` (M5) |
-| Partition utilization | 53% | 53.6% over the outline in the placed design (sign-off counts 62.1% over its own core, which leaves out the column of macros on the west edge) | the same | `checks/check_floorplan.py` (M5), sign-off |
-| Channels between partitions | at most 12 um | 8.208 um | 8.208 um | `checks/channels.py` (M5) |
+| Partition sign-off, func and shift, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS (28 checks, record written) | SIGNOFF PASS (29 checks, record written); at the release bars with the record compared in M6 | `make partition-signoff`, `make partition-eco-signoff` |
+| Top sign-off, func and shift, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS (29 checks, levels included, record written) | SIGNOFF PASS (31 checks, frozen and levels included, record written); at the release bars with the record and views compared in M6 | `make cluster-signoff`, `make cluster-eco-signoff` |
+| Banned cells (kit update) | none | 106 a partition, 494 at the top (allowed on the stock kit) | 0 and 0 | `checks/eco_check.py` (E7, E8) |
+| Instances changed beyond the one-for-one swaps | at most 10% | | 0.07% partition (10 hold buffers added), 0.33% top (7 added, 54 moved) | `checks/eco_check.py` (E7, E8) |
+| Macros, partition pins, ports moved | none | | none | `checks/eco_check.py`, sign-off frozen (E7, E8) |
+| Partition setup and hold, func SS / FF, shift SS / FF | not negative | setup +30.8 / +119.9 / +4,795.4 / +4,882.3 ps, hold +30.6 / +2.2 / +42.9 / +10.9 ps | setup +12.1 / +115.2 / +4,795.3 / +4,882.2 ps, hold +39.1 / +5.1 / +42.2 / +13.2 ps | sign-off (P8, E7) |
+| Top setup and hold, partitions as timing views, func SS / FF, shift SS / FF | not negative | setup +40.7 / +213.6 / +704.5 / +854.6 ps, hold +35.3 / +12.0 / +35.3 / +12.0 ps | setup +20.9 / +203.0 / +690.1 / +849.0 ps, hold +37.7 / +12.9 / +37.7 / +12.9 ps | sign-off (T12, E8) |
+| Flat setup, func SS / FF, shift SS / FF | not negative | +40.4 / +213.4 / +704.5 / +854.6 ps | +20.6 / +202.8 / +690.1 / +849.0 ps | `checks/flat_timing.sh` (R1) |
+| Flat hold, func SS / FF, shift SS / FF | not negative | +35.3 / +12.0 / +45.8 / +13.2 ps | +37.7 / +12.9 / +46.4 / +13.2 ps | `checks/flat_timing.sh` (R1) |
+| Assembled `rel_ready` setup at func SS, views / flat | aim 20 ps after the ECO | +40.7 / +40.4 ps | +20.9 / +20.6 ps, over the aim (release 1.0.1: +33.9 / +33.9 ps) | sign-off (T12, E8), `checks/flat_timing.sh` (R1) |
+| Partition hold minima against the assembled cluster, each corner | each covers the top's side | not part of `make signoff` | every maximum at SS and every minimum at SS, TT and FF holds; the release ready inputs get -29.6, -26.9 and -24.3 ps from the top against minima of -60, -50 and -45 ps | `checks/flat_timing.sh --budgets --corners "SS TT FF"` (R1) |
+| Views against flat timing at the partition pins, 10 worst pins of each class | aim 5 ps | within 3.4 ps (hold of the spine inputs at SS), 1.3 ps on every other class | within 3.5 ps (hold of the spine inputs at SS), 0.7 ps on every other class | `checks/view_gap.sh` (R1) |
+| The top's views against flat timing at its own ports, 10 worst of each class | aim 5 ps | | within 1.1 ps on every class, direction, setup and hold at SS and FF; the scan outputs, held low in the functional mode, have no timed path | `checks/port_gap.sh` (R1) |
+| Clock insertion and skew through the hierarchy (SS, late derate) | at most 595 ps and 100 ps | 443.0 ps, 48.7 ps; top share 244.4 ps, pin spread 3.5 ps, partition share 198.6 ps with 21.6 ps of skew (plan: 50 ps) | 444.8 ps, 49.3 ps; top share 245.5 ps, partition share 199.3 ps with 21.6 ps of skew | `checks/flat_timing.sh --clock-tree` (R1) |
+| Static IR drop through both levels | 1%, 2%, 3% | 1.974% worst rail in all | 1.975% | sign-off, `checks/ir_split.py` (R1) |
+| SLVT share of standard cells | at most 32% | 2.5% partition, 12.4% top | 1.8% partition, 10.1% top | `checks/slvt_share.py` (R1) |
+| Partition utilization | 53% | 53.6% over the outline in the placed design (sign-off counts 62.1% over its own core, which leaves out the column of macros on the west edge) | the same | `checks/check_floorplan.py` (CI), sign-off |
+| Channels between partitions | at most 12 um | 8.208 um | 8.208 um | `checks/channels.py` (R1) |
 | Die outline | near 2.2:1; partition at most 9,100 um2, die at most 97,500 um2 | 454.03 x 209.52 um (2.17:1, 95,129 um2); partition 106.27 x 84.24 um (8,952 um2), as in release 1.0 | the same | sign-off goals `die_area_um2`, `doc/plan.rst` |
-| Spine at global route | no overflow | 66.4% of M4 and 61.0% of M6 at the busiest cut; 1 gcell edge over at the placement-stage global route (T11), detailed route clean | the same routing | `make cluster-grt`, `spine_usage` in `signoff/pending` |
-| The router's wire estimate against sign-off's extraction | within 5 ps | within 2.4 ps on worst and mean at every level and corner | within 4.3 ps | `make rc-correlation` (run C4) |
-| Routed standard cells | at most 23,000 and 16,000 at synthesis | 14,998 a partition, 17,962 at the top (11,481 and 7,814 at synthesis) | 15,023 and 17,966 | sign-off |
+| Spine at global route | no overflow | 66.9% of M4 and 62.6% of M6 at the busiest cut, no overflowed gcell edge at the placement-stage global route (T12), detailed route clean | the same routing | `make cluster-grt` (T12) |
+| The router's wire estimate against sign-off's extraction | within 5 ps | within 2.4 ps on worst and mean at every level and corner (release 1.0.1, C4) | within 4.3 ps (release 1.0.1, C4); not run again on 1.0.2 | `make rc-correlation` (run C4) |
+| Routed standard cells | at most 23,000 and 16,000 at synthesis | 14,876 a partition, 18,461 at the top (11,481 and 7,814 at synthesis) | 14,886 and 18,468 | sign-off |
 
 Sign-off excerpts from the clean clone's run M5 at the release commit (lines of the other
 passing checks left out):
@@ -81,6 +81,25 @@ SIGNOFF PASS mre_cluster_eco: 31 passed; not applicable: lock, antenna, faults
 
 The lock check has nothing to judge in a clone outside the project's own folder; it passed in
 the runs of the working folder that wrote the records (P7 to E6).
+
+## Release 1.0.2
+
+Changes since release 1.0.1:
+- The partition has a hold minimum for each corner that sign-off times, by the plan's rule
+  over that corner's own assembled figures (DR-29, run N4). The release ready inputs take
+  -60, -50 and -45 ps at SS, TT and FF, and every other class keeps its minimum. The router's
+  hold repair and the ECO's time each corner under its own constraints, and the budget check
+  judges each corner's minimum against that corner's figure.
+- Every scan output of the top is held low outside shift by a gate on `scan_en`, as in the
+  partition, so the top's final netlist passes the four-state check after reset (DR-30,
+  run H1).
+- `make signoff` runs the four-state check and the scan shift on the hand-off's netlists after
+  the ECO, the four-state check on the top's final netlist, and the SLVT share of the stock
+  databases. `make handoff` times every standalone SDC it writes against sign-off's figure of
+  its mode and corner and fails beyond 0.5 ps (DR-30).
+- The test command runs its steps side by side within 15 cores (DR-31).
+- Both levels were laid out again on the new constraints (runs P8, T12, E7 and E8), with the
+  outline, die, spine, channels and macro places of release 1.0.1.
 
 ## Release 1.0.1
 
@@ -118,16 +137,16 @@ commit 1c35f7a replaces it.
 ## Status
 
 Both levels are signed off on the stock kit and, through the kit-update ECO, on the updated
-kit at the release bars. The four whole runs with `--record` (P7, T11, E5, E6) were made in
-the working build, and run M5, `make signoff` from a clean clone of commit 1c35f7a, rebuilt
-every layout and view byte for byte and passed the four sign-off runs with every recorded
-figure again. Every own check passed in M5 on the stock and on the ECO databases but the
-partition budgets' release ready minima (Open). The figures of this README come from M5 and C4
-at commit 1c35f7a unless a run is named.
+kit at the release bars. The four whole runs with `--record` (P8, T12, E7, E8) were made in
+the working build, and run M6, `make signoff` from a clean clone of commit de635c9, rebuilt
+every layout and view and passed the four sign-off runs against the recorded figures. Every
+own check passed in M6 on the stock and on the ECO databases, the partition's hold minima at
+every corner among them. The figures of this README come from those runs at commit de635c9
+unless a run is named. `signoff/pending` is empty.
 
 Closed:
 - the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
-  (`doc/design_review.rst`, DR-1 to DR-28, each with its run), the ECO summary (`doc/eco.rst`)
+  (`doc/design_review.rst`, DR-1 to DR-31, each with its run), the ECO summary (`doc/eco.rst`)
   and the integration notes (`doc/integration.rst`);
 - the Python reference and throughput model, and the ordering-protocol models in
   `model/murphi/`, run by `make model` outside CI;
@@ -137,30 +156,27 @@ Closed:
   of both levels but the four in `tb/survivors.rst`;
 - both levels from RTL to GDS on the stock kit, and the kit-update ECO of both on the updated
   kit (`make kit`, `flow/scripts/eco.tcl`), with no macro, pin or port moved;
+- the partition's hold minima for each corner, checked against the assembled cluster at SS,
+  TT and FF after the ECO (DR-29);
 - the hand-off (`make handoff`: GDS, LEF, Liberty at three corners, netlists with and without
   supply pins, SPEF at three corners, standalone constraints for each mode and corner and the
   pin order of each level; the abstracts, timing views and pin orders are committed in
-  `views/`, the timing views of both levels written on sign-off's extraction). M5 ran
-  `make handoff` in full;
-- the router's wire estimate against sign-off's extraction, at both levels and every corner,
-  stock and after the ECO (run C4).
+  `views/`). The standalone constraints are timed against sign-off inside `make handoff`, and
+  the hand-off's netlists pass the four-state check and the scan shift (DR-30, M6);
+- the spine's routing: no overflowed gcell edge at the placement-stage global route of T12.
 
 Open:
-- the partition budgets' release ready minima (`port_budgets` in `signoff/pending`): after the
-  ECO the top gives `rel0_ready` and `rel1_ready` -48.7 and -48.0 ps at SS against the
-  partition's -40 ps, and about -40 ps at FF. One minimum serves every corner, and the top's
-  clock reaches the partitions earlier against the launch at SS than at FF. Three attempts
-  missed: the plan's rule at -40 ps, -55 ps (run N1, the partition then missed hold at FF by
-  17.5 ps) and hold pads in the top's budget view (run N2, -45.7 and -45.2 ps). The assembled
-  inputs keep 66.7 ps of hold slack at SS and 20.5 ps at FF in flat timing (M5). Budgets for
-  each corner would remove the miss, and need constraints per corner in the partition's flow;
-- `spine_usage` in `signoff/pending`: the placement-stage global route of T11 left one gcell
-  edge over the adjusted capacity, as T9 left four and T10 none; detailed routing is clean;
 - four surviving mutants, with reasons in `tb/survivors.rst`: three at the top and the
   partition's notice tracker held short of four (#100), none of which can act under the
   specification's input rules; `release_order` catches a tracker of two or three packets;
-- the router's estimate still reads single crossbar endpoints at the top up to 30.1 ps away
-  from sign-off after the ECO; they are no longer among the 50 worst, so the check passes (C4).
+- the router's estimate against sign-off's extraction (C4) was not run again on release
+  1.0.2; on 1.0.1 it read single crossbar endpoints at the top up to 30.1 ps away from
+  sign-off after the ECO, though they were not among the 50 worst;
+- the partition's worst hold at FF is +2.2 ps on the stock kit (+5.1 ps after the ECO), on the
+  release ready inputs into the window at the FF minimum of -45 ps. The router's hold repair
+  stopped short of its 10 ps margin there, because a hold buffer on that branch also delays
+  the setup path, and setup repair keeps 30 ps in hand. In flat timing those inputs keep
+  +23.0 ps, because the top gives -36.7 ps against the budget's -45 ps.
 
 Known weaknesses of the tests:
 - `wrap_jump` reaches its case only through the dispatcher's tie rule and a 14-cycle notice
@@ -169,9 +185,11 @@ Known weaknesses of the tests:
 - the four-packet burst of `release_order` cannot tell a notice tracker of three packets from
   one of four at a queue depth of 2 (the design has 6);
 - sign-off takes at most twelve run entries, so four of the cases share two entries;
-- the standalone constraints were timed against sign-off in mode `func` at SS and FF on both
-  levels of M3, and gave sign-off's worst setup and hold slack to 0.1 ps; shift mode and TT
-  were written but not timed, and M5's files were not timed again;
+- the standalone constraints are compared with sign-off on worst setup and hold slack of each
+  mode and corner only, not path by path;
+- the standalone timing reads the kit's clock gates without their conditional fall arc, as
+  sign-off does; an integrator's OpenSTA with the kit's Liberty as shipped loses every flop
+  behind a gate in shift mode (run H1);
 - the ECO's frozen start and reference netlist are the stock ones with the same one-for-one
   swaps applied (`kit/swap_cells.py`), because the updated kit has no view of a banned cell;
   `checks/eco_check.py` compares the ECO with the unswapped stock database.
@@ -187,12 +205,13 @@ their versions and steps.
 |---|---|
 | `bash .ci/run` | the test command (27.2 minutes alone from a clean clone of commit 6b36735 with an empty HOME, 12 of 12 steps passed; 36.4 minutes at 1c35f7a beside run M5): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan, ECO-check and kit-update self-tests, the bad inputs of flat timing, of the SPEF port step and of both views-against-flat checks, and the standalone constraints' writer |
 | `make signoff` | the partition from the netlist to GDS and its timing views on an extraction-only run, then its stock sign-off beside the top's layout, then the top's stock sign-off and own checks beside the kit-update ECO of both levels with its sign-off at the release bars, the hand-off and the own checks after the ECO. Run M5 at 1c35f7a (release 1.0.1) passed every step but the budget check after the ECO (listed under Open) in 2 hours 16 minutes, beside the test command for its first 36 minutes (`runs/m5_make_signoff.rst`); run M1 at ee2d478 passed every step in 125 minutes |
-| `make hierarchy-checks`, `make eco-hierarchy-checks` | the own checks across the hierarchy on the stock and on the ECO sign-off runs: flat timing, clock arrival, the views against flat timing, the IR split, channels, SLVT share, and after the ECO the partition's budgets against the assembled cluster |
-| `make handoff-self-test` | the standalone constraints' writer on a small block, one good and three bad inputs |
+| `make hierarchy-checks`, `make eco-hierarchy-checks` | the own checks across the hierarchy on the stock and on the ECO sign-off runs: flat timing, clock arrival, the views against flat timing, the IR split, channels, SLVT share, and after the ECO the partition's hold minima at SS, TT and FF and maxima at SS against the assembled cluster |
+| `make x-check`, `make scan-sim`, `make x-check-handoff`, `make scan-sim-handoff` | the four-state check after reset and the scan shift through every chain, on the stock netlists and on the hand-off's netlists after the ECO |
+| `make handoff-self-test` | the standalone constraints' writer and their timing against sign-off on a small block, with good and bad inputs |
 | `make rc-correlation` | the router's wire estimate against sign-off's extraction, each level on both kits (runs C1 to C4) |
 | `make kit` | the updated kit, a changed copy of the platform in `build/kit` |
 | `make partition-eco cluster-eco` | the ECO of each level on its routed stock database |
-| `make handoff` | the hand-off views of both levels after the ECO, in `build/handoff` |
+| `make handoff` | the hand-off views of both levels after the ECO, in `build/handoff`, ending with every standalone SDC timed against the ECO sign-off's worst slack of its mode and corner (`make handoff-timing`, fails beyond 0.5 ps) |
 | `make synth` | synthesis of the partition and the top |
 | `make bench` | the bench check of both levels |
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
