@@ -19,7 +19,7 @@ window macros on the north edge, and the spine edge with its pins at the bottom.
 
 ## Targets and results
 
-Release 1.0.2 is commit de635c9. RTL is frozen at commit ebe21ce; the one later change
+Release 1.0.2 is commit cdf83f0. RTL is frozen at commit ebe21ce; the one later change
 (656add6) only arms the simulation checks later. The stock sign-off's databases, which are
 also the ECO's start, are those of the partition of run P8 and the top of run T12, and the
 ECO's are those of runs E7 and E8 (`runs/p8_e8_release_base.rst`). Run M6, `make signoff`
@@ -40,47 +40,49 @@ Release 1.0.1 (commit 1c35f7a, runs P7, T11, E5 and E6) is described in
 | Macros, partition pins, ports moved | none | | none | `checks/eco_check.py`, sign-off frozen (E7, E8) |
 | Partition setup and hold, func SS / FF, shift SS / FF | not negative | setup +30.8 / +119.9 / +4,795.4 / +4,882.3 ps, hold +30.6 / +2.2 / +42.9 / +10.9 ps | setup +12.1 / +115.2 / +4,795.3 / +4,882.2 ps, hold +39.1 / +5.1 / +42.2 / +13.2 ps | sign-off (P8, E7) |
 | Top setup and hold, partitions as timing views, func SS / FF, shift SS / FF | not negative | setup +40.7 / +213.6 / +704.5 / +854.6 ps, hold +35.3 / +12.0 / +35.3 / +12.0 ps | setup +20.9 / +203.0 / +690.1 / +849.0 ps, hold +37.7 / +12.9 / +37.7 / +12.9 ps | sign-off (T12, E8) |
-| Flat setup, func SS / FF, shift SS / FF | not negative | +40.4 / +213.4 / +704.5 / +854.6 ps | +20.6 / +202.8 / +690.1 / +849.0 ps | `checks/flat_timing.sh` (R1) |
-| Flat hold, func SS / FF, shift SS / FF | not negative | +35.3 / +12.0 / +45.8 / +13.2 ps | +37.7 / +12.9 / +46.4 / +13.2 ps | `checks/flat_timing.sh` (R1) |
-| Assembled `rel_ready` setup at func SS, views / flat | aim 20 ps after the ECO | +40.7 / +40.4 ps | +20.9 / +20.6 ps, over the aim (release 1.0.1: +33.9 / +33.9 ps) | sign-off (T12, E8), `checks/flat_timing.sh` (R1) |
-| Partition hold minima against the assembled cluster, each corner | each covers the top's side | not part of `make signoff` | every maximum at SS and every minimum at SS, TT and FF holds; the release ready inputs get -29.6, -26.9 and -24.3 ps from the top against minima of -60, -50 and -45 ps | `checks/flat_timing.sh --budgets --corners "SS TT FF"` (R1) |
-| Views against flat timing at the partition pins, 10 worst pins of each class | aim 5 ps | within 3.4 ps (hold of the spine inputs at SS), 1.3 ps on every other class | within 3.5 ps (hold of the spine inputs at SS), 0.7 ps on every other class | `checks/view_gap.sh` (R1) |
-| The top's views against flat timing at its own ports, 10 worst of each class | aim 5 ps | | within 1.1 ps on every class, direction, setup and hold at SS and FF; the scan outputs, held low in the functional mode, have no timed path | `checks/port_gap.sh` (R1) |
-| Clock insertion and skew through the hierarchy (SS, late derate) | at most 595 ps and 100 ps | 443.0 ps, 48.7 ps; top share 244.4 ps, pin spread 3.5 ps, partition share 198.6 ps with 21.6 ps of skew (plan: 50 ps) | 444.8 ps, 49.3 ps; top share 245.5 ps, partition share 199.3 ps with 21.6 ps of skew | `checks/flat_timing.sh --clock-tree` (R1) |
-| Static IR drop through both levels | 1%, 2%, 3% | 1.974% worst rail in all | 1.975% | sign-off, `checks/ir_split.py` (R1) |
-| SLVT share of standard cells | at most 32% | 2.5% partition, 12.4% top | 1.8% partition, 10.1% top | `checks/slvt_share.py` (R1) |
+| Flat setup, func SS / FF, shift SS / FF | not negative | +40.4 / +213.4 / +704.5 / +854.6 ps | +20.6 / +202.8 / +690.1 / +849.0 ps | `checks/flat_timing.sh` (M6) |
+| Flat hold, func SS / FF, shift SS / FF | not negative | +35.3 / +12.0 / +45.8 / +13.2 ps | +37.7 / +12.9 / +46.4 / +13.2 ps | `checks/flat_timing.sh` (M6) |
+| Assembled `rel_ready` setup at func SS, views / flat | aim 20 ps after the ECO | +40.7 / +40.4 ps | +20.9 / +20.6 ps, over the aim (release 1.0.1: +33.9 / +33.9 ps) | sign-off (T12, E8), `checks/flat_timing.sh` (M6) |
+| Partition hold minima against the assembled cluster, each corner | each covers the top's side | not part of `make signoff` | every maximum at SS and every minimum at SS, TT and FF holds; the release ready inputs get -29.6, -26.9 and -24.3 ps from the top against minima of -60, -50 and -45 ps | `checks/flat_timing.sh --budgets --corners "SS TT FF"` (M6) |
+| Views against flat timing at the partition pins, 10 worst pins of each class | aim 5 ps | within 3.4 ps (hold of the spine inputs at SS), 1.3 ps on every other class | within 3.5 ps (hold of the spine inputs at SS), 0.7 ps on every other class | `checks/view_gap.sh` (M6) |
+| The top's views against flat timing at its own ports, 10 worst of each class | aim 5 ps | | within 1.1 ps on every class, direction, setup and hold at SS and FF; the scan outputs, held low in the functional mode, have no timed path | `checks/port_gap.sh` (M6) |
+| Clock insertion and skew through the hierarchy (SS, late derate) | at most 595 ps and 100 ps | 443.0 ps, 48.7 ps; top share 244.4 ps, pin spread 3.5 ps, partition share 198.6 ps with 21.6 ps of skew (plan: 50 ps) | 444.8 ps, 49.3 ps; top share 245.5 ps, partition share 199.3 ps with 21.6 ps of skew | `checks/flat_timing.sh --clock-tree` (M6) |
+| Static IR drop through both levels | 1%, 2%, 3% | 1.974% worst rail in all | 1.975% | sign-off, `checks/ir_split.py` (M6) |
+| SLVT share of standard cells | at most 32% | 2.5% partition, 12.4% top | 1.8% partition, 10.1% top | `checks/slvt_share.py` (M6) |
 | Partition utilization | 53% | 53.6% over the outline in the placed design (sign-off counts 62.1% over its own core, which leaves out the column of macros on the west edge) | the same | `checks/check_floorplan.py` (CI), sign-off |
-| Channels between partitions | at most 12 um | 8.208 um | 8.208 um | `checks/channels.py` (R1) |
+| Channels between partitions | at most 12 um | 8.208 um | 8.208 um | `checks/channels.py` (M6) |
 | Die outline | near 2.2:1; partition at most 9,100 um2, die at most 97,500 um2 | 454.03 x 209.52 um (2.17:1, 95,129 um2); partition 106.27 x 84.24 um (8,952 um2), as in release 1.0 | the same | sign-off goals `die_area_um2`, `doc/plan.rst` |
 | Spine at global route | no overflow | 66.9% of M4 and 62.6% of M6 at the busiest cut, no overflowed gcell edge at the placement-stage global route (T12), detailed route clean | the same routing | `make cluster-grt` (T12) |
 | The router's wire estimate against sign-off's extraction | within 5 ps | within 2.4 ps on worst and mean at every level and corner (release 1.0.1, C4) | within 4.3 ps (release 1.0.1, C4); not run again on 1.0.2 | `make rc-correlation` (run C4) |
 | Routed standard cells | at most 23,000 and 16,000 at synthesis | 14,876 a partition, 18,461 at the top (11,481 and 7,814 at synthesis) | 14,886 and 18,468 | sign-off |
 
-Sign-off excerpts from the clean clone's run M5 at the release commit (lines of the other
+Sign-off excerpts from the clean clone's run M6 at the release commit (lines of the other
 passing checks left out):
 
 ```
-partition, stock kit (whole run; the record of P7 compared)
-PASS  slack        36 of 36 items passed, 198 s
+partition, stock kit (whole run; the record of P8 compared)
+PASS  slack        36 of 36 items passed, 153 s
 PASS  record       15 of 15 items passed, 0 s
 SIGNOFF PASS mre_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-top, stock kit (whole run; the record of T11 compared)
+top, stock kit (whole run; the record of T12 compared)
+PASS  slack        36 of 36 items passed, 144 s
+PASS  record       16 of 16 items passed, 0 s
 SIGNOFF PASS mre_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-partition after the ECO (--release; the record of E5 compared)
+partition after the ECO (--release; the record of E7 compared)
 PASS  record       15 of 15 items passed, 0 s
 SIGNOFF PASS mre_partition_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-top after the ECO (--release; the record of E6 and the committed views compared)
-PASS  drc          3 of 3 items passed, 2675 s
-PASS  levels       1 of 1 items passed, 0 s
+top after the ECO (--release; the record of E8 and the committed views compared)
+PASS  rebuilt      10 of 10 items passed, 69 s
+PASS  drc          3 of 3 items passed, 2722 s
 PASS  record       16 of 16 items passed, 0 s
 SIGNOFF PASS mre_cluster_eco: 31 passed; not applicable: lock, antenna, faults
 ```
 
 The lock check has nothing to judge in a clone outside the project's own folder; it passed in
-the runs of the working folder that wrote the records (P7 to E6).
+the runs of the working folder that wrote the records (P8 to E8).
 
 ## Release 1.0.2
 
@@ -138,10 +140,10 @@ commit 1c35f7a replaces it.
 
 Both levels are signed off on the stock kit and, through the kit-update ECO, on the updated
 kit at the release bars. The four whole runs with `--record` (P8, T12, E7, E8) were made in
-the working build, and run M6, `make signoff` from a clean clone of commit de635c9, rebuilt
+the working build, and run M6, `make signoff` from a clean clone of commit cdf83f0, rebuilt
 every layout and view and passed the four sign-off runs against the recorded figures. Every
 own check passed in M6 on the stock and on the ECO databases, the partition's hold minima at
-every corner among them. The figures of this README come from those runs at commit de635c9
+every corner among them. The figures of this README come from those runs at commit cdf83f0
 unless a run is named. `signoff/pending` is empty.
 
 Closed:
