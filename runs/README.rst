@@ -475,8 +475,18 @@ A record of each run follows the table in its own file.
      - CI from a clean clone
      - not a layout run
      - not a layout run
-     - 12 of 12 steps passed in 1009 s beside other runs; a failing step fails the run
+     - 12 of 12 steps passed in 818 s alone (1009 s beside other runs); a failing step fails the run
      - not a layout run
      - not a layout run
      - not a layout run
      - ``k1_ci_side_by_side.rst``
+   * - M6
+     - both levels, ``make signoff`` from a clean clone of release 1.0.2 (cdf83f0)
+     - every step passed
+     - as P8, T12, E7 and E8
+     - 0
+     - as P8, T12, E7 and E8
+     - as T12
+     - 0 (pass, all four runs)
+     - as P8 to E8
+     - ``m6_make_signoff.rst``

@@ -41,4 +41,13 @@ run before the change. A scratch copy with a failing placement check and a broke
 ended with 6 passed and 6 failed, exit 1: the placement step printed its log, and the four steps
 behind it failed without starting.
 
-The time alone from a clean clone with an empty HOME is given in the README with its commit.
+Alone, from a clean clone of commit 33afe1d with an empty HOME, the command took 818 s
+(13.6 minutes) and 12 of 12 steps passed. The top's bench ended at 735 s and the hierarchy
+self-tests at 742 s; ``kit_update`` and ``early_cluster`` followed them::
+
+    --- bench_cluster passed in 735 s, at 735 s
+    --- hierarchy_checks passed in 663 s, at 742 s
+    --- kit_update passed in 22 s, at 765 s
+    --- early_cluster passed in 83 s, at 818 s
+    total 818 s
+    12 passed, 0 failed

@@ -144,7 +144,7 @@ the working build, and run M6, `make signoff` from a clean clone of commit cdf83
 every layout and view and passed the four sign-off runs against the recorded figures. Every
 own check passed in M6 on the stock and on the ECO databases, the partition's hold minima at
 every corner among them. The figures of this README come from those runs at commit cdf83f0
-unless a run is named. `signoff/pending` is empty.
+unless a run is named. `signoff/pending` is empty from commit e2e3852 on; at the release commit it still listed the budget and spine rows, which M6 and T12 closed.
 
 Closed:
 - the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
@@ -205,8 +205,8 @@ their versions and steps.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command (27.2 minutes alone from a clean clone of commit 6b36735 with an empty HOME, 12 of 12 steps passed; 36.4 minutes at 1c35f7a beside run M5): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan, ECO-check and kit-update self-tests, the bad inputs of flat timing, of the SPEF port step and of both views-against-flat checks, and the standalone constraints' writer |
-| `make signoff` | the partition from the netlist to GDS and its timing views on an extraction-only run, then its stock sign-off beside the top's layout, then the top's stock sign-off and own checks beside the kit-update ECO of both levels with its sign-off at the release bars, the hand-off and the own checks after the ECO. Run M5 at 1c35f7a (release 1.0.1) passed every step but the budget check after the ECO (listed under Open) in 2 hours 16 minutes, beside the test command for its first 36 minutes (`runs/m5_make_signoff.rst`); run M1 at ee2d478 passed every step in 125 minutes |
+| `bash .ci/run` | the test command, its steps side by side within 15 cores, each at a pinned thread count (13.6 minutes alone from a clean clone of commit 33afe1d with an empty HOME, 12 of 12 steps passed; 27.2 minutes one step after another at 6b36735): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan, ECO-check and kit-update self-tests, the bad inputs of flat timing and the budget check, of the SPEF port step and of both views-against-flat checks, and the standalone constraints' writer and timing |
+| `make signoff` | the partition from the netlist to GDS and its timing views on an extraction-only run, then its stock sign-off beside the top's layout, then the top's stock sign-off and own checks (the four-state check and scan shift of the final netlists, the SLVT share and the checks across the hierarchy) beside the kit-update ECO of both levels with its sign-off at the release bars, the hand-off with its timing of the standalone constraints, the four-state check and scan shift of the hand-off's netlists, and the own checks after the ECO. Run M6 at cdf83f0 (release 1.0.2) passed every step in 2 hours 25 minutes, exit status 0 (`runs/m6_make_signoff.rst`); run M5 at 1c35f7a (release 1.0.1) failed only the budget check after the ECO |
 | `make hierarchy-checks`, `make eco-hierarchy-checks` | the own checks across the hierarchy on the stock and on the ECO sign-off runs: flat timing, clock arrival, the views against flat timing, the IR split, channels, SLVT share, and after the ECO the partition's hold minima at SS, TT and FF and maxima at SS against the assembled cluster |
 | `make x-check`, `make scan-sim`, `make x-check-handoff`, `make scan-sim-handoff` | the four-state check after reset and the scan shift through every chain, on the stock netlists and on the hand-off's netlists after the ECO |
 | `make handoff-self-test` | the standalone constraints' writer and their timing against sign-off on a small block, with good and bad inputs |
