@@ -79,14 +79,20 @@ module mre_cfg_bridge (
   // software may reuse the old list's nodes as soon as busy clears
   assign drain_mark = (state == STATE_ACCESS) & access_done & (code == CODE_WRITE) & ~copy_table;
 
+  // an ack stays through a core reset until the request falls, because the fabric side may already have
+  // ended the request on it, and a cleared ack would let this side take the same request again
+  logic ack_held;
+
+  assign ack_held = cmd_ack & req_sync;
+
   // a request that falls before the finish belongs to a fabric side that was reset, so it gets no ack
   always @(posedge core_clk) begin
     if (!rst_n) begin
-      state <= STATE_IDLE;
+      state <= ack_held ? STATE_ACK : STATE_IDLE;
       dropped <= 1'b0;
       wait_count <= 2'd0;
-      cmd_ack <= 1'b0;
-      core_active <= 1'b0;
+      cmd_ack <= ack_held;
+      core_active <= ack_held;
     end else begin
       case (state)
         STATE_IDLE: begin
