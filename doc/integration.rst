@@ -399,9 +399,9 @@ Resets
 ------
 
 Both reset pins are asynchronous and active low, and each passes a two-flop synchronizer in
-its own domain. The clock of a domain must run while its reset is asserted, and each reset
-must be held low for at least four cycles of its clock. At power-up both are asserted, and
-they may be released in either order.
+its own domain. The clock of a domain must run while its reset is asserted. ``core_rst_n``
+must be held low for at least six ``core_clk`` cycles, and ``fab_rst_n`` for at least four
+``fab_clk`` cycles. At power-up both are asserted, and they may be released in either order.
 
 ==============  ========  =====================  ==================================================
 Pin             Clock     Synchronizer           Release

@@ -51,8 +51,10 @@ Clocks and modes
 
 Every flop has at most a synchronous reset. The reset pins ``core_rst_n`` and
 ``fab_rst_n`` are asynchronous and active low, and each passes a two-flop synchronizer in
-its own domain. The clock of a domain must run while its reset is asserted, and each reset
-must be held low for at least four cycles of its clock. At power-up both resets are
+its own domain. The clock of a domain must run while its reset is asserted. ``core_rst_n``
+must be held low for at least six ``core_clk`` cycles, and ``fab_rst_n`` for at least four
+``fab_clk`` cycles. Either clock may stop between edges while its reset is high. The other
+domain goes on, and a command finishes once both clocks run. At power-up both resets are
 asserted.
 
 Formats
@@ -445,10 +447,11 @@ Release order
 
 For every egress port, the copies are released in the order in which their descriptors were
 taken. The order between ports, whether on one stream or on different streams, is free. A
-stream arbitrates round robin among those of its four ports whose next copy is in its
-reorder slot: after port a is served, the next port served is the first after a, in
-cyclic order, with a copy waiting. Up to three copies already read for a stream wait in
-its output queue and leave in the order in which they were chosen.
+stream arbitrates round robin among those of its four ports whose head (the next sequence
+number to release) is at a filled slot of the reorder window: after port a is served, the
+next port served is the first after a, in cyclic order, whose head is at a filled slot. A
+head steps over one empty slot a cycle. Up to three copies already read for a stream wait
+in its output queue and leave in the order in which they were chosen.
 
 At most 32 packets are in flight, counted from the descriptor being taken until every
 partition has passed its sequence number. ``desc_ready`` is low while 32 are in flight.
@@ -555,7 +558,8 @@ follows.
      - the core side is out of reset and every partition has cleared its group table
    * - 8
      - dup_error
-     - sticky, a packet named a port twice. Cleared by command 3 and by a core reset
+     - sticky, an entry was dropped under rule 5 of Replication. Cleared by command 3 and by
+       a core reset
    * - 9
      - walk_error
      - sticky, a walk stopped at the limit of 32 nodes. Cleared by command 3 and by a core
@@ -620,9 +624,14 @@ until busy is 0.
 With ``core_clk`` running and core_ready at 1, busy clears within 32 ``fab_clk`` cycles
 of the COMMAND write for a read, a node write or a clear. A group write takes longer by
 the time the packets already dealt need to be released, so it clears only while the
-release streams that those packets use are accepting copies. A sticky error is visible in STATUS within 8 ``fab_clk`` cycles of
-the walk that raised it, so a testbench can check it once every copy of the packet has
-been released and 8 ``fab_clk`` cycles more have passed.
+release streams that those packets use are accepting copies.
+
+A sticky error is visible in STATUS within 8 ``fab_clk`` cycles of the walk that raised
+it. A walk goes on after the packet's last copy until it takes a node with ``end`` set or
+its 32nd node. It reads a node every two ``core_clk`` cycles, one more for each table
+write to that bank meanwhile, so an error raised after a packet's last copy shows that
+much later (62 ``core_clk`` cycles from the first node to the 32nd without table
+writes).
 
 Table updates during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -657,13 +666,16 @@ A core reset (``core_rst_n`` low while ``fab_rst_n`` stays high) has these effec
   group is empty until it is written again. The node tables keep their contents.
 * ``desc_ready`` rises between 256 and 272 ``core_clk`` cycles after ``core_rst_n``
   rises, once every partition has finished the clear.
-* Both sticky errors are cleared. STATUS[1] (core_ready) reads 0 from a few cycles after
-  the pin falls until after the clear.
+* STATUS[1] (core_ready) reads 0 from a few cycles after the pin falls until after the
+  clear. Both sticky errors are cleared, and they read 0 from the same time as core_ready.
 * A COMMAND write while core_ready is 0 gets ERROR and has no effect. A command that was
-  accepted before core_ready fell (up to about 12 ns after the pin falls) is held until
-  the clear has finished and then carried out, so a group write returns OKAY and reads
-  back correctly afterwards. A command that the core side was carrying out when the reset
-  began takes effect before the reset or is carried out again after the clear.
+  accepted after the pin fell but before core_ready fell (up to about 12 ns after the pin
+  falls) is held until the clear has finished and then carried out, so a group write
+  returns OKAY and reads back correctly afterwards. A command accepted before the pin fell
+  and still busy then takes effect before the reset, after the clear, or both, so a group
+  write can be lost to the clear. In both cases busy reads 1 until the command has been
+  carried out for the last time, or falls once and stays 0 when the command took effect
+  before the reset only. It never rises again without an accepted COMMAND write.
 * The AHB registers other than STATUS keep their values, and register accesses go on
   normally.
 
@@ -707,7 +719,7 @@ Requests that meet
      - the engine sees the whole old or the whole new node
    * - descriptor taken while its group entry is being written
      - old or new entry, free
-   * - the same port twice in one packet's list
+   * - the same port in two valid, unpruned entries of one packet's list
      - first in walk order is released, later ones dropped, STATUS[8] set
    * - notices of several engines in one cycle
      - all are taken in that cycle, their order is free (they name different slots)
@@ -722,7 +734,8 @@ Requests that meet
    * - copies of one packet to different ports
      - order free
    * - COMMAND write around a core reset
-     - ERROR with no effect, or OKAY and carried out after the clear
+     - ERROR with no effect, OKAY and carried out after the clear, or OKAY and carried out
+       before the reset only
    * - transfer in the first cycles after a fabric reset
      - wait states, then normal completion
    * - RDATA read while a read command runs
@@ -814,11 +827,13 @@ the top's 0.55 ns plus the top's wire to the die edge. The partition has one par
    * - ``cfg_init_done``
      - out
      - 1
-     - high once the group table has been cleared after reset, stays high
+     - rises 256 cycles after the edge that first samples ``rst_n`` high, once the group
+       table has been cleared, and stays high
    * - ``cfg_error``
      - out
      - 2
-     - one-cycle event pulses: [0] duplicate port dropped, [1] walk limit reached
+     - one-cycle event pulses: [0] one pulse for each duplicate entry dropped, [1] walk
+       limit reached
    * - ``push_valid``
      - out
      - 1
@@ -922,6 +937,7 @@ It guarantees these at its outputs:
 * A notice for each dealt packet, in deal order, with ``note_out_seq`` equal to the
   packet's ``deal_seq``, launched at least one cycle after the last ``xo_valid`` of the
   packet's copies. A notice therefore never overtakes its copies.
+* A write is in its table before a read issued at the next allowed ``cfg_valid``.
 * ``retire_ptr`` passes s only when all eight local heads have passed s and the done flop
   of s is set, and it clears that done flop as it passes. It is 0 after reset.
 * Each head releases its slot if valid, skips it if empty and done with a wrap tag equal

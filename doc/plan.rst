@@ -247,13 +247,14 @@ next cycle. Software builds a new list in unused nodes and then rewrites the gro
 
 After a core reset each partition clears its group table in 256 cycles, and ``desc_ready``
 stays low until all eight have finished. A core reset alone discards all packets in
-flight. A pending command is held until the clear has finished and then carried out, and a
-command issued once the slave sees the core in reset is refused with ERROR (DR-7). A
-fabric reset alone leaves traffic running. The slave's address-phase registers take no
-reset, and ``ahb_hreadyout`` inserts wait states from the rise of ``fab_rst_n`` until the
-synchronized reset has ended (DR-6). ``desc_ready`` and ``rel_valid`` are forced low
-combinationally while the ``core_rst_n`` pin is low. The outcome at the ports of each reset
-and of every access around it is specified in the interface specification under Resets.
+flight. A command accepted after the pin falls but before the slave sees the core in reset
+is held until the clear has finished and then carried out, and a command issued after that
+is refused with ERROR (DR-7). A fabric reset alone leaves traffic running. The slave's
+address-phase registers take no reset, and ``ahb_hreadyout`` inserts wait states from the
+rise of ``fab_rst_n`` until the synchronized reset has ended (DR-6). ``desc_ready`` and
+``rel_valid`` are forced low combinationally while the ``core_rst_n`` pin is low. The
+outcome at the ports of each reset and of every access around it is specified in the
+interface specification under Resets.
 
 Every crossing between ``core_clk`` and ``fab_clk`` passes ``mre_sync`` or is held stable by
 the handshake, and the crossings and reset inputs are bounded to 1.0 ns of delay.

@@ -178,7 +178,8 @@ Open:
   release ready inputs into the window at the FF minimum of -45 ps. The router's hold repair
   stopped short of its 10 ps margin there, because a hold buffer on that branch also delays
   the setup path, and setup repair keeps 30 ps in hand. In flat timing those inputs keep
-  +23.0 ps, because the top gives -36.7 ps against the budget's -45 ps.
+  +23.0 ps on the stock kit and +25.7 ps after the ECO, because the top gives them -24.3 ps
+  at FF (run M6) against the budget's -45 ps.
 
 Known weaknesses of the tests:
 - `wrap_jump` reaches its case only through the dispatcher's tie rule and a 14-cycle notice
