@@ -238,7 +238,10 @@ carries to ``core_clk``. The core side (``mre_cfg_bridge``) waits until it is ou
 and every ``cfg_init_done`` is high, then issues one ``cfg_valid`` to all partitions, takes
 a read result from ``u_part0`` into a result register without reset, or clears the sticky
 errors, and raises the acknowledge. The fabric side copies the result into RDATA on seeing
-the acknowledge and drops the request. Busy is the request or the synchronized acknowledge.
+the acknowledge and drops the request. Busy is the request, the synchronized acknowledge or
+the core side's synchronized active flag. A core reset keeps a raised acknowledge until the
+request falls, so the fabric side never ends a request on an acknowledge that has been
+withdrawn, and the core side never takes an answered request again.
 The sticky errors are kept on the core side as the OR of the partitions' ``cfg_error``
 pulses (DR-11) and synchronized into STATUS.
 
