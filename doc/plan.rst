@@ -1095,10 +1095,15 @@ scoreboard. Its runs are selected by ``+test=NAME``.
    * - ``error_each_engine``
      - a looped list and a duplicate port dealt to each of the eight engines in turn, with
        STATUS[8] and STATUS[9] checked each time (DR-18)
+   * - ``busy_core_reset``
+     - a write to each table, a read and a clear, each followed by a ``core_rst_n`` fall 0 to
+       16 ns after its COMMAND write in 0.5 ns steps, with STATUS read in every ``fab_clk``
+       cycle until after the clear, where busy must not rise again once it has read 0
 
-Sign-off takes at most twelve run entries, so ``wrap_jump`` with ``first_of_32`` and
-``group_rewrite`` with ``held_command`` share an entry (``+test=A,B``), each after its own
-core reset. Each can still be run alone by its name.
+Sign-off takes at most twelve run entries, so ``wrap_jump`` with ``first_of_32``,
+``group_rewrite`` with ``held_command`` and ``reset_first_access`` with ``busy_core_reset``
+share an entry (``+test=A,B``), each after its own core reset. Each can still be run alone by
+its name.
 
 Short scripts of the project cover the rest: a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, the flat

@@ -9,7 +9,7 @@ module mre_tb;
   localparam int CANDIDATES = 3;
   localparam int WALK_LIMIT = 32;
   localparam int IN_FLIGHT_LIMIT = 32;
-  localparam int MAX_OPS = 16;
+  localparam int MAX_OPS = 128;
 
   localparam logic [11:0] REG_TABLE_SEL = 12'h000;
   localparam logic [11:0] REG_WDATA_LO = 12'h004;
@@ -2402,6 +2402,168 @@ module mre_tb;
     check_sticky("held_command");
   endtask
 
+  // busy through a core reset that meets a command
+  // core_rst_n falls offset ns after the COMMAND write's data phase ends, while STATUS is read in
+  // every fab_clk cycle from the COMMAND write on. Busy may stay 1 until the command is carried out
+  // for the last time, or fall once and stay 0, but never rises again without a COMMAND write.
+  localparam real BUSY_STEP_NS = 0.5;
+  localparam int  BUSY_SETTLED_READS = 32;
+  localparam int  BUSY_CHUNKS = 4;
+
+  string busy_names [4] = '{"group write", "node write", "table read", "clear"};
+  string busy_outcomes [4];
+  string busy_rises [4];
+
+  task automatic busy_reset_step(input int kind, input real offset, input logic [8:0] node);
+    logic [31:0] code;
+    logic [8:0]  index;
+    logic [63:0] value;
+    logic [63:0] readback;
+    logic [31:0] status;
+    logic [31:0] rdata_low;
+    logic [31:0] rdata_high;
+    logic        seen_idle;
+    logic        seen_not_ready;
+    logic        rose_again;
+    real         idle_at;
+    int          elapsed;
+    int          settled_reads;
+    string       what;
+
+    what = $sformatf("%s, core_rst_n fell %0.2f ns after the COMMAND write", busy_names[kind], offset);
+    index = kind == 1 ? node : 9'd200;
+    value = kind == 1 ? make_node(make_entry(1'b1, random32(RNG_TEST)[5:0], random32(RNG_TEST)[16:0]),
+                                  make_entry(1'b1, random32(RNG_TEST)[5:0], random32(RNG_TEST)[16:0]),
+                                  9'(random32(RNG_TEST)), random32(RNG_TEST)[0])
+                      : {32'd0, make_group(1'b1, 9'(random32(RNG_TEST)))};
+    code = kind == 3 ? CMD_CLEAR : (kind == 2 ? CMD_READ : CMD_WRITE);
+    wait_ready();
+
+    // the read's group entry is set and RDATA holds a node first, so a stale result shows
+    if (kind == 2) begin
+      table_write(GROUP_TABLE, index, value);
+      table_expect(NODE_TABLE, node, node_shadow[node], "node read ahead of the swept table read");
+    end
+
+    op_count = 0;
+    op_add(1'b1, REG_TABLE_SEL, {15'd0, kind == 1, 7'd0, index});
+    op_add(1'b1, REG_WDATA_LO, value[31:0]);
+    op_add(1'b1, REG_WDATA_HI, value[63:32]);
+    ahb_run();
+    fab_cycles(1);
+
+    // the bus starts at this fab_clk edge, so the COMMAND write's data phase ends two periods later
+    core_pulse_done = 1'b0;
+    fork
+      begin
+        #(2.0 * fab_period_ns - SKEW * period_ns + offset);
+        core_rst_n = 1'b0;
+        core_cycles(8);
+        #(period_ns * 0.4);
+        core_rst_n = 1'b1;
+        core_pulse_done = 1'b1;
+      end
+    join_none
+
+    // COMMAND, then STATUS back to back
+    // A new bus sequence costs one idle cycle, so only the reads after the first MAX_OPS - 1 have a gap.
+    seen_idle = 1'b0;
+    seen_not_ready = 1'b0;
+    rose_again = 1'b0;
+    idle_at = -1.0;
+    elapsed = 0;
+    settled_reads = -1;
+    for (int chunk = 0; chunk < BUSY_CHUNKS && settled_reads < BUSY_SETTLED_READS; chunk++) begin
+      op_count = 0;
+      if (chunk == 0)
+        op_add(1'b1, REG_COMMAND, code);
+      else
+        elapsed++;
+      while (op_count < MAX_OPS)
+        op_add(1'b0, REG_STATUS, 32'd0);
+      ahb_run();
+      if (chunk == 0 && op_error[0]) begin
+        fail($sformatf("%s: COMMAND write before the reset got ERROR", what));
+        break;
+      end
+      for (int i = chunk == 0 ? 1 : 0; i < MAX_OPS; i++) begin
+        status = op_rdata[i];
+        elapsed++;
+        if (op_error[i])
+          fail($sformatf("%s: STATUS read got ERROR", what));
+        if (elapsed == 1 && !status[0])
+          fail($sformatf("%s: the STATUS read right after the COMMAND write reads %h, busy 0", what, status));
+        if (status[0] && seen_idle && !rose_again) begin
+          rose_again = 1'b1;
+          fail($sformatf("%s: busy read 1 again %0.0f ns after the write, after reading 0 at %0.0f ns with no COMMAND write between (STATUS %h)",
+                         what, elapsed * fab_period_ns, idle_at, status));
+        end
+        if (!status[0] && !seen_idle) begin
+          seen_idle = 1'b1;
+          idle_at = elapsed * fab_period_ns;
+        end
+        if (!status[1])
+          seen_not_ready = 1'b1;
+        if (settled_reads >= 0)
+          settled_reads++;
+        else if (!status[0] && status[1] && seen_not_ready)
+          settled_reads = 0;
+      end
+    end
+    if (!seen_not_ready)
+      fail($sformatf("%s: core_ready never read 0", what));
+    else if (settled_reads < 0)
+      fail($sformatf("%s: busy 0 with core_ready 1 not read within %0.0f ns", what, elapsed * fab_period_ns));
+    wait_core_pulse();
+    wait_ready(600);
+
+    // a write takes effect before the reset only or again after the clear, a read gives either content
+    case (kind)
+      0: begin
+        table_read(GROUP_TABLE, index, readback);
+        if (readback !== value && readback !== 64'd0)
+          fail($sformatf("%s: group entry %0d reads %h, expected %h or 0", what, index, readback, value));
+        group_shadow[index[7:0]] = readback[31:0];
+        busy_outcomes[kind] = {busy_outcomes[kind], readback == 64'd0 ? "0" : "W"};
+      end
+      1: begin
+        node_shadow[index] = value;
+        table_expect(NODE_TABLE, index, value, what);
+        busy_outcomes[kind] = {busy_outcomes[kind], "W"};
+      end
+      2: begin
+        register_read(REG_RDATA_LO, rdata_low);
+        register_read(REG_RDATA_HI, rdata_high);
+        if ({rdata_high, rdata_low} !== value && {rdata_high, rdata_low} !== 64'd0)
+          fail($sformatf("%s: RDATA reads %h, expected %h from before the clear or 0 from after it",
+                         what, {rdata_high, rdata_low}, value));
+        busy_outcomes[kind] = {busy_outcomes[kind], {rdata_high, rdata_low} == 64'd0 ? "A" : "B"};
+      end
+      default: begin
+        register_expect(REG_STATUS, 32'h0000_0002, what);
+        busy_outcomes[kind] = {busy_outcomes[kind], "C"};
+      end
+    endcase
+    if (rose_again)
+      busy_rises[kind] = {busy_rises[kind], $sformatf(" %0.2f", offset)};
+  endtask
+
+  task automatic run_busy_core_reset();
+    logic [8:0] node;
+    node = take_node();
+    table_write(NODE_TABLE, node, make_node(make_entry(1'b1, 6'd21, 17'h0_1234), make_entry(1'b1, 6'd42, 17'h1_5678),
+                                            9'd0, 1'b1));
+    for (int kind = 0; kind < 4; kind++) begin
+      busy_outcomes[kind] = "";
+      busy_rises[kind] = "";
+      for (int step = 0; step * BUSY_STEP_NS <= 16.0; step++)
+        busy_reset_step(kind, step * BUSY_STEP_NS, node);
+      $display("busy_core_reset: %s by offset 0 to 16 ns in %0.2f ns steps: %s, busy rose again at:%s",
+               busy_names[kind], BUSY_STEP_NS, busy_outcomes[kind], busy_rises[kind] == "" ? " none" : busy_rises[kind]);
+    end
+    check_sticky("busy_core_reset");
+  endtask
+
   // the dispatcher deals to the engine with the fewest packets outstanding, ties in round-robin
   // order, so eight packets sent back to back with every engine idle go to eight different engines
   // in a fixed order and leave the tie order where it was, as long as no notice returns within the
@@ -2848,6 +3010,10 @@ module mre_tb;
       "held_command": begin
         watchdog_cycles = cycle + 12000;
         run_held_command();
+      end
+      "busy_core_reset": begin
+        watchdog_cycles = cycle + 120000;
+        run_busy_core_reset();
       end
       "error_each_engine": begin
         watchdog_cycles = cycle + 12000;
