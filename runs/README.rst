@@ -490,3 +490,23 @@ A record of each run follows the table in its own file.
      - 0 (pass, all four runs)
      - as P8 to E8
      - ``m6_make_signoff.rst``
+   * - T13
+     - top on P8, configuration bridge mended (acknowledge kept through a core reset)
+     - sign-off, stock kit, record written
+     - +56.3 (views), +45.9 (flat)
+     - 0
+     - +12.0 FF
+     - 2 gcell edges on M2 at placement, 2 tracks each, with free tracks
+     - 0 (pass)
+     - 2,087 (standard cells)
+     - ``t13_e10_bridge_ack.rst``
+   * - E10
+     - top, kit-update ECO on T13
+     - sign-off, record written
+     - +35.1 (views; ``rel_ready`` +35.4)
+     - 0
+     - +13.9 FF
+     - as T13
+     - 0 (pass)
+     - 2,092 (standard cells)
+     - ``t13_e10_bridge_ack.rst``

@@ -10,7 +10,7 @@ crossbar of the release path, and an AHB-Lite configuration slave on its own clo
 
 ![Routed top](doc/images/cluster_routed.png)
 
-The routed top of run T12 (made by `make pictures` from the working build of release 1.0.2):
+The routed top of run T13 (made by `make pictures` from the working build of release 1.0.3):
 the eight partitions as abstracts, upper row R0 and lower row mirrored, the spine between them
 with the top's logic and wiring, and the release gates in the strips along the north and south
 edges. The routed partition of run P8 is in `doc/images/partition_routed.png`: the two node
@@ -19,42 +19,44 @@ window macros on the north edge, and the spine edge with its pins at the bottom.
 
 ## Targets and results
 
-Release 1.0.2 is commit cdf83f0. RTL is frozen at commit ebe21ce; the one later change
-(656add6) only arms the simulation checks later. The stock sign-off's databases, which are
-also the ECO's start, are those of the partition of run P8 and the top of run T12, and the
-ECO's are those of runs E7 and E8 (`runs/p8_e8_release_base.rst`). Run M6, `make signoff`
-from a clean clone of the release commit, rebuilt them, passed all four sign-off runs against
-the recorded figures, and ran the own checks (`runs/m6_make_signoff.rst`). Slack is at SS
+Release 1.0.3 is commit 623ae2c. Its one change of RTL since release 1.0.2 is in the top's
+configuration bridge (commit 7573745). The stock sign-off's databases, which are also the ECO's
+start, are those of the partition of run P8 and the top of run T13, and the ECO's are those of
+runs E7 and E10 (`runs/t13_e10_bridge_ack.rst`, `runs/p8_e8_release_base.rst`). Run M7,
+`make signoff` from a clean clone of the release commit, rebuilt them byte for byte, passed all
+four sign-off runs against the recorded figures, and ran the own checks
+(`runs/m7_make_signoff.rst`). Slack is at SS
 (0.63 V, 100 C) or FF as named, with 5% derates and 30 ps setup uncertainty. Paths into and
 out of the SRAMs rest on their typical-only timing views, so those figures are estimates.
-Release 1.0.1 (commit 1c35f7a, runs P7, T11, E5 and E6) is described in
+Release 1.0.2 (commit cdf83f0, runs P8, T12, E7 and E8) is described in `runs/m6_make_signoff.rst`,
+release 1.0.1 (commit 1c35f7a, runs P7, T11, E5 and E6) in
 `runs/m5_make_signoff.rst`, and release 1.0 (commit ee2d478) in `runs/m1_make_signoff.rst`.
 
-| Target | Limit | Stock sign-off (P8, T12) | ECO sign-off on the updated kit (E7, E8) | Source |
+| Target | Limit | Stock sign-off (P8, T13) | ECO sign-off on the updated kit (E7, E10) | Source |
 |---|---|---|---|---|
 | Sustained copies per cycle (groups of 8 to 32 ports) | at least 6.0 | 6.67 | 6.67 | testbench run `workload` |
-| Partition sign-off, func and shift, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS (28 checks, record written) | SIGNOFF PASS (29 checks, record written); at the release bars with the record compared in M6 | `make partition-signoff`, `make partition-eco-signoff` |
-| Top sign-off, func and shift, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS (29 checks, levels included, record written) | SIGNOFF PASS (31 checks, frozen and levels included, record written); at the release bars with the record and views compared in M6 | `make cluster-signoff`, `make cluster-eco-signoff` |
-| Banned cells (kit update) | none | 106 a partition, 494 at the top (allowed on the stock kit) | 0 and 0 | `checks/eco_check.py` (E7, E8) |
-| Instances changed beyond the one-for-one swaps | at most 10% | | 0.07% partition (10 hold buffers added), 0.33% top (7 added, 54 moved) | `checks/eco_check.py` (E7, E8) |
-| Macros, partition pins, ports moved | none | | none | `checks/eco_check.py`, sign-off frozen (E7, E8) |
+| Partition sign-off, func and shift, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS (29 checks, P8's record compared) | SIGNOFF PASS (30 checks) at the release bars, E7's record compared | `make partition-signoff`, `make partition-eco-signoff` |
+| Top sign-off, func and shift, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS (29 checks, levels included, record written) | SIGNOFF PASS (31 checks, frozen and levels included, record written); at the release bars with the record and views compared in M7 | `make cluster-signoff`, `make cluster-eco-signoff` |
+| Banned cells (kit update) | none | 106 a partition, 486 at the top (allowed on the stock kit) | 0 and 0 | `checks/eco_check.py` (E7, E10) |
+| Instances changed beyond the one-for-one swaps | at most 10% | | 0.07% partition (10 hold buffers added), 0.48% top (33 added, 53 moved) | `checks/eco_check.py` (E7, E10) |
+| Macros, partition pins, ports moved | none | | none | `checks/eco_check.py`, sign-off frozen (E7, E10) |
 | Partition setup and hold, func SS / FF, shift SS / FF | not negative | setup +30.8 / +119.9 / +4,795.4 / +4,882.3 ps, hold +30.6 / +2.2 / +42.9 / +10.9 ps | setup +12.1 / +115.2 / +4,795.3 / +4,882.2 ps, hold +39.1 / +5.1 / +42.2 / +13.2 ps | sign-off (P8, E7) |
-| Top setup and hold, partitions as timing views, func SS / FF, shift SS / FF | not negative | setup +40.7 / +213.6 / +704.5 / +854.6 ps, hold +35.3 / +12.0 / +35.3 / +12.0 ps | setup +20.9 / +203.0 / +690.1 / +849.0 ps, hold +37.7 / +12.9 / +37.7 / +12.9 ps | sign-off (T12, E8) |
-| Flat setup, func SS / FF, shift SS / FF | not negative | +40.4 / +213.4 / +704.5 / +854.6 ps | +20.6 / +202.8 / +690.1 / +849.0 ps | `checks/flat_timing.sh` (M6) |
-| Flat hold, func SS / FF, shift SS / FF | not negative | +35.3 / +12.0 / +45.8 / +13.2 ps | +37.7 / +12.9 / +46.4 / +13.2 ps | `checks/flat_timing.sh` (M6) |
-| Assembled `rel_ready` setup at func SS, views / flat | aim 20 ps after the ECO | +40.7 / +40.4 ps | +20.9 / +20.6 ps, over the aim (release 1.0.1: +33.9 / +33.9 ps) | sign-off (T12, E8), `checks/flat_timing.sh` (M6) |
-| Partition hold minima against the assembled cluster, each corner | each covers the top's side | not part of `make signoff` | every maximum at SS and every minimum at SS, TT and FF holds; the release ready inputs get -29.6, -26.9 and -24.3 ps from the top against minima of -60, -50 and -45 ps | `checks/flat_timing.sh --budgets --corners "SS TT FF"` (M6) |
-| Views against flat timing at the partition pins, 10 worst pins of each class | aim 5 ps | within 3.4 ps (hold of the spine inputs at SS), 1.3 ps on every other class | within 3.5 ps (hold of the spine inputs at SS), 0.7 ps on every other class | `checks/view_gap.sh` (M6) |
-| The top's views against flat timing at its own ports, 10 worst of each class | aim 5 ps | | within 1.1 ps on every class, direction, setup and hold at SS and FF; the scan outputs, held low in the functional mode, have no timed path | `checks/port_gap.sh` (M6) |
-| Clock insertion and skew through the hierarchy (SS, late derate) | at most 595 ps and 100 ps | 443.0 ps, 48.7 ps; top share 244.4 ps, pin spread 3.5 ps, partition share 198.6 ps with 21.6 ps of skew (plan: 50 ps) | 444.8 ps, 49.3 ps; top share 245.5 ps, partition share 199.3 ps with 21.6 ps of skew | `checks/flat_timing.sh --clock-tree` (M6) |
-| Static IR drop through both levels | 1%, 2%, 3% | 1.974% worst rail in all | 1.975% | sign-off, `checks/ir_split.py` (M6) |
-| SLVT share of standard cells | at most 32% | 2.5% partition, 12.4% top | 1.8% partition, 10.1% top | `checks/slvt_share.py` (M6) |
+| Top setup and hold, partitions as timing views, func SS / FF, shift SS / FF | not negative | setup +56.3 / +220.2 / +727.0 / +875.2 ps, hold +39.3 / +12.0 / +39.3 / +12.0 ps | setup +35.1 / +209.1 / +720.0 / +872.2 ps, hold +40.0 / +13.9 / +40.0 / +13.9 ps | sign-off (T13, E10) |
+| Flat setup, func SS / FF, shift SS / FF | not negative | +45.9 / +220.0 / +726.9 / +875.2 ps | +22.4 / +208.9 / +720.0 / +872.2 ps | `checks/flat_timing.sh` (working build of 623ae2c) |
+| Flat hold, func SS / FF, shift SS / FF | not negative | +39.3 / +12.0 / +44.5 / +12.8 ps | +40.0 / +13.2 / +44.9 / +13.2 ps | `checks/flat_timing.sh` (working build of 623ae2c) |
+| Assembled `rel_ready` setup at func SS, views / flat | aim 20 ps after the ECO | +56.3 / +56.0 ps | +35.4 / +35.1 ps, over the aim (release 1.0.2: +20.9 / +20.6 ps) | sign-off (T13, E10), `checks/flat_timing.sh` |
+| Partition hold minima against the assembled cluster, each corner | each covers the top's side | not part of `make signoff` | BUDGET_ROW | `checks/flat_timing.sh --budgets --corners "SS TT FF"` (working build of 623ae2c) |
+| Views against flat timing at the partition pins, 10 worst pins of each class | aim 5 ps | within 1.3 ps (hold of the spine inputs at FF) | within 1.5 ps (hold of the spine inputs at SS) | `checks/view_gap.sh` (working build of 623ae2c) |
+| The top's views against flat timing at its own ports, 10 worst of each class | aim 5 ps | | within 1.3 ps on every class, direction, setup and hold at SS and FF; the scan outputs, held low in the functional mode, have no timed path | `checks/port_gap.sh` (working build of 623ae2c) |
+| Clock insertion and skew through the hierarchy (SS, late derate) | at most 595 ps and 100 ps | 459.7 ps, 62.6 ps; top share 261.2 ps (plan: 265 ps), pin spread 4.4 ps, partition share 198.5 ps with 21.6 ps of skew (plan: 50 ps) | 462.4 ps, 62.7 ps; top share 263.1 ps, partition share 199.2 ps with 21.6 ps of skew | `checks/flat_timing.sh --clock-tree` (working build of 623ae2c) |
+| Static IR drop through both levels | 1%, 2%, 3% | 1.974% worst rail in all | 1.975% | sign-off, `checks/ir_split.py` |
+| SLVT share of standard cells | at most 32% | 2.5% partition, 12.7% top | 1.8% partition, 10.4% top | `checks/slvt_share.py` |
 | Partition utilization | 53% | 53.6% over the outline in the placed design (sign-off counts 62.1% over its own core, which leaves out the column of macros on the west edge) | the same | `checks/check_floorplan.py` (CI), sign-off |
-| Channels between partitions | at most 12 um | 8.208 um | 8.208 um | `checks/channels.py` (M6) |
+| Channels between partitions | at most 12 um | 8.208 um | 8.208 um | `checks/channels.py` |
 | Die outline | near 2.2:1; partition at most 9,100 um2, die at most 97,500 um2 | 454.03 x 209.52 um (2.17:1, 95,129 um2); partition 106.27 x 84.24 um (8,952 um2), as in release 1.0 | the same | sign-off goals `die_area_um2`, `doc/plan.rst` |
-| Spine at global route | no overflow | 66.9% of M4 and 62.6% of M6 at the busiest cut, no overflowed gcell edge at the placement-stage global route (T12), detailed route clean | the same routing | `make cluster-grt` (T12) |
-| The router's wire estimate against sign-off's extraction | within 5 ps | within 2.4 ps on worst and mean at every level and corner (release 1.0.1, C4) | within 4.3 ps (release 1.0.1, C4); not run again on 1.0.2 | `make rc-correlation` (run C4) |
-| Routed standard cells | at most 23,000 and 16,000 at synthesis | 14,876 a partition, 18,461 at the top (11,481 and 7,814 at synthesis) | 14,886 and 18,468 | sign-off |
+| Spine at global route | no overflow | missed: 67.1% of M4 and 61.4% of M6 at the busiest cut, but 2 gcell edges on M2 at the spine's north edge 2 tracks over the adjusted capacity, with free tracks, at the placement-stage global route (T13); detailed route clean | the same routing | `make cluster-grt` (T13) |
+| The router's wire estimate against sign-off's extraction | within 5 ps | within 2.4 ps on worst and mean at every level and corner (release 1.0.1, C4) | within 4.3 ps (release 1.0.1, C4); not run again since | `make rc-correlation` (run C4) |
+| Routed standard cells | at most 23,000 and 16,000 at synthesis | 14,876 a partition, 17,938 at the top (11,481 and 7,807 at synthesis) | 14,886 and 17,971 | sign-off |
 
 Sign-off excerpts from the clean clone's run M6 at the release commit (lines of the other
 passing checks left out):
@@ -83,6 +85,21 @@ SIGNOFF PASS mre_cluster_eco: 31 passed; not applicable: lock, antenna, faults
 
 The lock check has nothing to judge in a clone outside the project's own folder; it passed in
 the runs of the working folder that wrote the records (P8 to E8).
+
+## Release 1.0.3
+
+Changes since release 1.0.2:
+- The configuration bridge keeps an acknowledge that it has raised through a core reset until
+  the request falls. Before, a core reset that reached the bridge just after its acknowledge
+  made STATUS busy read 0 and then 1 again while the command ran a second time after the clear.
+  The testbench run `busy_core_reset` sweeps the reset's fall over 0 to 16 ns after a COMMAND
+  write of each code and reads STATUS in every `fab_clk` cycle. It failed at 7.5 to 9.0 ns
+  (3.5 to 5.0 ns for a clear) on release 1.0.2 and passes now.
+- The top was synthesized and laid out again on its scripts of release 1.0.2 (runs T13 and
+  E10); the partition is unchanged.
+- The interface specification gives a core reset of at least six `core_clk` cycles, what busy
+  reads around a core reset, the time at which a sticky error shows after a walk's last copy,
+  and several partition-port details that the design already had.
 
 ## Release 1.0.2
 
@@ -139,12 +156,13 @@ commit 1c35f7a replaces it.
 ## Status
 
 Both levels are signed off on the stock kit and, through the kit-update ECO, on the updated
-kit at the release bars. The four whole runs with `--record` (P8, T12, E7, E8) were made in
-the working build, and run M6, `make signoff` from a clean clone of commit cdf83f0, rebuilt
-every layout and view and passed the four sign-off runs against the recorded figures. Every
-own check passed in M6 on the stock and on the ECO databases, the partition's hold minima at
-every corner among them. The figures of this README come from those runs at commit cdf83f0
-unless a run is named. `signoff/pending` is empty from commit e2e3852 on; at the release commit it still listed the budget and spine rows, which M6 and T12 closed.
+kit at the release bars. The top's two whole runs with `--record` (T13, E10) and the
+partition's two runs against the records of P8 and E7 were made in the working build of
+commit 623ae2c, on a machine whose build folder started empty. Run M7, `make signoff` from a
+clean clone of that commit, rebuilt every layout and view and passed the four sign-off runs
+against the recorded figures. The own checks passed in the working build on the stock and on
+the ECO databases, the partition's hold minima at every corner among them. The figures of this
+README come from those runs at commit 623ae2c unless a run is named.
 
 Closed:
 - the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
@@ -152,10 +170,11 @@ Closed:
   and the integration notes (`doc/integration.rst`);
 - the Python reference and throughput model, and the ordering-protocol models in
   `model/murphi/`, run by `make model` outside CI;
-- RTL of every unit at full size, all 40 macros, frozen at ebe21ce;
-- the testbench: twelve run entries pass on the RTL and on the synthesized and final netlists
-  from random starts, cover 100% of lines and branches at both levels, and catch every mutant
-  of both levels but the four in `tb/survivors.rst`;
+- RTL of every unit at full size, all 40 macros; the last change is the configuration
+  bridge's acknowledge through a core reset (7573745);
+- the testbench: twelve run entries, `busy_core_reset` among them, pass on the RTL and on the
+  synthesized and final netlists from random starts, cover 100% of lines and branches at both
+  levels, and catch every mutant of both levels but the four in `tb/survivors.rst`;
 - both levels from RTL to GDS on the stock kit, and the kit-update ECO of both on the updated
   kit (`make kit`, `flow/scripts/eco.tcl`), with no macro, pin or port moved;
 - the partition's hold minima for each corner, checked against the assembled cluster at SS,
@@ -164,22 +183,33 @@ Closed:
   supply pins, SPEF at three corners, standalone constraints for each mode and corner and the
   pin order of each level; the abstracts, timing views and pin orders are committed in
   `views/`). The standalone constraints are timed against sign-off inside `make handoff`, and
-  the hand-off's netlists pass the four-state check and the scan shift (DR-30, M6);
-- the spine's routing: no overflowed gcell edge at the placement-stage global route of T12.
+  the hand-off's netlists pass the four-state check and the scan shift (DR-30).
 
 Open:
+- the spine at the placement-stage global route of T13: 2 gcell edges on M2 at the spine's
+  north edge near x = 190 um are 2 tracks over the adjusted capacity, with free tracks, where
+  T12 had none. The layout's own global route left 1 edge 1 track over and detailed routing is
+  clean. The row `spine_usage` in `signoff/pending` gives the history;
 - four surviving mutants, with reasons in `tb/survivors.rst`: three at the top and the
   partition's notice tracker held short of four (#100), none of which can act under the
   specification's input rules; `release_order` catches a tracker of two or three packets;
-- the router's estimate against sign-off's extraction (C4) was not run again on release
-  1.0.2; on 1.0.1 it read single crossbar endpoints at the top up to 30.1 ps away from
+- the router's estimate against sign-off's extraction (C4) was not run again after release
+  1.0.1; on 1.0.1 it read single crossbar endpoints at the top up to 30.1 ps away from
   sign-off after the ECO, though they were not among the 50 worst;
 - the partition's worst hold at FF is +2.2 ps on the stock kit (+5.1 ps after the ECO), on the
   release ready inputs into the window at the FF minimum of -45 ps. The router's hold repair
   stopped short of its 10 ps margin there, because a hold buffer on that branch also delays
   the setup path, and setup repair keeps 30 ps in hand. In flat timing those inputs keep
-  +23.0 ps on the stock kit and +25.7 ps after the ECO, because the top gives them -24.3 ps
-  at FF (run M6) against the budget's -45 ps.
+  +12.9 ps on the stock kit and +16.0 ps after the ECO, because the top gives them FF_FIGURE
+  at FF (working build of 623ae2c) against the budget's -45 ps;
+- the top's share of the clock insertion is 263.1 ps after the ECO against the plan's 265 ps,
+  up from 245.5 ps in release 1.0.2 on the same trunk script; the cause was not traced;
+- at power-up, a core reset released before the fabric reset has cleared the command request
+  (about three `fab_clk` cycles after both resets fall) lets the bridge take the request's
+  power-up value, and a command with the unreset command registers' contents would then be
+  carried out after the clear. The integration notes allow either release order. This was
+  found by reading the RTL, is not simulated (the four-state check releases both resets
+  together after 16 cycles), and is older than release 1.0.3.
 
 Known weaknesses of the tests:
 - `wrap_jump` reaches its case only through the dispatcher's tie rule and a 14-cycle notice
@@ -187,7 +217,11 @@ Known weaknesses of the tests:
   reaches it, and it then fails rather than passing;
 - the four-packet burst of `release_order` cannot tell a notice tracker of three packets from
   one of four at a queue depth of 2 (the design has 6);
-- sign-off takes at most twelve run entries, so four of the cases share two entries;
+- sign-off takes at most twelve run entries, so six of the cases share three entries;
+- `busy_core_reset` sweeps only the time of the reset's fall, at a fixed phase between the two
+  clocks, with an 8-cycle reset and no traffic, so a group write that waits for packets to
+  drain is not covered, and a node write or clear carried out twice looks like one carried out
+  once;
 - the standalone constraints are compared with sign-off on worst setup and hold slack of each
   mode and corner only, not path by path;
 - the standalone timing reads the kit's clock gates without their conditional fall arc, as
