@@ -141,6 +141,6 @@ Not run
 - The router-correlation run (C4) was not repeated.
 - At power-up, a core reset released before the fabric reset has cleared the command request
   lets the bridge take the request's power-up value, and a command with the unreset command
-  registers' contents is then carried out after the clear. This was found by reading the RTL
+  registers' contents can then be carried out after the clear. This was found by reading the RTL
   and is not simulated: the four-state check releases both resets together after 16 cycles.
   It is older than this change, which leaves it as it was.
