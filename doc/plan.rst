@@ -611,10 +611,10 @@ or a higher figure, and every class not listed stays at 0 ps with a top side of 
 15 ps at every corner. The sign-off port entries bound each minimum by its highest corner
 figure (-45 ps for ``rel_ready``).
 
-On the base of release 1.0.2 the partition meets hold at FF by 2.2 ps (P8) at the new -45 ps,
-and the assembled cluster after the ECO gives the release ready inputs -29.6, -26.9 and
--24.3 ps at SS, TT and FF (E8, run M6), so every minimum holds at every corner. Those figures
-join the set for a later release.
+The partition meets hold at FF by 2.2 ps (P8) at the new -45 ps. The assembled cluster after
+the ECO gives the release ready inputs -47.4, -39.5 and -34.0 ps at SS, TT and FF (E10), so
+every minimum holds at every corner. Those figures join the set for a later release, with
+those of release 1.0.2 (-29.6, -26.9 and -24.3 ps, E8).
 
 .. list-table:: Partition budgets outside each port (ps)
    :header-rows: 1
