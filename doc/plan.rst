@@ -424,7 +424,9 @@ turn along the spine edge (run T7). Two more rows clear it, so the spine is 36.7
 The route then has no overflow, with 66.6% of M4 and 60.2% of M6 used at the busiest cut
 (run T8). Detailed routing ends with no violation. Run T9 brought back four M6 edges four tracks
 over at the same place, and run T10, on the partitions of the derived budgets, has none again
-(66.9% of M4 and 61.7% of M6).
+(66.9% of M4 and 61.7% of M6). Run T13, the top of release 1.0.3, has two M2 edges two tracks
+over at the spine's north edge near x = 190 um (67.1% of M4 and 61.4% of M6), with free tracks
+and a clean detailed route.
 
 The channels between partitions are 8.21 um, against the limit of 12 um, and the outline keeps
 2.16 um at each die edge. Both are rounded to the 0.432 um grid that keeps every partition on a
