@@ -510,3 +510,13 @@ A record of each run follows the table in its own file.
      - 0 (pass)
      - 2,092 (standard cells)
      - ``t13_e10_bridge_ack.rst``
+   * - M7
+     - both levels, ``make signoff`` from a clean clone of release 1.0.3 (623ae2c)
+     - every step passed
+     - as P8, T13, E7 and E10
+     - 0
+     - as P8, T13, E7 and E10
+     - as T13
+     - 0 (pass, all four runs)
+     - as P8, T13, E7 and E10
+     - ``m7_make_signoff.rst``

@@ -42,13 +42,13 @@ release 1.0.1 (commit 1c35f7a, runs P7, T11, E5 and E6) in
 | Macros, partition pins, ports moved | none | | none | `checks/eco_check.py`, sign-off frozen (E7, E10) |
 | Partition setup and hold, func SS / FF, shift SS / FF | not negative | setup +30.8 / +119.9 / +4,795.4 / +4,882.3 ps, hold +30.6 / +2.2 / +42.9 / +10.9 ps | setup +12.1 / +115.2 / +4,795.3 / +4,882.2 ps, hold +39.1 / +5.1 / +42.2 / +13.2 ps | sign-off (P8, E7) |
 | Top setup and hold, partitions as timing views, func SS / FF, shift SS / FF | not negative | setup +56.3 / +220.2 / +727.0 / +875.2 ps, hold +39.3 / +12.0 / +39.3 / +12.0 ps | setup +35.1 / +209.1 / +720.0 / +872.2 ps, hold +40.0 / +13.9 / +40.0 / +13.9 ps | sign-off (T13, E10) |
-| Flat setup, func SS / FF, shift SS / FF | not negative | +45.9 / +220.0 / +726.9 / +875.2 ps | +22.4 / +208.9 / +720.0 / +872.2 ps | `checks/flat_timing.sh` (working build of 623ae2c) |
-| Flat hold, func SS / FF, shift SS / FF | not negative | +39.3 / +12.0 / +44.5 / +12.8 ps | +40.0 / +13.2 / +44.9 / +13.2 ps | `checks/flat_timing.sh` (working build of 623ae2c) |
-| Assembled `rel_ready` setup at func SS, views / flat | aim 20 ps after the ECO | +56.3 / +56.0 ps | +35.4 / +35.1 ps, over the aim (release 1.0.2: +20.9 / +20.6 ps) | sign-off (T13, E10), `checks/flat_timing.sh` |
-| Partition hold minima against the assembled cluster, each corner | each covers the top's side | not part of `make signoff` | BUDGET_ROW | `checks/flat_timing.sh --budgets --corners "SS TT FF"` (working build of 623ae2c) |
-| Views against flat timing at the partition pins, 10 worst pins of each class | aim 5 ps | within 1.3 ps (hold of the spine inputs at FF) | within 1.5 ps (hold of the spine inputs at SS) | `checks/view_gap.sh` (working build of 623ae2c) |
-| The top's views against flat timing at its own ports, 10 worst of each class | aim 5 ps | | within 1.3 ps on every class, direction, setup and hold at SS and FF; the scan outputs, held low in the functional mode, have no timed path | `checks/port_gap.sh` (working build of 623ae2c) |
-| Clock insertion and skew through the hierarchy (SS, late derate) | at most 595 ps and 100 ps | 459.7 ps, 62.6 ps; top share 261.2 ps (plan: 265 ps), pin spread 4.4 ps, partition share 198.5 ps with 21.6 ps of skew (plan: 50 ps) | 462.4 ps, 62.7 ps; top share 263.1 ps, partition share 199.2 ps with 21.6 ps of skew | `checks/flat_timing.sh --clock-tree` (working build of 623ae2c) |
+| Flat setup, func SS / FF, shift SS / FF | not negative | +45.9 / +220.0 / +726.9 / +875.2 ps | +22.4 / +208.9 / +720.0 / +872.2 ps | `checks/flat_timing.sh` (M7) |
+| Flat hold, func SS / FF, shift SS / FF | not negative | +39.3 / +12.0 / +44.5 / +12.8 ps | +40.0 / +13.2 / +44.9 / +13.2 ps | `checks/flat_timing.sh` (M7) |
+| Assembled `rel_ready` setup at func SS, views / flat | aim 20 ps after the ECO | +56.3 / +56.0 ps | +35.4 / +35.1 ps, over the aim (release 1.0.2: +20.9 / +20.6 ps) | sign-off (T13, E10), `checks/flat_timing.sh` (M7) |
+| Partition hold minima against the assembled cluster, each corner | each covers the top's side | not part of `make signoff` | every maximum at SS and every minimum at SS, TT and FF holds; the release ready inputs get -47.4, -39.5 and -34.0 ps from the top against minima of -60, -50 and -45 ps | `checks/flat_timing.sh --budgets --corners "SS TT FF"` (M7) |
+| Views against flat timing at the partition pins, 10 worst pins of each class | aim 5 ps | within 1.3 ps (hold of the spine inputs at FF) | within 1.5 ps (hold of the spine inputs at SS) | `checks/view_gap.sh` (M7) |
+| The top's views against flat timing at its own ports, 10 worst of each class | aim 5 ps | | within 1.3 ps on every class, direction, setup and hold at SS and FF; the scan outputs, held low in the functional mode, have no timed path | `checks/port_gap.sh` (M7) |
+| Clock insertion and skew through the hierarchy (SS, late derate) | at most 595 ps and 100 ps | 459.7 ps, 62.6 ps; top share 261.2 ps (plan: 265 ps), pin spread 4.4 ps, partition share 198.5 ps with 21.6 ps of skew (plan: 50 ps) | 462.4 ps, 62.7 ps; top share 263.1 ps, partition share 199.2 ps with 21.6 ps of skew | `checks/flat_timing.sh --clock-tree` (M7) |
 | Static IR drop through both levels | 1%, 2%, 3% | 1.974% worst rail in all | 1.975% | sign-off, `checks/ir_split.py` |
 | SLVT share of standard cells | at most 32% | 2.5% partition, 12.7% top | 1.8% partition, 10.4% top | `checks/slvt_share.py` |
 | Partition utilization | 53% | 53.6% over the outline in the placed design (sign-off counts 62.1% over its own core, which leaves out the column of macros on the west edge) | the same | `checks/check_floorplan.py` (CI), sign-off |
@@ -58,17 +58,17 @@ release 1.0.1 (commit 1c35f7a, runs P7, T11, E5 and E6) in
 | The router's wire estimate against sign-off's extraction | within 5 ps | within 2.4 ps on worst and mean at every level and corner (release 1.0.1, C4) | within 4.3 ps (release 1.0.1, C4); not run again since | `make rc-correlation` (run C4) |
 | Routed standard cells | at most 23,000 and 16,000 at synthesis | 14,876 a partition, 17,938 at the top (11,481 and 7,807 at synthesis) | 14,886 and 17,971 | sign-off |
 
-Sign-off excerpts from the clean clone's run M6 at the release commit (lines of the other
+Sign-off excerpts from the clean clone's run M7 at the release commit (lines of the other
 passing checks left out):
 
 ```
 partition, stock kit (whole run; the record of P8 compared)
-PASS  slack        36 of 36 items passed, 153 s
+PASS  slack        36 of 36 items passed, 81 s
 PASS  record       15 of 15 items passed, 0 s
 SIGNOFF PASS mre_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-top, stock kit (whole run; the record of T12 compared)
-PASS  slack        36 of 36 items passed, 144 s
+top, stock kit (whole run; the record of T13 compared)
+PASS  slack        36 of 36 items passed, 74 s
 PASS  record       16 of 16 items passed, 0 s
 SIGNOFF PASS mre_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
@@ -76,15 +76,15 @@ partition after the ECO (--release; the record of E7 compared)
 PASS  record       15 of 15 items passed, 0 s
 SIGNOFF PASS mre_partition_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-top after the ECO (--release; the record of E8 and the committed views compared)
-PASS  rebuilt      10 of 10 items passed, 69 s
-PASS  drc          3 of 3 items passed, 2722 s
+top after the ECO (--release; the record of E10 and the committed views compared)
+PASS  rebuilt      10 of 10 items passed, 38 s
+PASS  drc          3 of 3 items passed, 1828 s
 PASS  record       16 of 16 items passed, 0 s
 SIGNOFF PASS mre_cluster_eco: 31 passed; not applicable: lock, antenna, faults
 ```
 
 The lock check has nothing to judge in a clone outside the project's own folder; it passed in
-the runs of the working folder that wrote the records (P8 to E8).
+the runs of the working folder (29 and 30 checks for the partition, T13 and E10 for the top).
 
 ## Release 1.0.3
 
@@ -157,12 +157,13 @@ commit 1c35f7a replaces it.
 
 Both levels are signed off on the stock kit and, through the kit-update ECO, on the updated
 kit at the release bars. The top's two whole runs with `--record` (T13, E10) and the
-partition's two runs against the records of P8 and E7 were made in the working build of
-commit 623ae2c, on a machine whose build folder started empty. Run M7, `make signoff` from a
-clean clone of that commit, rebuilt every layout and view and passed the four sign-off runs
-against the recorded figures. The own checks passed in the working build on the stock and on
-the ECO databases, the partition's hold minima at every corner among them. The figures of this
-README come from those runs at commit 623ae2c unless a run is named.
+partition's two runs against the records of P8 and E7 were made in the working build, on a
+machine whose build folder started empty, at commits whose build inputs are those of
+623ae2c. Run M7, `make signoff` from a clean clone of 623ae2c, rebuilt every layout and view
+and passed the four sign-off runs against the recorded figures. The own checks passed in the
+working build and again in M7, on the stock and on the ECO databases, the partition's hold
+minima at every corner among them. The figures of this README come from those runs unless a
+run is named.
 
 Closed:
 - the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
@@ -200,13 +201,15 @@ Open:
   release ready inputs into the window at the FF minimum of -45 ps. The router's hold repair
   stopped short of its 10 ps margin there, because a hold buffer on that branch also delays
   the setup path, and setup repair keeps 30 ps in hand. In flat timing those inputs keep
-  +12.9 ps on the stock kit and +16.0 ps after the ECO, because the top gives them FF_FIGURE
-  at FF (working build of 623ae2c) against the budget's -45 ps;
+  +12.9 ps on the stock kit and +16.0 ps after the ECO, because the top gives them about
+  -34 ps at FF (-34.0 ps after the ECO, working build of 623ae2c) against the budget's -45 ps;
 - the top's share of the clock insertion is 263.1 ps after the ECO against the plan's 265 ps,
-  up from 245.5 ps in release 1.0.2 on the same trunk script; the cause was not traced;
+  up from 245.5 ps in release 1.0.2 on the same trunk script. The layout's own report after the
+  clock tree gave 245.0 to 245.6 ps at the eight partition pins, so the 12 to 16 ps more that
+  sign-off's extraction gives came in after the tree; where was not traced;
 - at power-up, a core reset released before the fabric reset has cleared the command request
   (about three `fab_clk` cycles after both resets fall) lets the bridge take the request's
-  power-up value, and a command with the unreset command registers' contents would then be
+  power-up value, and a command with the unreset command registers' contents can then be
   carried out after the clear. The integration notes allow either release order. This was
   found by reading the RTL, is not simulated (the four-state check releases both resets
   together after 16 cycles), and is older than release 1.0.3.
@@ -240,8 +243,8 @@ their versions and steps.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command, its steps side by side within 15 cores, each at a pinned thread count (13.6 minutes alone from a clean clone of commit 33afe1d with an empty HOME, 12 of 12 steps passed; 27.2 minutes one step after another at 6b36735): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan, ECO-check and kit-update self-tests, the bad inputs of flat timing and the budget check, of the SPEF port step and of both views-against-flat checks, and the standalone constraints' writer and timing |
-| `make signoff` | the partition from the netlist to GDS and its timing views on an extraction-only run, then its stock sign-off beside the top's layout, then the top's stock sign-off and own checks (the four-state check and scan shift of the final netlists, the SLVT share and the checks across the hierarchy) beside the kit-update ECO of both levels with its sign-off at the release bars, the hand-off with its timing of the standalone constraints, the four-state check and scan shift of the hand-off's netlists, and the own checks after the ECO. Run M6 at cdf83f0 (release 1.0.2) passed every step in 2 hours 25 minutes, exit status 0 (`runs/m6_make_signoff.rst`); run M5 at 1c35f7a (release 1.0.1) failed only the budget check after the ECO |
+| `bash .ci/run` | the test command, its steps side by side within 15 cores, each at a pinned thread count (10.8 minutes from a clean clone of commit 5e34f7d with an empty HOME, beside the own checks of run M7, 12 of 12 steps passed; 13.6 minutes alone at 33afe1d): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan, ECO-check and kit-update self-tests, the bad inputs of flat timing and the budget check, of the SPEF port step and of both views-against-flat checks, and the standalone constraints' writer and timing |
+| `make signoff` | the partition from the netlist to GDS and its timing views on an extraction-only run, then its stock sign-off beside the top's layout, then the top's stock sign-off and own checks (the four-state check and scan shift of the final netlists, the SLVT share and the checks across the hierarchy) beside the kit-update ECO of both levels with its sign-off at the release bars, the hand-off with its timing of the standalone constraints, the four-state check and scan shift of the hand-off's netlists, and the own checks after the ECO. Run M7 at 623ae2c (release 1.0.3) passed every step in 1 hour 30 minutes, exit status 0 (`runs/m7_make_signoff.rst`); run M6 at cdf83f0 (release 1.0.2) took 2 hours 25 minutes |
 | `make hierarchy-checks`, `make eco-hierarchy-checks` | the own checks across the hierarchy on the stock and on the ECO sign-off runs: flat timing, clock arrival, the views against flat timing, the IR split, channels, SLVT share, and after the ECO the partition's hold minima at SS, TT and FF and maxima at SS against the assembled cluster |
 | `make x-check`, `make scan-sim`, `make x-check-handoff`, `make scan-sim-handoff` | the four-state check after reset and the scan shift through every chain, on the stock netlists and on the hand-off's netlists after the ECO |
 | `make handoff-self-test` | the standalone constraints' writer and their timing against sign-off on a small block, with good and bad inputs |
