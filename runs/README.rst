@@ -520,3 +520,13 @@ A record of each run follows the table in its own file.
      - 0 (pass, all four runs)
      - as P8, T13, E7 and E10
      - ``m7_make_signoff.rst``
+   * - C5
+     - the router's wire estimate against sign-off, release 1.0.3 (P8, T13, E7, E10)
+     - own check
+     - top worst setup estimated 5.2 to 15.0 ps below sign-off (fail); partitions within 2.4 ps
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - ``c5_rc_correlation.rst``

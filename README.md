@@ -55,7 +55,7 @@ release 1.0.1 (commit 1c35f7a, runs P7, T11, E5 and E6) in
 | Channels between partitions | at most 12 um | 8.208 um | 8.208 um | `checks/channels.py` |
 | Die outline | near 2.2:1; partition at most 9,100 um2, die at most 97,500 um2 | 454.03 x 209.52 um (2.17:1, 95,129 um2); partition 106.27 x 84.24 um (8,952 um2), as in release 1.0 | the same | sign-off goals `die_area_um2`, `doc/plan.rst` |
 | Spine at global route | no overflow | missed: 67.1% of M4 and 61.4% of M6 at the busiest cut, but 2 gcell edges on M2 at the spine's north edge 2 tracks over the adjusted capacity, with free tracks, at the placement-stage global route (T13); detailed route clean | the same routing | `make cluster-grt` (T13) |
-| The router's wire estimate against sign-off's extraction | within 5 ps | within 2.4 ps on worst and mean at every level and corner (release 1.0.1, C4) | within 4.3 ps (release 1.0.1, C4); not run again since | `make rc-correlation` (run C4) |
+| The router's wire estimate against sign-off's extraction | within 5 ps | partition within 2.4 ps; top missed, worst setup 5.9 ps below sign-off at FF, on the reset's bound to `rel_valid` | partition within 2.4 ps; top missed, worst setup 15.0 ps below sign-off at SS on the same bound; means of the 50 worst within 1.5 ps | `make rc-correlation` (run C5) |
 | Routed standard cells | at most 23,000 and 16,000 at synthesis | 14,876 a partition, 17,938 at the top (11,481 and 7,807 at synthesis) | 14,886 and 17,971 | sign-off |
 
 Sign-off excerpts from the clean clone's run M7 at the release commit (lines of the other
@@ -194,9 +194,11 @@ Open:
 - four surviving mutants, with reasons in `tb/survivors.rst`: three at the top and the
   partition's notice tracker held short of four (#100), none of which can act under the
   specification's input rules; `release_order` catches a tracker of two or three packets;
-- the router's estimate against sign-off's extraction (C4) was not run again after release
-  1.0.1; on 1.0.1 it read single crossbar endpoints at the top up to 30.1 ps away from
-  sign-off after the ECO, though they were not among the 50 worst;
+- the router's estimate against sign-off's extraction (run C5): both partition levels are
+  within 2.4 ps, but at the top the worst setup endpoint, the 1.0 ns bound from `core_rst_n`
+  to `rel_valid`, is estimated 5.2 to 5.9 ps slower than sign-off at TT and FF on the stock
+  kit and 7.3 to 15.0 ps slower after the ECO. The miss is on the safe side, and the layer
+  values were not fitted again, since that would change both layouts;
 - the partition's worst hold at FF is +2.2 ps on the stock kit (+5.1 ps after the ECO), on the
   release ready inputs into the window at the FF minimum of -45 ps. The router's hold repair
   stopped short of its 10 ps margin there, because a hold buffer on that branch also delays
@@ -248,7 +250,7 @@ their versions and steps.
 | `make hierarchy-checks`, `make eco-hierarchy-checks` | the own checks across the hierarchy on the stock and on the ECO sign-off runs: flat timing, clock arrival, the views against flat timing, the IR split, channels, SLVT share, and after the ECO the partition's hold minima at SS, TT and FF and maxima at SS against the assembled cluster |
 | `make x-check`, `make scan-sim`, `make x-check-handoff`, `make scan-sim-handoff` | the four-state check after reset and the scan shift through every chain, on the stock netlists and on the hand-off's netlists after the ECO |
 | `make handoff-self-test` | the standalone constraints' writer and their timing against sign-off on a small block, with good and bad inputs |
-| `make rc-correlation` | the router's wire estimate against sign-off's extraction, each level on both kits (runs C1 to C4) |
+| `make rc-correlation` | the router's wire estimate against sign-off's extraction, each level on both kits (runs C1 to C5; C5 fails at the top) |
 | `make kit` | the updated kit, a changed copy of the platform in `build/kit` |
 | `make partition-eco cluster-eco` | the ECO of each level on its routed stock database |
 | `make handoff` | the hand-off views of both levels after the ECO, in `build/handoff`, ending with every standalone SDC timed against the ECO sign-off's worst slack of its mode and corner (`make handoff-timing`, fails beyond 0.5 ps) |
