@@ -84,7 +84,8 @@ SIGNOFF PASS mre_cluster_eco: 31 passed; not applicable: lock, antenna, faults
 ```
 
 The lock check has nothing to judge in a clone outside the project's own folder; it passed in
-the runs of the working folder (29 and 30 checks for the partition, T13 and E10 for the top).
+the working folder's runs of both levels, which pass 29 and 30 checks for the partition and
+29 and 31 for the top.
 
 ## Release 1.0.3
 
