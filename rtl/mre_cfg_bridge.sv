@@ -1,6 +1,7 @@
 module mre_cfg_bridge (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        fab_rst_pin_n,
   input  logic        scan_en,
 
   input  logic        cmd_req,
@@ -41,6 +42,8 @@ module mre_cfg_bridge (
 
   // request from the fabric side
   logic req_sync;
+  logic fabric_up;
+  logic request;
 
   mre_sync #(
     .WIDTH (1)
@@ -49,6 +52,18 @@ module mre_cfg_bridge (
     .d   (cmd_req),
     .q   (req_sync)
   );
+
+  mre_sync #(
+    .WIDTH (1)
+  ) u_fabric_sync (
+    .clk (core_clk),
+    .d   (fab_rst_pin_n),
+    .q   (fabric_up)
+  );
+
+  // the fabric reset pin withdraws the request, because the fabric side clears it only at the third fab_clk edge and
+  // this side may leave a power-up reset before then. The flop is clear a whole fab_clk cycle before the pin may rise.
+  assign request = req_sync & fabric_up;
 
   // core ready
   always @(posedge core_clk) begin
@@ -70,7 +85,7 @@ module mre_cfg_bridge (
   logic clear;
   logic access_done;
 
-  assign take = (state == STATE_IDLE) & req_sync;
+  assign take = (state == STATE_IDLE) & request;
   assign issue = (state == STATE_PENDING) & core_ready & (code != CODE_CLEAR);
   assign clear = (state == STATE_PENDING) & core_ready & (code == CODE_CLEAR);
   assign access_done = (code == CODE_READ) ? cfg_rvalid : (wait_count == 2'd0);
@@ -83,7 +98,7 @@ module mre_cfg_bridge (
   // ended the request on it, and a cleared ack would let this side take the same request again
   logic ack_held;
 
-  assign ack_held = cmd_ack & req_sync;
+  assign ack_held = cmd_ack & request;
 
   // a request that falls before the finish belongs to a fabric side that was reset, so it gets no ack
   always @(posedge core_clk) begin
@@ -97,13 +112,13 @@ module mre_cfg_bridge (
       case (state)
         STATE_IDLE: begin
           dropped <= 1'b0;
-          if (req_sync) begin
+          if (request) begin
             core_active <= 1'b1;
             state <= STATE_PENDING;
           end
         end
         STATE_PENDING: begin
-          dropped <= dropped | ~req_sync;
+          dropped <= dropped | ~request;
           // a write waits as long as a read takes to answer, so its ack never comes before the macro write
           wait_count <= 2'd3;
           if (clear) begin
@@ -113,7 +128,7 @@ module mre_cfg_bridge (
           end
         end
         STATE_ACCESS: begin
-          dropped <= dropped | ~req_sync;
+          dropped <= dropped | ~request;
           wait_count <= wait_count - 2'd1;
           if (drain_mark) begin
             state <= STATE_DRAIN;
@@ -122,13 +137,13 @@ module mre_cfg_bridge (
           end
         end
         STATE_DRAIN: begin
-          dropped <= dropped | ~req_sync;
+          dropped <= dropped | ~request;
           if (drain_done) begin
             state <= STATE_FINISH;
           end
         end
         STATE_FINISH: begin
-          if (dropped || !req_sync) begin
+          if (dropped || !request) begin
             core_active <= 1'b0;
             state <= STATE_IDLE;
           end else begin
@@ -137,7 +152,7 @@ module mre_cfg_bridge (
           end
         end
         default: begin
-          if (!req_sync) begin
+          if (!request) begin
             cmd_ack <= 1'b0;
             core_active <= 1'b0;
             state <= STATE_IDLE;

@@ -147,6 +147,7 @@ module mre_cluster (
   mre_cfg_bridge u_cfg_bridge (
     .core_clk      (core_clk),
     .rst_n         (top_rst_n),
+    .fab_rst_pin_n (fab_rst_n),
     .scan_en       (scan_en),
     .cmd_req       (cmd_req),
     .cmd_code      (cmd_code),
