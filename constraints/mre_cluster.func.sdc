@@ -82,7 +82,7 @@ set_false_path -hold -from [get_ports core_rst_n]
 # maximum delay can't bound the gate, because it would include the 1800 ps output delay.
 set_input_delay {*}$fab_outside -max 100 [get_ports fab_rst_n]
 set_input_delay {*}$fab_outside -min 0 [get_ports fab_rst_n]
-# no register but the first stage of the pin's two-flop synchronizer samples fab_rst_n, so that path is bounded like
-# a crossing and has no hold check
+# no register but the first stages of the pin's two-flop synchronizers, one in each clock domain, samples fab_rst_n,
+# so those paths are bounded like a crossing and have no hold check
 set_max_delay 1000 -ignore_clock_latency -from [get_ports fab_rst_n] -to [all_registers -data_pins]
 set_false_path -hold -from [get_ports fab_rst_n] -to [all_registers -data_pins]

@@ -89,7 +89,7 @@ reason = "the read result is written before the acknowledge rises and holds unti
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each synchronized by two flops in its own domain"
+reason = "asynchronous reset pins, each synchronized by two flops in its own domain; fab_rst_n also passes two flops on core_clk, where it withdraws the command request"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
