@@ -409,6 +409,8 @@ Both reset pins are asynchronous and active low, and each passes a two-flop sync
 its own domain. The clock of a domain must run while its reset is asserted. ``core_rst_n``
 must be held low for at least six ``core_clk`` cycles, and ``fab_rst_n`` for at least four
 ``fab_clk`` cycles. At power-up both are asserted, and they may be released in either order.
+``fab_rst_n`` also passes a two-flop synchronizer on ``core_clk`` (``u_cfg_bridge.u_fabric_sync``),
+through which the pin withdraws the command request from the core side.
 
 ==============  ========  =====================  ==================================================
 Pin             Clock     Synchronizer           Release

@@ -54,8 +54,7 @@ Every flop has at most a synchronous reset. The reset pins ``core_rst_n`` and
 its own domain. The clock of a domain must run while its reset is asserted. ``core_rst_n``
 must be held low for at least six ``core_clk`` cycles, and ``fab_rst_n`` for at least four
 ``fab_clk`` cycles. Either clock may stop between edges while its reset is high. The other
-domain goes on, and a command finishes once both clocks run. At power-up both resets are
-asserted.
+domain goes on, and a command finishes once both clocks run.
 
 Formats
 -------
@@ -653,6 +652,14 @@ cleared for that write.
 Resets
 ------
 
+Power-up
+~~~~~~~~
+
+At power-up both resets are asserted, and they may be released in either order at their
+least widths. Whatever the slave's registers hold at power-up, busy reads 0 and no command
+is carried out until the first accepted COMMAND write, and every group is empty until it is
+written.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -691,7 +698,8 @@ Descriptors are taken and copies released as before, and the tables keep their c
   ``fab_clk`` cycles), ``ahb_hreadyout`` is low. A transfer offered in that time waits and
   then completes normally, so a write in the first cycle after the reset is neither lost
   nor acknowledged early.
-* The request to the core side is withdrawn. A command that the core side has already
+* The request to the core side is withdrawn within three ``core_clk`` cycles of the pin's
+  fall. A command that the core side has already
   taken completes with the data it was given, because the command registers have no
   reset. A command whose busy was still 1 when the reset began may or may not have been
   carried out, so software issues it again. Busy reads 1 until the core side has finished

@@ -241,7 +241,11 @@ errors, and raises the acknowledge. The fabric side copies the result into RDATA
 the acknowledge and drops the request. Busy is the request, the synchronized acknowledge or
 the core side's synchronized active flag. A core reset keeps a raised acknowledge until the
 request falls, so the fabric side never ends a request on an acknowledge that has been
-withdrawn, and the core side never takes an answered request again.
+withdrawn, and the core side never takes an answered request again. The core side also
+synchronizes ``fab_rst_n`` and takes the request only while that copy is high. The fabric
+side's synchronized reset clears the request flop only at its third edge, and at power-up
+the core side can leave its reset before then, so without the pin the flop's power-up value
+and the command registers' contents could be carried out after the clear.
 The sticky errors are kept on the core side as the OR of the partitions' ``cfg_error``
 pulses (DR-11) and synchronized into STATUS.
 
