@@ -61,7 +61,7 @@
       "+test=whole_partition",
       "+test=core_reset",
       "+test=fab_reset",
-      "+test=reset_first_access,busy_core_reset",
+      "+test=reset_first_access,busy_core_reset,power_up_request",
       "+test=table_write",
       "+test=corner_cases",
       "+test=release_order",

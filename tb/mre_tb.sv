@@ -35,6 +35,7 @@ module mre_tb;
   logic fab_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic fab_rst_n = 1'b0;
+  real  fab_stretch_ns = 0.0;
 
   // descriptor port
   logic        desc_valid = 1'b0;
@@ -2564,6 +2565,195 @@ module mre_tb;
     check_sticky("busy_core_reset");
   endtask
 
+  // power-up with a command request pending
+  // At power-up the fabric side's request flop and command registers can hold a valid command until
+  // the fabric side's synchronized reset clears them. The bench reaches no flop, so it builds that
+  // state at the ports: both resets fall together just after the data phase of a group write's
+  // COMMAND write, before either synchronizer has asserted. No STATUS read may then show busy, and
+  // the group entry must read 0 after the clear.
+  // The outcome repeats with every core period of fab_clk shift, so the step of 0.235 ns puts the 17
+  // steps at 17 phases about 60 ps apart within the core period.
+  localparam real POWER_UP_STEP_NS = 0.235;
+  localparam int  POWER_UP_STEPS = 17;
+  localparam int  POWER_UP_READS = 100;
+  localparam int  POWER_UP_SETTLED_READS = 32;
+  localparam int  POWER_UP_CHUNKS = 3;
+
+  string power_up_orders [2] = '{"core reset released first", "fabric reset released first"};
+
+  task automatic power_up_step(input int order, input real shift, input logic whole_table, output string outcome);
+    logic [8:0]  index;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] first_busy;
+    logic [63:0] readback;
+    realtime     fall_time;
+    realtime     last_edge;
+    real         core_low;
+    logic        ready_seen;
+    int          busy_reads;
+    int          first_busy_read;
+    int          odd_reads;
+    int          elapsed;
+    int          settled_reads;
+    int          other_written;
+    int          first_other;
+    string       what;
+    string       problem;
+
+    index = 9'(random_below(RNG_TEST, 256));
+    value = make_group(1'b1, 9'(random32(RNG_TEST)));
+    wait_ready();
+
+    // shift fab_clk while its reset is high
+    fab_stretch_ns = POWER_UP_STEP_NS;
+    fab_cycles(2);
+
+    // the COMMAND write goes alone, so the bus returns as its data phase ends
+    op_count = 0;
+    op_add(1'b1, REG_TABLE_SEL, {23'd0, index});
+    op_add(1'b1, REG_WDATA_LO, value);
+    op_add(1'b1, REG_WDATA_HI, random32(RNG_TEST));
+    ahb_run();
+    op_count = 0;
+    op_add(1'b1, REG_COMMAND, CMD_WRITE);
+    ahb_run();
+    if (op_error[0])
+      fail($sformatf("%s, fab_clk shifted %0.3f ns: COMMAND write before the power-up got ERROR",
+                     power_up_orders[order], shift));
+
+    // both resets fall at once, and the core reset's handler empties the group shadow
+    fall_time = $realtime;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    command_fab_cycle = -1;
+    last_edge = core_sample_time + SKEW * period_ns;
+    if (last_edge > fall_time)
+      last_edge = last_edge - period_ns;
+    what = $sformatf("%s, fab_clk shifted %0.3f ns, resets fell %0.3f ns after a core_clk edge",
+                     power_up_orders[order], shift, fall_time - last_edge);
+
+    // core_rst_n rises halfway to the edge after its sixth (or twentieth) low edge, so it is low for
+    // exactly that many edges and at least that many periods
+    core_low = (order == 0 ? 6.0 : 20.0) * period_ns + 0.5 * (period_ns - (fall_time - last_edge));
+    core_pulse_done = 1'b0;
+    fork
+      begin
+        #(core_low);
+        core_rst_n = 1'b1;
+        core_pulse_done = 1'b1;
+      end
+    join_none
+    fab_cycles(4);
+    #(fab_period_ns * 0.15);
+    fab_rst_n = 1'b1;
+
+    // STATUS in every fab_clk cycle from the rise of fab_rst_n
+    bus_immediate = 1'b1;
+    ready_seen = 1'b0;
+    busy_reads = 0;
+    first_busy_read = 0;
+    first_busy = '0;
+    odd_reads = 0;
+    elapsed = 0;
+    settled_reads = -1;
+    for (int chunk = 0; chunk < POWER_UP_CHUNKS && settled_reads < POWER_UP_SETTLED_READS; chunk++) begin
+
+      // a new bus sequence leaves one cycle without a read
+      if (chunk > 0)
+        elapsed++;
+      op_count = 0;
+      while (op_count < POWER_UP_READS)
+        op_add(1'b0, REG_STATUS, 32'd0);
+      ahb_run();
+      for (int i = 0; i < POWER_UP_READS; i++) begin
+        status = op_rdata[i];
+        elapsed++;
+        if (op_error[i])
+          fail($sformatf("%s: STATUS read got ERROR", what));
+        if (status[0]) begin
+          if (busy_reads == 0) begin
+            first_busy_read = elapsed;
+            first_busy = status;
+          end
+          busy_reads++;
+        end
+        if ((status & ~32'h0000_0003) != 0)
+          odd_reads++;
+        if (status[1])
+          ready_seen = 1'b1;
+        if (settled_reads >= 0)
+          settled_reads++;
+        else if (status[1])
+          settled_reads = 0;
+      end
+    end
+    wait_core_pulse();
+    wait_ready(600);
+
+    // the cut group write must not land
+    table_read(GROUP_TABLE, index, readback);
+    other_written = 0;
+    first_other = -1;
+    if (whole_table)
+      for (int g = 0; g < 256; g++) begin
+        logic [63:0] entry;
+        if (g == int'(index))
+          continue;
+        table_read(GROUP_TABLE, 9'(g), entry);
+        if (entry !== 64'd0) begin
+          if (other_written == 0)
+            first_other = g;
+          other_written++;
+        end
+      end
+
+    problem = "";
+    if (busy_reads > 0)
+      problem = $sformatf("%s busy read 1 in %0d of %0d STATUS reads from the rise of fab_rst_n, first in read %0d (STATUS %h),",
+                          problem, busy_reads, elapsed, first_busy_read, first_busy);
+    if (!ready_seen)
+      problem = $sformatf("%s core_ready never read 1 in %0d STATUS reads,", problem, elapsed);
+    if (odd_reads > 0)
+      problem = $sformatf("%s %0d STATUS reads showed a sticky error or a reserved bit,", problem, odd_reads);
+    if (readback !== 64'd0)
+      problem = $sformatf("%s group entry %0d reads %h after the clear, so the cut write of %h was carried out,",
+                          problem, index, readback, value);
+    if (other_written > 0)
+      problem = $sformatf("%s %0d other group entries read other than 0, first entry %0d,", problem, other_written, first_other);
+    if (problem != "")
+      fail($sformatf("%s:%s", what, problem.substr(0, problem.len() - 2)));
+    if (busy_reads > 0 && (readback !== 64'd0 || other_written > 0))
+      outcome = "X";
+    else if (busy_reads > 0)
+      outcome = "B";
+    else if (readback !== 64'd0 || other_written > 0)
+      outcome = "W";
+    else if (problem != "")
+      outcome = "?";
+    else
+      outcome = "-";
+  endtask
+
+  task automatic run_power_up_request();
+    string outcome;
+    string outcomes;
+    string failed;
+    for (int order = 0; order < 2; order++) begin
+      outcomes = "";
+      failed = "";
+      for (int step = 1; step <= POWER_UP_STEPS; step++) begin
+        power_up_step(order, step * POWER_UP_STEP_NS, order == 0 && step == 1, outcome);
+        outcomes = {outcomes, outcome};
+        if (outcome != "-")
+          failed = {failed, $sformatf(" %0.3f", step * POWER_UP_STEP_NS)};
+      end
+      $display("power_up_request: %s, fab_clk shifted in %0d steps of %0.3f ns: %s, failed at:%s",
+               power_up_orders[order], POWER_UP_STEPS, POWER_UP_STEP_NS, outcomes, failed == "" ? " none" : failed);
+    end
+    check_sticky("power_up_request");
+  endtask
+
   // the dispatcher deals to the engine with the fewest packets outstanding, ties in round-robin
   // order, so eight packets sent back to back with every engine idle go to eight different engines
   // in a fixed order and leave the tie order where it was, as long as no notice returns within the
@@ -3015,6 +3205,10 @@ module mre_tb;
         watchdog_cycles = cycle + 120000;
         run_busy_core_reset();
       end
+      "power_up_request": begin
+        watchdog_cycles = cycle + 60000;
+        run_power_up_request();
+      end
       "error_each_engine": begin
         watchdog_cycles = cycle + 12000;
         run_error_each_engine();
@@ -3065,6 +3259,12 @@ module mre_tb;
           #(fab_period_ns / 2.0 - period_ns * SKEW);
           fab_clk = 1'b0;
           #(fab_period_ns / 2.0 - period_ns * SKEW);
+
+          // a run may stretch one low phase to shift fab_clk against core_clk, only while fab_rst_n is high
+          if (fab_stretch_ns > 0.0) begin
+            #(fab_stretch_ns);
+            fab_stretch_ns = 0.0;
+          end
         end
       end
     join_none
