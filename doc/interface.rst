@@ -658,7 +658,8 @@ Power-up
 At power-up both resets are asserted, and they may be released in either order at their
 least widths. Whatever the slave's registers hold at power-up, busy reads 0 and no command
 is carried out until the first accepted COMMAND write, and every group is empty until it is
-written.
+written. When both resets are asserted together, a command accepted before them is carried
+out before the clear or not at all, and busy reads 0 once the fabric reset has ended.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
