@@ -530,3 +530,13 @@ A record of each run follows the table in its own file.
      - not a layout run
      - not a layout run
      - ``c5_rc_correlation.rst``
+   * - T14, E11
+     - top, stock and kit-update ECO
+     - sign-off (SIGNOFF PASS both)
+     - +64.2 and +45.9
+     - 0
+     - +7.5 and +10.0
+     - 1 edge at the placement-stage route, 0 after the clock tree
+     - 0
+     - 2,094 and 2,098
+     - ``t14_e11_power_up.rst``

@@ -17,6 +17,28 @@ edges. The routed partition of run P8 is in `doc/images/partition_routed.png`: t
 banks facing each other in the north-west, the group table at the south-west corner, the two
 window macros on the north edge, and the spine edge with its pins at the bottom.
 
+## Current state (commit 64ce71e, runs T14 and E11)
+
+The configuration bridge now takes the command request only while its own two-flop copy of
+`fab_rst_n` on `core_clk` is high (commit 02f27ef), so a power-up value of the request or of the
+command registers is never carried out or shown as busy. The testbench run `power_up_request`
+failed at 17 of 17 phases on the RTL before the mend and passes after it
+(`runs/t14_e11_power_up.rst`). Only the top was laid out again. The partition's stock and ECO
+sign-offs passed against the records of P8 and E7, and the top's new records are T14 (stock,
+SIGNOFF PASS, setup +64.2 ps, hold +7.5 ps) and E11 (kit-update ECO, SIGNOFF PASS, setup
++45.9 ps, hold +10.0 ps). No ECO script or metal patch of the earlier layout is left unused.
+
+Open on this commit:
+- run M8, `make signoff` from a clean clone of 64ce71e, passed every step but
+  `eco-hierarchy-checks`: the top's share of the clock insertion after the ECO is 265.9 ps
+  against the plan's 265 ps (264.1 ps stock, which passes). The working build gives the same
+  miss. It was not traced or mended;
+- the top's worst hold at FF fell to +7.5 ps (T13: +12.0 ps), on `rel_ready[0]` into `u_part0`;
+- a fifth surviving mutant, in the bridge's drain state (`tb/survivors.rst`);
+- the test command (`bash .ci/run`) was not run on these commits before this note;
+- the figures in the tables below are those of release 1.0.3 (T13, E10, M7) and were not
+  brought up to date for T14 and E11, except where this section gives them.
+
 ## Targets and results
 
 Release 1.0.3 is commit 623ae2c. Its one change of RTL since release 1.0.2 is in the top's
@@ -210,12 +232,9 @@ Open:
   up from 245.5 ps in release 1.0.2 on the same trunk script. The layout's own report after the
   clock tree gave 245.0 to 245.6 ps at the eight partition pins, so the 12 to 16 ps more that
   sign-off's extraction gives came in after the tree; where was not traced;
-- at power-up, a core reset released before the fabric reset has cleared the command request
-  (about three `fab_clk` cycles after both resets fall) lets the bridge take the request's
-  power-up value, and a command with the unreset command registers' contents can then be
-  carried out after the clear. The integration notes allow either release order. This was
-  found by reading the RTL, is not simulated (the four-state check releases both resets
-  together after 16 cycles), and is older than release 1.0.3.
+- `power_up_request` builds the power-up state at the ports, with the resets always falling
+  just after a `fab_clk` edge and the command registers holding the testbench's own group
+  write; arbitrary power-up contents are not produced (`runs/t14_e11_power_up.rst`);
 
 Known weaknesses of the tests:
 - `wrap_jump` reaches its case only through the dispatcher's tie rule and a 14-cycle notice
