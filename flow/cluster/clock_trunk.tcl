@@ -89,7 +89,9 @@ proc clock_buffer {name master x y input output} {
 
 # trunk up the west edge from the corner pin, then along the spine to its centre
 # the first repeater stands in the release strip beside the pin, because the west margin has no rows. The spine run
-# of about 215 um has no repeater of its own: on the trunk's wide M6 two more stages cost more than its wire.
+# of about 225 um has one repeater at its middle. The router tapers a non-default wire to the default width along
+# each whole segment that starts at a pin, so the run is a default-width M6 wire, and unbroken it took 45 ps and
+# reached the root buffer with a 136 ps edge at SS.
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set clock_nets {}
@@ -99,7 +101,8 @@ foreach iterm [$port_net getITerms] {
     $iterm disconnect
 }
 set net $port_net
-set stops [list [list $west_x [$core yMin] $trunk_master] [list $west_x $spine_middle BUFx24_ASAP7_75t_L]]
+set stops [list [list $west_x [$core yMin] $trunk_master] [list $west_x $spine_middle BUFx24_ASAP7_75t_L] \
+    [list [expr {($west_x + $root_x) / 2}] $spine_middle BUFx24_ASAP7_75t_L]]
 set index 0
 foreach stop $stops {
     lassign $stop x y master
