@@ -820,7 +820,10 @@ partition's spine edge. Every branch has the same length.
      - 526 um
 
 The trunk uses LVT repeaters with a non-default rule, on M7 where it runs vertically and
-on M6 along the spine. Macro clock pins are sinks of the register tree. Each is driven by a
+on M6 along the spine, with one repeater at the middle of the spine run. The router tapers a
+non-default wire to the default width along each whole segment that starts at a pin, so the
+spine run is a default-width wire, and without that repeater it reached the root buffer with
+a 136 ps edge at SS. Macro clock pins are sinks of the register tree. Each is driven by a
 buffer of its own beside the pin, fed from the tree level whose estimated arrival there comes
 nearest the mean register, so that every macro lies inside the registers' arrival range. The top's own flops
 are balanced to the partitions' mean flop arrival.
