@@ -1,32 +1,32 @@
 name,figure,value
 mre_cluster,bench_copies_per_cycle,6.67
-mre_cluster,cell_area_um2,2094.34
+mre_cluster,cell_area_um2,2089.75
 mre_cluster,core_area_um2,93738
 mre_cluster,die_area_um2,95128.8
 mre_cluster,excepted_endpoints,626
 mre_cluster,exceptions,17
-mre_cluster,hold_slack_ns,0.007496
+mre_cluster,hold_slack_ns,0.009673
 mre_cluster,max_delays_ns,1
 mre_cluster,period_ns,1
-mre_cluster,power_mw,295.665
-mre_cluster,setup_slack_ns,0.064228
+mre_cluster,power_mw,295.671
+mre_cluster,setup_slack_ns,0.064056
 mre_cluster,synth_cells,7815
 mre_cluster,timed_endpoints,12065
-mre_cluster,wire_length_um,283185
+mre_cluster,wire_length_um,283120
 mre_cluster_eco,bench_copies_per_cycle,6.67
-mre_cluster_eco,cell_area_um2,2097.9
+mre_cluster_eco,cell_area_um2,2093.29
 mre_cluster_eco,core_area_um2,93738
 mre_cluster_eco,die_area_um2,95128.8
 mre_cluster_eco,excepted_endpoints,626
 mre_cluster_eco,exceptions,17
-mre_cluster_eco,hold_slack_ns,0.010037
+mre_cluster_eco,hold_slack_ns,0.012541
 mre_cluster_eco,max_delays_ns,1
 mre_cluster_eco,period_ns,1
-mre_cluster_eco,power_mw,295.782
-mre_cluster_eco,setup_slack_ns,0.045927
+mre_cluster_eco,power_mw,295.788
+mre_cluster_eco,setup_slack_ns,0.044136
 mre_cluster_eco,synth_cells,7815
 mre_cluster_eco,timed_endpoints,12065
-mre_cluster_eco,wire_length_um,283280
+mre_cluster_eco,wire_length_um,283208
 mre_partition,bench_copies_per_cycle,6.67
 mre_partition,cell_area_um2,2670.72
 mre_partition,core_area_um2,8078.95
