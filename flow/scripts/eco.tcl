@@ -93,6 +93,9 @@ report_tns
 # nets for edge rates over the partitions that no limit asks for, so slew and load are left to the sign-off's
 # electrical check, and the repair keeps the buffers it finds.
 global_route -start_incremental
+if { [info exists ::env(ECO_CLOSURE_TCL)] } {
+  source $::env(ECO_CLOSURE_TCL)
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
