@@ -135,7 +135,7 @@ CLUSTER_ECO_LOGS := $(CLUSTER_BUILD)/flow/logs/asap7/mre_cluster/eco
 CLUSTER_ECO_VIEWS := $(CLUSTER_BUILD)/flow/partition_eco
 CLUSTER_ECO_OUT := $(CLUSTER_BUILD)/eco
 CLUSTER_ECO_SETTINGS = FLOW_VARIANT=eco PLATFORM_DIR=$(abspath $(KIT_OUT)) ECO_SWAPS=$(abspath $(KIT_OUT)/swaps.tsv) \
-	ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5
+	ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5 ECO_CLOSURE_TCL=$(CURDIR)/flow/cluster/eco_closure.tcl
 
 .PHONY: cluster-eco cluster-eco-signoff
 cluster-eco: private ECO_DONT_USE = $(strip $(file < $(KIT_OUT)/banned_cells.txt))
