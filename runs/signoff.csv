@@ -14,19 +14,19 @@ mre_cluster,synth_cells,7815
 mre_cluster,timed_endpoints,12065
 mre_cluster,wire_length_um,283120
 mre_cluster_eco,bench_copies_per_cycle,6.67
-mre_cluster_eco,cell_area_um2,2093.29
+mre_cluster_eco,cell_area_um2,2094.59
 mre_cluster_eco,core_area_um2,93738
 mre_cluster_eco,die_area_um2,95128.8
 mre_cluster_eco,excepted_endpoints,626
 mre_cluster_eco,exceptions,17
-mre_cluster_eco,hold_slack_ns,0.012541
+mre_cluster_eco,hold_slack_ns,0.012538
 mre_cluster_eco,max_delays_ns,1
 mre_cluster_eco,period_ns,1
 mre_cluster_eco,power_mw,295.788
-mre_cluster_eco,setup_slack_ns,0.044136
+mre_cluster_eco,setup_slack_ns,0.044141
 mre_cluster_eco,synth_cells,7815
 mre_cluster_eco,timed_endpoints,12065
-mre_cluster_eco,wire_length_um,283208
+mre_cluster_eco,wire_length_um,283230
 mre_partition,bench_copies_per_cycle,6.67
 mre_partition,cell_area_um2,2670.72
 mre_partition,core_area_um2,8078.95
