@@ -540,3 +540,13 @@ A record of each run follows the table in its own file.
      - 0
      - 2,094 and 2,098
      - ``t14_e11_power_up.rst``
+   * - T15, E12, E13
+     - top, stock and kit-update ECO, with the trunk's spine repeater
+     - sign-off (SIGNOFF PASS all three); E12 failed the port budget check
+     - +64.1, +44.1 and +44.1
+     - 0
+     - +9.7, +12.6 and +12.5
+     - placement of T14 kept; 0 after the clock tree
+     - 0
+     - 2,090, 2,093 and 2,095
+     - ``t15_e13_clock_trunk.rst``
