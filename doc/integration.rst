@@ -11,18 +11,19 @@ Andkhoy-MRE interface, and the floorplan, clocking and power budgets are derived
 Andkhoy-MRE design plan.
 
 The delivered design is the one after the kit-update ECO on the updated kit, from run E7 for
-the partition and run E10 for the top (release 1.0.3). Every figure below names the run that
-produced it. A figure that names P8 or T13 comes from the sign-off on the stock kit, which the
-ECO started from. Run M7 rebuilt all four from a clean clone of the release commit (623ae2c).
-Figures of the own checks that name the working build of 623ae2c were measured there on the
-databases of these four runs. Figures that name E3 or E4 come from release candidate 0769699
+the partition and run E13 for the top (build inputs of commit 489cbce). Every figure below
+names the run that produced it. A figure that names P8 or T15 comes from the sign-off on the
+stock kit, which the ECO started from. Run M10 rebuilt all four from a clean clone of that
+commit. Figures of the own checks that name the working build were measured there on the
+databases of these four runs. Figures that name T13, E10 or the working build of 623ae2c are
+those of release 1.0.3 and were not measured again. Figures that name E3 or E4 come from release candidate 0769699
 and were not measured again; they describe ports, pins, bumps and structures that the later
 layouts left as they were. The ECO moved no macro, partition pin or port, so the outline and
 the pin order are those of the stock layout. What the ECO changed is summarized in Kit-update
 ECO.
 
-Every level gives SIGNOFF PASS. On the stock kit P8 passes 28 checks and T13 passes 29. On the
-updated kit E7 and E10 pass 29 and 31 checks, and in run M7 both passed again as releases,
+Every level gives SIGNOFF PASS. On the stock kit P8 passes 28 checks and T15 passes 29. On the
+updated kit E7 and E13 pass 29 and 31 checks, and in run M10 both passed again as releases,
 against the figures recorded for them. The README gives the verdict of the latest whole run.
 
 Hand-off files
@@ -69,7 +70,7 @@ partition's at every partition pin (``make view-gap-eco``) and the cluster's at 
 (``make port-gap``). For the cluster's model, each reference register's clock arrival in flat
 timing is added to the port delays, since the model has no register to count from. The table
 gives the largest difference in ps over the ten worst ports of each class, from the cluster's
-models as delivered, after the ECO (E10, checked in the working build of 623ae2c). The row of
+models as delivered, after the ECO (E13, checked in the working build). The row of
 ``core_rst_n`` compares the arrival at the outputs that it gates. The scan outputs are held
 low by ``scan_en`` in the functional mode and have no timed path in flat timing. The model's
 clock-to-output arcs to them do not see that gate, so the model still gives them a path.
@@ -77,15 +78,15 @@ clock-to-output arcs to them do not see that gate, so the model still gives them
 ==============================  =========  ========  ========  ========  ========
 Ports                           Direction  SS setup  SS hold   FF setup  FF hold
 ==============================  =========  ========  ========  ========  ========
-``desc_*``                      in         0.3       0.4       0.4       0.1
-``desc_*``                      out        0.3       0.5       0.3       0.3
-``rel_*``                       in         0.3       0.4       0.2       0.3
-``rel_*``                       out        1.1       0.2       0.9       0.1
-``ahb_*``                       in         0.5       0.8       0.6       0.8
-``ahb_*``                       out        1.3       0.7       1.2       0.7
-``scan_in``, ``scan_fab_in``    in         0.6       0.8       0.6       0.8
-``fab_rst_n``                   in         0.4       0.2       0.3       0.1
-``core_rst_n`` to outputs       in         0.9                 0.9
+``desc_*``                      in         0.2       0.1       0.2       0.2
+``desc_*``                      out        0.1       0.6       0.2       0.4
+``rel_*``                       in         0.3       0.3       0.2       0.4
+``rel_*``                       out        0.9       0.2       0.7       0.1
+``ahb_*``                       in         0.3       0.6       0.5       0.6
+``ahb_*``                       out        1.0       0.4       1.1       0.5
+``scan_in``, ``scan_fab_in``    in         0.5       0.6       0.5       0.6
+``fab_rst_n``                   in         0.2       0.0       0.1       0.0
+``core_rst_n`` to outputs       in         0.5                 0.3
 ==============================  =========  ========  ========  ========  ========
 
 The models of both levels are written without the router's credit for gate inputs that carry
@@ -95,13 +96,12 @@ given the AHB read-data outputs up to 12.7 ps less hold slack than flat timing, 
 ``rel_ready`` inputs 8.3 ps less at SS (run V4: the ``OA331x1`` gate in front of
 ``ahb_hrdata[12]`` took 33.6 ps against sign-off's 46.0 ps at SS). In flat timing after the
 ECO of release 1.0.1 the AHB outputs kept at least 101.7 ps of hold slack at SS and 42.7 ps at
-FF (M5). In release 1.0.3 the ``rel_ready`` inputs keep 51.7 ps and 16.0 ps into the
-partitions (E10, working build of 623ae2c).
+FF (M5). After the ECO of run E13 the ``rel_ready`` inputs keep 45.5 ps and 12.8 ps of hold
+into the partitions at SS and FF (working build).
 
-The partition's models agree with flat timing within 1.5 ps at every class of partition pin
-after the ECO, and within 1.3 ps on the stock kit. The largest gap is on the hold of the spine
-inputs, at SS after the ECO and at FF on the stock kit, and every other class agrees within
-0.9 ps (0.8 ps on the stock kit) (working build of 623ae2c). The flat reference keeps the
+The partition's models agree with flat timing within 0.6 ps at every class of partition pin
+after the ECO (E13), and within 0.8 ps on the stock kit (T15). The largest gap is on the setup
+of the spine outputs at SS in both (working build). The flat reference keeps the
 coupling on the partition's port nodes, without which the ``cfg_rdata`` outputs of
 ``u_part0`` had read 7.0 ps optimistic (V4). The cluster's models that were written on the
 router's own extraction differed by up to 17.6 ps, and were optimistic by up to 11.5 ps for
@@ -131,8 +131,7 @@ and power analysis. No netlist or view holds any of the 108 cells that the updat
 (the weakest-drive SLVT cells, and the weakest XOR2, XNOR2 and ``HAxp5`` cells of every Vt).
 The netlists without supply pins are simulated with the updated kit's cell models after
 ``make handoff`` (``make scan-sim-handoff`` and ``make x-check-handoff``). Both pass the
-scan shift through every chain and the four-state check after reset (working build of
-623ae2c). In run H1, on the databases of release 1.0.1, the cluster's netlist failed the
+scan shift through every chain and the four-state check after reset (run M10). In run H1, on the databases of release 1.0.1, the cluster's netlist failed the
 four-state check on ``scan_out`` (see Scan).
 
 The SPEF files are the ECO sign-off's own extraction on the updated kit, in which M1 to M4
@@ -143,7 +142,7 @@ three SPEF files of a level carry the same wire capacitance:
 Level            Stock kit                  Updated kit
 ===============  =========================  =========================
 mre_partition    14.49 pF (P8)              15.51 pF (E7)
-mre_cluster      48.36 pF (T13)             51.85 pF (E10)
+mre_cluster      49.21 pF (T15)             52.70 pF (E13)
 ===============  =========================  =========================
 
 The standalone SDC of each mode and corner contains the constraints of ``constraints/`` with
@@ -169,8 +168,8 @@ cluster is read with the partition's timing model of the corner from ``build/han
 is how sign-off times the top, and not flat. The worst setup and hold slack of each file must
 be within 0.5 ps of the ECO sign-off's figure of the same mode and corner (its
 ``report.json``). A file that can't be timed, a constraint that matches nothing, a loaded net
-without parasitics or a missing figure fails the step. In the working build of 623ae2c, on the
-databases of release 1.0.3, every file met that, with slack in ps:
+without parasitics or a missing figure fails the step. In run M10, on the databases of E7 and
+E13, every file met that, with slack in ps:
 
 =========  =====  ======  ==============================  ===========  ==============  ==========  =============  ==========
 Level      Mode   Corner  File                            Setup alone  Setup sign-off  Hold alone  Hold sign-off  Difference
@@ -181,12 +180,12 @@ partition  func   FF      ``mre_partition.func.FF.sdc``   +115.189     +115.189 
 partition  shift  SS      ``mre_partition.shift.SS.sdc``  +4795.276    +4795.276       +42.205     +42.204        0.001
 partition  shift  TT      ``mre_partition.shift.TT.sdc``  +4850.935    +4850.935       +24.998     +24.998        0.000
 partition  shift  FF      ``mre_partition.shift.FF.sdc``  +4882.174    +4882.174       +13.179     +13.179        0.000
-cluster    func   SS      ``mre_cluster.func.SS.sdc``     +35.074      +35.074         +39.971     +39.971        0.000
-cluster    func   TT      ``mre_cluster.func.TT.sdc``     +150.665     +150.665        +21.603     +21.603        0.000
-cluster    func   FF      ``mre_cluster.func.FF.sdc``     +209.088     +209.088        +13.862     +13.862        0.000
-cluster    shift  SS      ``mre_cluster.shift.SS.sdc``    +720.025     +720.025        +39.971     +39.971        0.000
-cluster    shift  TT      ``mre_cluster.shift.TT.sdc``    +818.816     +818.816        +21.603     +21.603        0.000
-cluster    shift  FF      ``mre_cluster.shift.FF.sdc``    +872.217     +872.217        +13.862     +13.862        0.000
+cluster    func   SS      ``mre_cluster.func.SS.sdc``     +44.141      +44.141         +39.647     +39.647        0.000
+cluster    func   TT      ``mre_cluster.func.TT.sdc``     +158.965     +158.965        +22.423     +22.423        0.000
+cluster    func   FF      ``mre_cluster.func.FF.sdc``     +215.943     +215.943        +12.548     +12.548        0.000
+cluster    shift  SS      ``mre_cluster.shift.SS.sdc``    +701.331     +701.331        +39.647     +39.647        0.000
+cluster    shift  TT      ``mre_cluster.shift.TT.sdc``    +805.282     +805.282        +22.423     +22.423        0.000
+cluster    shift  FF      ``mre_cluster.shift.FF.sdc``    +857.850     +857.850        +12.538     +12.538        0.000
 =========  =====  ======  ==============================  ===========  ==============  ==========  =============  ==========
 
 In run H1, on the databases of release 1.0.1, every file also came within 0.001 ps.
@@ -212,10 +211,10 @@ The pin-order file has one row per pin bit with the columns ``pin``, ``direction
 the west end of the north and south edges and at the south end of the west and east edges.
 The position is the pin centre along its edge in um from the die's south-west corner.
 
-The partition's views are those of E7, which the top's ECO and its sign-off in E10 read. The
-cluster's views are written from the E10 database, on the extraction-only run of E10. The ECO
+The partition's views are those of E7, which the top's ECO and its sign-off in E13 read. The
+cluster's views are written from the E13 database, on the extraction-only run of E13. The ECO
 sign-off checks that the copies under ``views/`` equal the ones that ``make handoff-views``
-writes again, and that check passes in the clean clone's run M7.
+writes again, and that check passes in the clean clone's run M10.
 
 Port budgets and clock latencies
 --------------------------------
@@ -262,12 +261,14 @@ corner holds that corner's minima as plain delays, and through the sign-off port
 (-45 ps for ``rel_ready``). The router's hold repair inside the partition times each of its
 corners under that corner's constraints (``flow/scripts/corner_constraints.tcl``).
 
-Checked against the assembled cluster of E10 at each corner
-(``checks/flat_timing.sh --budgets``, working build of 623ae2c), every maximum at SS and every
-minimum at SS, TT and FF holds. The top gives the release-ready inputs -47.4, -39.5 and
--34.0 ps at SS, TT and FF. Of the other classes, ``cfg_rdata`` has the lowest minimum
-(-55 ps) and gets -15.3 ps at SS, and ``note_out_seq`` comes closest to its minimum, with
--17.4 ps at SS against -25 ps.
+Checked against the assembled cluster of E13 at each corner
+(``checks/flat_timing.sh --budgets``, working build), every maximum at SS and every minimum at
+SS, TT and FF holds. The top gives the release-ready inputs -53.6, -43.3 and -37.3 ps at SS,
+TT and FF. Of the other classes, ``cfg_rdata`` has the lowest minimum (-55 ps) and gets
+-5.2 ps at SS, and ``note_in_seq`` comes closest to its minimum, with 10.3 ps at FF against
+0 ps. The maximum that comes closest is that of ``cfg_wdata``, 644.9 ps of 720 ps. The top's
+side of ``cfg_init_done`` needs 527.1 ps of its 610 ps because the top's ECO sizes it up
+(Kit-update ECO); without that step it needed 613.1 ps (run E12).
 
 A neighbour launches and captures against the published latencies, the mean register
 arrival behind the clock pin at each corner:
@@ -275,32 +276,32 @@ arrival behind the clock pin at each corner:
 =============  ===============  ========  ========  ========  ====
 Clock          Level            SS        TT        FF        Run
 =============  ===============  ========  ========  ========  ====
-``core_clk``   mre_cluster      389 ps    302 ps    252 ps    E10
-``fab_clk``    mre_cluster      137 ps    98 ps     77 ps     E10
+``core_clk``   mre_cluster      380 ps    291 ps    241 ps    E13
+``fab_clk``    mre_cluster      134 ps    95 ps     75 ps     E13
 ``core_clk``   mre_partition    188 ps    136 ps    106 ps    E7
 =============  ===============  ========  ========  ========  ====
 
 The release-ready inputs carry the tightest register paths of the top. Their wire inside the
 top holds only the port buffer, because the partition's budget leaves their hold delay to the
 partition. In release 1.0 the top added two hold buffers on each of these wires, and E2 kept
-+3.3 ps of setup on them. The kit update's capacitance takes about 21 ps of their setup slack
-(T13 to E10). Release 1.0.1 kept +33.9 ps after the ECO (E6). The hold minima for each corner
++3.3 ps of setup on them. The kit update's capacitance takes about 20 ps of their setup slack
+(T15 to E13). Release 1.0.1 kept +33.9 ps after the ECO (E6). The hold minima for each corner
 cost the partition's path from these pins about 24 ps, since its hold repair at the new minima
-put delay on that path, and 1.0.2 kept +20.9 ps (E8). Release 1.0.3 keeps +35.4 ps, and after
-the ECO only the 1.0 ns bound from ``core_rst_n`` to ``rel_valid[7]`` is tighter, at +35.1 ps
-(E10).
+put delay on that path, and 1.0.2 kept +20.9 ps (E8). Release 1.0.3 kept +35.4 ps (E10). The
+design now keeps +44.1 ps after the ECO, and these inputs are the top's worst setup endpoints;
+the 1.0 ns bound from ``core_rst_n`` keeps +78.9 ps at ``rel_valid[5]`` (E13).
 
 =================================  ===============================  ===============================
 Run                                Setup at SS                      Hold at FF
 =================================  ===============================  ===============================
-T13, stock kit, partition views    +56.3 ps (``rel_ready[2]``)      +12.7 ps (``rel_ready[12]``)
-T13, stock kit, flat               +56.0 ps (``rel_ready[2]``)      +12.9 ps (``rel_ready[12]``)
-E10, updated kit, partition views  +35.4 ps (``rel_ready[11]``)     not among sign-off's ten worst
-E10, updated kit, flat             +35.1 ps (``rel_ready[11]``)     +16.0 ps (``rel_ready[12]``)
+T15, stock kit, partition views    +64.1 ps (``rel_ready[14]``)     +9.7 ps (``rel_ready[12]``)
+T15, stock kit, flat               +63.8 ps (``rel_ready[14]``)     +9.9 ps (``rel_ready[4]``)
+E13, updated kit, partition views  +44.1 ps (``rel_ready[7]``)      +12.5 ps (``rel_ready[4]``)
+E13, updated kit, flat             +43.9 ps (``rel_ready[7]``)      +12.8 ps (``rel_ready[4]``)
 =================================  ===============================  ===============================
 
-Over the whole flat netlist of T13, the worst slack is +45.9 ps of setup at SS and +12.0 ps of
-hold at FF, and that of E10 is +22.4 ps and +13.2 ps. The flat figures come from
+Over the whole flat netlist of T15, the worst slack is +45.9 ps of setup at SS and +9.9 ps of
+hold at FF, and that of E13 is +22.4 ps and +12.8 ps. The flat figures come from
 ``checks/flat_timing.sh`` on the sign-off runs' netlists and parasitics.
 
 Clock entry
@@ -309,12 +310,12 @@ Clock entry
 ``core_clk`` enters on M7 at the south-west corner, on the south edge 0.98 um from the west
 edge (E4; no later layout or ECO moved a port), where the chip's clock spine ends. The
 cluster's own trunk climbs the west margin to the spine, and a balanced H-tree feeds the eight
-partitions. Insertion through the hierarchy counts from this pin and reaches 462.4 ps at SS
-with the late derate, with 62.7 ps of skew, against the limits of 595 ps and 100 ps (E10).
-Of that, the top's tree takes 263.1 ps to the latest partition pin, the eight partition pins
-lie within 4.6 ps of each other, and the partition's own tree adds at most 199.2 ps with
-21.6 ps of skew (E10). On the stock kit these figures are 459.7, 62.6, 261.2, 4.4, 198.5 and
-21.6 ps (T13). They come from ``checks/flat_timing.sh --clock-tree``. Each SRAM clock pin of
+partitions. Insertion through the hierarchy counts from this pin and reaches 459.7 ps at SS
+with the late derate, with 73.7 ps of skew, against the limits of 595 ps and 100 ps (E13).
+Of that, the top's tree takes 260.4 ps to the latest partition pin, the eight partition pins
+lie within 1.5 ps of each other, and the partition's own tree adds at most 199.3 ps with
+21.6 ps of skew (E13). On the stock kit these figures are 457.8, 73.7, 259.2, 1.5, 198.6 and
+21.6 ps (T15). They come from ``checks/flat_timing.sh --clock-tree``. Each SRAM clock pin of
 the partition hangs from a buffer near the mean register arrival, so the partition's skew is
 within the 50 ps that the design plan gives its tree; in release candidate 0769699 the SRAM
 clock pins had spread it to 60.8 ps. The chip's own delay to the pin is outside the limit.
@@ -324,7 +325,7 @@ At the pin the chip's clock spine must deliver the following:
 * 1.0 GHz in functional mode and 100 MHz in shift mode.
 * An edge at least as fast as that of ``BUFx2_ASAP7_75t_L`` driving the pin, which is how
   sign-off drove it. The pin's load is one ``BUFx16f_ASAP7_75t_L`` input (2.26 fF at SS)
-  and its short wire, 2.50 fF in all in the slow timing model (E10).
+  and its short wire, 2.50 fF in all in the slow timing model (E13).
 * Jitter within the 30 ps setup and 10 ps hold uncertainty, the only clock margin that the
   constraints hold.
 * An arrival that, with the published latency added, matches the clock at the neighbours'
@@ -346,7 +347,7 @@ strap that the pad covers, 288 for each rail (E4). Each cluster must be placed w
 chip's bump array falls on these positions.
 
 The cluster draws 295.8 mW at TT on the sustained workload, 36.6 mW for each partition (E7)
-and 2.9 mW in the top's cells (E10). This is an estimate, because the SRAM power rests on
+and 2.9 mW in the top's cells (E13). This is an estimate, because the SRAM power rests on
 the models' stated figures.
 
 The static IR limit is 3% per rail (21 mV at the typical 0.7 V), shared between the levels
@@ -355,7 +356,7 @@ chip's bumps, package and supply together may drop no more than what is left, at
 of the cluster.
 
 ======  ==============  =========  ========  ==================
-Rail    Partition (E7)  Top (E10)  Cluster   Left to the chip
+Rail    Partition (E7)  Top (E13)  Cluster   Left to the chip
 ======  ==============  =========  ========  ==================
 VDD     0.46%           1.52%      1.98%     1.02% (7.2 mV)
 VSS     0.47%           1.46%      1.93%     1.07% (7.4 mV)
@@ -379,9 +380,9 @@ Pin                Width  Use
 
 Core chain k runs from ``scan_in[k]`` through the four chains of ``u_part<k>`` (1,081 or
 1,082 flops each, 4,327 in all, P8), then a lockup latch and a top segment of 170 or 171
-flops to ``scan_out[k]`` (T13). The longest chain holds 4,498 flops, which take 45 us to load
-at 100 MHz. The fabric chain holds 238 flops (T13). A lockup latch stands wherever a chain
-changes clock branch, 59 in each partition (P8) and 41 in the top (T13), of which 37 are on
+flops to ``scan_out[k]`` (T15). The longest chain holds 4,498 flops, which take 45 us to load
+at 100 MHz. The fabric chain holds 238 flops (T15). A lockup latch stands wherever a chain
+changes clock branch, 59 in each partition (P8) and 44 in the top (T15), of which 40 are on
 the core chains and 4 on the fabric chain. The chains are stitched by location in layout, so
 their order and polarity come from the final netlist and not from the RTL.
 
@@ -399,8 +400,8 @@ In functional mode every scan output of both levels is held low by an AND gate o
 ``scan_en`` in front of its port buffer, because a chain's last flop can hold data without
 reset. The top's stitch had no such gate until release 1.0.2, and its ``scan_out`` was unknown
 after reset on the six chains whose top segment ends on a flop without reset (run H1). With
-the gate the four-state check after reset passes on the top's final netlist (T13) and on the
-hand-off's netlists (working build of 623ae2c).
+the gate the four-state check after reset passes on the top's final netlist (T15) and on the
+hand-off's netlists (run M10).
 
 Resets
 ------
