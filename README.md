@@ -268,7 +268,7 @@ their versions and steps.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command, its steps side by side within 15 cores, each at a pinned thread count (10.8 minutes from a clean clone of commit 5e34f7d with an empty HOME, beside the own checks of run M7, 12 of 12 steps passed; 13.6 minutes alone at 33afe1d): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan, ECO-check and kit-update self-tests, the bad inputs of flat timing and the budget check, of the SPEF port step and of both views-against-flat checks, and the standalone constraints' writer and timing |
+| `bash .ci/run` | the test command, its steps side by side within 15 cores, each at a pinned thread count (5.7 minutes from a clean clone of commit 249d3fe with an empty HOME, alone, 12 of 12 steps passed): model tests, document check, bench, coverage and mutants of the top, bench and coverage of the partition, partition placement with its checks, equivalence, early sign-off of both levels, floorplan, scan, ECO-check and kit-update self-tests, the bad inputs of flat timing and the budget check, of the SPEF port step and of both views-against-flat checks, and the standalone constraints' writer and timing |
 | `make signoff` | the partition from the netlist to GDS and its timing views on an extraction-only run, then its stock sign-off beside the top's layout, then the top's stock sign-off and own checks (the four-state check and scan shift of the final netlists, the SLVT share and the checks across the hierarchy) beside the kit-update ECO of both levels with its sign-off at the release bars, the hand-off with its timing of the standalone constraints, the four-state check and scan shift of the hand-off's netlists, and the own checks after the ECO. Run M10 at 489cbce passed every step in 44 minutes, exit status 0 (`runs/t15_e13_clock_trunk.rst`); run M7 at 623ae2c (release 1.0.3) took 1 hour 30 minutes on an earlier machine |
 | `make hierarchy-checks`, `make eco-hierarchy-checks` | the own checks across the hierarchy on the stock and on the ECO sign-off runs: flat timing, clock arrival, the views against flat timing, the IR split, channels, SLVT share, and after the ECO the partition's hold minima at SS, TT and FF and maxima at SS against the assembled cluster |
 | `make x-check`, `make scan-sim`, `make x-check-handoff`, `make scan-sim-handoff` | the four-state check after reset and the scan shift through every chain, on the stock netlists and on the hand-off's netlists after the ECO |
